@@ -1,0 +1,44 @@
+# Host failover unit
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+THREADS ?= 8
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CONFIG := signoff/hfu.toml
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+MACRO_MODELS := model/fakeram7_64x256.sv model/fakeregfile_64x64.sv model/fakeregfile_128x64.sv
+
+# Tool invocations and the layout stages
+-include tools/synth.mk
+-include tools/equiv.mk
+-include tools/pnr.mk
+-include flow/flow.mk
+-include model/model.mk
+
+.PHONY: help lint function early ci signoff
+
+help:
+	@echo "make lint        lint the RTL"
+	@echo "make function    sign-off checks on the RTL: lock, design, bench and mutants"
+	@echo "make synth       synthesize the block"
+	@echo "make place       floorplan and place it"
+	@echo "make early       early sign-off of the constraints on the placed design"
+	@echo "make equiv       prove the last netlist equal to the RTL"
+	@echo "make model       run the protocol models"
+	@echo "make ci          what CI runs"
+	@echo "make signoff     rebuild to GDS and run the whole sign-off"
+
+# Lint the RTL with the macro models
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module hfu $(MACRO_MODELS) $(RTL_FILES)
+
+# Run the RTL checks of the sign-off command
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# Judge constraints and taps on the placed design
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD_DIR)/place/hfu.def -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+ci: function synth place check-floorplan check-floorplan-bad early equiv
