@@ -1,0 +1,139 @@
+// Asynchronous FIFO, eight entries
+
+module hfu_async_fifo #(
+  parameter int WIDTH = 32
+) (
+  input  logic             push_clk,
+  input  logic             push_reset,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  output logic             push_ready,
+  output logic             push_retired,
+  output logic             push_flush,
+
+  input  logic             pop_clk,
+  input  logic             pop_reset,
+  output logic             pop_valid,
+  output logic [WIDTH-1:0] pop_data,
+  output logic             pop_next_valid,
+  output logic [WIDTH-1:0] pop_next_data,
+  input  logic             pop,
+  output logic             pop_flush
+);
+
+  logic [WIDTH-1:0] storage [8];
+
+  logic [3:0] write_pointer;
+  logic [3:0] write_gray;
+  logic [3:0] retired_pointer;
+  logic [3:0] read_gray_at_push;
+  logic [3:0] read_pointer_at_push;
+  logic       push_request;
+  logic       push_ack;
+  logic       pop_request_at_push;
+  logic       pop_ack_at_push;
+  logic       push_clear;
+  logic       push_accept;
+  logic       full;
+
+  logic [3:0] read_pointer;
+  logic [3:0] read_gray;
+  logic [3:0] write_gray_at_pop;
+  logic [3:0] write_pointer_at_pop;
+  logic [3:0] available;
+  logic       pop_request;
+  logic       pop_ack;
+  logic       push_request_at_pop;
+  logic       push_ack_at_pop;
+  logic       pop_clear;
+  logic       pop_accept;
+
+  // Cross pointers and flush handshakes
+  hfu_sync #(.WIDTH(6)) u_sync_to_push (
+    .clk (push_clk),
+    .d   ({read_gray, pop_request, pop_ack}),
+    .q   ({read_gray_at_push, pop_request_at_push, pop_ack_at_push})
+  );
+
+  hfu_sync #(.WIDTH(6)) u_sync_to_pop (
+    .clk (pop_clk),
+    .d   ({write_gray, push_request, push_ack}),
+    .q   ({write_gray_at_pop, push_request_at_pop, push_ack_at_pop})
+  );
+
+  // Decode Gray pointers
+  always_comb begin
+    for (int i = 3; i >= 0; i--) begin
+      if (i == 3) begin
+        read_pointer_at_push[i] = read_gray_at_push[i];
+        write_pointer_at_pop[i] = write_gray_at_pop[i];
+      end else begin
+        read_pointer_at_push[i] = read_pointer_at_push[i + 1] ^ read_gray_at_push[i];
+        write_pointer_at_pop[i] = write_pointer_at_pop[i + 1] ^ write_gray_at_pop[i];
+      end
+    end
+  end
+
+  // A reset on either side starts a four-phase flush. The requesting side
+  // holds its pointer until the other side has cleared its own pointer and
+  // acknowledged, because a pointer that jumps to zero is not a Gray step and
+  // must not be sampled by a side that is still running. An acknowledge
+  // stays up until the zeroed pointer has arrived through the synchronizer.
+  assign push_flush = push_reset | push_request | push_ack | pop_request_at_push | pop_ack_at_push;
+  assign pop_flush = pop_reset | pop_request | pop_ack | push_request_at_pop | push_ack_at_pop;
+  assign push_clear = pop_request_at_push | (push_request & pop_ack_at_push);
+  assign pop_clear = push_request_at_pop | (pop_request & push_ack_at_pop);
+
+  // Push side
+  assign full = write_gray == {~read_gray_at_push[3:2], read_gray_at_push[1:0]};
+  assign push_ready = ~push_flush & ~full;
+  assign push_accept = push & push_ready;
+  assign push_retired = ~push_flush & (retired_pointer != read_pointer_at_push);
+
+  always_ff @(posedge push_clk) begin
+    push_request <= push_reset | (push_request & ~(pop_ack_at_push & (write_pointer == 4'd0)));
+    push_ack <= pop_request_at_push | (push_ack & (read_gray_at_push != 4'd0));
+
+    if (push_clear) begin
+      write_pointer <= 4'd0;
+      write_gray <= 4'd0;
+      retired_pointer <= 4'd0;
+    end else begin
+      if (push_accept) begin
+        write_pointer <= write_pointer + 4'd1;
+        write_gray <= (write_pointer + 4'd1) ^ ((write_pointer + 4'd1) >> 1);
+      end
+      if (push_retired) begin
+        retired_pointer <= retired_pointer + 4'd1;
+      end
+    end
+
+    if (push_accept) begin
+      storage[write_pointer[2:0]] <= push_data;
+    end
+  end
+
+  // Pop side
+  // The entry after the head is shown too, so that a queue head register
+  // can load its successor in the cycle it is taken.
+  assign available = write_pointer_at_pop - read_pointer;
+  assign pop_valid = ~pop_flush & (available != 4'd0);
+  assign pop_next_valid = ~pop_flush & (available > 4'd1);
+  assign pop_data = storage[read_pointer[2:0]];
+  assign pop_next_data = storage[read_pointer[2:0] + 3'd1];
+  assign pop_accept = pop & pop_valid;
+
+  always_ff @(posedge pop_clk) begin
+    pop_request <= pop_reset | (pop_request & ~(push_ack_at_pop & (read_pointer == 4'd0)));
+    pop_ack <= push_request_at_pop | (pop_ack & (write_gray_at_pop != 4'd0));
+
+    if (pop_clear) begin
+      read_pointer <= 4'd0;
+      read_gray <= 4'd0;
+    end else if (pop_accept) begin
+      read_pointer <= read_pointer + 4'd1;
+      read_gray <= (read_pointer + 4'd1) ^ ((read_pointer + 4'd1) >> 1);
+    end
+  end
+
+endmodule

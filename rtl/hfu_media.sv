@@ -1,0 +1,283 @@
+// Media port and clock crossing
+
+module hfu_media (
+  input  logic         clk_core,
+  input  logic         reset_core,
+  input  logic         clk_mem,
+  input  logic         reset_mem,
+
+  input  logic         wr_push,
+  input  logic [29:0]  wr_push_addr,
+  input  logic [511:0] wr_push_data,
+  input  logic         wr_push_poison,
+  output logic         wr_push_ready,
+  output logic         wr_retired,
+
+  input  logic         rd_push,
+  input  logic [29:0]  rd_push_addr,
+  input  logic [9:0]   rd_push_tag,
+  output logic         rd_push_ready,
+  output logic         rd_retired,
+
+  output logic         rsp_valid,
+  output logic [9:0]   rsp_tag,
+  output logic [511:0] rsp_data,
+  output logic         rsp_poison,
+  input  logic         rsp_pop,
+
+  output logic         mem_reset,
+  output logic         read_hold,
+
+  output logic         mem_wr_valid,
+  output logic [29:0]  mem_wr_addr,
+  output logic [511:0] mem_wr_data,
+  output logic         mem_wr_poison,
+  input  logic         mem_wr_take,
+
+  output logic         mem_rd_valid,
+  output logic [29:0]  mem_rd_addr,
+  output logic [9:0]   mem_rd_tag,
+  input  logic         mem_rd_take,
+
+  input  logic         mem_rsp_valid,
+  input  logic [9:0]   mem_rsp_tag,
+  input  logic [511:0] mem_rsp_data,
+  input  logic         mem_rsp_poison,
+  output logic         mem_rsp_credit
+);
+
+  localparam int WriteWidth = 30 + 512 + 1;
+  localparam int ReadWidth = 30 + 10;
+  localparam int ResponseWidth = 10 + 512 + 1;
+
+  logic                     wr_push_flush;
+  logic                     wr_pop_valid;
+  logic [WriteWidth-1:0]    wr_pop_data;
+  logic                     wr_pop_next_valid;
+  logic [WriteWidth-1:0]    wr_pop_next_data;
+  logic                     wr_pop_flush;
+  logic                     wr_take;
+
+  logic                     rd_push_flush;
+  logic                     rd_pop_valid;
+  logic [ReadWidth-1:0]     rd_pop_data;
+  logic                     rd_pop_next_valid;
+  logic [ReadWidth-1:0]     rd_pop_next_data;
+  logic                     rd_pop_flush;
+  logic                     rd_take;
+
+  logic                     rsp_push_ready;
+  logic                     rsp_push_retired;
+  logic                     rsp_push_flush;
+  logic                     rsp_pop_flush;
+  logic                     rsp_pop_valid;
+  logic [ResponseWidth-1:0] rsp_pop_data;
+  logic                     rsp_pop_next_valid;
+  logic [ResponseWidth-1:0] rsp_pop_next_data;
+  logic                     rsp_take;
+  logic                     rsp_push;
+
+  logic                     response_valid;
+  logic [ResponseWidth-1:0] response_data;
+  logic                     response_drop;
+  logic [3:0]               response_pending;
+  logic [4:0]               credit_owed;
+  logic [4:0]               credit_owed_next;
+  logic [9:0]               reads_outstanding;
+  logic                     core_reset_at_mem;
+  logic                     dropping;
+  logic                     dropping_at_core;
+  logic                     hold_waiting;
+
+  // Write queue
+  hfu_async_fifo #(.WIDTH(WriteWidth)) u_write_fifo (
+    .push_clk       (clk_core),
+    .push_reset     (reset_core),
+    .push           (wr_push),
+    .push_data      ({wr_push_addr, wr_push_data, wr_push_poison}),
+    .push_ready     (wr_push_ready),
+    .push_retired   (wr_retired),
+    .push_flush     (wr_push_flush),
+    .pop_clk        (clk_mem),
+    .pop_reset      (reset_mem),
+    .pop_valid      (wr_pop_valid),
+    .pop_data       (wr_pop_data),
+    .pop_next_valid (wr_pop_next_valid),
+    .pop_next_data  (wr_pop_next_data),
+    .pop            (wr_take),
+    .pop_flush      (wr_pop_flush)
+  );
+
+  // Read queue
+  hfu_async_fifo #(.WIDTH(ReadWidth)) u_read_fifo (
+    .push_clk       (clk_core),
+    .push_reset     (reset_core),
+    .push           (rd_push),
+    .push_data      ({rd_push_addr, rd_push_tag}),
+    .push_ready     (rd_push_ready),
+    .push_retired   (rd_retired),
+    .push_flush     (rd_push_flush),
+    .pop_clk        (clk_mem),
+    .pop_reset      (reset_mem),
+    .pop_valid      (rd_pop_valid),
+    .pop_data       (rd_pop_data),
+    .pop_next_valid (rd_pop_next_valid),
+    .pop_next_data  (rd_pop_next_data),
+    .pop            (rd_take),
+    .pop_flush      (rd_pop_flush)
+  );
+
+  // Response FIFO
+  hfu_async_fifo #(.WIDTH(ResponseWidth)) u_response_fifo (
+    .push_clk       (clk_mem),
+    .push_reset     (reset_mem),
+    .push           (rsp_push),
+    .push_data      (response_data),
+    .push_ready     (rsp_push_ready),
+    .push_retired   (rsp_push_retired),
+    .push_flush     (rsp_push_flush),
+    .pop_clk        (clk_core),
+    .pop_reset      (reset_core),
+    .pop_valid      (rsp_pop_valid),
+    .pop_data       (rsp_pop_data),
+    .pop_next_valid (rsp_pop_next_valid),
+    .pop_next_data  (rsp_pop_next_data),
+    .pop            (rsp_take),
+    .pop_flush      (rsp_pop_flush)
+  );
+
+  // Write queue head
+  // The head flops drive the pins directly. The take selects, in the same
+  // cycle, between holding the head and loading the entry behind it, and the
+  // FIFO entry is popped only when the media takes it.
+  assign wr_take = mem_wr_valid & mem_wr_take;
+
+  always_ff @(posedge clk_mem) begin
+    if (wr_pop_flush) begin
+      mem_wr_valid <= 1'b0;
+    end else if (wr_take) begin
+      mem_wr_valid <= wr_pop_next_valid;
+      {mem_wr_addr, mem_wr_data, mem_wr_poison} <= wr_pop_next_data;
+    end else if (!mem_wr_valid) begin
+      mem_wr_valid <= wr_pop_valid;
+      {mem_wr_addr, mem_wr_data, mem_wr_poison} <= wr_pop_data;
+    end
+  end
+
+  // Read queue head
+  assign rd_take = mem_rd_valid & mem_rd_take;
+
+  always_ff @(posedge clk_mem) begin
+    if (rd_pop_flush) begin
+      mem_rd_valid <= 1'b0;
+    end else if (rd_take) begin
+      mem_rd_valid <= rd_pop_next_valid;
+      {mem_rd_addr, mem_rd_tag} <= rd_pop_next_data;
+    end else if (!mem_rd_valid) begin
+      mem_rd_valid <= rd_pop_valid;
+      {mem_rd_addr, mem_rd_tag} <= rd_pop_data;
+    end
+  end
+
+  // Response head in the core
+  // Responses reach the route from flops, which keeps the FIFO's read mux
+  // out of the route's cycle.
+  assign rsp_take = rsp_valid & rsp_pop;
+
+  always_ff @(posedge clk_core) begin
+    if (rsp_pop_flush) begin
+      rsp_valid <= 1'b0;
+    end else if (rsp_take) begin
+      rsp_valid <= rsp_pop_next_valid;
+      {rsp_tag, rsp_data, rsp_poison} <= rsp_pop_next_data;
+    end else if (!rsp_valid) begin
+      rsp_valid <= rsp_pop_valid;
+      {rsp_tag, rsp_data, rsp_poison} <= rsp_pop_data;
+    end
+  end
+
+  // Register responses at the pins
+  always_ff @(posedge clk_mem) begin
+    if (reset_mem) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= mem_rsp_valid;
+    end
+    response_data <= {mem_rsp_tag, mem_rsp_data, mem_rsp_poison};
+  end
+
+  // Track taken reads against a core reset
+  // A core reset leaves the media side running. Reads already taken are
+  // still answered, so they are counted and their responses dropped until
+  // the count reaches zero, and the core issues no read meanwhile.
+  hfu_sync #(.WIDTH(1)) u_core_reset_sync (
+    .clk (clk_mem),
+    .d   (reset_core),
+    .q   (core_reset_at_mem)
+  );
+
+  always_ff @(posedge clk_mem) begin
+    if (reset_mem) begin
+      reads_outstanding <= 10'd0;
+      dropping <= 1'b0;
+    end else begin
+      reads_outstanding <= reads_outstanding + {9'd0, rd_take} - {9'd0, response_valid};
+      dropping <= core_reset_at_mem | (dropping & (reads_outstanding != 10'd0));
+    end
+  end
+
+  // Drop responses that have nowhere to go
+  assign response_drop = response_valid & (dropping | core_reset_at_mem | ~rsp_push_ready);
+  assign rsp_push = response_valid & ~response_drop;
+
+  // Return credits
+  // Entries discarded by a flush of the response FIFO never retire, so
+  // their credits are returned from the count of pending entries instead.
+  always_comb begin
+    credit_owed_next = credit_owed;
+    if (mem_rsp_credit) begin
+      credit_owed_next = credit_owed_next - 5'd1;
+    end
+    if (rsp_push_flush) begin
+      credit_owed_next = credit_owed_next + {1'b0, response_pending};
+    end else if (rsp_push_retired) begin
+      credit_owed_next = credit_owed_next + 5'd1;
+    end
+    if (response_drop) begin
+      credit_owed_next = credit_owed_next + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk_mem) begin
+    if (reset_mem) begin
+      response_pending <= 4'd0;
+      credit_owed <= 5'd0;
+      mem_rsp_credit <= 1'b0;
+    end else begin
+      if (rsp_push_flush) begin
+        response_pending <= 4'd0;
+      end else begin
+        response_pending <= response_pending + {3'd0, rsp_push} - {3'd0, rsp_push_retired};
+      end
+      credit_owed <= credit_owed_next;
+      mem_rsp_credit <= credit_owed_next != 5'd0;
+    end
+  end
+
+  // Hold reads in the core
+  hfu_sync #(.WIDTH(1)) u_dropping_sync (
+    .clk (clk_core),
+    .d   (dropping),
+    .q   (dropping_at_core)
+  );
+
+  always_ff @(posedge clk_core) begin
+    hold_waiting <= reset_core | (hold_waiting & ~dropping_at_core);
+  end
+
+  assign read_hold = reset_core | hold_waiting | dropping_at_core;
+
+  // Report the media side in reset
+  assign mem_reset = wr_push_flush | rd_push_flush | rsp_pop_flush;
+
+endmodule
