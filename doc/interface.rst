@@ -634,7 +634,8 @@ line.
   waits until the media has taken that write. A read then returns the
   written data, and a write lands after it.
 * A request waits for an older write to its line that is in C1 in the same
-  cycle, whether or not that write is admitted in that cycle.
+  cycle, whether or not that write is admitted in that cycle. A write that
+  is being rejected does not count.
 * Reads never wait for reads.
 * A write does not wait for an older read. The read returns the line as it
   was either before or after the write.
@@ -665,9 +666,9 @@ Where requests meet
        and its response may come before or after the owner's.
    * - Writes to one line from two heads entering C1 in the same cycle,
        with the extent moving between them
-     - The lower-numbered head's write counts as older. The younger write
-       waits until the older one has left C1, admitted or rejected, and
-       then until its take if it was admitted.
+     - The lower-numbered head's write counts as older. Unless the older
+       write is rejected, the younger one waits for it and then for its
+       take.
    * - A read and a write to one line, both admitted in the same cycle
      - The order is free. The read returns the line as it was before or
        after the write, not a mix of the two.
@@ -712,8 +713,8 @@ Where requests meet
        its 32 NDR slots are reserved. No Cmp is lost, and other heads are
        not affected.
    * - Ownership written while requests to the extent wait in C1
-     - Each request uses the ownership that it reads in the cycle it is
-       admitted.
+     - A request held in C1 sees the change one core cycle later. It is
+       admitted or rejected by the ownership it sees when it leaves C1.
 
 Admission limits
 ================
@@ -856,23 +857,26 @@ After the writes are classified, the sequencer works on one failed head at
 a time. When it is idle and several heads wait, it takes the
 lowest-numbered one, and it finishes a head before it starts the next.
 
-1. At the start of head *N*'s handover the sequencer reads POLICY_N. The
-   survivor is invalid when it equals *N* or when the survivor's own fence
-   is set at that moment. An invalid survivor sets ERROR[N], whether or not
-   head *N* owns an extent.
+1. At the start of head *N*'s handover the sequencer reads POLICY_N once.
+   The survivor is invalid when it equals *N* or when its fence is set at
+   that moment. An invalid survivor sets ERROR[N], whether or not head *N*
+   owns an extent.
 2. The sequencer visits the extents in ascending order. It reads the
    ownership of each extent when it reaches it, and skips the extent
    unless head *N* owns it.
 3. It hands an extent of head *N* over once no tracker entry of head *N*
-   addresses that extent, rollback writes included. The extent's nibble is
-   then written as owned by the survivor ({1, 0, survivor}), or as
-   unowned (zero) when the survivor is invalid.
+   addresses that extent, rollback writes included. It checks ownership
+   again at that moment and skips the extent if head *N* no longer owns
+   it. The extent's nibble is then written as owned by the survivor
+   ({1, 0, survivor}). It is written as unowned (zero) instead when the
+   survivor is invalid, or when the survivor's fence has been set since
+   the start, which also sets ERROR[N].
 4. When the last extent has been visited, the sequencer has finished head
    *N* and STATUS[4+N] falls.
 
 Until an extent is handed over, requests from all heads to it are
 rejected, because no other head owns it and the fenced head's own requests
-are dropped. Extents handed to a survivor that fails later are moved on by
+are dropped. Extents handed to a survivor before it fails are moved on by
 that survivor's own failover, in its turn.
 
 The fence of head *N* is released once ``hN_link_down`` is low and the
@@ -980,11 +984,12 @@ names an invalid survivor.
 After a reset
 -------------
 
-At most eight cycles of its own clock after a reset pin rises, the port of
-that domain accepts transfers again, unless its head is fenced. A transfer
-in the first cycle in which ready is high is handled normally. After a
-memory reset the media may take a request in the first cycle in which
-valid is high.
+At most eight cycles of its own clock after ``rst_core_n`` or
+``rst_cfg_n`` rises, the head ports (unless fenced) or the AXI port raise
+ready again. A transfer in the first cycle in which ready is high is
+handled normally. After a memory reset the unit resumes issuing once its
+FIFOs have been flushed, and the media may take a request in the first
+cycle in which valid is high.
 
 Latency bounds
 ==============
@@ -1015,8 +1020,8 @@ still waits to enter the write FIFO.
    * - AR transfer
      - ``cfg_rvalid``
      - 2 clk_cfg cycles
-   * - Rising edge of a reset pin
-     - That domain's port accepts transfers
+   * - Rising edge of ``rst_core_n`` or ``rst_cfg_n``
+     - Ready of the head ports or the AXI port
      - 8 cycles of that domain's clock
 
 Partial writes and reads depend on the media round trip and have no
