@@ -70,8 +70,8 @@ closes in one cycle, so an entry allocated at the end of C1 is searched by
 all heads in the next.
 
 A write that misses allocates an entry from its head's pool in C1. Entry
-*e* uses log bank e[0] at row e[6:1], so consecutive allocations of a head
-alternate banks. Once beat 0 is admitted, C1 takes only that head's RwD
+*e* uses log bank e[0] at row e[6:1], so neighbouring entries of a pool
+lie in different banks. Once beat 0 is admitted, C1 takes only that head's RwD
 beats until ``last``, and beat 1 is not searched. Both beats are
 assembled and written to the log in one cycle. In the same cycle a full
 write's line enters the core-side write queue, so the five-cycle bound
