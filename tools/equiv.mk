@@ -1,0 +1,49 @@
+# Equivalence of a netlist to the RTL with eqcheck
+
+EQUIV_NETLIST ?= $(SYNTH_DIR)/hfu.v
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+EQUIV_DIR ?= build/equiv
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 3600
+EQUIV_CLOCKS = clk_core, clk_cfg, clk_mem, clk_tst
+EQUIV_DEPTH_FLAG = $(if $(strip $(TRACKER_DEPTH)),-G TRACKER_DEPTH=$(TRACKER_DEPTH))
+
+# eqcheck refuses paths through symbolic links (build/ is one) and inputs in
+# its own folder, so it runs in the real folder with its inputs in in/.
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST)
+	@set -euo pipefail; \
+	mkdir -p $(EQUIV_DIR); \
+	work=$$(realpath $(EQUIV_DIR)); \
+	rm -rf $$work/in; \
+	mkdir -p $$work/in; \
+	echo "equiv: reference from the RTL"; \
+	gatesyn ref --top hfu $(addprefix --lib ,$(SYNTH_LIBS)) $(EQUIV_DEPTH_FLAG) --remove-port scan_out \
+	    --findings $$work/findings.txt -o $$work/in/ref.v $(RTL_FILES) 2>&1 | tee $$work/ref.log; \
+	echo "equiv: $(EQUIV_NETLIST) without scan_out"; \
+	perl -0pe 's{(module\s+hfu\s*\()(.*?)(\);)}{$$1 . join(", ", grep { $$_ ne "scan_out" } map { s/^\s+|\s+$$//gr } split(/,/, $$2)) . $$3}se; s{\boutput\s+(\[31:0\]\s*)scan_out;}{wire $$1scan_out;}' \
+	    $(EQUIV_NETLIST) > $$work/in/net.v; \
+	grep -q "wire \[31:0\] *scan_out;" $$work/in/net.v || { echo "equiv: scan_out not found in $(EQUIV_NETLIST)"; exit 1; }; \
+	cp -r $(EQUIV_STAGES) $$work/in/stages; \
+	{ \
+	    echo "input_paths:"; \
+	    echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	    echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	    echo "verilog_design1_top: hfu"; \
+	    echo "verilog_design2_top: hfu"; \
+	    echo "liberty_files: [$$(echo $(SYNTH_LIBS) | sed 's/ /, /g')]"; \
+	    echo "mode: replace"; \
+	    echo "golden_x: free"; \
+	    echo "coarse_cells: true"; \
+	    echo "clock: [$(EQUIV_CLOCKS)]"; \
+	    echo "control_rule: off"; \
+	    echo "constants: {scan_en: 0}"; \
+	    echo "hints: [in/stages]"; \
+	    echo "threads: $(EQUIV_THREADS)"; \
+	    echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	    echo "report_json: report.json"; \
+	    echo "log_file: eqcheck.log"; \
+	} > $$work/job.yaml; \
+	echo "equiv: proving in $$work"; \
+	cd $$work && eqcheck --config job.yaml; \
+	echo "equiv: PASS"
