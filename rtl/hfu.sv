@@ -601,7 +601,6 @@ module hfu
   logic [LINE_BITS-1:0] rd_push_addr;
   logic [MEDIA_TAG_BITS-1:0] rd_push_tag;
   logic rd_push_ready;
-  logic rd_retired;
   logic pre_valid;
   logic [ENTRY_BITS-1:0] pre_entry;
   logic [DATA_BITS-1:0] pre_data;
@@ -662,8 +661,7 @@ module hfu
     .rd_push        (rd_push),
     .rd_push_addr   (rd_push_addr),
     .rd_push_tag    (rd_push_tag),
-    .rd_push_ready  (rd_push_ready),
-    .rd_retired     (rd_retired)
+    .rd_push_ready  (rd_push_ready)
   );
 
   // Response routing
@@ -716,7 +714,7 @@ module hfu
     .rd_push_addr  (rd_push_addr),
     .rd_push_tag   (rd_push_tag),
     .rd_push_ready (rd_push_ready),
-    .rd_retired    (rd_retired),
+    .rd_retired    (),
     .rsp_valid     (rsp_valid),
     .rsp_tag       (rsp_tag),
     .rsp_data      (rsp_data),

@@ -1,0 +1,890 @@
+// Write tracking and media issue
+
+module hfu_issue
+  import hfu_pkg::*;
+#(
+  parameter int TRACKER_DEPTH = 128,
+  localparam int ENTRY_BITS = $clog2(TRACKER_DEPTH)
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+  input  logic mem_reset,
+  input  logic read_hold,
+  input  logic [HEADS-1:0] fence,
+
+  // Admitted writes and their beats
+  input  logic [HEADS-1:0] wr_admit,
+  input  logic [HEADS-1:0][ENTRY_BITS-1:0] wr_entry,
+  input  logic [HEADS-1:0][TAG_BITS-1:0] wr_tag,
+  input  logic [HEADS-1:0][LINE_BITS-1:0] wr_line,
+  input  logic [HEADS-1:0] wr_partial,
+  input  logic [HEADS-1:0] beat_valid,
+  input  logic [HEADS-1:0][ENTRY_BITS-1:0] beat_entry,
+  input  logic [HEADS-1:0] beat_last,
+  input  logic [HEADS-1:0][BEAT_BITS-1:0] beat_data,
+  input  logic [HEADS-1:0][BEAT_BYTES-1:0] beat_be,
+  input  logic [HEADS-1:0] beat_poison,
+
+  // Completions and entry release
+  output logic [HEADS-1:0] cmp_push,
+  output logic [HEADS-1:0][TAG_BITS-1:0] cmp_tag,
+  output logic [HEADS-1:0] ndr_unreserve,
+  output logic [TRACKER_DEPTH-1:0] release_entry,
+  input  logic [TRACKER_DEPTH-1:0] entry_valid,
+
+  // Reads from the read-tag trackers
+  input  logic [HEADS-1:0] read_valid,
+  input  logic [HEADS-1:0][READ_INDEX_BITS-1:0] read_index,
+  input  logic [HEADS-1:0][LINE_BITS-1:0] read_line,
+  output logic [HEADS-1:0] read_take,
+
+  // Pre-image responses from the route
+  input  logic pre_valid,
+  input  logic [ENTRY_BITS-1:0] pre_entry,
+  input  logic [DATA_BITS-1:0] pre_data,
+  input  logic pre_poison,
+
+  // Write log
+  output logic [HEADS-1:0] line_valid,
+  output logic [HEADS-1:0][ENTRY_BITS-1:0] line_entry,
+  output logic [HEADS-1:0][DATA_BITS-1:0] line_data,
+  output logic [HEADS-1:0][MASK_BITS-1:0] line_mask,
+  input  logic [HEADS-1:0] line_grant,
+  output logic pre_write_valid,
+  output logic [ENTRY_BITS-1:0] pre_write_entry,
+  output logic [DATA_BITS-1:0] pre_write_data,
+  output logic log_read_valid,
+  output logic [ENTRY_BITS-1:0] log_read_entry,
+  input  logic log_read_grant,
+  output logic merge_rollback,
+  input  logic [DATA_BITS-1:0] merged_line,
+
+  // Media queues
+  output logic wr_push,
+  output logic [LINE_BITS-1:0] wr_push_addr,
+  output logic [DATA_BITS-1:0] wr_push_data,
+  output logic wr_push_poison,
+  input  logic wr_push_ready,
+  input  logic wr_retired,
+  output logic rd_push,
+  output logic [LINE_BITS-1:0] rd_push_addr,
+  output logic [MEDIA_TAG_BITS-1:0] rd_push_tag,
+  input  logic rd_push_ready
+);
+
+  localparam int D = TRACKER_DEPTH;
+  localparam int POOL = TRACKER_DEPTH / HEADS;
+  localparam int RING_DEPTH = 16;
+  localparam int RING_BITS = 4;
+  localparam int STAGE_DEPTH = 2;
+  localparam int RESULT_DEPTH = 2;
+
+  // Entry state
+  logic [D-1:0] valid_q;
+  logic [D-1:0] partial_q;
+  logic [D-1:0] beats_q;
+  logic [D-1:0] poison_q;
+  logic [D-1:0] logged_q;
+  logic [D-1:0] pre_request_q;
+  logic [D-1:0] pre_wait_q;
+  logic [D-1:0] pre_ok_q;
+  logic [D-1:0] pre_poison_q;
+  logic [D-1:0] pushed_q;
+  logic [D-1:0] rollback_q;
+  logic [D-1:0] rollback_pushed_q;
+  logic [D-1:0] drop_q;
+  logic [D-1:0] no_ndr_q;
+  logic [D-1:0] job_busy_q;
+  logic [TAG_BITS-1:0] tag_q [D];
+  logic [LINE_BITS-1:0] line_q [D];
+
+  logic [D-1:0] valid_d;
+  logic [D-1:0] partial_d;
+  logic [D-1:0] beats_d;
+  logic [D-1:0] poison_d;
+  logic [D-1:0] logged_d;
+  logic [D-1:0] pre_request_d;
+  logic [D-1:0] pre_wait_d;
+  logic [D-1:0] pre_ok_d;
+  logic [D-1:0] pre_poison_d;
+  logic [D-1:0] pushed_d;
+  logic [D-1:0] rollback_d;
+  logic [D-1:0] rollback_pushed_d;
+  logic [D-1:0] drop_d;
+  logic [D-1:0] no_ndr_d;
+  logic [D-1:0] job_busy_d;
+  logic [D-1:0] release_now;
+
+  // Track the fence per head
+  // Admissions and beats that reach this unit in the cycle the fence is set
+  // were in C1 before it, so they are taken and the writes classified one
+  // cycle later. Later beats of a fenced head are discarded.
+  logic [HEADS-1:0] fence_seen_q;
+  logic [HEADS-1:0] fence_done_q;
+  logic [HEADS-1:0] classify;
+  logic [HEADS-1:0] accept;
+  logic classify_any;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fence_seen_q <= '0;
+      fence_done_q <= '0;
+    end else begin
+      fence_seen_q <= fence;
+      fence_done_q <= fence_seen_q;
+    end
+  end
+
+  assign classify = fence_seen_q & ~fence_done_q;
+  assign classify_any = |classify;
+  assign accept = ~fence_seen_q;
+
+  // Hold the first beat of each head
+  logic [HEADS-1:0] first_load;
+  logic [HEADS-1:0][BEAT_BITS-1:0] first_data_q;
+  logic [HEADS-1:0][BEAT_BYTES-1:0] first_be_q;
+  logic [HEADS-1:0] first_poison_q;
+
+  for (genvar h = 0; h < HEADS; h++) begin : g_first
+    logic first_clock;
+
+    assign first_load[h] = beat_valid[h] & !beat_last[h] & accept[h];
+
+    hfu_clock_gate u_first_gate (
+      .clk_in     (clk),
+      .enable     (first_load[h]),
+      .test_enable(scan_en),
+      .clk_out    (first_clock)
+    );
+
+    always_ff @(posedge first_clock) begin
+      first_data_q[h] <= beat_data[h];
+      first_be_q[h] <= beat_be[h];
+      first_poison_q[h] <= beat_poison[h];
+    end
+  end
+
+  // Assemble lines on the last beat
+  logic [HEADS-1:0] incoming;
+  logic [HEADS-1:0][DATA_BITS-1:0] incoming_data;
+  logic [HEADS-1:0][MASK_BITS-1:0] incoming_mask;
+  logic [HEADS-1:0] incoming_poison;
+  logic [HEADS-1:0] incoming_full;
+
+  for (genvar h = 0; h < HEADS; h++) begin : g_incoming
+    assign incoming[h] = beat_valid[h] & beat_last[h] & accept[h];
+    assign incoming_data[h] = {beat_data[h], first_data_q[h]};
+    assign incoming_mask[h] = incoming_full[h] ? {MASK_BITS{1'b1}} : {beat_be[h], first_be_q[h]};
+    assign incoming_poison[h] = beat_poison[h] | first_poison_q[h];
+    assign incoming_full[h] = !partial_q[beat_entry[h]];
+  end
+
+  // Stage lines that wait for their log bank
+  // A head cannot be held back once its write is admitted, so each head has
+  // two line slots. The incoming line bypasses them when they are empty.
+  logic [HEADS-1:0][STAGE_DEPTH-1:0] slot_valid_q;
+  logic [HEADS-1:0][STAGE_DEPTH-1:0] slot_live_q;
+  logic [HEADS-1:0][STAGE_DEPTH-1:0][ENTRY_BITS-1:0] slot_entry_q;
+  logic [HEADS-1:0][STAGE_DEPTH-1:0][DATA_BITS-1:0] slot_data_q;
+  logic [HEADS-1:0][STAGE_DEPTH-1:0][MASK_BITS-1:0] slot_mask_q;
+  logic [HEADS-1:0][STAGE_DEPTH-1:0] slot_poison_q;
+  logic [HEADS-1:0][STAGE_DEPTH-1:0] slot_full_q;
+  logic [HEADS-1:0][STAGE_DEPTH-1:0][LINE_BITS-1:0] slot_addr_q;
+  logic [HEADS-1:0][LINE_BITS-1:0] line_addr;
+  logic [HEADS-1:0] from_slot;
+  logic [HEADS-1:0] line_done;
+  logic [HEADS-1:0] line_poison;
+  logic [HEADS-1:0] line_full;
+  logic [HEADS-1:0] stage_push;
+  logic [HEADS-1:0] stage_pop;
+
+  for (genvar h = 0; h < HEADS; h++) begin : g_stage
+    logic [STAGE_DEPTH-1:0] slot_load;
+    logic [STAGE_DEPTH-1:0] slot_valid_d;
+    logic [STAGE_DEPTH-1:0] slot_live_d;
+    logic [STAGE_DEPTH-1:0] slot_live;
+    logic slot_dead;
+
+    // Kill a poisoned partial line of a head being classified
+    for (genvar s = 0; s < STAGE_DEPTH; s++) begin : g_kill
+      assign slot_live[s] = slot_live_q[h][s] & !(classify[h] & !slot_full_q[h][s] & slot_poison_q[h][s]);
+    end
+
+    assign from_slot[h] = slot_valid_q[h][0];
+    assign slot_dead = slot_valid_q[h][0] & !slot_live[0];
+
+    // Offer the oldest line to the log
+    assign line_valid[h] = from_slot[h] ? slot_live[0] : incoming[h];
+    assign line_entry[h] = from_slot[h] ? slot_entry_q[h][0] : beat_entry[h];
+    assign line_data[h] = from_slot[h] ? slot_data_q[h][0] : incoming_data[h];
+    assign line_mask[h] = from_slot[h] ? slot_mask_q[h][0] : incoming_mask[h];
+    assign line_poison[h] = from_slot[h] ? slot_poison_q[h][0] : incoming_poison[h];
+    assign line_full[h] = from_slot[h] ? slot_full_q[h][0] : incoming_full[h];
+    assign line_addr[h] = from_slot[h] ? slot_addr_q[h][0] : line_q[beat_entry[h]];
+    assign line_done[h] = line_valid[h] & line_grant[h];
+
+    assign stage_pop[h] = from_slot[h] & (line_grant[h] | slot_dead);
+    assign stage_push[h] = incoming[h] & (from_slot[h] | !line_grant[h]);
+
+    // Shift the slots
+    always_comb begin
+      slot_valid_d = slot_valid_q[h];
+      slot_live_d = slot_live;
+      slot_load = '0;
+      if (stage_pop[h]) begin
+        slot_valid_d[0] = slot_valid_q[h][1];
+        slot_live_d[0] = slot_live[1];
+        slot_valid_d[1] = 1'b0;
+        slot_load[0] = slot_valid_q[h][1];
+      end
+      if (stage_push[h]) begin
+        if (!slot_valid_d[0]) begin
+          slot_valid_d[0] = 1'b1;
+          slot_live_d[0] = 1'b1;
+          slot_load[0] = 1'b1;
+        end else begin
+          slot_valid_d[1] = 1'b1;
+          slot_live_d[1] = 1'b1;
+          slot_load[1] = 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        stage_overflow: assert (!(stage_push[h] && slot_valid_q[h][1] && !stage_pop[h]));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slot_valid_q[h] <= '0;
+        slot_live_q[h] <= '0;
+      end else begin
+        slot_valid_q[h] <= slot_valid_d;
+        slot_live_q[h] <= slot_live_d;
+      end
+    end
+
+    // Load slot contents under a clock gate
+    for (genvar s = 0; s < STAGE_DEPTH; s++) begin : g_slot
+      logic slot_clock;
+      logic shift;
+
+      assign shift = (s == 0) && stage_pop[h] && slot_valid_q[h][1];
+
+      hfu_clock_gate u_slot_gate (
+        .clk_in     (clk),
+        .enable     (slot_load[s]),
+        .test_enable(scan_en),
+        .clk_out    (slot_clock)
+      );
+
+      always_ff @(posedge slot_clock) begin
+        if (shift) begin
+          slot_entry_q[h][s] <= slot_entry_q[h][1];
+          slot_data_q[h][s] <= slot_data_q[h][1];
+          slot_mask_q[h][s] <= slot_mask_q[h][1];
+          slot_poison_q[h][s] <= slot_poison_q[h][1];
+          slot_full_q[h][s] <= slot_full_q[h][1];
+          slot_addr_q[h][s] <= slot_addr_q[h][1];
+        end else begin
+          slot_entry_q[h][s] <= beat_entry[h];
+          slot_data_q[h][s] <= incoming_data[h];
+          slot_mask_q[h][s] <= incoming_mask[h];
+          slot_poison_q[h][s] <= incoming_poison[h];
+          slot_full_q[h][s] <= incoming_full[h];
+          slot_addr_q[h][s] <= line_q[beat_entry[h]];
+        end
+      end
+    end
+  end
+
+  // Pick one logged full line for the write queue
+  logic [HEADS-1:0] direct_candidate;
+  logic direct_any;
+  logic [1:0] direct_head;
+
+  always_comb begin
+    for (int h = 0; h < HEADS; h++) begin
+      direct_candidate[h] = line_done[h] & line_full[h];
+    end
+    direct_any = |direct_candidate;
+    direct_head = 2'd0;
+    for (int h = HEADS - 1; h >= 0; h--) begin
+      if (direct_candidate[h]) begin
+        direct_head = 2'(h);
+      end
+    end
+  end
+
+  // Pick a log read job
+  // Merges, rollback writes and replays after a memory reset all read the
+  // log. The pick is registered, and the entry is marked busy until its
+  // result leaves or is killed.
+  logic [D-1:0] need_line;
+  logic [D-1:0] need_rollback;
+  logic [D-1:0] need_job;
+  logic job_found;
+  logic [ENTRY_BITS-1:0] job_pick;
+  logic job_valid_q;
+  logic [ENTRY_BITS-1:0] job_entry_q;
+  logic job_rollback_q;
+  logic job_take;
+  logic read_valid_q;
+  logic [ENTRY_BITS-1:0] read_entry_q;
+  logic read_rollback_q;
+  logic [LINE_BITS-1:0] read_addr_q;
+  logic read_poison_q;
+  logic [1:0] result_count;
+  logic result_pop;
+  logic job_room;
+
+  always_comb begin
+    for (int e = 0; e < D; e++) begin
+      need_line[e] = valid_q[e] & !drop_q[e] & logged_q[e] & !pushed_q[e] & (!partial_q[e] | pre_ok_q[e]) & !job_busy_q[e];
+      need_rollback[e] = valid_q[e] & rollback_q[e] & !rollback_pushed_q[e] & !job_busy_q[e];
+    end
+    need_job = need_line | need_rollback;
+    job_found = |need_job;
+    job_pick = '0;
+    for (int e = D - 1; e >= 0; e--) begin
+      if (need_job[e]) begin
+        job_pick = ENTRY_BITS'(e);
+      end
+    end
+  end
+
+  // Launch a read only when its result will have a place
+  assign job_room = (32'(result_count) + 32'(read_valid_q) - 32'(result_pop)) <= 1;
+  assign log_read_valid = job_valid_q & job_room & !mem_reset;
+  assign log_read_entry = job_entry_q;
+  assign job_take = log_read_valid & log_read_grant;
+
+  always_ff @(posedge clk) begin
+    if (reset || mem_reset) begin
+      job_valid_q <= 1'b0;
+    end else if (!job_valid_q || job_take || release_now[job_entry_q]) begin
+      job_valid_q <= job_found & !classify_any;
+    end
+    if (!job_valid_q || job_take || release_now[job_entry_q]) begin
+      job_entry_q <= job_pick;
+      job_rollback_q <= need_rollback[job_pick];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || mem_reset) begin
+      read_valid_q <= 1'b0;
+    end else begin
+      read_valid_q <= job_take & !release_now[job_entry_q];
+    end
+    read_entry_q <= job_entry_q;
+    read_rollback_q <= job_rollback_q;
+    read_addr_q <= line_q[job_entry_q];
+    if (job_rollback_q) begin
+      read_poison_q <= pre_poison_q[job_entry_q];
+    end else begin
+      read_poison_q <= poison_q[job_entry_q] | (partial_q[job_entry_q] & pre_poison_q[job_entry_q]);
+    end
+  end
+
+  // Merge the read and queue the result
+  logic [RESULT_DEPTH-1:0] result_valid_q;
+  logic [RESULT_DEPTH-1:0][ENTRY_BITS-1:0] result_entry_q;
+  logic [RESULT_DEPTH-1:0] result_rollback_q;
+  logic [RESULT_DEPTH-1:0][DATA_BITS-1:0] result_data_q;
+  logic [RESULT_DEPTH-1:0][LINE_BITS-1:0] result_addr_q;
+  logic [RESULT_DEPTH-1:0] result_poison_q;
+  logic [RESULT_DEPTH-1:0] result_load;
+  logic [RESULT_DEPTH-1:0] result_valid_d;
+  logic result_shift;
+  logic result_kill;
+  logic result_ok;
+
+  assign merge_rollback = read_rollback_q;
+  assign result_count = 2'(result_valid_q[0]) + 2'(result_valid_q[1]);
+
+  always_comb begin
+    result_valid_d = result_valid_q;
+    result_load = '0;
+    result_shift = 1'b0;
+    if (result_pop || result_kill) begin
+      result_valid_d[0] = result_valid_q[1];
+      result_valid_d[1] = 1'b0;
+      result_load[0] = result_valid_q[1];
+      result_shift = result_valid_q[1];
+    end
+    if (read_valid_q && !release_now[read_entry_q]) begin
+      if (!result_valid_d[0]) begin
+        result_valid_d[0] = 1'b1;
+        result_load[0] = 1'b1;
+        result_shift = 1'b0;
+      end else begin
+        result_valid_d[1] = 1'b1;
+        result_load[1] = 1'b1;
+      end
+    end
+    if (result_valid_q[1] && !result_shift && release_now[result_entry_q[1]]) begin
+      result_valid_d[1] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || mem_reset) begin
+      result_valid_q <= '0;
+    end else begin
+      result_valid_q <= result_valid_d;
+    end
+  end
+
+  for (genvar r = 0; r < RESULT_DEPTH; r++) begin : g_result
+    logic result_clock;
+    logic shift;
+
+    assign shift = (r == 0) && result_shift;
+
+    hfu_clock_gate u_result_gate (
+      .clk_in     (clk),
+      .enable     (result_load[r]),
+      .test_enable(scan_en),
+      .clk_out    (result_clock)
+    );
+
+    always_ff @(posedge result_clock) begin
+      if (shift) begin
+        result_entry_q[r] <= result_entry_q[1];
+        result_rollback_q[r] <= result_rollback_q[1];
+        result_data_q[r] <= result_data_q[1];
+        result_addr_q[r] <= result_addr_q[1];
+        result_poison_q[r] <= result_poison_q[1];
+      end else begin
+        result_entry_q[r] <= read_entry_q;
+        result_rollback_q[r] <= read_rollback_q;
+        result_data_q[r] <= merged_line;
+        result_addr_q[r] <= read_addr_q;
+        result_poison_q[r] <= read_poison_q;
+      end
+    end
+  end
+
+  // Check the oldest result against its entry
+  // An entry can be dropped or released while its read is in flight, so
+  // the result goes to the media only if the entry still wants it.
+  logic [ENTRY_BITS-1:0] result_entry;
+
+  assign result_entry = result_entry_q[0];
+  assign result_ok = result_rollback_q[0] ? (valid_q[result_entry] & rollback_q[result_entry] & !rollback_pushed_q[result_entry])
+                                          : (valid_q[result_entry] & !drop_q[result_entry] & !pushed_q[result_entry]);
+  assign result_kill = result_valid_q[0] & (!result_ok | release_now[result_entry]);
+
+  // Arbitrate the write queue
+  // The result and a fresh line take turns when both wait. A fresh line that
+  // loses is already in the log and comes back as a read job.
+  logic prefer_result_q;
+  logic result_wants;
+  logic direct_wants;
+  logic push_open;
+  logic push_direct;
+  logic push_result;
+  logic [ENTRY_BITS-1:0] direct_entry;
+  logic [ENTRY_BITS-1:0] push_entry;
+
+  assign push_open = wr_push_ready & !mem_reset & !classify_any;
+  assign result_wants = result_valid_q[0] & !result_kill;
+  assign direct_wants = direct_any;
+  assign push_result = push_open & result_wants & (prefer_result_q | !direct_wants);
+  assign push_direct = push_open & direct_wants & !push_result;
+  assign result_pop = push_result;
+  assign direct_entry = line_entry[direct_head];
+  assign push_entry = push_direct ? direct_entry : result_entry;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prefer_result_q <= 1'b0;
+    end else if (result_wants && direct_wants && push_open) begin
+      prefer_result_q <= !prefer_result_q;
+    end
+  end
+
+  assign wr_push = push_direct | push_result;
+  assign wr_push_addr = push_direct ? line_addr[direct_head] : result_addr_q[0];
+  assign wr_push_data = push_direct ? line_data[direct_head] : result_data_q[0];
+  assign wr_push_poison = push_direct ? line_poison[direct_head] : result_poison_q[0];
+
+  // Record the order of the write queue
+  logic [RING_DEPTH-1:0][ENTRY_BITS-1:0] ring_entry_q;
+  logic [RING_DEPTH-1:0] ring_rollback_q;
+  logic [RING_BITS-1:0] ring_write_q;
+  logic [RING_BITS-1:0] ring_read_q;
+  logic [RING_BITS:0] ring_count_q;
+  logic [ENTRY_BITS-1:0] retire_entry;
+  logic [1:0] retire_head;
+  logic retire_rollback;
+  logic push_is_rollback;
+
+  assign push_is_rollback = push_result & result_rollback_q[0];
+
+  always_ff @(posedge clk) begin
+    if (reset || mem_reset) begin
+      ring_write_q <= '0;
+      ring_read_q <= '0;
+      ring_count_q <= '0;
+    end else begin
+      ring_write_q <= ring_write_q + RING_BITS'(wr_push);
+      ring_read_q <= ring_read_q + RING_BITS'(wr_retired);
+      ring_count_q <= ring_count_q + (RING_BITS + 1)'(wr_push) - (RING_BITS + 1)'(wr_retired);
+    end
+    if (wr_push) begin
+      ring_entry_q[ring_write_q] <= push_entry;
+      ring_rollback_q[ring_write_q] <= push_is_rollback;
+    end
+  end
+
+  assign retire_entry = ring_entry_q[ring_read_q];
+  assign retire_head = 2'(int'(retire_entry) / POOL);
+  assign retire_rollback = ring_rollback_q[ring_read_q];
+
+  // Pick a pre-image read
+  logic [D-1:0] pre_eligible;
+  logic pre_found;
+  logic [ENTRY_BITS-1:0] pre_pick;
+  logic pre_sel_valid_q;
+  logic [ENTRY_BITS-1:0] pre_sel_entry_q;
+  logic [LINE_BITS-1:0] pre_sel_line_q;
+  logic pre_push;
+
+  always_comb begin
+    pre_eligible = pre_request_q & valid_q & ~drop_q;
+    pre_found = |pre_eligible;
+    pre_pick = '0;
+    for (int e = D - 1; e >= 0; e--) begin
+      if (pre_eligible[e]) begin
+        pre_pick = ENTRY_BITS'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || mem_reset) begin
+      pre_sel_valid_q <= 1'b0;
+    end else if (!pre_sel_valid_q || pre_push || release_now[pre_sel_entry_q] || drop_d[pre_sel_entry_q]) begin
+      pre_sel_valid_q <= pre_found & !classify_any;
+    end
+    if (!pre_sel_valid_q || pre_push || release_now[pre_sel_entry_q] || drop_d[pre_sel_entry_q]) begin
+      pre_sel_entry_q <= pre_pick;
+      pre_sel_line_q <= line_q[pre_pick];
+    end
+  end
+
+  // Arbitrate the read queue
+  // Head reads and the pre-image read take turns in a fixed rotation.
+  localparam int RD_SOURCES = HEADS + 1;
+
+  logic [RD_SOURCES-1:0] rd_request;
+  logic [RD_SOURCES-1:0] rd_grant;
+  logic [2:0] rd_last_q;
+  logic rd_open;
+
+  assign rd_open = rd_push_ready & !read_hold & !mem_reset & !classify_any;
+  assign rd_request = {pre_sel_valid_q, read_valid};
+
+  always_comb begin
+    logic [2:0] source;
+    rd_grant = '0;
+    for (int step = RD_SOURCES; step >= 1; step--) begin
+      source = 3'((int'(rd_last_q) + step) % RD_SOURCES);
+      if (rd_open && rd_request[source]) begin
+        rd_grant = '0;
+        rd_grant[source] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < RD_SOURCES; source++) begin
+      if (reset) begin
+        rd_last_q <= 3'(RD_SOURCES - 1);
+      end else if (rd_grant[source]) begin
+        rd_last_q <= 3'(source);
+      end
+    end
+  end
+
+  assign read_take = rd_grant[HEADS-1:0];
+  assign pre_push = rd_grant[HEADS];
+  assign rd_push = |rd_grant;
+
+  always_comb begin
+    rd_push_addr = pre_sel_line_q;
+    rd_push_tag = {1'b1, (MEDIA_TAG_BITS - 1 - ENTRY_BITS)'(0), pre_sel_entry_q};
+    for (int h = 0; h < HEADS; h++) begin
+      if (rd_grant[h]) begin
+        rd_push_addr = read_line[h];
+        rd_push_tag = {1'b0, 2'(h), read_index[h]};
+      end
+    end
+  end
+
+  // Accept pre-image responses
+  logic pre_accept;
+  logic pre_discard;
+
+  assign pre_accept = pre_valid & !mem_reset & valid_q[pre_entry] & pre_wait_q[pre_entry] & !drop_q[pre_entry];
+  assign pre_discard = pre_valid & !mem_reset & valid_q[pre_entry] & pre_wait_q[pre_entry] & drop_q[pre_entry];
+  assign pre_write_valid = pre_accept;
+  assign pre_write_entry = pre_entry;
+  assign pre_write_data = pre_data;
+
+  // Release entries
+  // An entry is freed when its last write copy is taken, when it is dropped
+  // with no pre-image read outstanding, or when its pre-image response is
+  // discarded. A memory reset ends every wait for a pre-image.
+  logic [D-1:0] rollback_at_fence;
+
+  always_comb begin
+    release_now = '0;
+    for (int h = 0; h < HEADS; h++) begin
+      if (wr_admit[h] && !accept[h]) begin
+        release_now[wr_entry[h]] = 1'b1;
+      end
+    end
+    if (pre_discard) begin
+      release_now[pre_entry] = 1'b1;
+    end
+    for (int e = 0; e < D; e++) begin
+      rollback_at_fence[e] = classify[e / POOL] & valid_q[e] & partial_q[e] & (!beats_q[e] | poison_q[e]);
+    end
+    if (wr_retired && (retire_rollback || !(rollback_q[retire_entry] || rollback_at_fence[retire_entry]))) begin
+      release_now[retire_entry] = 1'b1;
+    end
+    for (int e = 0; e < D; e++) begin
+      if (classify[e / POOL] && valid_q[e]) begin
+        if (rollback_at_fence[e] && !pushed_q[e] && !(pre_wait_q[e] && !(pre_discard && pre_entry == ENTRY_BITS'(e)))) begin
+          release_now[e] = 1'b1;
+        end
+        if (!partial_q[e] && !beats_q[e]) begin
+          release_now[e] = 1'b1;
+        end
+      end
+      if (mem_reset && valid_q[e] && drop_q[e]) begin
+        release_now[e] = 1'b1;
+      end
+    end
+  end
+
+  // Next entry state
+  always_comb begin
+    valid_d = valid_q;
+    beats_d = beats_q;
+    poison_d = poison_q;
+    logged_d = logged_q;
+    pre_request_d = pre_request_q;
+    pre_wait_d = pre_wait_q;
+    pre_ok_d = pre_ok_q;
+    pre_poison_d = pre_poison_q;
+    pushed_d = pushed_q;
+    rollback_d = rollback_q;
+    rollback_pushed_d = rollback_pushed_q;
+    drop_d = drop_q;
+    no_ndr_d = no_ndr_q;
+    job_busy_d = job_busy_q;
+
+    // Allocate on admission
+    for (int h = 0; h < HEADS; h++) begin
+      if (wr_admit[h]) begin
+        if (accept[h]) begin
+          valid_d[wr_entry[h]] = 1'b1;
+          beats_d[wr_entry[h]] = 1'b0;
+          poison_d[wr_entry[h]] = 1'b0;
+          logged_d[wr_entry[h]] = 1'b0;
+          pre_request_d[wr_entry[h]] = wr_partial[h];
+          pre_wait_d[wr_entry[h]] = 1'b0;
+          pre_ok_d[wr_entry[h]] = 1'b0;
+          pre_poison_d[wr_entry[h]] = 1'b0;
+          pushed_d[wr_entry[h]] = 1'b0;
+          rollback_d[wr_entry[h]] = 1'b0;
+          rollback_pushed_d[wr_entry[h]] = 1'b0;
+          drop_d[wr_entry[h]] = 1'b0;
+          no_ndr_d[wr_entry[h]] = 1'b0;
+          job_busy_d[wr_entry[h]] = 1'b0;
+        end
+      end
+    end
+
+    // Record beats
+    for (int h = 0; h < HEADS; h++) begin
+      if (beat_valid[h] && accept[h]) begin
+        if (beat_poison[h]) begin
+          poison_d[beat_entry[h]] = 1'b1;
+        end
+        if (beat_last[h]) begin
+          beats_d[beat_entry[h]] = 1'b1;
+        end
+      end
+    end
+
+    // Record log writes and pushes
+    for (int h = 0; h < HEADS; h++) begin
+      if (line_done[h]) begin
+        logged_d[line_entry[h]] = 1'b1;
+      end
+    end
+    if (push_direct) begin
+      pushed_d[direct_entry] = 1'b1;
+    end
+    if (push_result && !result_rollback_q[0]) begin
+      pushed_d[result_entry] = 1'b1;
+    end
+    if (push_is_rollback) begin
+      rollback_pushed_d[result_entry] = 1'b1;
+    end
+    if (!job_valid_q || job_take || release_now[job_entry_q]) begin
+      if (job_found && !classify_any && !mem_reset) begin
+        job_busy_d[job_pick] = 1'b1;
+      end
+    end
+    if (result_pop || result_kill) begin
+      job_busy_d[result_entry] = 1'b0;
+    end
+
+    // Record pre-image reads and responses
+    if ((!pre_sel_valid_q || pre_push) && pre_found && !classify_any && !mem_reset) begin
+      pre_request_d[pre_pick] = 1'b0;
+    end
+    if (pre_push) begin
+      pre_wait_d[pre_sel_entry_q] = 1'b1;
+    end
+    if (pre_accept) begin
+      pre_wait_d[pre_entry] = 1'b0;
+      pre_ok_d[pre_entry] = 1'b1;
+      pre_poison_d[pre_entry] = pre_poison;
+    end
+    if (pre_discard) begin
+      pre_wait_d[pre_entry] = 1'b0;
+    end
+
+    // Classify the writes of a newly fenced head
+    for (int e = 0; e < D; e++) begin
+      if (classify[e / POOL] && valid_q[e]) begin
+        no_ndr_d[e] = 1'b1;
+        if (partial_q[e] && (!beats_q[e] || poison_q[e])) begin
+          if (pushed_q[e]) begin
+            rollback_d[e] = 1'b1;
+          end else begin
+            drop_d[e] = 1'b1;
+            pre_request_d[e] = 1'b0;
+          end
+        end else if (!partial_q[e] && !beats_q[e]) begin
+          drop_d[e] = 1'b1;
+        end
+      end
+    end
+
+    // Replay after a memory reset
+    // Every write not yet taken is pushed again from the log, every pre-image
+    // still missing is read again, and a dropped write no longer waits for a
+    // response that cannot come.
+    if (mem_reset) begin
+      for (int e = 0; e < D; e++) begin
+        if (valid_q[e] && !rollback_q[e]) begin
+          pushed_d[e] = 1'b0;
+        end
+        rollback_pushed_d[e] = 1'b0;
+        job_busy_d[e] = 1'b0;
+        if (valid_q[e] && partial_q[e] && !drop_q[e] && !pre_ok_q[e]) begin
+          pre_request_d[e] = 1'b1;
+          pre_wait_d[e] = 1'b0;
+        end
+        if (valid_q[e] && drop_q[e]) begin
+          pre_wait_d[e] = 1'b0;
+        end
+      end
+    end
+
+    // Release
+    valid_d = valid_d & ~release_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_q <= '0;
+      pre_request_q <= '0;
+      pre_wait_q <= '0;
+      job_busy_q <= '0;
+      release_entry <= '0;
+    end else begin
+      valid_q <= valid_d;
+      pre_request_q <= pre_request_d & valid_d;
+      pre_wait_q <= pre_wait_d & valid_d;
+      job_busy_q <= job_busy_d & valid_d;
+      release_entry <= release_now;
+    end
+    beats_q <= beats_d;
+    poison_q <= poison_d;
+    logged_q <= logged_d;
+    pre_ok_q <= pre_ok_d;
+    pre_poison_q <= pre_poison_d;
+    pushed_q <= pushed_d;
+    rollback_q <= rollback_d;
+    rollback_pushed_q <= rollback_pushed_d;
+    drop_q <= drop_d;
+    no_ndr_q <= no_ndr_d;
+    partial_q <= partial_d;
+  end
+
+  // Capture header fields on admission
+  always_comb begin
+    partial_d = partial_q;
+    for (int h = 0; h < HEADS; h++) begin
+      if (wr_admit[h]) begin
+        partial_d[wr_entry[h]] = wr_partial[h];
+      end
+    end
+  end
+
+  for (genvar e = 0; e < D; e++) begin : g_header
+    localparam int OWNER = e / POOL;
+    logic header_load;
+
+    assign header_load = wr_admit[OWNER] && wr_entry[OWNER] == ENTRY_BITS'(e);
+
+    always_ff @(posedge clk) begin
+      if (header_load) begin
+        tag_q[e] <= wr_tag[OWNER];
+        line_q[e] <= wr_line[OWNER];
+      end
+    end
+  end
+
+  // Send Cmp for a taken write
+  // Every write resolved without NDR belongs to a fenced head, and the head
+  // clears its own reservations while fenced, so no unreserve is sent.
+  logic retire_cmp;
+
+  assign retire_cmp = wr_retired & !retire_rollback & release_now[retire_entry] & !no_ndr_q[retire_entry] & !classify[retire_head];
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < HEADS; h++) begin
+      if (reset) begin
+        cmp_push[h] <= 1'b0;
+      end else begin
+        cmp_push[h] <= retire_cmp && retire_head == 2'(h);
+      end
+      cmp_tag[h] <= tag_q[retire_entry];
+    end
+  end
+
+  assign ndr_unreserve = '0;
+
+  // Check entry bookkeeping against the tracker
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      release_of_free_entry: assert ((release_entry & ~entry_valid) == '0);
+      ring_overflow: assert (ring_count_q < (RING_BITS + 1)'(RING_DEPTH) || !wr_push);
+      retire_without_push: assert (!wr_retired || ring_count_q != '0);
+    end
+  end
+
+endmodule

@@ -1,0 +1,144 @@
+// Read-tag tracker of one head
+
+module hfu_readtag
+  import hfu_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic mem_reset,
+
+  // Admitted reads
+  input  logic rd_admit,
+  input  logic [TAG_BITS-1:0] rd_tag,
+  input  logic [LINE_BITS-1:0] rd_line,
+  output logic rd_space,
+
+  // Read request to the media queue
+  output logic read_valid,
+  output logic [READ_INDEX_BITS-1:0] read_index,
+  output logic [LINE_BITS-1:0] read_line,
+  input  logic read_take,
+
+  // Response lookup, which frees the index
+  input  logic lookup_valid,
+  input  logic [READ_INDEX_BITS-1:0] lookup_index,
+  output logic [TAG_BITS-1:0] lookup_tag
+);
+
+  localparam int ROW_WIDTH = 64;
+
+  logic [READ_TAGS-1:0] valid_q;
+  logic [READ_TAGS-1:0] need_q;
+  logic [READ_TAGS-1:0] free;
+  logic [READ_INDEX_BITS-1:0] free_index;
+  logic [READ_INDEX_BITS-1:0] need_index;
+  logic need_any;
+  logic fetch;
+  logic fetch_q;
+  logic [READ_INDEX_BITS-1:0] fetch_index_q;
+  logic request_q;
+  logic [READ_INDEX_BITS-1:0] request_index_q;
+  logic [LINE_BITS-1:0] request_line_q;
+  logic [ROW_WIDTH-1:0] row_write;
+  // Only the tag and line bits of a row are used.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ROW_WIDTH-1:0] row_read;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Find the lowest free and the lowest waiting index
+  always_comb begin
+    free = ~valid_q;
+    free_index = '0;
+    need_index = '0;
+    for (int i = READ_TAGS - 1; i >= 0; i--) begin
+      if (free[i]) begin
+        free_index = READ_INDEX_BITS'(i);
+      end
+      if (need_q[i]) begin
+        need_index = READ_INDEX_BITS'(i);
+      end
+    end
+    need_any = |need_q;
+  end
+
+  // Report room for the next admission
+  // The admission in flight takes one index, so two must be free while it lands.
+  assign rd_space = rd_admit ? |(free & (free - 1'b1)) : |free;
+
+  // Fetch the line of a waiting read when the lookup leaves the port free
+  assign fetch = need_any & !lookup_valid & !fetch_q & (!request_q | read_take) & !mem_reset;
+
+  always_ff @(posedge clk) begin
+    if (reset || mem_reset) begin
+      fetch_q <= 1'b0;
+      request_q <= 1'b0;
+    end else begin
+      fetch_q <= fetch;
+      if (fetch_q) begin
+        request_q <= 1'b1;
+      end else if (read_take) begin
+        request_q <= 1'b0;
+      end
+    end
+    if (fetch) begin
+      fetch_index_q <= need_index;
+    end
+    if (fetch_q) begin
+      request_index_q <= fetch_index_q;
+      request_line_q <= row_read[TAG_BITS +: LINE_BITS];
+    end
+  end
+
+  assign read_valid = request_q;
+  assign read_index = request_index_q;
+  assign read_line = request_line_q;
+
+  // Allocate, issue and free indices
+  // A memory reset loses every read that was not answered, so all
+  // outstanding indices are issued again after it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_q <= '0;
+      need_q <= '0;
+    end else begin
+      for (int i = 0; i < READ_TAGS; i++) begin
+        if (rd_admit && free_index == READ_INDEX_BITS'(i)) begin
+          valid_q[i] <= 1'b1;
+          need_q[i] <= 1'b1;
+        end else if (lookup_valid && lookup_index == READ_INDEX_BITS'(i)) begin
+          valid_q[i] <= 1'b0;
+          need_q[i] <= 1'b0;
+        end else if (mem_reset) begin
+          need_q[i] <= valid_q[i];
+        end else if (fetch && need_index == READ_INDEX_BITS'(i)) begin
+          need_q[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Tag and line of each outstanding read
+  assign row_write = ROW_WIDTH'({rd_line, rd_tag});
+
+  hfu_rf_128x64 tags (
+    .clk          (clk),
+    .write_enable (rd_admit),
+    .write_address(free_index),
+    .write_data   (row_write),
+    .write_mask   ({ROW_WIDTH{1'b1}}),
+    .read_enable  (lookup_valid | fetch),
+    .read_address (lookup_valid ? lookup_index : need_index),
+    .read_data    (row_read)
+  );
+
+  assign lookup_tag = row_read[TAG_BITS-1:0];
+
+  // Check the index bookkeeping
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      admit_without_space: assert (!rd_admit || free != '0);
+      lookup_of_free_index: assert (!lookup_valid || valid_q[lookup_index]);
+    end
+  end
+
+endmodule

@@ -1,0 +1,120 @@
+// Media response routing
+
+module hfu_route
+  import hfu_pkg::*;
+#(
+  parameter int TRACKER_DEPTH = 128,
+  localparam int ENTRY_BITS = $clog2(TRACKER_DEPTH)
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+  input  logic mem_reset,
+  input  logic [HEADS-1:0] fence,
+
+  // Response head of the media queue
+  input  logic rsp_valid,
+  input  logic [MEDIA_TAG_BITS-1:0] rsp_tag,
+  input  logic [DATA_BITS-1:0] rsp_data,
+  input  logic rsp_poison,
+  output logic rsp_pop,
+
+  // Read-tag lookup
+  output logic [HEADS-1:0] lookup_valid,
+  output logic [HEADS-1:0][READ_INDEX_BITS-1:0] lookup_index,
+  input  logic [HEADS-1:0][TAG_BITS-1:0] lookup_tag,
+
+  // DRS queues of the heads
+  input  logic [HEADS-1:0] drs_space,
+  output logic [HEADS-1:0] drs_push,
+  output logic [HEADS-1:0][TAG_BITS-1:0] drs_tag,
+  output logic [DATA_BITS-1:0] drs_data,
+  output logic drs_poison,
+
+  // Pre-images to the write log
+  output logic pre_valid,
+  output logic [ENTRY_BITS-1:0] pre_entry,
+  output logic [DATA_BITS-1:0] pre_data,
+  output logic pre_poison
+);
+
+  logic is_pre;
+  logic [1:0] head;
+  logic [READ_INDEX_BITS-1:0] index;
+  logic discard;
+  logic stage_valid_q;
+  logic stage_pre_q;
+  logic stage_discard_q;
+  logic [1:0] stage_head_q;
+  logic [ENTRY_BITS-1:0] stage_entry_q;
+  logic stage_poison_q;
+  logic [DATA_BITS-1:0] stage_data_q;
+  logic [HEADS-1:0] head_busy;
+  logic data_clock;
+
+  // Decode the media tag
+  assign is_pre = rsp_tag[MEDIA_TAG_BITS-1];
+  assign head = rsp_tag[READ_INDEX_BITS +: 2];
+  assign index = rsp_tag[READ_INDEX_BITS-1:0];
+  assign discard = !is_pre & fence[head];
+
+  // Pop a response when its destination can take it
+  // A read response waits for room in its head's DRS queue, counting the
+  // line still in the stage, which the queue has not yet counted. Pre-images
+  // and a fenced head's responses never wait.
+  for (genvar h = 0; h < HEADS; h++) begin : g_busy
+    assign head_busy[h] = stage_valid_q & !stage_pre_q & !stage_discard_q & (stage_head_q == 2'(h));
+  end
+
+  assign rsp_pop = rsp_valid & !mem_reset & (is_pre | discard | (drs_space[head] & !head_busy[head]));
+
+  for (genvar h = 0; h < HEADS; h++) begin : g_lookup
+    assign lookup_valid[h] = rsp_pop & !is_pre & (head == 2'(h));
+    assign lookup_index[h] = index;
+  end
+
+  // Hold the response for one cycle while its tag is looked up
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid_q <= 1'b0;
+    end else begin
+      stage_valid_q <= rsp_pop;
+    end
+    if (rsp_pop) begin
+      stage_pre_q <= is_pre;
+      stage_discard_q <= discard;
+      stage_head_q <= head;
+      stage_entry_q <= rsp_tag[ENTRY_BITS-1:0];
+      stage_poison_q <= rsp_poison;
+    end
+  end
+
+  hfu_clock_gate u_data_gate (
+    .clk_in     (clk),
+    .enable     (rsp_pop),
+    .test_enable(scan_en),
+    .clk_out    (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    stage_data_q <= rsp_data;
+  end
+
+  // Deliver read data
+  for (genvar h = 0; h < HEADS; h++) begin : g_drs
+    assign drs_push[h] = head_busy[h];
+    assign drs_tag[h] = lookup_tag[h];
+  end
+
+  assign drs_data = stage_data_q;
+  assign drs_poison = stage_poison_q;
+
+  // Deliver pre-images
+  // A pre-image still in the stage when the memory domain resets is dropped,
+  // because its read is issued again.
+  assign pre_valid = stage_valid_q & stage_pre_q & !mem_reset;
+  assign pre_entry = stage_entry_q;
+  assign pre_data = stage_data_q;
+  assign pre_poison = stage_poison_q;
+
+endmodule
