@@ -1,0 +1,705 @@
+// Host head port
+
+module hfu_head #(
+  parameter int HEAD = 0,
+  parameter int TRACKER_DEPTH = 128,
+  localparam int ENTRY_BITS = $clog2(TRACKER_DEPTH)
+) (
+  input  logic                  clk_core,
+  input  logic                  reset,
+  input  logic                  scan_en,
+
+  input  logic                  req_valid,
+  output logic                  req_ready,
+  input  logic [3:0]            req_opcode,
+  input  logic [15:0]           req_tag,
+  input  logic [29:0]           req_addr,
+
+  input  logic                  rwd_valid,
+  output logic                  rwd_ready,
+  input  logic [3:0]            rwd_opcode,
+  input  logic [15:0]           rwd_tag,
+  input  logic [29:0]           rwd_addr,
+  input  logic [255:0]          rwd_data,
+  input  logic [31:0]           rwd_be,
+  input  logic                  rwd_poison,
+  input  logic                  rwd_last,
+
+  output logic                  ndr_valid,
+  input  logic                  ndr_ready,
+  output logic [2:0]            ndr_opcode,
+  output logic [15:0]           ndr_tag,
+
+  output logic                  drs_valid,
+  input  logic                  drs_ready,
+  output logic [15:0]           drs_tag,
+  output logic [255:0]          drs_data,
+  output logic                  drs_poison,
+  output logic                  drs_last,
+
+  input  logic                  link_down,
+
+  input  logic [255:0]          owned,
+  output logic                  fence,
+  input  logic                  fence_release,
+
+  output logic                  search_valid,
+  output logic                  search_new,
+  output logic                  search_write,
+  output logic [29:0]           search_line,
+  output logic                  search_ready,
+  input  logic                  hit,
+  input  logic                  grant,
+  input  logic [ENTRY_BITS-1:0] grant_entry,
+
+  output logic                  rd_admit,
+  output logic [15:0]           rd_tag,
+  output logic [29:0]           rd_line,
+  input  logic                  rd_space,
+
+  output logic                  wr_admit,
+  output logic [ENTRY_BITS-1:0] wr_entry,
+  output logic [15:0]           wr_tag,
+  output logic [29:0]           wr_line,
+  output logic                  wr_partial,
+  output logic                  beat_valid,
+  output logic [ENTRY_BITS-1:0] beat_entry,
+  output logic                  beat_last,
+  output logic [255:0]          beat_data,
+  output logic [31:0]           beat_be,
+  output logic                  beat_poison,
+
+  input  logic                  cmp_push,
+  input  logic [15:0]           cmp_tag,
+  input  logic                  ndr_unreserve,
+
+  input  logic                  drs_push,
+  input  logic [15:0]           drs_push_tag,
+  input  logic [511:0]          drs_push_data,
+  input  logic                  drs_push_poison,
+  output logic                  drs_space
+);
+
+  localparam int SKID_DEPTH = 3;
+  localparam int NDR_DEPTH = 32;
+  localparam int DRS_DEPTH = 2;
+  localparam int POOL_SIZE = TRACKER_DEPTH / 4;
+
+  localparam logic [3:0] REQ_MEM_RD = 4'h1;
+  localparam logic [3:0] REQ_MEM_RD_DATA = 4'h2;
+  localparam logic [3:0] RWD_MEM_WR = 4'h1;
+  localparam logic [3:0] RWD_MEM_WR_PTL = 4'h2;
+  localparam logic [2:0] NDR_CMP = 3'h0;
+  localparam logic [2:0] NDR_ERROR = 3'h7;
+
+  typedef struct packed {
+    logic [3:0]  opcode;
+    logic [15:0] tag;
+    logic [29:0] line;
+  } header_t;
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic [31:0]  be;
+    logic         poison;
+    logic         last;
+  } payload_t;
+
+  typedef struct packed {
+    header_t  header;
+    payload_t payload;
+  } beat_t;
+
+  typedef struct packed {
+    logic [2:0]  opcode;
+    logic [15:0] tag;
+  } ndr_t;
+
+  typedef struct packed {
+    logic [15:0]  tag;
+    logic         poison;
+    logic         reject;
+    logic [511:0] data;
+  } line_t;
+
+  // Link-down pin register and fence
+  // The fence is kept in three copies: one at the pins, one beside the
+  // tracker for admission and one for the other units.
+  logic link_down_q;
+  logic fence_q;
+  logic fence_admit_q;
+  logic fence_gate_q;
+  logic release_seen_q;
+  logic head_idle;
+  logic fence_clear;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      link_down_q <= 1'b0;
+    end else begin
+      link_down_q <= link_down;
+    end
+  end
+
+  assign fence_clear = fence_q & release_seen_q & !link_down_q & head_idle;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      fence_q <= 1'b0;
+      fence_admit_q <= 1'b0;
+      fence_gate_q <= 1'b0;
+      release_seen_q <= 1'b0;
+    end else begin
+      if (link_down_q) begin
+        fence_q <= 1'b1;
+        fence_admit_q <= 1'b1;
+        fence_gate_q <= 1'b1;
+      end else if (fence_clear) begin
+        fence_q <= 1'b0;
+        fence_admit_q <= 1'b0;
+        fence_gate_q <= 1'b0;
+      end
+      release_seen_q <= fence_q & !fence_clear & (release_seen_q | fence_release);
+    end
+  end
+
+  assign fence = fence_q;
+
+  // Req pin register
+  logic    req_ready_q;
+  logic    req_pin_valid;
+  header_t req_pin;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      req_pin_valid <= 1'b0;
+    end else begin
+      req_pin_valid <= req_valid & req_ready_q;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    req_pin <= '{opcode: req_opcode, tag: req_tag, line: req_addr};
+  end
+
+  // RwD pin register
+  logic  rwd_ready_q;
+  logic  rwd_pin_valid;
+  beat_t rwd_pin;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      rwd_pin_valid <= 1'b0;
+    end else begin
+      rwd_pin_valid <= rwd_valid & rwd_ready_q;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    rwd_pin.header <= '{opcode: rwd_opcode, tag: rwd_tag, line: rwd_addr};
+    rwd_pin.payload <= '{data: rwd_data, be: rwd_be, poison: rwd_poison, last: rwd_last};
+  end
+
+  // C1 candidate selection
+  logic    c1_valid;
+  logic    c1_rwd;
+  logic    c1_continue;
+  logic    c1_new;
+  header_t c1_header;
+  payload_t c1_payload;
+  logic    c1_leave;
+  logic    c1_load;
+  logic    lock_q;
+  logic    rwd_only;
+  logic    prefer_rwd_q;
+  logic    pick_rwd;
+  logic    next_valid;
+  logic    take_req;
+  logic    take_rwd;
+
+  logic [1:0] req_count;
+  logic [1:0] req_read_ptr;
+  logic [1:0] req_write_ptr;
+  header_t    req_skid [SKID_DEPTH];
+  logic       req_head_valid;
+  header_t    req_head;
+
+  logic [1:0] rwd_count;
+  logic [1:0] rwd_read_ptr;
+  logic [1:0] rwd_write_ptr;
+  beat_t      rwd_skid [SKID_DEPTH];
+  logic       rwd_head_valid;
+  beat_t      rwd_head;
+
+  assign req_head_valid = (req_count != 2'd0) | req_pin_valid;
+  assign req_head = (req_count != 2'd0) ? req_skid[req_read_ptr] : req_pin;
+  assign rwd_head_valid = (rwd_count != 2'd0) | rwd_pin_valid;
+  assign rwd_head = (rwd_count != 2'd0) ? rwd_skid[rwd_read_ptr] : rwd_pin;
+
+  // Once a write beat without last has left C1, only RwD beats follow until
+  // last, so a read can never sit between the two beats of an admitted write.
+  // While fenced, Req is flushed and RwD drains through C1.
+  assign rwd_only = fence_admit_q | ((c1_valid & c1_rwd) ? !c1_payload.last : lock_q);
+  assign pick_rwd = rwd_only | (rwd_head_valid & (!req_head_valid | prefer_rwd_q));
+  assign next_valid = pick_rwd ? rwd_head_valid : req_head_valid;
+  assign c1_load = !c1_valid | c1_leave;
+  assign take_rwd = c1_load & pick_rwd & rwd_head_valid;
+  assign take_req = c1_load & !pick_rwd & req_head_valid;
+
+  always_ff @(posedge clk_core) begin
+    if (reset || fence_clear) begin
+      lock_q <= 1'b0;
+    end else if (c1_valid && c1_rwd) begin
+      lock_q <= !c1_payload.last;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      prefer_rwd_q <= 1'b0;
+    end else if (c1_load && req_head_valid && rwd_head_valid && !rwd_only) begin
+      prefer_rwd_q <= !pick_rwd;
+    end
+  end
+
+  // Req skid buffer
+  // The pin register is written into the free row every cycle, and the
+  // pointer advances only when the request did not go straight to C1.
+  // This keeps the late grant off the row enables.
+  logic req_push;
+  logic req_pop;
+
+  assign req_push = req_pin_valid & !(take_req & (req_count == 2'd0)) & !fence_admit_q;
+  assign req_pop = take_req & (req_count != 2'd0);
+
+  for (genvar row = 0; row < SKID_DEPTH; row++) begin : g_req_skid
+    always_ff @(posedge clk_core) begin
+      if (req_pin_valid && req_write_ptr == 2'(row)) begin
+        req_skid[row] <= req_pin;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset || fence_admit_q) begin
+      req_count <= 2'd0;
+      req_read_ptr <= 2'd0;
+      req_write_ptr <= 2'd0;
+    end else begin
+      req_count <= req_count + 2'(req_push) - 2'(req_pop);
+      if (req_push) begin
+        req_write_ptr <= (req_write_ptr == 2'(SKID_DEPTH - 1)) ? 2'd0 : req_write_ptr + 2'd1;
+      end
+      if (req_pop) begin
+        req_read_ptr <= (req_read_ptr == 2'(SKID_DEPTH - 1)) ? 2'd0 : req_read_ptr + 2'd1;
+      end
+    end
+  end
+
+  // RwD skid buffer
+  logic rwd_push;
+  logic rwd_pop;
+
+  assign rwd_push = rwd_pin_valid & !(take_rwd & (rwd_count == 2'd0));
+  assign rwd_pop = take_rwd & (rwd_count != 2'd0);
+
+  for (genvar row = 0; row < SKID_DEPTH; row++) begin : g_rwd_skid
+    logic  row_clock;
+    beat_t row_value;
+
+    hfu_clock_gate u_gate (
+      .clk_in      (clk_core),
+      .enable      (rwd_pin_valid && rwd_write_ptr == 2'(row)),
+      .test_enable (scan_en),
+      .clk_out     (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      row_value <= rwd_pin;
+    end
+
+    assign rwd_skid[row] = row_value;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      rwd_count <= 2'd0;
+      rwd_read_ptr <= 2'd0;
+      rwd_write_ptr <= 2'd0;
+    end else begin
+      rwd_count <= rwd_count + 2'(rwd_push) - 2'(rwd_pop);
+      if (rwd_push) begin
+        rwd_write_ptr <= (rwd_write_ptr == 2'(SKID_DEPTH - 1)) ? 2'd0 : rwd_write_ptr + 2'd1;
+      end
+      if (rwd_pop) begin
+        rwd_read_ptr <= (rwd_read_ptr == 2'(SKID_DEPTH - 1)) ? 2'd0 : rwd_read_ptr + 2'd1;
+      end
+    end
+  end
+
+  // Registered ready
+  // Ready is low unless the skid buffer can still hold the pin register,
+  // a transfer in this cycle and one in the next with no request leaving.
+  always_ff @(posedge clk_core) begin
+    if (reset || fence_gate_q) begin
+      req_ready_q <= 1'b0;
+      rwd_ready_q <= 1'b0;
+    end else begin
+      req_ready_q <= (3'(req_count) + 3'(req_pin_valid) + 3'(req_ready_q)) <= 3'(SKID_DEPTH - 1);
+      rwd_ready_q <= (3'(rwd_count) + 3'(rwd_pin_valid) + 3'(rwd_ready_q)) <= 3'(SKID_DEPTH - 1);
+    end
+  end
+
+  assign req_ready = req_ready_q;
+  assign rwd_ready = rwd_ready_q;
+
+  // C1 register
+  logic c1_header_clock;
+  logic c1_payload_clock;
+
+  hfu_clock_gate u_c1_header_gate (
+    .clk_in      (clk_core),
+    .enable      (c1_load),
+    .test_enable (scan_en),
+    .clk_out     (c1_header_clock)
+  );
+
+  hfu_clock_gate u_c1_payload_gate (
+    .clk_in      (clk_core),
+    .enable      (take_rwd),
+    .test_enable (scan_en),
+    .clk_out     (c1_payload_clock)
+  );
+
+  always_ff @(posedge c1_header_clock) begin
+    c1_header <= pick_rwd ? rwd_head.header : req_head;
+  end
+
+  always_ff @(posedge c1_payload_clock) begin
+    c1_payload <= rwd_head.payload;
+  end
+
+  // Look up ownership one cycle ahead
+  // The bit is refreshed every cycle, so a request held in C1 sees an
+  // ownership change one cycle late. This keeps the 256-way select out of
+  // the search loop.
+  logic [7:0] next_extent;
+  logic       c1_owned_q;
+
+  assign next_extent = pick_rwd ? rwd_head.header.line[29:22] : req_head.line[29:22];
+
+  always_ff @(posedge clk_core) begin
+    c1_owned_q <= c1_load ? owned[next_extent] : owned[c1_header.line[29:22]];
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      c1_valid <= 1'b0;
+      c1_rwd <= 1'b0;
+      c1_continue <= 1'b0;
+      c1_new <= 1'b0;
+    end else begin
+      c1_new <= c1_load & next_valid;
+      if (c1_load) begin
+        c1_valid <= next_valid;
+        c1_rwd <= pick_rwd;
+        c1_continue <= pick_rwd & ((c1_valid & c1_rwd) ? !c1_payload.last : lock_q);
+      end
+    end
+  end
+
+  // Decode the request in C1
+  logic c1_first;
+  logic read_legal;
+  logic write_legal;
+  logic admissible_read;
+  logic admissible_write;
+  logic reject_read;
+  logic reject_write;
+  logic reject_read_go;
+  logic reject_write_go;
+  logic write_admitted_q;
+  logic [ENTRY_BITS-1:0] write_entry_q;
+  logic [5:0] reserved_q;
+  logic slot_free;
+  logic [1:0] drs_count;
+
+  assign c1_first = c1_valid & !c1_continue;
+  assign read_legal = (c1_header.opcode == REQ_MEM_RD) | (c1_header.opcode == REQ_MEM_RD_DATA);
+  assign write_legal = (c1_header.opcode == RWD_MEM_WR) | (c1_header.opcode == RWD_MEM_WR_PTL);
+  assign admissible_read = c1_first & !c1_rwd & read_legal & c1_owned_q & !fence_admit_q;
+  assign admissible_write = c1_first & c1_rwd & write_legal & c1_owned_q & !fence_admit_q;
+  assign reject_read = c1_first & !c1_rwd & !(read_legal & c1_owned_q) & !fence_admit_q;
+  assign reject_write = c1_first & c1_rwd & !(write_legal & c1_owned_q) & !fence_admit_q;
+  assign slot_free = reserved_q < 6'(NDR_DEPTH);
+  assign reject_read_go = reject_read & (drs_count < 2'(DRS_DEPTH));
+  assign reject_write_go = reject_write & slot_free;
+
+  // Search the tracker
+  assign search_valid = c1_first & !fence_admit_q;
+  assign search_new = c1_new;
+  assign search_write = admissible_write;
+  assign search_line = c1_header.line;
+  assign search_ready = (admissible_read & rd_space) | (admissible_write & slot_free);
+
+  // Leave C1
+  // A continuation beat never waits. While fenced every request leaves,
+  // and only the second beat of an admitted write goes on to the log.
+  assign c1_leave = c1_valid & (c1_continue | fence_admit_q | reject_read_go | reject_write_go | grant);
+
+  logic admit_read;
+  logic admit_write;
+
+  assign admit_read = grant & !c1_rwd;
+  assign admit_write = grant & c1_rwd;
+
+  always_ff @(posedge clk_core) begin
+    if (reset || fence_clear) begin
+      write_admitted_q <= 1'b0;
+    end else if (c1_first && c1_rwd) begin
+      write_admitted_q <= grant;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (c1_first && c1_rwd) begin
+      write_entry_q <= grant_entry;
+    end
+  end
+
+  // Registered admissions and beats
+  // Beat data is reloaded every cycle, so only the valid flops see the grant.
+  logic                  rd_admit_q;
+  logic                  wr_admit_q;
+  logic                  beat_valid_q;
+  logic [ENTRY_BITS-1:0] beat_entry_q;
+  logic [15:0]           admit_tag_q;
+  logic [29:0]           admit_line_q;
+  logic                  admit_partial_q;
+  payload_t              beat_payload_q;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      rd_admit_q <= 1'b0;
+      wr_admit_q <= 1'b0;
+      beat_valid_q <= 1'b0;
+    end else begin
+      rd_admit_q <= admit_read;
+      wr_admit_q <= admit_write;
+      beat_valid_q <= admit_write | (c1_valid & c1_continue & write_admitted_q);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    beat_entry_q <= c1_continue ? write_entry_q : grant_entry;
+    admit_tag_q <= c1_header.tag;
+    admit_line_q <= c1_header.line;
+    admit_partial_q <= c1_header.opcode == RWD_MEM_WR_PTL;
+    beat_payload_q <= c1_payload;
+  end
+
+  assign rd_admit = rd_admit_q;
+  assign rd_tag = admit_tag_q;
+  assign rd_line = admit_line_q;
+  assign wr_admit = wr_admit_q;
+  assign wr_entry = beat_entry_q;
+  assign wr_tag = admit_tag_q;
+  assign wr_line = admit_line_q;
+  assign wr_partial = admit_partial_q;
+  assign beat_valid = beat_valid_q;
+  assign beat_entry = beat_entry_q;
+  assign beat_last = beat_payload_q.last;
+  assign beat_data = beat_payload_q.data;
+  assign beat_be = beat_payload_q.be;
+  assign beat_poison = beat_payload_q.poison;
+
+  // NDR slot reservation
+  logic ndr_sent;
+  logic reserve;
+
+  assign reserve = admit_write | reject_write_go;
+
+  always_ff @(posedge clk_core) begin
+    if (reset || fence_gate_q) begin
+      reserved_q <= 6'd0;
+    end else begin
+      reserved_q <= reserved_q + 6'(reserve) - 6'(ndr_sent) - 6'(ndr_unreserve);
+    end
+  end
+
+  // NDR queue
+  // A Cmp and a reject can arrive in one cycle; the reject takes the row
+  // after the Cmp.
+  logic [4:0] ndr_read_ptr;
+  logic [4:0] ndr_write_ptr;
+  logic [5:0] ndr_count;
+  ndr_t       ndr_queue [NDR_DEPTH];
+  logic       cmp_accept;
+  logic       ndr_load;
+  logic       ndr_valid_q;
+  ndr_t       ndr_out_q;
+
+  assign cmp_accept = cmp_push & !fence_gate_q;
+  assign ndr_load = (ndr_count != 6'd0) & (!ndr_valid_q | ndr_ready) & !fence_gate_q;
+  assign ndr_sent = ndr_valid_q & ndr_ready;
+
+  for (genvar row = 0; row < NDR_DEPTH; row++) begin : g_ndr_row
+    always_ff @(posedge clk_core) begin
+      if (cmp_accept && ndr_write_ptr == 5'(row)) begin
+        ndr_queue[row] <= '{opcode: NDR_CMP, tag: cmp_tag};
+      end else if (reject_write_go && ndr_write_ptr + 5'(cmp_accept) == 5'(row)) begin
+        ndr_queue[row] <= '{opcode: NDR_ERROR, tag: c1_header.tag};
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset || fence_gate_q) begin
+      ndr_count <= 6'd0;
+      ndr_read_ptr <= 5'd0;
+      ndr_write_ptr <= 5'd0;
+    end else begin
+      ndr_count <= ndr_count + 6'(cmp_accept) + 6'(reject_write_go) - 6'(ndr_load);
+      ndr_write_ptr <= ndr_write_ptr + 5'(cmp_accept) + 5'(reject_write_go);
+      ndr_read_ptr <= ndr_read_ptr + 5'(ndr_load);
+    end
+  end
+
+  // NDR output register
+  always_ff @(posedge clk_core) begin
+    if (reset || fence_gate_q) begin
+      ndr_valid_q <= 1'b0;
+    end else begin
+      ndr_valid_q <= ndr_load | (ndr_valid_q & !ndr_ready);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (ndr_load) begin
+      ndr_out_q <= ndr_queue[ndr_read_ptr];
+    end
+  end
+
+  assign ndr_valid = ndr_valid_q;
+  assign ndr_opcode = ndr_out_q.opcode;
+  assign ndr_tag = ndr_out_q.tag;
+
+  // DRS line queue
+  // A reject row is marked instead of cleared, and its data is forced to
+  // zero on the way out, so the 512 row bits need no second write source.
+  logic       drs_read_ptr;
+  logic       drs_write_ptr;
+  line_t      drs_queue [DRS_DEPTH];
+  logic       line_accept;
+  logic       drs_load;
+  logic       drs_pop;
+  logic       drs_beat_q;
+  logic       drs_valid_q;
+  logic [15:0] drs_tag_q;
+  logic       drs_poison_q;
+  logic       drs_last_q;
+  logic [255:0] drs_data_q;
+  line_t      drs_head;
+
+  assign line_accept = drs_push & !fence_gate_q;
+
+  for (genvar row = 0; row < DRS_DEPTH; row++) begin : g_drs_row
+    logic  row_clock;
+    logic  row_line;
+    logic  row_reject;
+    line_t row_value;
+
+    assign row_line = line_accept & (drs_write_ptr == 1'(row));
+    assign row_reject = reject_read_go & ((drs_write_ptr ^ line_accept) == 1'(row));
+
+    hfu_clock_gate u_gate (
+      .clk_in      (clk_core),
+      .enable      (row_line | row_reject),
+      .test_enable (scan_en),
+      .clk_out     (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      row_value.tag <= row_line ? drs_push_tag : c1_header.tag;
+      row_value.poison <= row_line ? drs_push_poison : 1'b1;
+      row_value.reject <= !row_line;
+      row_value.data <= drs_push_data;
+    end
+
+    assign drs_queue[row] = row_value;
+  end
+
+  assign drs_head = drs_queue[drs_read_ptr];
+  assign drs_load = (drs_count != 2'd0) & (!drs_valid_q | drs_ready) & !fence_gate_q;
+  assign drs_pop = drs_load & drs_beat_q;
+
+  always_ff @(posedge clk_core) begin
+    if (reset || fence_gate_q) begin
+      drs_count <= 2'd0;
+      drs_read_ptr <= 1'b0;
+      drs_write_ptr <= 1'b0;
+      drs_beat_q <= 1'b0;
+    end else begin
+      drs_count <= drs_count + 2'(line_accept) + 2'(reject_read_go) - 2'(drs_pop);
+      drs_write_ptr <= drs_write_ptr ^ line_accept ^ reject_read_go;
+      drs_read_ptr <= drs_read_ptr ^ drs_pop;
+      if (drs_load) begin
+        drs_beat_q <= !drs_beat_q;
+      end
+    end
+  end
+
+  // Hold back the route while a reject waits, so the reject is not starved.
+  assign drs_space = fence_gate_q | (reject_read ? (drs_count == 2'd0) : (drs_count < 2'(DRS_DEPTH)));
+
+  // DRS output register
+  logic drs_data_clock;
+
+  hfu_clock_gate u_drs_data_gate (
+    .clk_in      (clk_core),
+    .enable      (drs_load),
+    .test_enable (scan_en),
+    .clk_out     (drs_data_clock)
+  );
+
+  always_ff @(posedge drs_data_clock) begin
+    drs_data_q <= (drs_beat_q ? drs_head.data[511:256] : drs_head.data[255:0]) & {256{!drs_head.reject}};
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (drs_load) begin
+      drs_tag_q <= drs_head.tag;
+      drs_poison_q <= drs_head.poison;
+      drs_last_q <= drs_beat_q;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset || fence_gate_q) begin
+      drs_valid_q <= 1'b0;
+    end else begin
+      drs_valid_q <= drs_load | (drs_valid_q & !drs_ready);
+    end
+  end
+
+  assign drs_valid = drs_valid_q;
+  assign drs_tag = drs_tag_q;
+  assign drs_data = drs_data_q;
+  assign drs_poison = drs_poison_q;
+  assign drs_last = drs_last_q;
+
+  // Idle check for fence release
+  assign head_idle = !req_pin_valid & !rwd_pin_valid & (req_count == 2'd0) & (rwd_count == 2'd0) & !c1_valid;
+
+  // Check the tracker and queue handshakes
+  always_ff @(posedge clk_core) begin
+    if (!reset) begin
+      grant_without_request: assert (!grant || (search_valid && search_ready && !hit));
+      entry_outside_pool: assert (!admit_write || (int'(grant_entry) >= HEAD * POOL_SIZE && int'(grant_entry) < (HEAD + 1) * POOL_SIZE));
+      reservation_underflow: assert (fence_gate_q || reserved_q + 6'(reserve) >= 6'(ndr_sent) + 6'(ndr_unreserve));
+      ndr_overflow: assert (ndr_count + 6'(cmp_accept) + 6'(reject_write_go) <= 6'(NDR_DEPTH) + 6'(ndr_load));
+      drs_overflow: assert (!line_accept || drs_space);
+    end
+  end
+
+endmodule
