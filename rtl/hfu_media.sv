@@ -84,10 +84,12 @@ module hfu_media (
   logic [4:0]               credit_owed;
   logic [4:0]               credit_owed_next;
   logic [9:0]               reads_outstanding;
-  logic                     core_reset_at_mem;
+  logic                     drop_request;
+  logic                     drop_request_at_mem;
+  logic                     drop_ack;
+  logic                     drop_ack_at_core;
   logic                     dropping;
   logic                     dropping_at_core;
-  logic                     hold_waiting;
 
   // Write queue
   hfu_async_fifo #(.WIDTH(WriteWidth)) u_write_fifo (
@@ -209,25 +211,33 @@ module hfu_media (
   // Track taken reads against a core reset
   // A core reset leaves the media side running. Reads already taken are
   // still answered, so they are counted and their responses dropped until
-  // the count reaches zero, and the core issues no read meanwhile.
-  hfu_sync #(.WIDTH(1)) u_core_reset_sync (
+  // the count reaches zero, and the core issues no read meanwhile. The core
+  // holds a drop request until the media side acknowledges it, so a reset
+  // shorter than a clk_mem cycle is not missed.
+  always_ff @(posedge clk_core) begin
+    drop_request <= reset_core | (drop_request & ~drop_ack_at_core);
+  end
+
+  hfu_sync #(.WIDTH(1)) u_drop_request_sync (
     .clk (clk_mem),
-    .d   (reset_core),
-    .q   (core_reset_at_mem)
+    .d   (drop_request),
+    .q   (drop_request_at_mem)
   );
 
   always_ff @(posedge clk_mem) begin
     if (reset_mem) begin
       reads_outstanding <= 10'd0;
       dropping <= 1'b0;
+      drop_ack <= 1'b0;
     end else begin
       reads_outstanding <= reads_outstanding + {9'd0, rd_take} - {9'd0, response_valid};
-      dropping <= core_reset_at_mem | (dropping & (reads_outstanding != 10'd0));
+      dropping <= drop_request_at_mem | (dropping & (reads_outstanding != 10'd0));
+      drop_ack <= drop_request_at_mem;
     end
   end
 
   // Drop responses that have nowhere to go
-  assign response_drop = response_valid & (dropping | core_reset_at_mem | ~rsp_push_ready);
+  assign response_drop = response_valid & (dropping | drop_request_at_mem | ~rsp_push_ready);
   assign rsp_push = response_valid & ~response_drop;
 
   // Return credits
@@ -265,17 +275,13 @@ module hfu_media (
   end
 
   // Hold reads in the core
-  hfu_sync #(.WIDTH(1)) u_dropping_sync (
+  hfu_sync #(.WIDTH(2)) u_dropping_sync (
     .clk (clk_core),
-    .d   (dropping),
-    .q   (dropping_at_core)
+    .d   ({dropping, drop_ack}),
+    .q   ({dropping_at_core, drop_ack_at_core})
   );
 
-  always_ff @(posedge clk_core) begin
-    hold_waiting <= reset_core | (hold_waiting & ~dropping_at_core);
-  end
-
-  assign read_hold = reset_core | hold_waiting | dropping_at_core;
+  assign read_hold = reset_core | drop_request | drop_ack_at_core | dropping_at_core;
 
   // Report the media side in reset
   assign mem_reset = wr_push_flush | rd_push_flush | rsp_pop_flush;
