@@ -1,0 +1,45 @@
+# Pin placement
+
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] {
+        lappend names [get_full_name $port]
+    }
+    return $names
+}
+
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set edge_gap 1.0
+
+# Heads on the north edge, west to east in head order
+set head_width [expr {$die_width / 4}]
+foreach head {0 1 2 3} {
+    set left [expr {$head * $head_width + $edge_gap}]
+    set right [expr {($head + 1) * $head_width - $edge_gap}]
+    set_io_pin_constraint -pin_names [port_names h${head}_*] -region top:$left-$right
+}
+
+# Media port on the south edge between the log banks
+set south_left [expr {$core_lx + $cluster_width}]
+set south_right [expr {$core_ux - $cluster_width}]
+set_io_pin_constraint -pin_names [port_names mem_*] -region bottom:$south_left-$south_right
+
+# Configuration port on the west edge above bank 0
+set side_bottom [expr {$bank_top + $macro_halo}]
+set side_top [expr {$die_height - $edge_gap}]
+set_io_pin_constraint -pin_names [port_names cfg_*] -region left:$side_bottom-$side_top
+
+# Test, scan and resets on the east edge above bank 1
+set test_ports [port_names {scan_* test_mode rst_*}]
+set_io_pin_constraint -pin_names $test_ports -region right:$side_bottom-$side_top
+
+# Clocks at the middle of their domains
+set side_middle [expr {($side_bottom + $side_top) / 2}]
+place_pin -pin_name clk_core -layer M5 -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
+place_pin -pin_name clk_mem -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+place_pin -pin_name clk_cfg -layer M4 -location [list 0 $side_middle] -force_to_die_boundary
+place_pin -pin_name clk_tst -layer M4 -location [list $die_width $side_middle] -force_to_die_boundary
+
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.0

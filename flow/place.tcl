@@ -1,0 +1,68 @@
+# Placement stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/config.tcl
+
+read_db $build_dir/floorplan/hfu.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+file mkdir $build_dir/place
+set place_density 0.65
+
+# Place once to order the scan chains
+global_placement -density $place_density
+
+# Stitch the chains and buffer scan_en
+source $flow_dir/scan_stitch.tcl
+
+# Place again for timing
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Free the scan_en tree for repair
+foreach inst [$block getInsts] {
+    if {[string match scan_en_l* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        [[$inst findITerm Y] getNet] setDoNotTouch 0
+    }
+}
+
+# Repair limits and setup on estimated wires
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Save the placement
+write_db $build_dir/place/hfu.odb
+write_def $build_dir/place/hfu.def
+
+# Report size and timing at the slow corner
+estimate_parasitics -placement
+set report [open $build_dir/place/summary.txt w]
+set instances [llength [$block getInsts]]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+puts $report [format "instances %d" $instances]
+puts $report [format "core_um %.3f %.3f" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+foreach clock [all_clocks] {
+    set paths [find_timing_paths -path_group [get_name $clock] -path_delay max -scenes ss -sort_by_slack]
+    if {[llength $paths] == 0} {
+        puts $report [format "wns_ss %s none" [get_name $clock]]
+    } else {
+        puts $report [format "wns_ss %s %.1f" [get_name $clock] [get_property [lindex $paths 0] slack]]
+    }
+}
+close $report
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -scenes ss -group_path_count 3 -fields {fanout cap slew} -format full_clock_expanded > $build_dir/place/worst_paths.txt
+
+# Route globally for the congestion map only
+global_route -allow_congestion -congestion_report_file $build_dir/place/congestion.rpt
