@@ -1,0 +1,5 @@
+# Place-and-route tool invocation
+
+PNR_VERSION := laypnr 0.25.0
+PNR := laypnr
+PNR_FLAGS = -no_init -no_splash -exit -threads $(THREADS)
