@@ -81,6 +81,7 @@ module hfu_head #(
 );
 
   localparam int SKID_DEPTH = 3;
+  localparam int RWD_ROWS = 4;
   localparam int NDR_DEPTH = 32;
   localparam int DRS_DEPTH = 2;
   localparam int POOL_SIZE = TRACKER_DEPTH / 4;
@@ -204,9 +205,9 @@ module hfu_head #(
   logic    c1_valid;
   logic    c1_rwd;
   logic    c1_continue;
+  logic    c1_last;
   logic    c1_new;
   header_t c1_header;
-  payload_t c1_payload;
   logic    c1_leave;
   logic    c1_load;
   logic    lock_q;
@@ -221,25 +222,40 @@ module hfu_head #(
   logic [1:0] req_read_ptr;
   logic [1:0] req_write_ptr;
   header_t    req_skid [SKID_DEPTH];
+  header_t    req_skid_head;
   logic       req_head_valid;
   header_t    req_head;
 
-  logic [1:0] rwd_count;
-  logic [1:0] rwd_read_ptr;
   logic [1:0] rwd_write_ptr;
-  beat_t      rwd_skid [SKID_DEPTH];
+  logic [1:0] rwd_next_ptr;
+  logic [1:0] rwd_free_ptr;
+  logic [2:0] rwd_waiting;
+  logic [2:0] rwd_used;
+  beat_t      rwd_rows [RWD_ROWS];
   logic       rwd_head_valid;
-  beat_t      rwd_head;
+  header_t    rwd_head;
+  logic       rwd_head_last;
+
+  // Select the oldest request of each channel
+  always_comb begin
+    req_skid_head = req_skid[0];
+    for (int row = 1; row < SKID_DEPTH; row++) begin
+      if (req_read_ptr == 2'(row)) begin
+        req_skid_head = req_skid[row];
+      end
+    end
+  end
 
   assign req_head_valid = (req_count != 2'd0) | req_pin_valid;
-  assign req_head = (req_count != 2'd0) ? req_skid[req_read_ptr] : req_pin;
-  assign rwd_head_valid = (rwd_count != 2'd0) | rwd_pin_valid;
-  assign rwd_head = (rwd_count != 2'd0) ? rwd_skid[rwd_read_ptr] : rwd_pin;
+  assign req_head = (req_count != 2'd0) ? req_skid_head : req_pin;
+  assign rwd_head_valid = (rwd_waiting != 3'd0) | rwd_pin_valid;
+  assign rwd_head = (rwd_waiting != 3'd0) ? rwd_rows[rwd_next_ptr].header : rwd_pin.header;
+  assign rwd_head_last = (rwd_waiting != 3'd0) ? rwd_rows[rwd_next_ptr].payload.last : rwd_pin.payload.last;
 
   // Once a write beat without last has left C1, only RwD beats follow until
   // last, so a read can never sit between the two beats of an admitted write.
   // While fenced, Req is flushed and RwD drains through C1.
-  assign rwd_only = fence_admit_q | ((c1_valid & c1_rwd) ? !c1_payload.last : lock_q);
+  assign rwd_only = fence_admit_q | ((c1_valid & c1_rwd) ? !c1_last : lock_q);
   assign pick_rwd = rwd_only | (rwd_head_valid & (!req_head_valid | prefer_rwd_q));
   assign next_valid = pick_rwd ? rwd_head_valid : req_head_valid;
   assign c1_load = !c1_valid | c1_leave;
@@ -250,7 +266,7 @@ module hfu_head #(
     if (reset || fence_clear) begin
       lock_q <= 1'b0;
     end else if (c1_valid && c1_rwd) begin
-      lock_q <= !c1_payload.last;
+      lock_q <= !c1_last;
     end
   end
 
@@ -265,12 +281,23 @@ module hfu_head #(
   // Req skid buffer
   // The pin register is written into the free row every cycle, and the
   // pointer advances only when the request did not go straight to C1.
-  // This keeps the late grant off the row enables.
-  logic req_push;
-  logic req_pop;
+  // Counts and pointers are formed for both outcomes before the grant
+  // arrives, which then only selects.
+  logic       req_skid_any;
+  logic [1:0] req_write_next;
+  logic [1:0] req_read_next;
+  logic [1:0] req_count_kept;
+  logic [1:0] req_count_taken;
+  logic [1:0] req_write_kept;
+  logic [1:0] req_write_taken;
 
-  assign req_push = req_pin_valid & !(take_req & (req_count == 2'd0)) & !fence_admit_q;
-  assign req_pop = take_req & (req_count != 2'd0);
+  assign req_skid_any = req_count != 2'd0;
+  assign req_write_next = (req_write_ptr == 2'(SKID_DEPTH - 1)) ? 2'd0 : req_write_ptr + 2'd1;
+  assign req_read_next = (req_read_ptr == 2'(SKID_DEPTH - 1)) ? 2'd0 : req_read_ptr + 2'd1;
+  assign req_count_kept = req_count + 2'(req_pin_valid);
+  assign req_count_taken = req_skid_any ? req_count_kept - 2'd1 : 2'd0;
+  assign req_write_kept = req_pin_valid ? req_write_next : req_write_ptr;
+  assign req_write_taken = (req_pin_valid & req_skid_any) ? req_write_next : req_write_ptr;
 
   for (genvar row = 0; row < SKID_DEPTH; row++) begin : g_req_skid
     always_ff @(posedge clk_core) begin
@@ -286,24 +313,21 @@ module hfu_head #(
       req_read_ptr <= 2'd0;
       req_write_ptr <= 2'd0;
     end else begin
-      req_count <= req_count + 2'(req_push) - 2'(req_pop);
-      if (req_push) begin
-        req_write_ptr <= (req_write_ptr == 2'(SKID_DEPTH - 1)) ? 2'd0 : req_write_ptr + 2'd1;
-      end
-      if (req_pop) begin
-        req_read_ptr <= (req_read_ptr == 2'(SKID_DEPTH - 1)) ? 2'd0 : req_read_ptr + 2'd1;
-      end
+      req_count <= take_req ? req_count_taken : req_count_kept;
+      req_write_ptr <= take_req ? req_write_taken : req_write_kept;
+      req_read_ptr <= (take_req & req_skid_any) ? req_read_next : req_read_ptr;
     end
   end
 
-  // RwD skid buffer
-  logic rwd_push;
-  logic rwd_pop;
+  // RwD rows
+  // Every beat takes a row as it leaves the pin register, also one that
+  // goes straight to C1, and keeps it until it leaves C1. The beat output
+  // reads the payload from that row, so no wide register waits for the grant.
+  logic rwd_row_free;
 
-  assign rwd_push = rwd_pin_valid & !(take_rwd & (rwd_count == 2'd0));
-  assign rwd_pop = take_rwd & (rwd_count != 2'd0);
+  assign rwd_row_free = c1_leave & c1_rwd;
 
-  for (genvar row = 0; row < SKID_DEPTH; row++) begin : g_rwd_skid
+  for (genvar row = 0; row < RWD_ROWS; row++) begin : g_rwd_row
     logic  row_clock;
     beat_t row_value;
 
@@ -318,35 +342,41 @@ module hfu_head #(
       row_value <= rwd_pin;
     end
 
-    assign rwd_skid[row] = row_value;
+    assign rwd_rows[row] = row_value;
   end
+
+  logic [2:0] rwd_waiting_kept;
+  logic [2:0] rwd_used_kept;
+
+  assign rwd_waiting_kept = rwd_waiting + 3'(rwd_pin_valid);
+  assign rwd_used_kept = rwd_used + 3'(rwd_pin_valid);
 
   always_ff @(posedge clk_core) begin
     if (reset) begin
-      rwd_count <= 2'd0;
-      rwd_read_ptr <= 2'd0;
       rwd_write_ptr <= 2'd0;
+      rwd_next_ptr <= 2'd0;
+      rwd_free_ptr <= 2'd0;
+      rwd_waiting <= 3'd0;
+      rwd_used <= 3'd0;
     end else begin
-      rwd_count <= rwd_count + 2'(rwd_push) - 2'(rwd_pop);
-      if (rwd_push) begin
-        rwd_write_ptr <= (rwd_write_ptr == 2'(SKID_DEPTH - 1)) ? 2'd0 : rwd_write_ptr + 2'd1;
-      end
-      if (rwd_pop) begin
-        rwd_read_ptr <= (rwd_read_ptr == 2'(SKID_DEPTH - 1)) ? 2'd0 : rwd_read_ptr + 2'd1;
-      end
+      rwd_write_ptr <= rwd_write_ptr + 2'(rwd_pin_valid);
+      rwd_next_ptr <= take_rwd ? rwd_next_ptr + 2'd1 : rwd_next_ptr;
+      rwd_free_ptr <= rwd_row_free ? rwd_free_ptr + 2'd1 : rwd_free_ptr;
+      rwd_waiting <= take_rwd ? rwd_waiting_kept - 3'd1 : rwd_waiting_kept;
+      rwd_used <= rwd_row_free ? rwd_used_kept - 3'd1 : rwd_used_kept;
     end
   end
 
   // Registered ready
-  // Ready is low unless the skid buffer can still hold the pin register,
-  // a transfer in this cycle and one in the next with no request leaving.
+  // Ready stays high only while the rows can still take the pin register,
+  // a transfer in this cycle and one in the next with nothing leaving.
   always_ff @(posedge clk_core) begin
     if (reset || fence_gate_q) begin
       req_ready_q <= 1'b0;
       rwd_ready_q <= 1'b0;
     end else begin
       req_ready_q <= (3'(req_count) + 3'(req_pin_valid) + 3'(req_ready_q)) <= 3'(SKID_DEPTH - 1);
-      rwd_ready_q <= (3'(rwd_count) + 3'(rwd_pin_valid) + 3'(rwd_ready_q)) <= 3'(SKID_DEPTH - 1);
+      rwd_ready_q <= (rwd_used + 3'(rwd_pin_valid) + 3'(rwd_ready_q)) <= 3'(RWD_ROWS - 1);
     end
   end
 
@@ -354,29 +384,11 @@ module hfu_head #(
   assign rwd_ready = rwd_ready_q;
 
   // C1 register
-  logic c1_header_clock;
-  logic c1_payload_clock;
-
-  hfu_clock_gate u_c1_header_gate (
-    .clk_in      (clk_core),
-    .enable      (c1_load),
-    .test_enable (scan_en),
-    .clk_out     (c1_header_clock)
-  );
-
-  hfu_clock_gate u_c1_payload_gate (
-    .clk_in      (clk_core),
-    .enable      (take_rwd),
-    .test_enable (scan_en),
-    .clk_out     (c1_payload_clock)
-  );
-
-  always_ff @(posedge c1_header_clock) begin
-    c1_header <= pick_rwd ? rwd_head.header : req_head;
-  end
-
-  always_ff @(posedge c1_payload_clock) begin
-    c1_payload <= rwd_head.payload;
+  always_ff @(posedge clk_core) begin
+    if (c1_load) begin
+      c1_header <= pick_rwd ? rwd_head : req_head;
+      c1_last <= rwd_head_last;
+    end
   end
 
   // Look up ownership one cycle ahead
@@ -386,7 +398,7 @@ module hfu_head #(
   logic [7:0] next_extent;
   logic       c1_owned_q;
 
-  assign next_extent = pick_rwd ? rwd_head.header.line[29:22] : req_head.line[29:22];
+  assign next_extent = pick_rwd ? rwd_head.line[29:22] : req_head.line[29:22];
 
   always_ff @(posedge clk_core) begin
     c1_owned_q <= c1_load ? owned[next_extent] : owned[c1_header.line[29:22]];
@@ -403,7 +415,7 @@ module hfu_head #(
       if (c1_load) begin
         c1_valid <= next_valid;
         c1_rwd <= pick_rwd;
-        c1_continue <= pick_rwd & ((c1_valid & c1_rwd) ? !c1_payload.last : lock_q);
+        c1_continue <= pick_rwd & ((c1_valid & c1_rwd) ? !c1_last : lock_q);
       end
     end
   end
@@ -495,7 +507,7 @@ module hfu_head #(
     admit_tag_q <= c1_header.tag;
     admit_line_q <= c1_header.line;
     admit_partial_q <= c1_header.opcode == RWD_MEM_WR_PTL;
-    beat_payload_q <= c1_payload;
+    beat_payload_q <= rwd_rows[rwd_free_ptr].payload;
   end
 
   assign rd_admit = rd_admit_q;
@@ -514,16 +526,21 @@ module hfu_head #(
   assign beat_poison = beat_payload_q.poison;
 
   // NDR slot reservation
-  logic ndr_sent;
-  logic reserve;
+  // Both sums are formed before the grant arrives, which then only selects.
+  logic       ndr_sent;
+  logic       reserve;
+  logic [5:0] reserved_kept;
+  logic [5:0] reserved_added;
 
   assign reserve = admit_write | reject_write_go;
+  assign reserved_kept = reserved_q - 6'(ndr_sent) - 6'(ndr_unreserve);
+  assign reserved_added = reserved_kept + 6'd1;
 
   always_ff @(posedge clk_core) begin
     if (reset || fence_gate_q) begin
       reserved_q <= 6'd0;
     end else begin
-      reserved_q <= reserved_q + 6'(reserve) - 6'(ndr_sent) - 6'(ndr_unreserve);
+      reserved_q <= reserve ? reserved_added : reserved_kept;
     end
   end
 
@@ -689,7 +706,7 @@ module hfu_head #(
   assign drs_last = drs_last_q;
 
   // Idle check for fence release
-  assign head_idle = !req_pin_valid & !rwd_pin_valid & (req_count == 2'd0) & (rwd_count == 2'd0) & !c1_valid;
+  assign head_idle = !req_pin_valid & !rwd_pin_valid & (req_count == 2'd0) & (rwd_used == 3'd0) & !c1_valid;
 
   // Check the tracker and queue handshakes
   always_ff @(posedge clk_core) begin
