@@ -409,6 +409,8 @@ module hfu
   logic [HEADS-1:0][BEAT_BITS-1:0] beat_data;
   logic [HEADS-1:0][BEAT_BYTES-1:0] beat_be;
   logic [HEADS-1:0] beat_poison;
+  logic [HEADS-1:0] line_space;
+  logic [HEADS-1:0] hazard_ready;
 
   logic [HEADS-1:0] cmp_push;
   logic [HEADS-1:0][TAG_BITS-1:0] cmp_tag;
@@ -519,6 +521,9 @@ module hfu
   end
 
   // Hazard tracker
+  // A write is granted only while its head owes the log fewer than two lines.
+  assign hazard_ready = search_ready & (line_space | ~search_write);
+
   logic [D-1:0] release_entry;
   logic [D-1:0] entry_valid;
 
@@ -532,7 +537,7 @@ module hfu
     .search_new  (search_new),
     .search_write(search_write),
     .search_line (search_line),
-    .search_ready(search_ready),
+    .search_ready(hazard_ready),
     .hit         (hit),
     .grant       (grant),
     .grant_entry (grant_entry),
@@ -544,11 +549,11 @@ module hfu
   );
 
   // Write log and merge
-  logic [HEADS-1:0] line_valid;
-  logic [HEADS-1:0][ENTRY_BITS-1:0] line_entry;
-  logic [HEADS-1:0][DATA_BITS-1:0] line_data;
-  logic [HEADS-1:0][MASK_BITS-1:0] line_mask;
-  logic [HEADS-1:0] line_grant;
+  logic [2*HEADS-1:0] line_valid;
+  logic [2*HEADS-1:0][ENTRY_BITS-1:0] line_entry;
+  logic [2*HEADS-1:0][DATA_BITS-1:0] line_data;
+  logic [2*HEADS-1:0][MASK_BITS-1:0] line_mask;
+  logic [2*HEADS-1:0] line_grant;
   logic pre_write_valid;
   logic [ENTRY_BITS-1:0] pre_write_entry;
   logic [DATA_BITS-1:0] pre_write_data;
@@ -626,6 +631,7 @@ module hfu
     .beat_data      (beat_data),
     .beat_be        (beat_be),
     .beat_poison    (beat_poison),
+    .line_space     (line_space),
     .cmp_push       (cmp_push),
     .cmp_tag        (cmp_tag),
     .ndr_unreserve  (ndr_unreserve),

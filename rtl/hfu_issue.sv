@@ -25,6 +25,7 @@ module hfu_issue
   input  logic [HEADS-1:0][BEAT_BITS-1:0] beat_data,
   input  logic [HEADS-1:0][BEAT_BYTES-1:0] beat_be,
   input  logic [HEADS-1:0] beat_poison,
+  output logic [HEADS-1:0] line_space,
 
   // Completions and entry release
   output logic [HEADS-1:0] cmp_push,
@@ -46,11 +47,11 @@ module hfu_issue
   input  logic pre_poison,
 
   // Write log
-  output logic [HEADS-1:0] line_valid,
-  output logic [HEADS-1:0][ENTRY_BITS-1:0] line_entry,
-  output logic [HEADS-1:0][DATA_BITS-1:0] line_data,
-  output logic [HEADS-1:0][MASK_BITS-1:0] line_mask,
-  input  logic [HEADS-1:0] line_grant,
+  output logic [2*HEADS-1:0] line_valid,
+  output logic [2*HEADS-1:0][ENTRY_BITS-1:0] line_entry,
+  output logic [2*HEADS-1:0][DATA_BITS-1:0] line_data,
+  output logic [2*HEADS-1:0][MASK_BITS-1:0] line_mask,
+  input  logic [2*HEADS-1:0] line_grant,
   output logic pre_write_valid,
   output logic [ENTRY_BITS-1:0] pre_write_entry,
   output logic [DATA_BITS-1:0] pre_write_data,
@@ -78,6 +79,9 @@ module hfu_issue
   localparam int RING_DEPTH = 16;
   localparam int RING_BITS = 4;
   localparam int STAGE_DEPTH = 2;
+  localparam int BANKS = 2;
+  localparam int OFFERS = BANKS * HEADS;
+  localparam int OFFER_BITS = 3;
   localparam int RESULT_DEPTH = 2;
 
   // Entry state
@@ -182,97 +186,121 @@ module hfu_issue
 
   // Stage lines that wait for their log bank
   // A head cannot be held back once its write is admitted, so each head has
-  // two line slots. The incoming line bypasses them when they are empty.
+  // two line slots, offered to both banks at once so that a line for a busy
+  // bank never blocks one for the other. Lines of one head are independent,
+  // because the tracker keeps one write per line in flight.
   logic [HEADS-1:0][STAGE_DEPTH-1:0] slot_valid_q;
-  logic [HEADS-1:0][STAGE_DEPTH-1:0] slot_live_q;
   logic [HEADS-1:0][STAGE_DEPTH-1:0][ENTRY_BITS-1:0] slot_entry_q;
   logic [HEADS-1:0][STAGE_DEPTH-1:0][DATA_BITS-1:0] slot_data_q;
   logic [HEADS-1:0][STAGE_DEPTH-1:0][MASK_BITS-1:0] slot_mask_q;
   logic [HEADS-1:0][STAGE_DEPTH-1:0] slot_poison_q;
   logic [HEADS-1:0][STAGE_DEPTH-1:0] slot_full_q;
   logic [HEADS-1:0][STAGE_DEPTH-1:0][LINE_BITS-1:0] slot_addr_q;
-  logic [HEADS-1:0][LINE_BITS-1:0] line_addr;
-  logic [HEADS-1:0] from_slot;
-  logic [HEADS-1:0] line_done;
-  logic [HEADS-1:0] line_poison;
-  logic [HEADS-1:0] line_full;
-  logic [HEADS-1:0] stage_push;
-  logic [HEADS-1:0] stage_pop;
+  logic [OFFERS-1:0] line_done;
+  logic [OFFERS-1:0] line_poison;
+  logic [OFFERS-1:0] line_full;
+  logic [OFFERS-1:0][LINE_BITS-1:0] line_addr;
+  logic [HEADS-1:0] stage_overflow_now;
 
   for (genvar h = 0; h < HEADS; h++) begin : g_stage
-    logic [STAGE_DEPTH-1:0] slot_load;
-    logic [STAGE_DEPTH-1:0] slot_valid_d;
-    logic [STAGE_DEPTH-1:0] slot_live_d;
     logic [STAGE_DEPTH-1:0] slot_live;
-    logic slot_dead;
+    logic [STAGE_DEPTH-1:0] slot_load;
+    logic [STAGE_DEPTH-1:0] slot_free;
+    logic [BANKS-1:0][STAGE_DEPTH-1:0] slot_offer;
+    logic [BANKS-1:0] incoming_offer;
+    logic incoming_done;
+    logic incoming_bank;
 
-    // Kill a poisoned partial line of a head being classified
+    // Drop a poisoned partial line of a head being classified
     for (genvar s = 0; s < STAGE_DEPTH; s++) begin : g_kill
-      assign slot_live[s] = slot_live_q[h][s] & !(classify[h] & !slot_full_q[h][s] & slot_poison_q[h][s]);
+      assign slot_live[s] = slot_valid_q[h][s] & !(classify[h] & !slot_full_q[h][s] & slot_poison_q[h][s]);
     end
 
-    assign from_slot[h] = slot_valid_q[h][0];
-    assign slot_dead = slot_valid_q[h][0] & !slot_live[0];
+    assign incoming_bank = beat_entry[h][0];
 
-    // Offer the oldest line to the log
-    assign line_valid[h] = from_slot[h] ? slot_live[0] : incoming[h];
-    assign line_entry[h] = from_slot[h] ? slot_entry_q[h][0] : beat_entry[h];
-    assign line_data[h] = from_slot[h] ? slot_data_q[h][0] : incoming_data[h];
-    assign line_mask[h] = from_slot[h] ? slot_mask_q[h][0] : incoming_mask[h];
-    assign line_poison[h] = from_slot[h] ? slot_poison_q[h][0] : incoming_poison[h];
-    assign line_full[h] = from_slot[h] ? slot_full_q[h][0] : incoming_full[h];
-    assign line_addr[h] = from_slot[h] ? slot_addr_q[h][0] : line_q[beat_entry[h]];
-    assign line_done[h] = line_valid[h] & line_grant[h];
-
-    assign stage_pop[h] = from_slot[h] & (line_grant[h] | slot_dead);
-    assign stage_push[h] = incoming[h] & (from_slot[h] | !line_grant[h]);
-
-    // Shift the slots
+    // Offer one line to each bank, slots first
     always_comb begin
-      slot_valid_d = slot_valid_q[h];
-      slot_live_d = slot_live;
-      slot_load = '0;
-      if (stage_pop[h]) begin
-        slot_valid_d[0] = slot_valid_q[h][1];
-        slot_live_d[0] = slot_live[1];
-        slot_valid_d[1] = 1'b0;
-        slot_load[0] = slot_valid_q[h][1];
+      slot_offer = '0;
+      incoming_offer = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (slot_live[0] && slot_entry_q[h][0][0] == 1'(b)) begin
+          slot_offer[b][0] = 1'b1;
+        end else if (slot_live[1] && slot_entry_q[h][1][0] == 1'(b)) begin
+          slot_offer[b][1] = 1'b1;
+        end else if (incoming[h] && incoming_bank == 1'(b)) begin
+          incoming_offer[b] = 1'b1;
+        end
       end
-      if (stage_push[h]) begin
-        if (!slot_valid_d[0]) begin
-          slot_valid_d[0] = 1'b1;
-          slot_live_d[0] = 1'b1;
-          slot_load[0] = 1'b1;
+    end
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_offer
+      localparam int O = BANKS * h + b;
+
+      assign line_valid[O] = |slot_offer[b] | incoming_offer[b];
+
+      always_comb begin
+        if (slot_offer[b][0]) begin
+          line_entry[O] = slot_entry_q[h][0];
+          line_data[O] = slot_data_q[h][0];
+          line_mask[O] = slot_mask_q[h][0];
+          line_poison[O] = slot_poison_q[h][0];
+          line_full[O] = slot_full_q[h][0];
+          line_addr[O] = slot_addr_q[h][0];
+        end else if (slot_offer[b][1]) begin
+          line_entry[O] = slot_entry_q[h][1];
+          line_data[O] = slot_data_q[h][1];
+          line_mask[O] = slot_mask_q[h][1];
+          line_poison[O] = slot_poison_q[h][1];
+          line_full[O] = slot_full_q[h][1];
+          line_addr[O] = slot_addr_q[h][1];
         end else begin
-          slot_valid_d[1] = 1'b1;
-          slot_live_d[1] = 1'b1;
+          line_entry[O] = beat_entry[h];
+          line_data[O] = incoming_data[h];
+          line_mask[O] = incoming_mask[h];
+          line_poison[O] = incoming_poison[h];
+          line_full[O] = incoming_full[h];
+          line_addr[O] = line_q[beat_entry[h]];
+        end
+      end
+
+      assign line_done[O] = line_valid[O] & line_grant[O];
+    end
+
+    // Free written and dropped slots, and park an incoming line that was not written
+    assign incoming_done = |(incoming_offer & {line_grant[BANKS * h + 1], line_grant[BANKS * h]});
+
+    always_comb begin
+      for (int s = 0; s < STAGE_DEPTH; s++) begin
+        slot_free[s] = !slot_live[s];
+        for (int b = 0; b < BANKS; b++) begin
+          if (slot_offer[b][s] && line_grant[BANKS * h + b]) begin
+            slot_free[s] = 1'b1;
+          end
+        end
+      end
+      slot_load = '0;
+      if (incoming[h] && !incoming_done) begin
+        if (slot_free[0]) begin
+          slot_load[0] = 1'b1;
+        end else if (slot_free[1]) begin
           slot_load[1] = 1'b1;
         end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!reset) begin
-        stage_overflow: assert (!(stage_push[h] && slot_valid_q[h][1] && !stage_pop[h]));
-      end
-    end
+    assign stage_overflow_now[h] = incoming[h] & !incoming_done & !slot_free[0] & !slot_free[1];
 
     always_ff @(posedge clk) begin
       if (reset) begin
         slot_valid_q[h] <= '0;
-        slot_live_q[h] <= '0;
       end else begin
-        slot_valid_q[h] <= slot_valid_d;
-        slot_live_q[h] <= slot_live_d;
+        slot_valid_q[h] <= ~slot_free | slot_load;
       end
     end
 
     // Load slot contents under a clock gate
     for (genvar s = 0; s < STAGE_DEPTH; s++) begin : g_slot
       logic slot_clock;
-      logic shift;
-
-      assign shift = (s == 0) && stage_pop[h] && slot_valid_q[h][1];
 
       hfu_clock_gate u_slot_gate (
         .clk_in     (clk),
@@ -281,40 +309,64 @@ module hfu_issue
         .clk_out    (slot_clock)
       );
 
+      logic [ENTRY_BITS-1:0] entry_value;
+      logic [DATA_BITS-1:0] data_value;
+      logic [MASK_BITS-1:0] mask_value;
+      logic poison_value;
+      logic full_value;
+      logic [LINE_BITS-1:0] addr_value;
+
       always_ff @(posedge slot_clock) begin
-        if (shift) begin
-          slot_entry_q[h][s] <= slot_entry_q[h][1];
-          slot_data_q[h][s] <= slot_data_q[h][1];
-          slot_mask_q[h][s] <= slot_mask_q[h][1];
-          slot_poison_q[h][s] <= slot_poison_q[h][1];
-          slot_full_q[h][s] <= slot_full_q[h][1];
-          slot_addr_q[h][s] <= slot_addr_q[h][1];
-        end else begin
-          slot_entry_q[h][s] <= beat_entry[h];
-          slot_data_q[h][s] <= incoming_data[h];
-          slot_mask_q[h][s] <= incoming_mask[h];
-          slot_poison_q[h][s] <= incoming_poison[h];
-          slot_full_q[h][s] <= incoming_full[h];
-          slot_addr_q[h][s] <= line_q[beat_entry[h]];
-        end
+        entry_value <= beat_entry[h];
+        data_value <= incoming_data[h];
+        mask_value <= incoming_mask[h];
+        poison_value <= incoming_poison[h];
+        full_value <= incoming_full[h];
+        addr_value <= line_q[beat_entry[h]];
+      end
+
+      assign slot_entry_q[h][s] = entry_value;
+      assign slot_data_q[h][s] = data_value;
+      assign slot_mask_q[h][s] = mask_value;
+      assign slot_poison_q[h][s] = poison_value;
+      assign slot_full_q[h][s] = full_value;
+      assign slot_addr_q[h][s] = addr_value;
+    end
+
+    // Limit the lines a head owes the log
+    // A write is admitted only while fewer than two of the head's admitted
+    // writes are not yet in the log, which keeps two slots enough when both
+    // banks are busy. The admission in flight counts as owed. At the fence
+    // only the parked lines stay owed, because later beats are discarded.
+    logic [1:0] owed_q;
+    logic [1:0] logged_now;
+
+    assign logged_now = 2'(line_done[BANKS * h]) + 2'(line_done[BANKS * h + 1]);
+    assign line_space[h] = (3'(owed_q) + 3'(wr_admit[h])) < 3'd2;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        owed_q <= '0;
+      end else if (classify[h]) begin
+        owed_q <= 2'(!slot_free[0]) + 2'(!slot_free[1]);
+      end else begin
+        owed_q <= owed_q + 2'(wr_admit[h] & accept[h]) - logged_now;
       end
     end
   end
 
   // Pick one logged full line for the write queue
-  logic [HEADS-1:0] direct_candidate;
+  logic [OFFERS-1:0] direct_candidate;
   logic direct_any;
-  logic [1:0] direct_head;
+  logic [OFFER_BITS-1:0] direct_offer;
 
   always_comb begin
-    for (int h = 0; h < HEADS; h++) begin
-      direct_candidate[h] = line_done[h] & line_full[h];
-    end
+    direct_candidate = line_done & line_full;
     direct_any = |direct_candidate;
-    direct_head = 2'd0;
-    for (int h = HEADS - 1; h >= 0; h--) begin
-      if (direct_candidate[h]) begin
-        direct_head = 2'(h);
+    direct_offer = '0;
+    for (int o = OFFERS - 1; o >= 0; o--) begin
+      if (direct_candidate[o]) begin
+        direct_offer = OFFER_BITS'(o);
       end
     end
   end
@@ -497,7 +549,7 @@ module hfu_issue
   assign push_result = push_open & result_wants & (prefer_result_q | !direct_wants);
   assign push_direct = push_open & direct_wants & !push_result;
   assign result_pop = push_result;
-  assign direct_entry = line_entry[direct_head];
+  assign direct_entry = line_entry[direct_offer];
   assign push_entry = push_direct ? direct_entry : result_entry;
 
   always_ff @(posedge clk) begin
@@ -509,9 +561,9 @@ module hfu_issue
   end
 
   assign wr_push = push_direct | push_result;
-  assign wr_push_addr = push_direct ? line_addr[direct_head] : result_addr_q[0];
-  assign wr_push_data = push_direct ? line_data[direct_head] : result_data_q[0];
-  assign wr_push_poison = push_direct ? line_poison[direct_head] : result_poison_q[0];
+  assign wr_push_addr = push_direct ? line_addr[direct_offer] : result_addr_q[0];
+  assign wr_push_data = push_direct ? line_data[direct_offer] : result_data_q[0];
+  assign wr_push_poison = push_direct ? line_poison[direct_offer] : result_poison_q[0];
 
   // Record the order of the write queue
   logic [RING_DEPTH-1:0][ENTRY_BITS-1:0] ring_entry_q;
@@ -726,9 +778,9 @@ module hfu_issue
     end
 
     // Record log writes and pushes
-    for (int h = 0; h < HEADS; h++) begin
-      if (line_done[h]) begin
-        logged_d[line_entry[h]] = 1'b1;
+    for (int o = 0; o < OFFERS; o++) begin
+      if (line_done[o]) begin
+        logged_d[line_entry[o]] = 1'b1;
       end
     end
     if (push_direct) begin
@@ -884,6 +936,7 @@ module hfu_issue
       release_of_free_entry: assert ((release_entry & ~entry_valid) == '0);
       ring_overflow: assert (ring_count_q < (RING_BITS + 1)'(RING_DEPTH) || !wr_push);
       retire_without_push: assert (!wr_retired || ring_count_q != '0);
+      stage_overflow: assert (stage_overflow_now == '0);
     end
   end
 
