@@ -435,6 +435,7 @@ module hfu_head #(
   logic [5:0] reserved_q;
   logic slot_free;
   logic [1:0] drs_count;
+  logic       drs_room;
 
   assign c1_first = c1_valid & !c1_continue;
   assign read_legal = (c1_header.opcode == REQ_MEM_RD) | (c1_header.opcode == REQ_MEM_RD_DATA);
@@ -444,7 +445,7 @@ module hfu_head #(
   assign reject_read = c1_first & !c1_rwd & !(read_legal & c1_owned_q) & !fence_admit_q;
   assign reject_write = c1_first & c1_rwd & !(write_legal & c1_owned_q) & !fence_admit_q;
   assign slot_free = reserved_q < 6'(NDR_DEPTH);
-  assign reject_read_go = reject_read & (drs_count < 2'(DRS_DEPTH));
+  assign reject_read_go = reject_read & drs_room;
   assign reject_write_go = reject_write & slot_free;
 
   // Search the tracker
@@ -619,6 +620,7 @@ module hfu_head #(
   line_t      drs_head;
 
   assign line_accept = drs_push & !fence_gate_q;
+  assign drs_room = 3'(drs_count) + 3'(line_accept) < 3'(DRS_DEPTH);
 
   for (genvar row = 0; row < DRS_DEPTH; row++) begin : g_drs_row
     logic  row_clock;
@@ -666,8 +668,10 @@ module hfu_head #(
     end
   end
 
-  // Hold back the route while a reject waits, so the reject is not starved.
-  assign drs_space = fence_gate_q | (reject_read ? (drs_count == 2'd0) : (drs_count < 2'(DRS_DEPTH)));
+  // A line may arrive one cycle after drs_space was seen, so the space
+  // counts a line arriving now. The route is held back while a reject waits,
+  // so that the reject is not starved.
+  assign drs_space = fence_gate_q | (!reject_read & drs_room);
 
   // DRS output register
   logic drs_data_clock;
@@ -715,7 +719,7 @@ module hfu_head #(
       entry_outside_pool: assert (!admit_write || (int'(grant_entry) >= HEAD * POOL_SIZE && int'(grant_entry) < (HEAD + 1) * POOL_SIZE));
       reservation_underflow: assert (fence_gate_q || reserved_q + 6'(reserve) >= 6'(ndr_sent) + 6'(ndr_unreserve));
       ndr_overflow: assert (ndr_count + 6'(cmp_accept) + 6'(reject_write_go) <= 6'(NDR_DEPTH) + 6'(ndr_load));
-      drs_overflow: assert (!line_accept || drs_space);
+      drs_overflow: assert (3'(drs_count) + 3'(line_accept) + 3'(reject_read_go) <= 3'(DRS_DEPTH) + 3'(drs_pop));
     end
   end
 
