@@ -384,24 +384,33 @@ module hfu_head #(
   assign rwd_ready = rwd_ready_q;
 
   // C1 register
+  // The search copy of the line drives only the tracker compare.
+  logic [29:0] c1_search_line;
+
   always_ff @(posedge clk_core) begin
     if (c1_load) begin
       c1_header <= pick_rwd ? rwd_head : req_head;
+      c1_search_line <= pick_rwd ? rwd_head.line : req_head.line;
       c1_last <= rwd_head_last;
     end
   end
 
   // Look up ownership one cycle ahead
-  // The bit is refreshed every cycle, so a request held in C1 sees an
-  // ownership change one cycle late. This keeps the 256-way select out of
-  // the search loop.
-  logic [7:0] next_extent;
-  logic       c1_owned_q;
+  // Each candidate and the held request have their own select, and the bit
+  // is refreshed every cycle, so a request held in C1 sees an ownership
+  // change one cycle late. This keeps the 256-way select out of the search
+  // loop and out of drs_space.
+  logic owned_req_next;
+  logic owned_rwd_next;
+  logic owned_held;
+  logic c1_owned_q;
 
-  assign next_extent = pick_rwd ? rwd_head.line[29:22] : req_head.line[29:22];
+  assign owned_req_next = owned[req_head.line[29:22]];
+  assign owned_rwd_next = owned[rwd_head.line[29:22]];
+  assign owned_held = owned[c1_header.line[29:22]];
 
   always_ff @(posedge clk_core) begin
-    c1_owned_q <= c1_load ? owned[next_extent] : owned[c1_header.line[29:22]];
+    c1_owned_q <= c1_load ? (pick_rwd ? owned_rwd_next : owned_req_next) : owned_held;
   end
 
   always_ff @(posedge clk_core) begin
@@ -452,7 +461,7 @@ module hfu_head #(
   assign search_valid = c1_first & !fence_admit_q;
   assign search_new = c1_new;
   assign search_write = admissible_write;
-  assign search_line = c1_header.line;
+  assign search_line = c1_search_line;
   assign search_ready = (admissible_read & rd_space) | (admissible_write & slot_free);
 
   // Leave C1
