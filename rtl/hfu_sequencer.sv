@@ -152,21 +152,17 @@ module hfu_sequencer (
         // The answer lags the query by one cycle, so the first cycle's
         // answer belongs to the previous query and is skipped.
         Drain: begin
-          if (cfg_reset) begin
-            state <= Scan;
-          end else begin
-            query_settled <= 1'b1;
-            if (query_settled && !drain_busy) begin
-              state <= Handover;
-            end
+          query_settled <= 1'b1;
+          if (query_settled && !drain_busy) begin
+            state <= Handover;
           end
         end
 
         // Launch the handover in the right phase
         // Ownership is checked again because a register write or a
-        // configuration reset may have moved the extent meanwhile.
+        // configuration reset may have moved the extent during the drain.
         Handover: begin
-          if (cfg_reset || !extent_owned) begin
+          if (!extent_owned) begin
             state <= Scan;
           end else if (launch) begin
             handover_strobe <= 1'b1;
