@@ -1,0 +1,2049 @@
+// Host failover unit testbench
+
+module hfu_tb;
+  import hfu_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real MEM_PERIOD = 1.25;
+  localparam real TST_PERIOD = 10.0;
+  localparam int MEDIA_ROUND_TRIP = 128;
+  localparam int CREDITS = 8;
+
+  // Clocks, resets and test
+  logic clk_core;
+  logic clk_cfg;
+  logic clk_mem;
+  logic clk_tst;
+  logic rst_core_n;
+  logic rst_cfg_n;
+  logic rst_mem_n;
+  logic test_mode;
+  logic scan_en;
+  logic [31:0] scan_in;
+  logic [31:0] scan_out;
+  real core_period;
+
+  // Head ports
+  logic req_valid [HEADS];
+  logic req_ready [HEADS];
+  logic [3:0] req_opcode [HEADS];
+  logic [15:0] req_tag [HEADS];
+  logic [29:0] req_addr [HEADS];
+  logic rwd_valid [HEADS];
+  logic rwd_ready [HEADS];
+  logic [3:0] rwd_opcode [HEADS];
+  logic [15:0] rwd_tag [HEADS];
+  logic [29:0] rwd_addr [HEADS];
+  logic [255:0] rwd_data [HEADS];
+  logic [31:0] rwd_be [HEADS];
+  logic rwd_poison [HEADS];
+  logic rwd_last [HEADS];
+  logic ndr_valid [HEADS];
+  logic ndr_ready [HEADS];
+  logic [2:0] ndr_opcode [HEADS];
+  logic [15:0] ndr_tag [HEADS];
+  logic drs_valid [HEADS];
+  logic drs_ready [HEADS];
+  logic [15:0] drs_tag [HEADS];
+  logic [255:0] drs_data [HEADS];
+  logic drs_poison [HEADS];
+  logic drs_last [HEADS];
+  logic link_down [HEADS];
+
+  // Media port
+  logic mem_wr_valid;
+  logic [29:0] mem_wr_addr;
+  logic [511:0] mem_wr_data;
+  logic mem_wr_poison;
+  logic mem_wr_take;
+  logic mem_rd_valid;
+  logic [29:0] mem_rd_addr;
+  logic [9:0] mem_rd_tag;
+  logic mem_rd_take;
+  logic mem_rsp_valid;
+  logic [9:0] mem_rsp_tag;
+  logic [511:0] mem_rsp_data;
+  logic mem_rsp_poison;
+  logic mem_rsp_credit;
+
+  // Register port
+  logic cfg_awvalid;
+  logic cfg_awready;
+  logic [11:0] cfg_awaddr;
+  logic cfg_wvalid;
+  logic cfg_wready;
+  logic [31:0] cfg_wdata;
+  logic [3:0] cfg_wstrb;
+  logic cfg_bvalid;
+  logic cfg_bready;
+  logic [1:0] cfg_bresp;
+  logic cfg_arvalid;
+  logic cfg_arready;
+  logic [11:0] cfg_araddr;
+  logic cfg_rvalid;
+  logic cfg_rready;
+  logic [31:0] cfg_rdata;
+  logic [1:0] cfg_rresp;
+
+  hfu dut (
+    .h0_req_valid(req_valid[0]),
+    .h0_req_ready(req_ready[0]),
+    .h0_req_opcode(req_opcode[0]),
+    .h0_req_tag(req_tag[0]),
+    .h0_req_addr(req_addr[0]),
+    .h0_rwd_valid(rwd_valid[0]),
+    .h0_rwd_ready(rwd_ready[0]),
+    .h0_rwd_opcode(rwd_opcode[0]),
+    .h0_rwd_tag(rwd_tag[0]),
+    .h0_rwd_addr(rwd_addr[0]),
+    .h0_rwd_data(rwd_data[0]),
+    .h0_rwd_be(rwd_be[0]),
+    .h0_rwd_poison(rwd_poison[0]),
+    .h0_rwd_last(rwd_last[0]),
+    .h0_ndr_valid(ndr_valid[0]),
+    .h0_ndr_ready(ndr_ready[0]),
+    .h0_ndr_opcode(ndr_opcode[0]),
+    .h0_ndr_tag(ndr_tag[0]),
+    .h0_drs_valid(drs_valid[0]),
+    .h0_drs_ready(drs_ready[0]),
+    .h0_drs_tag(drs_tag[0]),
+    .h0_drs_data(drs_data[0]),
+    .h0_drs_poison(drs_poison[0]),
+    .h0_drs_last(drs_last[0]),
+    .h0_link_down(link_down[0]),
+    .h1_req_valid(req_valid[1]),
+    .h1_req_ready(req_ready[1]),
+    .h1_req_opcode(req_opcode[1]),
+    .h1_req_tag(req_tag[1]),
+    .h1_req_addr(req_addr[1]),
+    .h1_rwd_valid(rwd_valid[1]),
+    .h1_rwd_ready(rwd_ready[1]),
+    .h1_rwd_opcode(rwd_opcode[1]),
+    .h1_rwd_tag(rwd_tag[1]),
+    .h1_rwd_addr(rwd_addr[1]),
+    .h1_rwd_data(rwd_data[1]),
+    .h1_rwd_be(rwd_be[1]),
+    .h1_rwd_poison(rwd_poison[1]),
+    .h1_rwd_last(rwd_last[1]),
+    .h1_ndr_valid(ndr_valid[1]),
+    .h1_ndr_ready(ndr_ready[1]),
+    .h1_ndr_opcode(ndr_opcode[1]),
+    .h1_ndr_tag(ndr_tag[1]),
+    .h1_drs_valid(drs_valid[1]),
+    .h1_drs_ready(drs_ready[1]),
+    .h1_drs_tag(drs_tag[1]),
+    .h1_drs_data(drs_data[1]),
+    .h1_drs_poison(drs_poison[1]),
+    .h1_drs_last(drs_last[1]),
+    .h1_link_down(link_down[1]),
+    .h2_req_valid(req_valid[2]),
+    .h2_req_ready(req_ready[2]),
+    .h2_req_opcode(req_opcode[2]),
+    .h2_req_tag(req_tag[2]),
+    .h2_req_addr(req_addr[2]),
+    .h2_rwd_valid(rwd_valid[2]),
+    .h2_rwd_ready(rwd_ready[2]),
+    .h2_rwd_opcode(rwd_opcode[2]),
+    .h2_rwd_tag(rwd_tag[2]),
+    .h2_rwd_addr(rwd_addr[2]),
+    .h2_rwd_data(rwd_data[2]),
+    .h2_rwd_be(rwd_be[2]),
+    .h2_rwd_poison(rwd_poison[2]),
+    .h2_rwd_last(rwd_last[2]),
+    .h2_ndr_valid(ndr_valid[2]),
+    .h2_ndr_ready(ndr_ready[2]),
+    .h2_ndr_opcode(ndr_opcode[2]),
+    .h2_ndr_tag(ndr_tag[2]),
+    .h2_drs_valid(drs_valid[2]),
+    .h2_drs_ready(drs_ready[2]),
+    .h2_drs_tag(drs_tag[2]),
+    .h2_drs_data(drs_data[2]),
+    .h2_drs_poison(drs_poison[2]),
+    .h2_drs_last(drs_last[2]),
+    .h2_link_down(link_down[2]),
+    .h3_req_valid(req_valid[3]),
+    .h3_req_ready(req_ready[3]),
+    .h3_req_opcode(req_opcode[3]),
+    .h3_req_tag(req_tag[3]),
+    .h3_req_addr(req_addr[3]),
+    .h3_rwd_valid(rwd_valid[3]),
+    .h3_rwd_ready(rwd_ready[3]),
+    .h3_rwd_opcode(rwd_opcode[3]),
+    .h3_rwd_tag(rwd_tag[3]),
+    .h3_rwd_addr(rwd_addr[3]),
+    .h3_rwd_data(rwd_data[3]),
+    .h3_rwd_be(rwd_be[3]),
+    .h3_rwd_poison(rwd_poison[3]),
+    .h3_rwd_last(rwd_last[3]),
+    .h3_ndr_valid(ndr_valid[3]),
+    .h3_ndr_ready(ndr_ready[3]),
+    .h3_ndr_opcode(ndr_opcode[3]),
+    .h3_ndr_tag(ndr_tag[3]),
+    .h3_drs_valid(drs_valid[3]),
+    .h3_drs_ready(drs_ready[3]),
+    .h3_drs_tag(drs_tag[3]),
+    .h3_drs_data(drs_data[3]),
+    .h3_drs_poison(drs_poison[3]),
+    .h3_drs_last(drs_last[3]),
+    .h3_link_down(link_down[3]),
+    .mem_wr_valid(mem_wr_valid),
+    .mem_wr_addr(mem_wr_addr),
+    .mem_wr_data(mem_wr_data),
+    .mem_wr_poison(mem_wr_poison),
+    .mem_wr_take(mem_wr_take),
+    .mem_rd_valid(mem_rd_valid),
+    .mem_rd_addr(mem_rd_addr),
+    .mem_rd_tag(mem_rd_tag),
+    .mem_rd_take(mem_rd_take),
+    .mem_rsp_valid(mem_rsp_valid),
+    .mem_rsp_tag(mem_rsp_tag),
+    .mem_rsp_data(mem_rsp_data),
+    .mem_rsp_poison(mem_rsp_poison),
+    .mem_rsp_credit(mem_rsp_credit),
+    .cfg_awvalid(cfg_awvalid),
+    .cfg_awready(cfg_awready),
+    .cfg_awaddr(cfg_awaddr),
+    .cfg_wvalid(cfg_wvalid),
+    .cfg_wready(cfg_wready),
+    .cfg_wdata(cfg_wdata),
+    .cfg_wstrb(cfg_wstrb),
+    .cfg_bvalid(cfg_bvalid),
+    .cfg_bready(cfg_bready),
+    .cfg_bresp(cfg_bresp),
+    .cfg_arvalid(cfg_arvalid),
+    .cfg_arready(cfg_arready),
+    .cfg_araddr(cfg_araddr),
+    .cfg_rvalid(cfg_rvalid),
+    .cfg_rready(cfg_rready),
+    .cfg_rdata(cfg_rdata),
+    .cfg_rresp(cfg_rresp),
+    .clk_core(clk_core),
+    .clk_cfg(clk_cfg),
+    .clk_mem(clk_mem),
+    .clk_tst(clk_tst),
+    .rst_core_n(rst_core_n),
+    .rst_cfg_n(rst_cfg_n),
+    .rst_mem_n(rst_mem_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Bench state
+  scoreboard board;
+  media_image image;
+  string test_name;
+  bit checking;
+  bit ownership_unsettled;
+  bit image_unsettled;
+  int core_cycle;
+  int cfg_cycle;
+  logic [15:0] next_tag [HEADS];
+
+  // Host side of each head
+  read_item req_queue [HEADS][$];
+  write_item rwd_queue [HEADS][$];
+  read_item req_current [HEADS];
+  write_item rwd_current [HEADS];
+  int rwd_beat [HEADS];
+  int rwd_wait [HEADS];
+  bit rwd_hold [HEADS];
+  bit host_abandon [HEADS];
+  bit fenced_host [HEADS];
+  int req_idle_pct [HEADS];
+  int rwd_idle_pct [HEADS];
+  int ndr_ready_pct [HEADS];
+  int drs_ready_pct [HEADS];
+  int link_edges [HEADS];
+  int link_quiet [HEADS];
+  int req_transfers [HEADS];
+  int rwd_transfers [HEADS];
+  int ndr_transfers [HEADS];
+  int drs_transfers [HEADS];
+  bit ndr_stalled [HEADS];
+  logic [18:0] ndr_stalled_payload [HEADS];
+  bit drs_stalled [HEADS];
+  logic [273:0] drs_stalled_payload [HEADS];
+  bit drs_half [HEADS];
+  logic [15:0] drs_half_tag [HEADS];
+  logic [255:0] drs_half_data [HEADS];
+  logic drs_half_poison [HEADS];
+
+  // Media model state
+  typedef struct {
+    int due;
+    logic [9:0] tag;
+    line_addr_t line;
+    line_data_t data;
+    bit poison;
+    bit stale;
+  } response_t;
+
+  response_t pending [$];
+  bit media_write_enable;
+  bit media_read_enable;
+  int media_extra_delay;
+  bit hold_line [line_addr_t];
+  int credits;
+  int mem_cycle;
+  int write_takes;
+  int read_takes;
+  realtime write_take_time [line_addr_t];
+  int write_take_count [line_addr_t];
+  int read_take_count [line_addr_t];
+  bit window_open;
+  int window_cycles;
+  int window_takes;
+
+  // Register port transfer counts
+  int axi_aw_count;
+  int axi_w_count;
+  int axi_b_count;
+  int axi_ar_count;
+  int axi_r_count;
+  logic [1:0] axi_b_resp;
+  logic [31:0] axi_r_data;
+  logic [1:0] axi_r_resp;
+
+  // Reset monitors
+  int core_reset_edges;
+  int mem_reset_edges;
+  int cfg_reset_edges;
+  bit core_reset_recent;
+
+  assign mem_wr_take = mem_wr_valid && media_write_enable && rst_mem_n;
+  assign mem_rd_take = mem_rd_valid && media_read_enable && rst_mem_n;
+
+  // Report and fail
+  function automatic void note(string message);
+    $display("[%t] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic void fail(string message);
+    board.fail({test_name, ": ", message});
+  endfunction
+
+  function automatic void expect_true(bit condition, string message);
+    board.check(condition, {test_name, ": ", message});
+  endfunction
+
+  task automatic finish_bench();
+    checking = 1'b0;
+    board.check_drained();
+    board.check_image(image, image_unsettled);
+    note($sformatf("%0d checks, %0d errors", board.checks, board.errors));
+    if (board.errors == 0 && board.checks > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors, first: %s", test_name, board.errors, board.first_error);
+    end
+    $finish;
+  endtask
+
+  // Clocks
+  initial begin
+    clk_core = 1'b0;
+    clk_cfg = 1'b0;
+    clk_mem = 1'b0;
+    clk_tst = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.952;
+    end
+    fork
+      forever begin
+        #(core_period / 2.0);
+        clk_core = ~clk_core;
+      end
+      begin
+        // Start clk_cfg on the first clk_core rising edge so that every clk_cfg edge meets a clk_core rising edge
+        #(core_period / 2.0);
+        forever begin
+          clk_cfg = ~clk_cfg;
+          #(core_period);
+        end
+      end
+      begin
+        #0.313;
+        forever begin
+          #(MEM_PERIOD / 2.0);
+          clk_mem = ~clk_mem;
+        end
+      end
+      forever begin
+        #(TST_PERIOD / 2.0);
+        clk_tst = ~clk_tst;
+      end
+    join_none
+  end
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+  end
+
+  always @(posedge clk_cfg) begin
+    cfg_cycle++;
+  end
+
+  // Host drivers and response monitors of each head
+  for (genvar h = 0; h < HEADS; h++) begin : head_bench
+
+    // Drive Req
+    always @(posedge clk_core) begin
+      if (req_valid[h] && req_ready[h] && req_current[h] != null) begin
+        req_current[h].sent_time = $realtime;
+        board.read_started(req_current[h], ownership_unsettled);
+        if (fenced_host[h]) begin
+          req_current[h].allow_none = 1'b1;
+        end
+        req_transfers[h]++;
+        req_current[h] = null;
+      end
+      if (host_abandon[h]) begin
+        req_current[h] = null;
+        req_queue[h].delete();
+      end
+      if (req_current[h] == null && req_queue[h].size() > 0 && $urandom_range(99) >= req_idle_pct[h]) begin
+        req_current[h] = req_queue[h].pop_front();
+      end
+      req_valid[h] <= req_current[h] != null;
+      if (req_current[h] != null) begin
+        req_opcode[h] <= req_current[h].opcode;
+        req_tag[h] <= req_current[h].tag;
+        req_addr[h] <= req_current[h].line;
+      end
+    end
+
+    // Drive RwD beats
+    always @(posedge clk_core) begin
+      if (rwd_valid[h] && rwd_ready[h] && rwd_current[h] != null) begin
+        if (rwd_beat[h] == 0) begin
+          rwd_current[h].first_beat_time = $realtime;
+          rwd_current[h].beats_sent = 1;
+          board.write_started(rwd_current[h], ownership_unsettled);
+          if (fenced_host[h]) begin
+            rwd_current[h].allow_none = 1'b1;
+          end
+        end else begin
+          rwd_current[h].beats_sent = 2;
+          rwd_current[h].last_beat_time = $realtime;
+        end
+        rwd_transfers[h]++;
+        rwd_beat[h]++;
+        if (rwd_beat[h] >= rwd_current[h].beats_to_send) begin
+          rwd_current[h] = null;
+          rwd_beat[h] = 0;
+        end else begin
+          rwd_wait[h] = rwd_current[h].beat_gap;
+        end
+      end else if (rwd_wait[h] > 0) begin
+        rwd_wait[h]--;
+      end
+      if (host_abandon[h]) begin
+        rwd_current[h] = null;
+        rwd_beat[h] = 0;
+        rwd_wait[h] = 0;
+        rwd_queue[h].delete();
+      end
+      if (rwd_current[h] == null && rwd_queue[h].size() > 0 && $urandom_range(99) >= rwd_idle_pct[h]) begin
+        rwd_current[h] = rwd_queue[h].pop_front();
+        rwd_beat[h] = 0;
+        rwd_wait[h] = 0;
+      end
+      if (rwd_current[h] != null && rwd_wait[h] == 0 && !(rwd_beat[h] == 1 && rwd_current[h].hold_second_beat && rwd_hold[h])) begin
+        rwd_valid[h] <= 1'b1;
+        rwd_opcode[h] <= rwd_current[h].opcode;
+        rwd_tag[h] <= rwd_current[h].tag;
+        rwd_addr[h] <= rwd_current[h].line;
+        rwd_data[h] <= rwd_beat[h] == 0 ? rwd_current[h].data[255:0] : rwd_current[h].data[511:256];
+        rwd_be[h] <= rwd_beat[h] == 0 ? rwd_current[h].mask[31:0] : rwd_current[h].mask[63:32];
+        rwd_poison[h] <= rwd_current[h].beat_poison[rwd_beat[h]];
+        rwd_last[h] <= rwd_beat[h] == 1;
+      end else begin
+        rwd_valid[h] <= 1'b0;
+      end
+    end
+
+    // Take NDR
+    always @(posedge clk_core) begin
+      if (checking && ndr_valid[h] && ndr_ready[h]) begin
+        board.ndr_seen(h, ndr_opcode[h], ndr_tag[h]);
+        ndr_transfers[h]++;
+      end
+      if (checking && ndr_stalled[h] && link_quiet[h] > 8 && !core_reset_recent) begin
+        expect_true(ndr_valid[h] && {ndr_opcode[h], ndr_tag[h]} == ndr_stalled_payload[h],
+                    $sformatf("head %0d NDR changed or dropped valid before its transfer", h));
+      end
+      ndr_stalled[h] = ndr_valid[h] && !ndr_ready[h];
+      ndr_stalled_payload[h] = {ndr_opcode[h], ndr_tag[h]};
+      ndr_ready[h] <= $urandom_range(99) < ndr_ready_pct[h];
+    end
+
+    // Take DRS and join the two beats of a line
+    always @(posedge clk_core) begin
+      if (checking && drs_valid[h] && drs_ready[h]) begin
+        drs_transfers[h]++;
+        if (!drs_last[h]) begin
+          if (drs_half[h]) begin
+            fail($sformatf("head %0d DRS beat 0 of tag %h arrived before beat 1 of tag %h", h, drs_tag[h], drs_half_tag[h]));
+          end
+          drs_half[h] = 1'b1;
+          drs_half_tag[h] = drs_tag[h];
+          drs_half_data[h] = drs_data[h];
+          drs_half_poison[h] = drs_poison[h];
+        end else if (!drs_half[h]) begin
+          fail($sformatf("head %0d DRS beat 1 of tag %h arrived without its beat 0", h, drs_tag[h]));
+        end else begin
+          drs_half[h] = 1'b0;
+          if (drs_tag[h] != drs_half_tag[h]) begin
+            fail($sformatf("head %0d DRS beats of one line carry tags %h and %h", h, drs_half_tag[h], drs_tag[h]));
+          end else begin
+            board.drs_seen(h, drs_tag[h], {drs_data[h], drs_half_data[h]}, drs_half_poison[h], drs_poison[h]);
+          end
+        end
+      end
+      if (checking && drs_stalled[h] && link_quiet[h] > 8 && !core_reset_recent) begin
+        expect_true(drs_valid[h] && {drs_tag[h], drs_data[h], drs_poison[h], drs_last[h]} == drs_stalled_payload[h],
+                    $sformatf("head %0d DRS changed or dropped valid before its transfer", h));
+      end
+      drs_stalled[h] = drs_valid[h] && !drs_ready[h];
+      drs_stalled_payload[h] = {drs_tag[h], drs_data[h], drs_poison[h], drs_last[h]};
+      drs_ready[h] <= $urandom_range(99) < drs_ready_pct[h];
+    end
+
+    // Fence reaches the pins within four edges
+    always @(posedge clk_core) begin
+      if (link_down[h]) begin
+        if (checking && link_edges[h] >= 4) begin
+          if (req_ready[h] || rwd_ready[h] || ndr_valid[h] || drs_valid[h]) begin
+            fail($sformatf("head %0d still shows ready or valid %0d edges after link down (req_ready %0b rwd_ready %0b ndr_valid %0b drs_valid %0b)",
+                           h, link_edges[h] + 1, req_ready[h], rwd_ready[h], ndr_valid[h], drs_valid[h]));
+          end
+        end
+        link_edges[h]++;
+        link_quiet[h] = 0;
+        drs_half[h] = 1'b0;
+      end else begin
+        link_edges[h] = 0;
+        link_quiet[h]++;
+      end
+    end
+  end
+
+  // Register port transfers
+  always @(posedge clk_cfg) begin
+    if (cfg_awvalid && cfg_awready) begin
+      axi_aw_count++;
+    end
+    if (cfg_wvalid && cfg_wready) begin
+      axi_w_count++;
+    end
+    if (cfg_bvalid && cfg_bready) begin
+      axi_b_count++;
+      axi_b_resp = cfg_bresp;
+    end
+    if (cfg_arvalid && cfg_arready) begin
+      axi_ar_count++;
+    end
+    if (cfg_rvalid && cfg_rready) begin
+      axi_r_count++;
+      axi_r_data = cfg_rdata;
+      axi_r_resp = cfg_rresp;
+    end
+  end
+
+  // Head ports quiet during a core reset
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      if (checking && core_reset_edges >= 3) begin
+        for (int h = 0; h < HEADS; h++) begin
+          if (req_ready[h] || rwd_ready[h] || ndr_valid[h] || drs_valid[h]) begin
+            fail($sformatf("head %0d shows ready or valid during the core reset", h));
+          end
+        end
+      end
+      core_reset_edges++;
+    end else begin
+      core_reset_edges = 0;
+    end
+  end
+
+  // AXI port quiet during a configuration reset
+  always @(posedge clk_cfg) begin
+    if (!rst_cfg_n) begin
+      if (checking && cfg_reset_edges >= 3) begin
+        if (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid) begin
+          fail("AXI port shows ready or valid during the configuration reset");
+        end
+      end
+      cfg_reset_edges++;
+    end else begin
+      cfg_reset_edges = 0;
+    end
+  end
+
+  // Media scheduler with a fixed round trip
+  always @(posedge clk_mem) begin
+    mem_cycle++;
+    if (!rst_mem_n) begin
+      if (checking && mem_reset_edges >= 3 && (mem_wr_valid || mem_rd_valid || mem_rsp_credit)) begin
+        fail("media port shows valid or credit during the memory reset");
+      end
+      mem_reset_edges++;
+      pending.delete();
+      credits = CREDITS;
+      mem_rsp_valid <= 1'b0;
+    end else begin
+      bit sent;
+      mem_reset_edges = 0;
+      if (mem_wr_take) begin
+        image.write(mem_wr_addr, mem_wr_data, mem_wr_poison);
+        if (checking) begin
+          board.media_write_seen(mem_wr_addr, mem_wr_data, mem_wr_poison);
+        end
+        write_takes++;
+        write_take_time[mem_wr_addr] = $realtime;
+        if (!write_take_count.exists(mem_wr_addr)) begin
+          write_take_count[mem_wr_addr] = 0;
+        end
+        write_take_count[mem_wr_addr]++;
+        if (window_open) begin
+          window_takes++;
+        end
+      end
+      if (mem_rd_take) begin
+        response_t response;
+        if (checking) begin
+          board.media_read_seen(mem_rd_tag, mem_rd_addr);
+          if (mem_rd_tag[9] && mem_rd_tag[8:7] != 2'b00) begin
+            fail($sformatf("pre-image read tag %h has bits [8:7] set", mem_rd_tag));
+          end
+          foreach (pending[i]) begin
+            if (pending[i].tag == mem_rd_tag) begin
+              fail($sformatf("media tag %h of line %h reused while its response for line %h is outstanding", mem_rd_tag, mem_rd_addr, pending[i].line));
+            end
+            if (pending[i].stale) begin
+              fail($sformatf("read of line %h sent to the media while a response from before the core reset is outstanding", mem_rd_addr));
+              break;
+            end
+          end
+        end
+        response.due = mem_cycle + MEDIA_ROUND_TRIP + (media_extra_delay > 0 ? $urandom_range(media_extra_delay) : 0);
+        response.tag = mem_rd_tag;
+        response.line = mem_rd_addr;
+        response.data = image.read_data(mem_rd_addr);
+        response.poison = image.read_poison(mem_rd_addr);
+        response.stale = 1'b0;
+        pending.push_back(response);
+        read_takes++;
+        if (!read_take_count.exists(mem_rd_addr)) begin
+          read_take_count[mem_rd_addr] = 0;
+        end
+        read_take_count[mem_rd_addr]++;
+      end
+      if (mem_rsp_credit) begin
+        credits++;
+        if (checking && credits > CREDITS) begin
+          fail($sformatf("media holds %0d response credits, more than %0d", credits, CREDITS));
+        end
+      end
+      sent = 1'b0;
+      foreach (pending[i]) begin
+        if (!sent && credits > 0 && pending[i].due <= mem_cycle && !hold_line.exists(pending[i].line)) begin
+          mem_rsp_tag <= pending[i].tag;
+          mem_rsp_data <= pending[i].data;
+          mem_rsp_poison <= pending[i].poison;
+          credits--;
+          pending.delete(i);
+          sent = 1'b1;
+        end
+      end
+      mem_rsp_valid <= sent;
+      if (window_open) begin
+        window_cycles++;
+      end
+    end
+  end
+
+  // Responses taken before a core reset ends must drain before any new read
+  always @(posedge rst_core_n) begin
+    foreach (pending[i]) begin
+      pending[i].stale = 1'b1;
+    end
+  end
+
+  // Waits end 10 ps after a rising edge, so that the tasks drive and read only between edges
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+    #0.01;
+  endtask
+
+  task automatic wait_mem(int cycles);
+    repeat (cycles) @(posedge clk_mem);
+    #0.01;
+  endtask
+
+  task automatic wait_cfg(int cycles);
+    repeat (cycles) @(posedge clk_cfg);
+    #0.01;
+  endtask
+
+  function automatic bit host_idle();
+    for (int h = 0; h < HEADS; h++) begin
+      if (req_queue[h].size() > 0 || rwd_queue[h].size() > 0 || req_current[h] != null || rwd_current[h] != null) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int missing_responses();
+    int count;
+    count = 0;
+    for (int h = 0; h < HEADS; h++) begin
+      count += board.outstanding(h);
+    end
+    return count;
+  endfunction
+
+  // Wait until every request has been sent and answered
+  task automatic wait_quiet(int limit, string what);
+    int cycles;
+    cycles = 0;
+    while ((!host_idle() || missing_responses() > 0) && cycles < limit) begin
+      wait_core(1);
+      cycles++;
+    end
+    if (cycles >= limit) begin
+      fail($sformatf("%s: %0d responses missing after %0d cycles%s", what, missing_responses(), limit, host_idle() ? "" : ", host still sending"));
+    end
+    wait_core(4);
+  endtask
+
+  // Host transactions
+  function automatic logic [15:0] new_tag(int head);
+    next_tag[head] = next_tag[head] + 16'd1;
+    return next_tag[head];
+  endfunction
+
+  function automatic line_data_t random_line();
+    line_data_t value;
+    for (int word = 0; word < 16; word++) begin
+      value[32*word +: 32] = $urandom;
+    end
+    return value;
+  endfunction
+
+  function automatic write_item make_write(int head, line_addr_t line, bit partial);
+    write_item item;
+    logic [15:0] tag;
+    // Take the tag first, because a function call as a constructor argument loses its result in the simulator
+    tag = new_tag(head);
+    item = new(head, tag, partial ? RWD_MEM_WR_PTL : RWD_MEM_WR, line);
+    item.data = random_line();
+    item.mask = partial ? {$urandom, $urandom} : '1;
+    return item;
+  endfunction
+
+  function automatic write_item send_write(int head, line_addr_t line, bit partial);
+    write_item item;
+    item = make_write(head, line, partial);
+    rwd_queue[head].push_back(item);
+    return item;
+  endfunction
+
+  function automatic read_item make_read(int head, line_addr_t line, logic [3:0] opcode);
+    read_item item;
+    logic [15:0] tag;
+    tag = new_tag(head);
+    item = new(head, tag, opcode, line);
+    return item;
+  endfunction
+
+  function automatic read_item send_read(int head, line_addr_t line);
+    read_item item;
+    item = make_read(head, line, REQ_MEM_RD);
+    req_queue[head].push_back(item);
+    return item;
+  endfunction
+
+  task automatic wait_sent(write_item item, int beats, int limit);
+    int cycles;
+    cycles = 0;
+    while (item.beats_sent < beats && cycles < limit) begin
+      wait_core(1);
+      cycles++;
+    end
+    if (item.beats_sent < beats) begin
+      fail($sformatf("%s: beat %0d not taken after %0d cycles", item.describe(), beats - 1, limit));
+    end
+  endtask
+
+  task automatic wait_read_sent(read_item item, int limit);
+    int cycles;
+    cycles = 0;
+    while (item.sent_time == 0 && cycles < limit) begin
+      wait_core(1);
+      cycles++;
+    end
+    if (item.sent_time == 0) begin
+      fail($sformatf("%s not taken after %0d cycles", item.describe(), limit));
+    end
+  endtask
+
+  // Register access
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe,
+                           input int order, output logic [1:0] response);
+    int address_seen;
+    int data_seen;
+    int response_seen;
+    int cycles;
+    address_seen = axi_aw_count;
+    data_seen = axi_w_count;
+    response_seen = axi_b_count;
+    wait_cfg(1);
+    if (order != 2) begin
+      cfg_awvalid = 1'b1;
+      cfg_awaddr = address;
+    end
+    if (order != 1) begin
+      cfg_wvalid = 1'b1;
+      cfg_wdata = value;
+      cfg_wstrb = strobe;
+    end
+    cycles = 0;
+    while (!(axi_aw_count != address_seen && axi_w_count != data_seen) && cycles < 64) begin
+      wait_cfg(1);
+      cycles++;
+      if (axi_aw_count != address_seen && cfg_awvalid) begin
+        cfg_awvalid = 1'b0;
+        if (order == 1) begin
+          cfg_wvalid = 1'b1;
+          cfg_wdata = value;
+          cfg_wstrb = strobe;
+        end
+      end
+      if (axi_w_count != data_seen && cfg_wvalid) begin
+        cfg_wvalid = 1'b0;
+        if (order == 2) begin
+          cfg_awvalid = 1'b1;
+          cfg_awaddr = address;
+        end
+      end
+    end
+    if (cycles >= 64) begin
+      fail($sformatf("AXI write to %h not accepted", address));
+      cfg_awvalid = 1'b0;
+      cfg_wvalid = 1'b0;
+      response = 2'b11;
+      return;
+    end
+    cycles = 0;
+    while (axi_b_count == response_seen && cycles < 64) begin
+      wait_cfg(1);
+      cycles++;
+    end
+    expect_true(axi_b_count != response_seen, $sformatf("AXI write to %h got no B response", address));
+    expect_true(cycles <= 3, $sformatf("AXI write to %h: B came %0d cycles after AW and W", address, cycles));
+    response = axi_b_resp;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] value, output logic [1:0] response);
+    int address_seen;
+    int data_seen;
+    int cycles;
+    address_seen = axi_ar_count;
+    data_seen = axi_r_count;
+    wait_cfg(1);
+    cfg_arvalid = 1'b1;
+    cfg_araddr = address;
+    cycles = 0;
+    while (axi_ar_count == address_seen && cycles < 64) begin
+      wait_cfg(1);
+      cycles++;
+    end
+    cfg_arvalid = 1'b0;
+    if (cycles >= 64) begin
+      fail($sformatf("AXI read of %h not accepted", address));
+      value = '0;
+      response = 2'b11;
+      return;
+    end
+    cycles = 0;
+    while (axi_r_count == data_seen && cycles < 64) begin
+      wait_cfg(1);
+      cycles++;
+    end
+    expect_true(axi_r_count != data_seen, $sformatf("AXI read of %h got no R response", address));
+    expect_true(cycles <= 3, $sformatf("AXI read of %h: R came %0d cycles after AR", address, cycles));
+    value = axi_r_data;
+    response = axi_r_resp;
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+    logic [1:0] response;
+    ownership_unsettled = 1'b1;
+    axi_write(address, value, 4'hF, 0, response);
+    expect_true(response == RESP_OKAY, $sformatf("write of %h to %h answered %b", value, address, response));
+    if (address >= ADDR_OWNER && address < ADDR_OWNER + 128) begin
+      board.ownership.write_owner_word((address - ADDR_OWNER) / 4, value, 4'hF);
+    end else if (address >= ADDR_POLICY && address < ADDR_POLICY + 16) begin
+      board.ownership.policy[(address - ADDR_POLICY) / 4] = value[1:0];
+    end
+    ownership_unsettled = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    logic [1:0] response;
+    axi_read(address, value, response);
+    expect_true(response == RESP_OKAY, $sformatf("read of %h answered %b", address, response));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    expect_true((value & mask) == (expected & mask), $sformatf("%s: register %h reads %h, expected %h", what, address, value & mask, expected & mask));
+  endtask
+
+  // Extent e owned by head e % 4, except the extents given in unowned_mask
+  task automatic own_by_head(bit [3:0] skip_every_sixteenth);
+    for (int word = 0; word < 32; word++) begin
+      logic [31:0] value;
+      for (int i = 0; i < 8; i++) begin
+        int extent;
+        extent = 8 * word + i;
+        value[4*i +: 4] = (skip_every_sixteenth != 0 && extent % 16 == 15) ? 4'h0 : {1'b1, 1'b0, 2'(extent % 4)};
+      end
+      reg_write(ADDR_OWNER + 12'(4 * word), value);
+    end
+  endtask
+
+  task automatic check_owner_table(string what);
+    for (int word = 0; word < 32; word++) begin
+      reg_expect(ADDR_OWNER + 12'(4 * word), board.ownership.owner_word(word), 32'hFFFF_FFFF, what);
+    end
+  endtask
+
+  // Copy the ownership table into the model after the unit has changed it
+  task automatic read_owner_table();
+    for (int word = 0; word < 32; word++) begin
+      logic [31:0] value;
+      reg_read(ADDR_OWNER + 12'(4 * word), value);
+      board.ownership.write_owner_word(word, value, 4'hF);
+    end
+  endtask
+
+  task automatic wait_status_clear(logic [31:0] mask, int limit, string what);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    reg_read(ADDR_STATUS, value);
+    while ((value & mask) != 0 && polls < limit) begin
+      wait_core(16);
+      reg_read(ADDR_STATUS, value);
+      polls++;
+    end
+    expect_true((value & mask) == 0, $sformatf("%s: STATUS still %h after %0d polls", what, value, polls));
+  endtask
+
+  function automatic line_addr_t line_of(int extent, int offset);
+    return line_in_extent(extent, offset);
+  endfunction
+
+  // Reset every domain and bring the bench to idle
+  task automatic reset_all();
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    rst_mem_n = 1'b0;
+    wait_cfg(12);
+    #0.2;
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    rst_mem_n = 1'b1;
+    wait_core(16);
+    checking = 1'b1;
+  endtask
+
+  // Fail a head: raise its link after a clock edge and resolve its writes in the model
+  task automatic raise_link(int head);
+    int complete;
+    int rolled_back;
+    int dropped;
+    link_down[head] = 1'b1;
+    fenced_host[head] = 1'b1;
+    board.resolve_failed_head(head, complete, rolled_back, dropped);
+    note($sformatf("link down on head %0d: %0d writes complete, %0d rolled back, %0d dropped", head, complete, rolled_back, dropped));
+  endtask
+
+  task automatic lower_link(int head);
+    link_down[head] = 1'b0;
+  endtask
+
+  // Release a fenced head once its failover has finished
+  task automatic release_head(int head);
+    lower_link(head);
+    wait_status_clear(32'(1) << head, 100, $sformatf("fence release of head %0d", head));
+    host_abandon[head] = 1'b0;
+    fenced_host[head] = 1'b0;
+    ndr_ready_pct[head] = 100;
+    drs_ready_pct[head] = 100;
+  endtask
+
+  // Pair of full writes from two heads into an empty write queue
+  task automatic write_pair(int first_head, int second_head, int round, inout real worst_cycles);
+    write_item first;
+    write_item second;
+    realtime first_latency;
+    realtime second_latency;
+    realtime bound;
+    int cycles;
+    wait_quiet(2000, "write pair setup");
+    first = make_write(first_head, line_of(4 * (32 + round) + first_head, 5), 1'b0);
+    second = make_write(second_head, line_of(4 * (32 + round) + second_head, 5), 1'b0);
+    rwd_queue[first_head].push_back(first);
+    wait_core(1);
+    rwd_queue[second_head].push_back(second);
+    wait_sent(first, 2, 100);
+    wait_sent(second, 2, 100);
+    cycles = 0;
+    while (!(write_take_time.exists(first.line) && write_take_time.exists(second.line)) && cycles < 200) begin
+      wait_core(1);
+      cycles++;
+    end
+    if (!(write_take_time.exists(first.line) && write_take_time.exists(second.line))) begin
+      fail($sformatf("O4: write pair of heads %0d and %0d never reached the media", first_head, second_head));
+      return;
+    end
+
+    // The queue head loads two synchronizer stages after the push and is taken one clk_mem edge later, so the port bound is 5 clk_core plus 4 clk_mem periods
+    first_latency = write_take_time[first.line] - first.last_beat_time;
+    second_latency = write_take_time[second.line] - second.last_beat_time;
+    bound = 5 * core_period + 4 * MEM_PERIOD;
+    expect_true(first_latency <= bound + (write_take_time[first.line] > write_take_time[second.line] ? MEM_PERIOD : 0.0),
+                $sformatf("O4: head %0d write took %0.3f ns from its last beat to the media take, bound %0.3f ns", first_head, first_latency, bound));
+    expect_true(second_latency <= bound + (write_take_time[second.line] > write_take_time[first.line] ? MEM_PERIOD : 0.0),
+                $sformatf("O4: head %0d write took %0.3f ns from its last beat to the media take, bound %0.3f ns", second_head, second_latency, bound));
+    if (first_latency > worst_cycles * core_period) begin
+      worst_cycles = first_latency / core_period;
+    end
+    if (second_latency > worst_cycles * core_period) begin
+      worst_cycles = second_latency / core_period;
+    end
+  endtask
+
+  task automatic test_workload();
+    real worst_cycles;
+    int start_takes;
+    int cycles;
+    real rate;
+    own_by_head(1'b0);
+
+    note("five-cycle bound: pairs of full writes from two heads into an empty queue");
+    worst_cycles = 0.0;
+    for (int round = 0; round < 12; round++) begin
+      write_pair(round % 4, (round % 4 + 1 + round / 4) % 4, round, worst_cycles);
+    end
+    note($sformatf("longest last beat to media take %0.2f clk_core periods, bound 5 plus 4 clk_mem periods", worst_cycles));
+
+    note("peak rate: four heads stream full writes");
+    start_takes = write_takes;
+    for (int i = 0; i < 800; i++) begin
+      for (int h = 0; h < HEADS; h++) begin
+        void'(send_write(h, line_of(4 * (i % 64) + h, 64 + i / 64), 1'b0));
+      end
+    end
+    cycles = 0;
+    while (write_takes < start_takes + 300 && cycles < 5000) begin
+      wait_mem(1);
+      cycles++;
+    end
+    window_cycles = 0;
+    window_takes = 0;
+    window_open = 1'b1;
+    while (window_cycles < 2000 && cycles < 20000) begin
+      wait_mem(1);
+      cycles++;
+    end
+    window_open = 1'b0;
+    expect_true(window_cycles >= 2000, "workload: the measuring window did not close");
+    expect_true(!host_idle(), "workload: the heads ran out of writes before the window closed");
+    rate = window_cycles > 0 ? 100.0 * window_takes / window_cycles : 0.0;
+    $display("FIGURE write_rate_pct %0.1f", rate);
+    note($sformatf("%0d writes taken in %0d clk_mem cycles", window_takes, window_cycles));
+    wait_quiet(20000, "workload drain");
+
+    note("five-cycle bound after the stream, with entries spread over both banks");
+    for (int round = 12; round < 18; round++) begin
+      write_pair(round % 4, (round + 2) % 4, round, worst_cycles);
+    end
+    wait_quiet(2000, "last write pair");
+    note($sformatf("longest last beat to media take %0.2f clk_core periods", worst_cycles));
+  endtask
+
+  task automatic test_hazard();
+    write_item write;
+    write_item writes [$];
+    read_item read;
+    read_item readers [$];
+    bit rejected;
+    own_by_head(1'b0);
+
+    note("a head's next request hits the write it has just admitted");
+    for (int h = 0; h < HEADS; h++) begin
+      for (int partial = 0; partial < 2; partial++) begin
+        write = send_write(h, line_of(4 * (2 + partial) + h, 10), partial[0]);
+        wait_sent(write, 2, 100);
+        read = send_read(h, write.line);
+        read.exact_write = write.id;
+        wait_quiet(3000, "next request after a write");
+      end
+    end
+
+    note("writes of one head to one line land in order");
+    for (int h = 0; h < HEADS; h++) begin
+      void'(send_write(h, line_of(4 * 4 + h, 10), 1'b0));
+      void'(send_write(h, line_of(4 * 4 + h, 10), 1'b1));
+      void'(send_write(h, line_of(4 * 4 + h, 10), 1'b1));
+    end
+    wait_quiet(3000, "same-line writes");
+    for (int h = 0; h < HEADS; h++) begin
+      void'(send_read(h, line_of(4 * 4 + h, 10)));
+    end
+    wait_quiet(3000, "reads after same-line writes");
+
+    note("O1: a read of the same line between the two beats of a write");
+    for (int h = 0; h < HEADS; h++) begin
+      write = make_write(h, line_of(4 * 5 + h, 11), h[0]);
+      write.beat_gap = 12;
+      rwd_queue[h].push_back(write);
+      wait_sent(write, 1, 100);
+      wait_core(2);
+      read = send_read(h, write.line);
+      read.exact_write = write.id;
+      wait_quiet(3000, "O1: read between the beats of a write");
+      if (read.sent_time > write.last_beat_time) begin
+        note($sformatf("head %0d took the read only after the second beat", h));
+      end
+    end
+
+    note("cross-head: the extent moves while the old owner's write waits for the media");
+    media_write_enable = 1'b0;
+    write = send_write(0, line_of(40, 12), 1'b0);
+    wait_sent(write, 2, 100);
+    wait_core(20);
+    board.ownership.hand_over(40, 1, 1'b1);
+    reg_write(ADDR_OWNER + 12'(4 * 5), board.ownership.owner_word(5));
+    read = send_read(1, write.line);
+    read.exact_write = write.id;
+    readers.push_back(send_read(0, write.line));
+    wait_core(150);
+    expect_true(!read.responded, "cross-head: head 1's read returned before head 0's write reached the media");
+    expect_true(!read_take_count.exists(write.line), "cross-head: head 1's read reached the media ahead of head 0's write");
+    media_write_enable = 1'b1;
+    wait_quiet(3000, "cross-head hazard");
+    void'(send_write(1, write.line, 1'b1));
+    wait_quiet(3000, "cross-head partial write");
+    void'(send_read(1, write.line));
+    wait_quiet(3000, "cross-head read back");
+
+    note("O2: head 3 reads a line that head 0 streams writes to while the extent moves");
+    writes.delete();
+    for (int i = 0; i < 40; i++) begin
+      write = make_write(0, line_of(60, 13), 1'b0);
+      write.outcome_from_owner = 1'b0;
+      write.allow_done = 1'b1;
+      write.allow_reject = 1'b1;
+      writes.push_back(write);
+      rwd_queue[0].push_back(write);
+    end
+    wait_sent(writes[8], 2, 1000);
+    board.ownership.hand_over(60, 3, 1'b1);
+    reg_write(ADDR_OWNER + 12'(4 * 7), board.ownership.owner_word(7));
+    read = send_read(3, line_of(60, 13));
+    wait_read_sent(read, 100);
+    wait_quiet(8000, "O2: shared line");
+    expect_true(read.response_time - read.sent_time <= MEDIA_ROUND_TRIP * MEM_PERIOD + 200 * core_period,
+                $sformatf("O2: head 3's read of the shared line took %0.1f ns", read.response_time - read.sent_time));
+    expect_true(read.returned_data === board.history(read.line).data[board.history(read.line).newest()],
+                "O2: head 3's read did not return the last write of head 0 that completed");
+    rejected = 1'b0;
+    foreach (writes[i]) begin
+      if (writes[i].response == NDR_ERROR) begin
+        rejected = 1'b1;
+      end else if (rejected) begin
+        fail($sformatf("O2: head 0 write %0d completed after an earlier one was rejected", i));
+      end
+    end
+    expect_true(rejected, "O2: no write of head 0 was rejected after the extent moved");
+  endtask
+
+  task automatic test_backpressure();
+    int start_takes;
+    int taken;
+    int start_ndr;
+    int start_drs;
+    write_item writes [$];
+    own_by_head(1'b0);
+
+    note("O3: head 0 holds NDR ready low under a stream of 100 full writes");
+    ndr_ready_pct[0] = 0;
+    start_takes = write_takes;
+    start_ndr = ndr_transfers[0];
+    for (int i = 0; i < 100; i++) begin
+      void'(send_write(0, line_of(4 * (i % 64), 20 + i / 64), 1'b0));
+    end
+    wait_core(800);
+    taken = write_takes - start_takes;
+    expect_true(taken <= NDR_DEPTH, $sformatf("O3: %0d writes of head 0 taken while its NDR ready was low, the %0d NDR slots allow no more", taken, NDR_DEPTH));
+    expect_true(taken > 0, "O3: no write of head 0 reached the media");
+    ndr_ready_pct[0] = 100;
+    wait_quiet(6000, "O3: NDR ready released");
+    expect_true(ndr_transfers[0] - start_ndr == 100, $sformatf("O3: %0d Cmp for 100 writes", ndr_transfers[0] - start_ndr));
+
+    note("review case 2: 20 partial and 20 full writes with NDR ready low on head 1");
+    ndr_ready_pct[1] = 0;
+    start_ndr = ndr_transfers[1];
+    writes.delete();
+    for (int i = 0; i < 40; i++) begin
+      writes.push_back(send_write(1, line_of(4 * (i % 64) + 1, 21), i < 20));
+    end
+    wait_core(1000);
+    taken = 0;
+    foreach (writes[i]) begin
+      if (write_take_count.exists(writes[i].line)) begin
+        taken++;
+      end
+    end
+    expect_true(taken <= NDR_DEPTH, $sformatf("review case 2: %0d writes taken with NDR ready low, the %0d NDR slots allow no more", taken, NDR_DEPTH));
+    expect_true(taken >= 20, $sformatf("review case 2: only %0d writes taken with NDR ready low", taken));
+    ndr_ready_pct[1] = 100;
+    wait_quiet(6000, "review case 2: NDR ready released");
+    expect_true(ndr_transfers[1] - start_ndr == 40, $sformatf("review case 2: %0d Cmp for 40 writes", ndr_transfers[1] - start_ndr));
+
+    note("DRS back-pressure: head 2 holds DRS ready low with reads outstanding");
+    drs_ready_pct[2] = 0;
+    start_drs = drs_transfers[2];
+    for (int i = 0; i < 40; i++) begin
+      void'(send_read(2, line_of(4 * (i % 64) + 2, 22)));
+      void'(send_read(3, line_of(4 * (i % 64) + 3, 22)));
+    end
+    for (int i = 0; i < 4; i++) begin
+      void'(send_read(2, line_of(4 * i + 3, 23)));
+    end
+    wait_core(600);
+    expect_true(drs_transfers[2] == start_drs, "DRS back-pressure: head 2 transferred DRS with ready low");
+    drs_ready_pct[2] = 100;
+    wait_quiet(6000, "DRS back-pressure released");
+
+    note("random NDR and DRS ready on every head");
+    for (int h = 0; h < HEADS; h++) begin
+      ndr_ready_pct[h] = 40;
+      drs_ready_pct[h] = 40;
+      for (int i = 0; i < 30; i++) begin
+        void'(send_read(h, line_of(4 * (i % 64) + h, 24)));
+        void'(send_write(h, line_of(4 * (i % 64) + h, 25), i[0]));
+      end
+    end
+    wait_quiet(12000, "random ready");
+    for (int h = 0; h < HEADS; h++) begin
+      ndr_ready_pct[h] = 100;
+      drs_ready_pct[h] = 100;
+    end
+  endtask
+
+  // Writes of a failing head in every state, one extent held back by a late pre-image
+  task automatic failover_round(int head, int survivor, bit partial_cut, int held_extent);
+    write_item clean_full;
+    write_item poison_full;
+    write_item clean_partial;
+    write_item waiting_partial;
+    write_item poison_taken;
+    write_item poison_waiting;
+    write_item cut;
+    write_item written [$];
+    read_item lost_read;
+    read_item read;
+    logic [31:0] value;
+
+    note($sformatf("head %0d: writes in flight in every state, survivor head %0d", head, survivor));
+    media_write_enable = 1'b0;
+    clean_full = send_write(head, line_of(4 * 1 + head, 30), 1'b0);
+    poison_full = make_write(head, line_of(4 * 2 + head, 30), 1'b0);
+    poison_full.beat_poison[1] = 1'b1;
+    rwd_queue[head].push_back(poison_full);
+    clean_partial = send_write(head, line_of(4 * 3 + head, 30), 1'b1);
+    waiting_partial = make_write(head, line_of(4 * 4 + head, 30), 1'b1);
+    hold_line[waiting_partial.line] = 1'b1;
+    rwd_queue[head].push_back(waiting_partial);
+    poison_taken = make_write(head, line_of(4 * 5 + head, 30), 1'b1);
+    poison_taken.beat_poison[0] = 1'b1;
+    rwd_queue[head].push_back(poison_taken);
+    poison_waiting = make_write(head, line_of(held_extent, 30), 1'b1);
+    poison_waiting.beat_poison[1] = 1'b1;
+    hold_line[poison_waiting.line] = 1'b1;
+    rwd_queue[head].push_back(poison_waiting);
+    wait_sent(poison_waiting, 2, 300);
+    wait_mem(MEDIA_ROUND_TRIP + 40);
+    lost_read = send_read(head, line_of(4 * 6 + head, 30));
+    hold_line[lost_read.line] = 1'b1;
+    cut = make_write(head, line_of(4 * 7 + head, 30), partial_cut);
+    cut.beats_to_send = 1;
+    rwd_queue[head].push_back(cut);
+    wait_sent(cut, 1, 300);
+    wait_read_sent(lost_read, 300);
+    wait_core(6);
+    raise_link(head);
+    wait_core(8);
+    host_abandon[head] = 1'b1;
+    wait_core(20);
+    media_write_enable = 1'b1;
+    wait_core(60);
+    hold_line.delete(waiting_partial.line);
+    wait_core(400);
+
+    // Review case 1: the dropped partial write still waits for its pre-image
+    note($sformatf("review case 1: handover stops at extent %0d until the dropped write's pre-image returns", held_extent));
+    reg_expect(ADDR_STATUS, (32'(1) << head) | (32'(1) << (4 + head)) | 32'h100, 32'h1FF, "failover running");
+    for (int word = 0; word < 32; word++) begin
+      reg_read(ADDR_OWNER + 12'(4 * word), value);
+      for (int i = 0; i < 8; i++) begin
+        int extent;
+        extent = 8 * word + i;
+        if (extent % 4 != head) begin
+          continue;
+        end
+        if (extent < held_extent) begin
+          expect_true(value[4*i +: 4] == {2'b10, 2'(survivor)}, $sformatf("extent %0d below the held extent reads %h, not handed to head %0d", extent, value[4*i +: 4], survivor));
+        end else begin
+          expect_true(value[4*i +: 4] != {2'b10, 2'(survivor)}, $sformatf("extent %0d handed over ahead of held extent %0d", extent, held_extent));
+        end
+      end
+    end
+    read = send_read(survivor, poison_waiting.line);
+    read.outcome_from_owner = 1'b0;
+    read.allow_done = 1'b0;
+    read.allow_reject = 1'b1;
+    read = send_read(survivor, clean_full.line);
+    read.outcome_from_owner = 1'b0;
+    wait_core(400);
+    expect_true(read.responded, "survivor's read of a handed-over extent got no answer");
+
+    hold_line.delete(poison_waiting.line);
+    hold_line.delete(lost_read.line);
+    wait_status_clear(32'(1) << (4 + head), 200, $sformatf("failover of head %0d", head));
+    read_owner_table();
+    for (int extent = head; extent < EXTENTS; extent += 4) begin
+      expect_true(board.ownership.valid[extent] && board.ownership.owner[extent] == 2'(survivor),
+                  $sformatf("extent %0d not handed to head %0d", extent, survivor));
+    end
+    reg_expect(ADDR_ERROR, 32'h0, 32'hF, "failover with a valid survivor");
+
+    note("survivor reads every line the failed head wrote");
+    written = '{clean_full, poison_full, clean_partial, waiting_partial, poison_taken, poison_waiting, cut};
+    foreach (written[i]) begin
+      void'(send_read(survivor, written[i].line));
+    end
+    wait_quiet(3000, "survivor reads");
+
+    note($sformatf("release the fence of head %0d", head));
+    release_head(head);
+    void'(send_read(head, clean_full.line));
+    void'(send_write(head, clean_full.line, 1'b0));
+    wait_quiet(3000, "released head owns nothing");
+  endtask
+
+  task automatic test_failover();
+    own_by_head(1'b0);
+    reg_write(ADDR_POLICY + 12'd0, 32'd1);
+    reg_write(ADDR_POLICY + 12'd8, 32'd3);
+    failover_round(0, 1, 1'b0, 128);
+    failover_round(2, 3, 1'b1, 130);
+  endtask
+
+  task automatic test_failover_double();
+    write_item waiting_partial;
+    write_item full;
+    write_item clean_partial;
+    write_item poison_partial;
+    write_item cut;
+    write_item written [$];
+    int reads_sent;
+    logic [1:0] response;
+    own_by_head(1'b0);
+    reg_write(ADDR_POLICY + 12'd0, 32'd2);
+    reg_write(ADDR_POLICY + 12'd4, 32'd3);
+
+    note("L1: head 0 waits for a pre-image while head 1 has 40 reads outstanding with DRS ready low");
+    waiting_partial = make_write(0, line_of(4, 40), 1'b1);
+    hold_line[waiting_partial.line] = 1'b1;
+    rwd_queue[0].push_back(waiting_partial);
+    full = send_write(0, line_of(8, 40), 1'b0);
+    drs_ready_pct[1] = 0;
+    reads_sent = req_transfers[1];
+    for (int i = 0; i < 40; i++) begin
+      void'(send_read(1, line_of(4 * (i % 32) + 1, 41 + i / 32)));
+    end
+    clean_partial = send_write(1, line_of(4 * 3 + 1, 40), 1'b1);
+    poison_partial = make_write(1, line_of(4 * 4 + 1, 40), 1'b1);
+    poison_partial.beat_poison[0] = 1'b1;
+    rwd_queue[1].push_back(poison_partial);
+    wait_sent(full, 2, 400);
+    wait_sent(poison_partial, 2, 400);
+    for (int cycles = 0; req_transfers[1] - reads_sent < 40 && cycles < 400; cycles++) begin
+      wait_core(1);
+    end
+    expect_true(req_transfers[1] - reads_sent == 40, "L1: head 1 did not take its 40 reads");
+
+    // Send the cut write last, because its first beat keeps head 1's reads out of C1 until the second beat
+    wait_core(20);
+    cut = make_write(1, line_of(4 * 5 + 1, 40), 1'b0);
+    cut.hold_second_beat = 1'b1;
+    rwd_hold[1] = 1'b1;
+    rwd_queue[1].push_back(cut);
+    wait_sent(cut, 1, 400);
+    wait_mem(MEDIA_ROUND_TRIP / 2);
+
+    // Review case 3: head 1's second beat reaches the pins after its fence is set
+    note("review case 3: head 1 fails two cycles after head 0, its last beat arrives after the fence");
+    raise_link(0);
+    wait_core(2);
+    raise_link(1);
+    wait_core(1);
+    rwd_hold[1] = 1'b0;
+    wait_core(8);
+    host_abandon[0] = 1'b1;
+    host_abandon[1] = 1'b1;
+    wait_core(300);
+    hold_line.delete(waiting_partial.line);
+    wait_status_clear(32'h1F0, 300, "L1: failover of heads 0 and 1");
+    reg_expect(ADDR_ERROR, 32'h0, 32'hF, "two failovers with valid survivors");
+    read_owner_table();
+    for (int extent = 0; extent < EXTENTS; extent++) begin
+      if (extent % 4 == 0) begin
+        expect_true(board.ownership.valid[extent] && board.ownership.owner[extent] == 2'd2, $sformatf("extent %0d not handed from head 0 to head 2", extent));
+      end else if (extent % 4 == 1) begin
+        expect_true(board.ownership.valid[extent] && board.ownership.owner[extent] == 2'd3, $sformatf("extent %0d not handed from head 1 to head 3", extent));
+      end
+    end
+    written = '{waiting_partial, full, clean_partial, poison_partial, cut};
+    foreach (written[i]) begin
+      void'(send_read(written[i].head == 0 ? 2 : 3, written[i].line));
+    end
+    wait_quiet(3000, "survivor reads after two failovers");
+    release_head(0);
+    release_head(1);
+
+    note("survivor invalid: head 2 names itself");
+    reg_write(ADDR_POLICY + 12'd8, 32'd2);
+    raise_link(2);
+    wait_core(20);
+    wait_status_clear(32'h1F0, 300, "failover of head 2");
+    reg_expect(ADDR_ERROR, 32'h4, 32'hF, "head 2 named itself as survivor");
+
+    note("survivor invalid: head 3 names head 2, whose fence is set");
+    reg_write(ADDR_POLICY + 12'd12, 32'd2);
+    raise_link(3);
+    wait_core(20);
+    wait_status_clear(32'h1F0, 300, "failover of head 3");
+    reg_expect(ADDR_ERROR, 32'hC, 32'hF, "head 3 named a fenced survivor");
+    read_owner_table();
+    for (int extent = 0; extent < EXTENTS; extent++) begin
+      expect_true(!board.ownership.valid[extent], $sformatf("extent %0d still owned after failovers with no valid survivor", extent));
+    end
+    axi_write(ADDR_ERROR, 32'h4, 4'hF, 0, response);
+    reg_expect(ADDR_ERROR, 32'h8, 32'hF, "ERROR bit 2 cleared by writing one");
+    axi_write(ADDR_ERROR, 32'h8, 4'hF, 0, response);
+    reg_expect(ADDR_ERROR, 32'h0, 32'hF, "ERROR bit 3 cleared by writing one");
+    release_head(2);
+    release_head(3);
+  endtask
+
+  task automatic test_fence();
+    write_item first;
+    write_item held_write;
+    read_item first_read;
+    read_item held_read;
+    int cycles;
+    own_by_head(1'b0);
+    reg_write(ADDR_POLICY + 12'd8, 32'd3);
+    reg_write(ADDR_POLICY + 12'd4, 32'd0);
+    reg_write(ADDR_POLICY + 12'd12, 32'd0);
+
+    note("L4: head 2 fenced with NDR and DRS waiting and a read held in C1");
+    ndr_ready_pct[2] = 0;
+    drs_ready_pct[2] = 0;
+    first = send_write(2, line_of(4 * 1 + 2, 50), 1'b0);
+    first_read = send_read(2, line_of(4 * 2 + 2, 50));
+    cycles = 0;
+    while (!(ndr_valid[2] && drs_valid[2]) && cycles < 600) begin
+      wait_core(1);
+      cycles++;
+    end
+    expect_true(ndr_valid[2] && drs_valid[2], "L4: head 2 has no NDR and DRS waiting");
+    media_write_enable = 1'b0;
+    held_write = send_write(2, line_of(4 * 3 + 2, 50), 1'b0);
+    wait_sent(held_write, 2, 100);
+    held_read = send_read(2, held_write.line);
+    held_read.outcome_from_owner = 1'b0;
+    held_read.allow_done = 1'b0;
+    held_read.allow_none = 1'b1;
+    held_read.media_forbidden = 1'b1;
+    wait_read_sent(held_read, 100);
+    wait_core(10);
+    raise_link(2);
+    wait_core(8);
+    host_abandon[2] = 1'b1;
+    wait_core(30);
+    media_write_enable = 1'b1;
+    wait_core(400);
+    expect_true(!read_take_count.exists(held_write.line), "L4: the read held in C1 reached the media after the fence");
+    wait_status_clear(32'h40, 200, "failover of head 2");
+
+    note("fence stays while link down is high");
+    reg_expect(ADDR_STATUS, 32'h4, 32'h1FF, "fence held by the link");
+    wait_core(20);
+    expect_true(!req_ready[2] && !rwd_ready[2], "head 2 ready while its link is down");
+    release_head(2);
+    read_owner_table();
+    void'(send_read(2, first.line));
+    void'(send_write(2, first.line, 1'b0));
+    wait_quiet(3000, "released head owns nothing");
+    board.ownership.hand_over(4 * 1 + 2, 2, 1'b1);
+    reg_write(ADDR_OWNER, board.ownership.owner_word(0));
+    void'(send_read(2, first.line));
+    wait_quiet(3000, "extent given back by register write");
+
+    note("four-edge bound with head 1 streaming reads and Cmp waiting");
+    ndr_ready_pct[1] = 0;
+    drs_ready_pct[1] = 0;
+    for (int i = 0; i < 4; i++) begin
+      void'(send_write(1, line_of(4 * i + 1, 51), 1'b0));
+    end
+    for (int i = 0; i < 200; i++) begin
+      void'(send_read(1, line_of(4 * (i % 64) + 1, 52)));
+    end
+    wait_core(300);
+    raise_link(1);
+    wait_core(40);
+    host_abandon[1] = 1'b1;
+    wait_status_clear(32'h20, 300, "failover of head 1");
+    release_head(1);
+
+    note("a one-cycle link-down pulse fences head 3");
+    raise_link(3);
+    wait_core(1);
+    lower_link(3);
+    wait_core(4);
+    wait_status_clear(32'h88, 300, "failover after a one-cycle pulse");
+    read_owner_table();
+    for (int extent = 3; extent < EXTENTS; extent += 4) begin
+      expect_true(board.ownership.valid[extent] && board.ownership.owner[extent] == 2'd0, $sformatf("extent %0d not handed from head 3 to head 0 after a pulse", extent));
+    end
+    fenced_host[3] = 1'b0;
+    void'(send_read(0, line_of(3, 53)));
+    wait_quiet(3000, "survivor of the pulse");
+  endtask
+
+  task automatic test_reset_core();
+    read_item first_read;
+    write_item first_write;
+    int cycles;
+    logic [31:0] value;
+    own_by_head(1'b0);
+
+    note("traffic with reads taken by the media");
+    for (int h = 0; h < HEADS; h++) begin
+      for (int i = 0; i < 30; i++) begin
+        void'(send_read(h, line_of(4 * (i % 16) + h, 60)));
+      end
+      for (int i = 0; i < 10; i++) begin
+        void'(send_write(h, line_of(4 * (i % 16) + h, 61), i[0]));
+      end
+    end
+    cycles = 0;
+    while (read_takes < 40 && cycles < 600) begin
+      wait_core(1);
+      cycles++;
+    end
+    wait_core(20);
+
+    note("core reset in mid-traffic");
+    #0.3;
+    rst_core_n = 1'b0;
+    core_reset_recent = 1'b1;
+    for (int h = 0; h < HEADS; h++) begin
+      host_abandon[h] = 1'b1;
+    end
+    wait_core(3);
+    for (int h = 0; h < HEADS; h++) begin
+      board.unsettle_writes(h);
+    end
+    image_unsettled = 1'b1;
+    reg_read(ADDR_STATUS, value);
+    expect_true(value[8:0] == 9'h0, $sformatf("STATUS reads %h during the core reset", value));
+    wait_cfg(10);
+    for (int h = 0; h < HEADS; h++) begin
+      host_abandon[h] = 1'b0;
+    end
+    first_read = send_read(0, line_of(4 * 20, 62));
+    first_write = send_write(1, line_of(4 * 20 + 1, 62), 1'b0);
+    wait_core(2);
+    #0.2;
+    rst_core_n = 1'b1;
+    cycles = 0;
+    while (!req_ready[0] && cycles < 20) begin
+      wait_core(1);
+      cycles++;
+    end
+    expect_true(cycles <= 8, $sformatf("core reset: head 0 ready came %0d cycles after the reset", cycles));
+    wait_quiet(4000, "first requests after the core reset");
+    core_reset_recent = 1'b0;
+    check_owner_table("core reset keeps ownership");
+
+    note("reads of the same lines after the reset");
+    for (int h = 0; h < HEADS; h++) begin
+      for (int i = 0; i < 30; i++) begin
+        void'(send_read(h, line_of(4 * (i % 16) + h, 60)));
+      end
+    end
+    wait_quiet(6000, "reads after the core reset");
+    wait_mem(200);
+    expect_true(credits == CREDITS && pending.size() == 0, $sformatf("core reset: media holds %0d credits and %0d responses at the end", credits, pending.size()));
+  endtask
+
+  task automatic test_reset_mem();
+    int cycles;
+    own_by_head(1'b0);
+
+    note("traffic with partial writes waiting for pre-images");
+    for (int h = 0; h < HEADS; h++) begin
+      for (int i = 0; i < 8; i++) begin
+        void'(send_write(h, line_of(4 * i + h, 70), 1'b1));
+        void'(send_write(h, line_of(4 * i + h, 71), 1'b0));
+      end
+      for (int i = 0; i < 12; i++) begin
+        void'(send_read(h, line_of(4 * i + h, 72)));
+      end
+    end
+    cycles = 0;
+    while (read_takes < 30 && cycles < 600) begin
+      wait_core(1);
+      cycles++;
+    end
+    wait_mem(10);
+
+    note("memory reset in mid-traffic");
+    #0.4;
+    rst_mem_n = 1'b0;
+    wait_cfg(4);
+    for (int h = 0; h < HEADS; h++) begin
+      void'(send_write(h, line_of(4 * 9 + h, 70), 1'b1));
+      void'(send_read(h, line_of(4 * 9 + h, 72)));
+    end
+    wait_cfg(8);
+    for (int h = 0; h < HEADS; h++) begin
+      void'(send_read(h, line_of(4 * 10 + h, 72)));
+    end
+    #0.1;
+    rst_mem_n = 1'b1;
+    wait_quiet(8000, "replay after the memory reset");
+    wait_mem(200);
+    expect_true(credits == CREDITS && pending.size() == 0, $sformatf("memory reset: media holds %0d credits and %0d responses at the end", credits, pending.size()));
+  endtask
+
+  task automatic test_reset_cfg();
+    logic [31:0] value;
+    logic [1:0] response;
+    int release_cycle;
+    own_by_head(1'b0);
+    reg_write(ADDR_POLICY + 12'd4, 32'd2);
+
+    note("traffic through a configuration reset");
+    for (int h = 0; h < HEADS; h++) begin
+      req_idle_pct[h] = 60;
+      rwd_idle_pct[h] = 60;
+      for (int i = 0; i < 40; i++) begin
+        void'(send_read(h, line_of(4 * (i % 64) + h, 80 + i / 64)));
+        void'(send_write(h, line_of(4 * (i % 64) + h, 82 + i / 64), i[0]));
+      end
+    end
+    wait_core(60);
+    ownership_unsettled = 1'b1;
+    #0.3;
+    rst_cfg_n = 1'b0;
+    board.ownership.reset();
+    wait_cfg(10);
+    #0.2;
+    rst_cfg_n = 1'b1;
+    release_cycle = cfg_cycle;
+    axi_read(ADDR_ID, value, response);
+    expect_true(value == ID_VALUE && response == RESP_OKAY, $sformatf("first read after the configuration reset returned %h, %b", value, response));
+    expect_true(cfg_cycle - release_cycle <= 12, $sformatf("first read after the configuration reset took %0d cycles", cfg_cycle - release_cycle));
+    wait_quiet(6000, "traffic through the configuration reset");
+    for (int h = 0; h < HEADS; h++) begin
+      req_idle_pct[h] = 0;
+      rwd_idle_pct[h] = 0;
+    end
+    ownership_unsettled = 1'b0;
+    reg_expect(ADDR_POLICY + 12'd4, 32'h0, 32'hFFFF_FFFF, "POLICY_1 after the configuration reset");
+    reg_expect(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after the configuration reset");
+    check_owner_table("ownership after the configuration reset");
+
+    note("requests rejected until ownership is written again");
+    for (int h = 0; h < HEADS; h++) begin
+      for (int i = 0; i < 4; i++) begin
+        void'(send_read(h, line_of(4 * i + h, 84)));
+        void'(send_write(h, line_of(4 * i + h, 85), i[0]));
+      end
+    end
+    wait_quiet(3000, "requests with no ownership");
+    own_by_head(1'b0);
+    for (int h = 0; h < HEADS; h++) begin
+      for (int i = 0; i < 4; i++) begin
+        void'(send_read(h, line_of(4 * i + h, 84)));
+        void'(send_write(h, line_of(4 * i + h, 86), i[0]));
+      end
+    end
+    wait_quiet(3000, "requests after ownership is written again");
+  endtask
+
+  task automatic test_registers();
+    logic [11:0] unmapped [5];
+    logic [31:0] value;
+    logic [1:0] response;
+    write_item write;
+    read_item read;
+    write_item held;
+
+    note("identity, parameters and reset values");
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    reg_expect(ADDR_PARAM, {16'h0, 8'(NDR_DEPTH), 8'(TRACKER_DEPTH)}, 32'hFFFF_FFFF, "PARAM");
+    reg_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS at rest");
+    reg_expect(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR at reset");
+    for (int head = 0; head < HEADS; head++) begin
+      reg_expect(ADDR_POLICY + 12'(4 * head), 32'h0, 32'hFFFF_FFFF, "POLICY at reset");
+    end
+    check_owner_table("OWNER at reset");
+
+    note("policy and ownership writes in every AW and W order");
+    for (int head = 0; head < HEADS; head++) begin
+      axi_write(ADDR_POLICY + 12'(4 * head), 32'hFFFF_FFFC | 32'(head ^ 3), 4'hF, head % 3, response);
+      expect_true(response == RESP_OKAY, "POLICY write answered SLVERR");
+      board.ownership.policy[head] = 2'(head ^ 3);
+      reg_expect(ADDR_POLICY + 12'(4 * head), 32'(head ^ 3), 32'hFFFF_FFFF, "POLICY read back, reserved bits zero");
+    end
+    for (int order = 0; order < 3; order++) begin
+      axi_write(ADDR_OWNER + 12'(4 * order), 32'hFFFF_FFFF, 4'hF, order, response);
+      expect_true(response == RESP_OKAY, "OWNER write answered SLVERR");
+      board.ownership.write_owner_word(order, 32'hFFFF_FFFF, 4'hF);
+    end
+    reg_expect(ADDR_OWNER, 32'hBBBB_BBBB, 32'hFFFF_FFFF, "OWNER reserved bit of each nibble");
+    axi_write(ADDR_OWNER + 12'd4, 32'h1234_5678, 4'b0101, 1, response);
+    board.ownership.write_owner_word(1, 32'h1234_5678, 4'b0101);
+    reg_expect(ADDR_OWNER + 12'd4, board.ownership.owner_word(1), 32'hFFFF_FFFF, "OWNER byte strobes");
+    axi_write(ADDR_OWNER + 12'd8, 32'h0000_9900, 4'b0010, 2, response);
+    board.ownership.write_owner_word(2, 32'h0000_9900, 4'b0010);
+    reg_expect(ADDR_OWNER + 12'd8, board.ownership.owner_word(2), 32'hFFFF_FFFF, "OWNER byte strobes");
+    reg_expect(ADDR_OWNER + 12'd6, board.ownership.owner_word(1), 32'hFFFF_FFFF, "address bits [1:0] ignored");
+
+    note("read-only and unmapped addresses");
+    unmapped = '{12'h020, 12'h0FC, 12'h180, 12'h800, 12'hFFC};
+    axi_write(ADDR_ID, 32'h0, 4'hF, 0, response);
+    expect_true(response == RESP_OKAY, "write to ID answered SLVERR");
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    foreach (unmapped[i]) begin
+      logic [11:0] address;
+      address = unmapped[i];
+      axi_read(address, value, response);
+      expect_true(response == RESP_SLVERR && value == 32'h0, $sformatf("read of unmapped %h returned %h, %b", address, value, response));
+      axi_write(address, 32'hFFFF_FFFF, 4'hF, 0, response);
+      expect_true(response == RESP_SLVERR, $sformatf("write to unmapped %h answered %b", address, response));
+    end
+    check_owner_table("OWNER after unmapped writes");
+    for (int head = 0; head < HEADS; head++) begin
+      reg_expect(ADDR_POLICY + 12'(4 * head), 32'(head ^ 3), 32'hFFFF_FFFF, "POLICY after unmapped writes");
+    end
+
+    note("a read and a write in progress together");
+    fork
+      axi_read(ADDR_ID, value, response);
+      reg_write(ADDR_POLICY + 12'd8, 32'd1);
+    join
+    expect_true(value == ID_VALUE, "ID read beside a write");
+
+    note("ownership rejects and unknown opcodes");
+    for (int word = 0; word < 32; word++) begin
+      reg_write(ADDR_OWNER + 12'(4 * word), 32'h0);
+    end
+    for (int h = 0; h < HEADS; h++) begin
+      void'(send_read(h, line_of(4 * 9 + h, 90)));
+      void'(send_write(h, line_of(4 * 9 + h, 90), 1'b0));
+    end
+    wait_quiet(3000, "requests to unowned extents");
+    own_by_head(1'b0);
+    for (int h = 0; h < HEADS; h++) begin
+      read = make_read(h, line_of(4 * 9 + h, 91), 4'h0);
+      req_queue[h].push_back(read);
+      read = make_read(h, line_of(4 * 9 + h, 91), 4'h5);
+      req_queue[h].push_back(read);
+      read = make_read(h, line_of(4 * 9 + h, 91), REQ_MEM_RD_DATA);
+      req_queue[h].push_back(read);
+      write = make_write(h, line_of(4 * 9 + h, 92), 1'b0);
+      write.opcode = 4'h3;
+      rwd_queue[h].push_back(write);
+      write = make_write(h, line_of(4 * 9 + h, 92), 1'b1);
+      write.opcode = 4'hF;
+      rwd_queue[h].push_back(write);
+      void'(send_write(h, line_of(4 * 9 + h, 92), 1'b1));
+      void'(send_read(h, line_of(4 * 9 + ((h + 1) % 4), 91)));
+      void'(send_write(h, line_of(4 * 9 + ((h + 1) % 4), 93), 1'b0));
+    end
+    wait_quiet(3000, "unknown opcodes and foreign extents");
+    for (int h = 0; h < HEADS; h++) begin
+      void'(send_read(h, line_of(4 * 9 + h, 92)));
+    end
+    wait_quiet(3000, "read back after rejected writes");
+
+    // B3: handovers land at both clk_cfg phases while software rewrites other heads' nibbles
+    note("B3: handover during register writes, link down at both clk_cfg phases");
+    reg_write(ADDR_POLICY + 12'd0, 32'd1);
+    reg_write(ADDR_POLICY + 12'd8, 32'd3);
+    held = make_write(0, line_of(128, 94), 1'b1);
+    held.beat_poison[0] = 1'b1;
+    hold_line[held.line] = 1'b1;
+    rwd_queue[0].push_back(held);
+    wait_sent(held, 2, 200);
+    wait_core(20);
+    wait_cfg(1);
+    raise_link(0);
+    wait_core(8);
+    host_abandon[0] = 1'b1;
+    wait_core(200);
+    reg_expect(ADDR_STATUS, 32'h111, 32'h1FF, "STATUS during the failover of head 0");
+    for (int word = 0; word < 32; word++) begin
+      axi_write(ADDR_OWNER + 12'(4 * word), 32'hAB00_AB00, 4'b1010, word % 3, response);
+      expect_true(response == RESP_OKAY, "OWNER write during a failover answered SLVERR");
+      board.ownership.write_owner_word(word, 32'hAB00_AB00, 4'b1010);
+    end
+    hold_line.delete(held.line);
+    wait_status_clear(32'h10, 300, "failover of head 0");
+    for (int extent = 0; extent < EXTENTS; extent += 4) begin
+      board.ownership.hand_over(extent, 1, 1'b1);
+    end
+    check_owner_table("handover of head 0 beside register writes");
+    release_head(0);
+
+    wait_cfg(1);
+    wait_core(1);
+    raise_link(2);
+    wait_core(8);
+    host_abandon[2] = 1'b1;
+    wait_status_clear(32'h40, 300, "failover of head 2");
+    for (int extent = 0; extent < EXTENTS; extent++) begin
+      if (board.ownership.valid[extent] && board.ownership.owner[extent] == 2'd2) begin
+        board.ownership.hand_over(extent, 3, 1'b1);
+      end
+    end
+    check_owner_table("handover of head 2 at the other clk_cfg phase");
+    release_head(2);
+    reg_expect(ADDR_ERROR, 32'h0, 32'hF, "ERROR after handovers to valid survivors");
+  endtask
+
+  task automatic test_random();
+    line_addr_t pool [HEADS][$];
+    int count;
+    own_by_head(1'b1);
+    media_extra_delay = 48;
+    for (int h = 0; h < HEADS; h++) begin
+      req_idle_pct[h] = 30;
+      rwd_idle_pct[h] = 30;
+      ndr_ready_pct[h] = 75;
+      drs_ready_pct[h] = 75;
+      for (int i = 0; i < 12; i++) begin
+        pool[h].push_back(line_of(4 * (i % 6) + h, 100 + i / 6));
+      end
+    end
+
+    note("mixed random traffic on four heads");
+    fork
+      begin
+        while (!host_idle() || missing_responses() > 0 || count < 10) begin
+          wait_mem(1);
+          media_write_enable = $urandom_range(99) < 85;
+        end
+        media_write_enable = 1'b1;
+      end
+    join_none
+    count = 0;
+    for (int n = 0; n < 250; n++) begin
+      for (int h = 0; h < HEADS; h++) begin
+        int choice;
+        line_addr_t line;
+        write_item write;
+        read_item read;
+        choice = $urandom_range(99);
+        line = pool[h][$urandom_range(pool[h].size() - 1)];
+        if (choice < 45) begin
+          void'(send_read(h, line));
+        end else if (choice < 93) begin
+          write = make_write(h, line, choice >= 69);
+          write.beat_poison[0] = $urandom_range(99) < 3;
+          write.beat_gap = $urandom_range(99) < 20 ? $urandom_range(3) : 0;
+          rwd_queue[h].push_back(write);
+        end else if (choice < 96) begin
+          read = make_read(h, line, 4'($urandom_range(3, 15)));
+          req_queue[h].push_back(read);
+        end else begin
+          write = make_write(h, line, 1'b0);
+          write.opcode = 4'($urandom_range(3, 15));
+          rwd_queue[h].push_back(write);
+        end
+      end
+    end
+    count = 10;
+    wait_quiet(40000, "random traffic");
+
+    note("read back every line");
+    for (int h = 0; h < HEADS; h++) begin
+      req_idle_pct[h] = 0;
+      drs_ready_pct[h] = 100;
+      foreach (pool[h][i]) begin
+        void'(send_read(h, pool[h][i]));
+      end
+    end
+    wait_quiet(4000, "read back");
+  endtask
+
+  initial begin
+    int seed;
+    board = new();
+    image = new();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    rst_mem_n = 1'b0;
+    checking = 1'b0;
+    ownership_unsettled = 1'b0;
+    image_unsettled = 1'b0;
+    core_cycle = 0;
+    cfg_cycle = 0;
+    mem_cycle = 0;
+    credits = CREDITS;
+    media_write_enable = 1'b1;
+    media_read_enable = 1'b1;
+    media_extra_delay = 0;
+    write_takes = 0;
+    read_takes = 0;
+    window_open = 1'b0;
+    window_cycles = 0;
+    window_takes = 0;
+    core_reset_edges = 0;
+    mem_reset_edges = 0;
+    cfg_reset_edges = 0;
+    core_reset_recent = 1'b0;
+    axi_aw_count = 0;
+    axi_w_count = 0;
+    axi_b_count = 0;
+    axi_ar_count = 0;
+    axi_r_count = 0;
+    axi_b_resp = '0;
+    axi_r_data = '0;
+    axi_r_resp = '0;
+    mem_rsp_valid = 1'b0;
+    mem_rsp_tag = '0;
+    mem_rsp_data = '0;
+    mem_rsp_poison = 1'b0;
+    cfg_awvalid = 1'b0;
+    cfg_awaddr = '0;
+    cfg_wvalid = 1'b0;
+    cfg_wdata = '0;
+    cfg_wstrb = '0;
+    cfg_bready = 1'b1;
+    cfg_arvalid = 1'b0;
+    cfg_araddr = '0;
+    cfg_rready = 1'b1;
+    for (int h = 0; h < HEADS; h++) begin
+      req_valid[h] = 1'b0;
+      req_opcode[h] = '0;
+      req_tag[h] = '0;
+      req_addr[h] = '0;
+      rwd_valid[h] = 1'b0;
+      rwd_opcode[h] = '0;
+      rwd_tag[h] = '0;
+      rwd_addr[h] = '0;
+      rwd_data[h] = '0;
+      rwd_be[h] = '0;
+      rwd_poison[h] = 1'b0;
+      rwd_last[h] = 1'b0;
+      ndr_ready[h] = 1'b0;
+      drs_ready[h] = 1'b0;
+      link_down[h] = 1'b0;
+      next_tag[h] = 16'(h * 16'h1000);
+      req_current[h] = null;
+      rwd_current[h] = null;
+      rwd_beat[h] = 0;
+      rwd_wait[h] = 0;
+      rwd_hold[h] = 1'b0;
+      host_abandon[h] = 1'b0;
+      fenced_host[h] = 1'b0;
+      req_idle_pct[h] = 0;
+      rwd_idle_pct[h] = 0;
+      ndr_ready_pct[h] = 100;
+      drs_ready_pct[h] = 100;
+      link_edges[h] = 0;
+      link_quiet[h] = 100;
+      req_transfers[h] = 0;
+      rwd_transfers[h] = 0;
+      ndr_transfers[h] = 0;
+      drs_transfers[h] = 0;
+      ndr_stalled[h] = 1'b0;
+      ndr_stalled_payload[h] = '0;
+      drs_stalled[h] = 1'b0;
+      drs_stalled_payload[h] = '0;
+      drs_half[h] = 1'b0;
+      drs_half_tag[h] = '0;
+      drs_half_data[h] = '0;
+      drs_half_poison[h] = 1'b0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+
+    // Watchdog
+    fork
+      begin
+        #150us;
+        fail("watchdog: the run did not finish in 150 us");
+        finish_bench();
+      end
+    join_none
+
+    $timeformat(-9, 3, " ns", 0);
+    note($sformatf("clk_core period %0.3f ns, seed %0d", core_period, seed));
+    reset_all();
+    case (test_name)
+      "workload": test_workload();
+      "hazard": test_hazard();
+      "backpressure": test_backpressure();
+      "failover": test_failover();
+      "failover_double": test_failover_double();
+      "fence": test_fence();
+      "reset_core": test_reset_core();
+      "reset_mem": test_reset_mem();
+      "reset_cfg": test_reset_cfg();
+      "registers": test_registers();
+      "random": test_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_bench();
+  end
+
+endmodule
