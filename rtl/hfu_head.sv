@@ -300,11 +300,21 @@ module hfu_head #(
   assign req_write_taken = (req_pin_valid & req_skid_any) ? req_write_next : req_write_ptr;
 
   for (genvar row = 0; row < SKID_DEPTH; row++) begin : g_req_skid
-    always_ff @(posedge clk_core) begin
-      if (req_pin_valid && req_write_ptr == 2'(row)) begin
-        req_skid[row] <= req_pin;
-      end
+    logic    row_clock;
+    header_t row_value;
+
+    hfu_clock_gate u_gate (
+      .clk_in      (clk_core),
+      .enable      (req_pin_valid && req_write_ptr == 2'(row)),
+      .test_enable (scan_en),
+      .clk_out     (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      row_value <= req_pin;
     end
+
+    assign req_skid[row] = row_value;
   end
 
   always_ff @(posedge clk_core) begin
@@ -555,12 +565,14 @@ module hfu_head #(
   end
 
   // NDR queue
-  // A Cmp and a reject can arrive in one cycle; the reject takes the row
-  // after the Cmp.
+  // A Cmp and a reject can arrive in one cycle, and the reject then takes
+  // the row after the Cmp.
   logic [4:0] ndr_read_ptr;
   logic [4:0] ndr_write_ptr;
+  logic [4:0] ndr_reject_ptr;
   logic [5:0] ndr_count;
   ndr_t       ndr_queue [NDR_DEPTH];
+  ndr_t       ndr_reject;
   logic       cmp_accept;
   logic       ndr_load;
   logic       ndr_valid_q;
@@ -569,15 +581,30 @@ module hfu_head #(
   assign cmp_accept = cmp_push & !fence_gate_q;
   assign ndr_load = (ndr_count != 6'd0) & (!ndr_valid_q | ndr_ready) & !fence_gate_q;
   assign ndr_sent = ndr_valid_q & ndr_ready;
+  assign ndr_reject_ptr = ndr_write_ptr + 5'(cmp_accept);
+  assign ndr_reject = '{opcode: NDR_ERROR, tag: c1_header.tag};
 
   for (genvar row = 0; row < NDR_DEPTH; row++) begin : g_ndr_row
-    always_ff @(posedge clk_core) begin
-      if (cmp_accept && ndr_write_ptr == 5'(row)) begin
-        ndr_queue[row] <= '{opcode: NDR_CMP, tag: cmp_tag};
-      end else if (reject_write_go && ndr_write_ptr + 5'(cmp_accept) == 5'(row)) begin
-        ndr_queue[row] <= '{opcode: NDR_ERROR, tag: c1_header.tag};
-      end
+    logic row_clock;
+    logic row_cmp;
+    logic row_reject;
+    ndr_t row_value;
+
+    assign row_cmp = cmp_accept & (ndr_write_ptr == 5'(row));
+    assign row_reject = reject_write_go & (ndr_reject_ptr == 5'(row));
+
+    hfu_clock_gate u_gate (
+      .clk_in      (clk_core),
+      .enable      (row_cmp | row_reject),
+      .test_enable (scan_en),
+      .clk_out     (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      row_value <= row_cmp ? '{opcode: NDR_CMP, tag: cmp_tag} : ndr_reject;
     end
+
+    assign ndr_queue[row] = row_value;
   end
 
   always_ff @(posedge clk_core) begin
@@ -601,10 +628,17 @@ module hfu_head #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (ndr_load) begin
-      ndr_out_q <= ndr_queue[ndr_read_ptr];
-    end
+  logic ndr_out_clock;
+
+  hfu_clock_gate u_ndr_out_gate (
+    .clk_in      (clk_core),
+    .enable      (ndr_load),
+    .test_enable (scan_en),
+    .clk_out     (ndr_out_clock)
+  );
+
+  always_ff @(posedge ndr_out_clock) begin
+    ndr_out_q <= ndr_queue[ndr_read_ptr];
   end
 
   assign ndr_valid = ndr_valid_q;
@@ -694,14 +728,9 @@ module hfu_head #(
 
   always_ff @(posedge drs_data_clock) begin
     drs_data_q <= (drs_beat_q ? drs_head.data[511:256] : drs_head.data[255:0]) & {256{!drs_head.reject}};
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (drs_load) begin
-      drs_tag_q <= drs_head.tag;
-      drs_poison_q <= drs_head.poison;
-      drs_last_q <= drs_beat_q;
-    end
+    drs_tag_q <= drs_head.tag;
+    drs_poison_q <= drs_head.poison;
+    drs_last_q <= drs_beat_q;
   end
 
   always_ff @(posedge clk_core) begin
