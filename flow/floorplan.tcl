@@ -6,7 +6,6 @@ source $flow_dir/config.tcl
 # Read the netlist
 read_verilog $::env(FLOW_NETLIST)
 link_design hfu
-read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
@@ -59,14 +58,16 @@ initialize_floorplan -site $site_name \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# Swap flops for scan flops
+# The constraints are read after the swap, since they name the flops that it replaces.
+source $flow_dir/scan_swap.tcl
+read_sdc $sdc_file
+
 # Macros, taps, supply grid and pins
 source $flow_dir/macros.tcl
 source $flow_dir/taps.tcl
 source $flow_dir/grid.tcl
 source $flow_dir/pins.tcl
-
-# Swap flops for scan flops
-source $flow_dir/scan_swap.tcl
 
 # Save the floorplan
 file mkdir $build_dir/floorplan

@@ -50,6 +50,19 @@ set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 puts $report [format "instances %d" $instances]
 puts $report [format "core_um %.3f %.3f" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+set slvt_cells 0
+set std_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        incr std_cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt_cells
+        }
+    }
+}
+puts $report [format "slvt_pct %.1f" [expr {100.0 * $slvt_cells / $std_cells}]]
+puts $report [format "utilization_pct %.1f" [expr {100.0 * [rsz::utilization]}]]
 foreach clock [all_clocks] {
     set paths [find_timing_paths -path_group [get_name $clock] -path_delay max -scenes ss -sort_by_slack]
     if {[llength $paths] == 0} {

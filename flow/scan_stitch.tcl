@@ -60,15 +60,21 @@ if {$given != $chain_count} {
     error "scan_stitch: $given chains shared out instead of $chain_count"
 }
 
-# Find flops that a synchronizer's first stage would be
-# A flop is taken as a first stage when its D input comes, through buffers and inverters only,
-# from a port or from a flop of another domain. No chain may end on one.
+# Find flops at a clock-domain crossing
+# No chain may end on a flop whose D input comes, through buffers and inverters only, from a reset
+# pin or another domain (a synchronizer's first stage), nor on one whose output reaches a flop of
+# another domain within a few levels of logic (asynchronous FIFO storage). The crossing bounds
+# on those flops would otherwise cover the path to the scan output.
+set asynchronous_ports {rst_core_n rst_cfg_n rst_mem_n}
+
 proc first_stage {inst domain} {
-    global flop_domain
+    global flop_domain asynchronous_ports
     set net [[$inst findITerm D] getNet]
     for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
-        if {[llength [$net getBTerms]] > 0} {
-            return 1
+        foreach term [$net getBTerms] {
+            if {[$term getName] in $asynchronous_ports} {
+                return 1
+            }
         }
         set driver NULL
         foreach iterm [$net getITerms] {
@@ -90,6 +96,56 @@ proc first_stage {inst domain} {
     return 0
 }
 
+proc crossing_launch {inst domain} {
+    global flop_domain
+    set nets [list [[$inst findITerm QN] getNet]]
+    set seen [dict create]
+    for {set level 0} {$level < 12 && [llength $nets] > 0 && [dict size $seen] < 20000} {incr level} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                if {[dict exists $seen $load]} {
+                    continue
+                }
+                dict set seen $load 1
+                if {[dict exists $flop_domain $load]} {
+                    if {[dict get $flop_domain $load] ne $domain && [[$iterm getMTerm] getName] eq "D"} {
+                        return 1
+                    }
+                    continue
+                }
+                if {[[$load getMaster] isBlock]} {
+                    continue
+                }
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
+proc ordinary_tail {order domain} {
+    for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
+        set candidate [lindex $order $tail]
+        if {![first_stage $candidate $domain] && ![crossing_launch $candidate $domain]} {
+            return $tail
+        }
+    }
+    return -1
+}
+
 # Order each domain's flops into chains by location
 # A domain is cut into horizontal bands of equal count. Each band runs west along its lower half
 # and back east along its upper half, so a chain starts and ends near the east edge.
@@ -102,6 +158,7 @@ dict for {domain flops} $domain_flops {
     }
     set located [lsort -integer -index 2 $located]
     set band_size [expr {int(ceil(double([llength $located]) / $share))}]
+    set bands {}
     for {set band 0} {$band < $share} {incr band} {
         set members [lrange $located [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]
         set half [expr {[llength $members] / 2}]
@@ -124,16 +181,44 @@ dict for {domain flops} $domain_flops {
         }
         set order [concat $falling $rising]
 
-        # Move the last flop that is no first stage to the end of the chain
-        for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
-            if {![first_stage [lindex $order $tail] $domain]} {
-                break
+        lappend bands $order
+    }
+
+    # End each chain on the last flop that is at no crossing
+    # A band made only of FIFO storage has none, so it takes one from the nearest band that can
+    # spare one, without touching that band's own end.
+    for {set band 0} {$band < $share} {incr band} {
+        set order [lindex $bands $band]
+        set tail [ordinary_tail $order $domain]
+        if {$tail < 0} {
+            set donors {}
+            for {set other 0} {$other < $share} {incr other} {
+                if {$other != $band} {
+                    lappend donors [list $other [expr {abs($other - $band)}]]
+                }
+            }
+            foreach donor [lsort -integer -index 1 $donors] {
+                set donor_order [lindex $bands [lindex $donor 0]]
+                for {set index 0} {$index < [llength $donor_order] - 1} {incr index} {
+                    set candidate [lindex $donor_order $index]
+                    if {![first_stage $candidate $domain] && ![crossing_launch $candidate $domain]} {
+                        break
+                    }
+                }
+                if {$index < [llength $donor_order] - 1 && [ordinary_tail [lreplace $donor_order $index $index] $domain] >= 0} {
+                    lset bands [lindex $donor 0] [lreplace $donor_order $index $index]
+                    lappend order $candidate
+                    set tail [expr {[llength $order] - 1}]
+                    break
+                }
             }
         }
         if {$tail < 0} {
-            error "scan_stitch: every flop of a $domain chain is a synchronizer's first stage"
+            error "scan_stitch: no $domain flop at no crossing is left to end a chain on"
         }
-        set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+        lset bands $band [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+    }
+    foreach order $bands {
         lappend chains [list $domain $order]
     }
 }
@@ -149,10 +234,12 @@ proc output_net {iterm name} {
 }
 
 # Stitch each chain from scan_in[i] to scan_out[i]
+# Synthesis drives each scan output from a tie cell through a port buffer. The chain end takes
+# over the buffer input, so the port keeps its buffer, and the tie is removed once unused.
 set report [open $build_dir/place/scan_chains.txt w]
 puts $report "chain domain flops first last"
 set chain 0
-set old_out_nets {}
+set freed_nets {}
 foreach entry $chains {
     lassign $entry domain order
     set in_term [$block findBTerm "scan_in\[$chain\]"]
@@ -167,42 +254,67 @@ foreach entry $chains {
         $si connect $previous_net
         set previous_net [output_net [$inst findITerm QN] "[$inst getName]_scan"]
     }
-    set old_net [$out_term getNet]
-    if {$old_net ne "NULL"} {
-        $out_term disconnect
-        lappend old_out_nets $old_net
+
+    set out_net [$out_term getNet]
+    set port_buffer NULL
+    if {$out_net ne "NULL" && [llength [$out_net getITerms]] == 1} {
+        set driver [lindex [$out_net getITerms] 0]
+        if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set port_buffer [$driver getInst]
+        }
     }
-    $out_term connect $previous_net
+    if {$port_buffer ne "NULL"} {
+        set buffer_input [$port_buffer findITerm A]
+        lappend freed_nets [$buffer_input getNet]
+        $buffer_input disconnect
+        $buffer_input connect $previous_net
+    } else {
+        if {$out_net ne "NULL"} {
+            $out_term disconnect
+            lappend freed_nets $out_net
+        }
+        $out_term connect $previous_net
+    }
     puts $report [format "%d %s %d %s %s" $chain $domain [llength $order] \
         [[lindex $order 0] getName] [[lindex $order end] getName]]
     incr chain
 }
 close $report
 
-# Remove the tie cells that held the scan outputs low
-set removed_ties 0
-foreach net [lsort -unique $old_out_nets] {
-    if {[llength [$net getBTerms]] > 0} {
+# Remove the tie cells and buffers that drove the scan outputs and now drive nothing
+set removed 0
+set pending [lsort -unique $freed_nets]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
         continue
     }
+    set drivers {}
     set loads 0
-    set ties {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-            lappend ties [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
         } else {
             incr loads
         }
     }
-    if {$loads == 0} {
-        foreach tie $ties {
-            odb::dbInst_destroy $tie
-            incr removed_ties
-        }
-        odb::dbNet_destroy $net
+    if {$loads > 0 || [llength $drivers] != 1} {
+        continue
     }
+    set driver [lindex $drivers 0]
+    if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+        continue
+    }
+    set input [$driver findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        lappend pending [$input getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
 }
-puts "scan_stitch: [llength $chains] chains over $flop_total flops, $removed_ties tie cells removed"
+puts "scan_stitch: [llength $chains] chains over $flop_total flops, $removed unused tie cells and buffers removed"
 dict for {domain share} $chain_share {
     puts "scan_stitch: $domain has $share chains of [llength [dict get $domain_flops $domain]] flops"
 }

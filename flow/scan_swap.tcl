@@ -51,5 +51,4 @@ foreach entry $flops {
     }
     incr swapped
 }
-global_connect
 puts "scan_swap: $swapped flops swapped, $inverted_outputs with an inverter behind QN"
