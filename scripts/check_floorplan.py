@@ -373,7 +373,7 @@ def check_macros(design, sizes, settings, report, core, row_boxes):
     # Read-tag files in a row between the banks, in head order, pins toward the middle
     tags = {}
     for name in groups["readtag"]:
-        match = re.search(r"readtag\D*?([0-3])", name)
+        match = re.search(r"readtag\D*?([0-3])", name) or re.search(r"head\D*?([0-3])", name)
         if not match:
             raise ParseError(f"cannot tell the head of {name}")
         tags[int(match.group(1))] = name
@@ -572,10 +572,36 @@ class Netlist:
         return pins, ports, seen
 
 
+def crosses_out(netlist, flop, flop_domain, domain):
+    """Tells whether a flop's output reaches the D input of a flop of another domain within twelve levels."""
+    nets = [netlist.pin_net.get((flop, "QN"))]
+    seen = set()
+    for _ in range(12):
+        following = []
+        for net in nets:
+            for instance, pin in netlist.design.nets.get(net, []) if net else []:
+                if instance == "PIN" or pin in OUTPUT_PINS or instance in seen:
+                    continue
+                seen.add(instance)
+                master = netlist.master(instance)
+                if FLOP.match(master):
+                    if pin == "D" and domain(instance) != flop_domain:
+                        return True
+                    continue
+                for output in netlist.instance_pins[instance]:
+                    if output in OUTPUT_PINS and (instance, output) in netlist.pin_net:
+                        following.append(netlist.pin_net[(instance, output)])
+        nets = following
+        if not nets or len(seen) > 20000:
+            break
+    return False
+
+
 def check_scan(design, settings, report):
     chain_count = int(setting(settings, "chain_count"))
     test_clock = setting(settings, "test_clock")
     fanout = int(setting(settings, "scan_en_fanout"))
+    asynchronous = set(setting(settings, "asynchronous_ports", count=0))
     netlist = Netlist(design)
     flops = {name for name, entry in design.components.items() if SCAN_FLOP.match(entry["master"])}
     if not flops:
@@ -629,17 +655,17 @@ def check_scan(design, settings, report):
                 f"{len(missing)} of {len(flops)} scan flops on no chain (first {missing[:3]})" if missing
                 else f"all {len(flops)} scan flops are on a chain")
 
-    # One clock domain to a chain, never ending on a first stage
+    # One clock domain to a chain, never ending at a crossing
     problems = []
     for index, order in sorted(chains.items()):
+        if not order:
+            problems.append(f"chain {index} is empty")
+            continue
         domains = {domain(flop) for flop in order}
         if len(domains) != 1 or len(next(iter(domains))) != 1:
             problems.append(f"chain {index} spans {sorted(sorted(item) for item in domains)}")
             continue
         chain_domain = next(iter(domains))
-        if not order:
-            problems.append(f"chain {index} is empty")
-            continue
         net = netlist.pin_net.get((order[-1], "D"))
         for _ in range(8):
             driver = netlist.driver(net) if net else None
@@ -647,7 +673,8 @@ def check_scan(design, settings, report):
                 break
             instance, pin = driver
             if instance == "PIN":
-                problems.append(f"chain {index} ends on {order[-1]}, which samples port {pin}")
+                if pin in asynchronous:
+                    problems.append(f"chain {index} ends on {order[-1]}, which samples {pin}")
                 break
             if FLOP.match(netlist.master(instance)):
                 if domain(instance) != chain_domain:
@@ -656,8 +683,10 @@ def check_scan(design, settings, report):
             if not THROUGH_CELL.match(netlist.master(instance)):
                 break
             net = netlist.pin_net.get((instance, "A"))
+        if crosses_out(netlist, order[-1], chain_domain, domain):
+            problems.append(f"chain {index} ends on {order[-1]}, whose output reaches another clock domain")
     report.item("chain domains", not problems and len(chains) == chain_count, "; ".join(problems[:10]) or
-                "every chain in one clock domain and none ending on a synchronizer's first stage")
+                "every chain in one clock domain and none ending on a flop at a clock-domain crossing")
 
     # Buffer tree on scan_en
     problems = []
