@@ -3,6 +3,7 @@
 EQUIV_NETLIST ?= $(SYNTH_DIR)/hfu.v
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_DIR ?= build/equiv
+EQUIV_RTL_SUMS ?= $(SYNTH_DIR)/rtl.sha256
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 3600
 EQUIV_CLOCKS = clk_core, clk_cfg, clk_mem, clk_tst
@@ -15,6 +16,7 @@ equiv: $(EQUIV_NETLIST)
 	@set -euo pipefail; \
 	mkdir -p $(EQUIV_DIR); \
 	work=$$(realpath $(EQUIV_DIR)); \
+	sha256sum --quiet -c $(EQUIV_RTL_SUMS) || { echo "equiv: the RTL has changed since synthesis"; exit 1; }; \
 	rm -rf $$work/in; \
 	mkdir -p $$work/in; \
 	echo "equiv: reference from the RTL"; \

@@ -31,9 +31,11 @@ $(SYNTH_DIR)/depth: FORCE
 
 $(SYNTH_DIR)/hfu.v: tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) $(SYNTH_DIR)/depth
 	@echo "synth: $(SYNTH_DIR)"
+	sha256sum $(RTL_FILES) > $(SYNTH_DIR)/rtl.sha256.new
 	set -o pipefail; SYNTH_LIBS="$(SYNTH_LIBS)" \
 	    gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) "$(TRACKER_DEPTH)" $(SYNTH_THREADS) $(RTL_FILES) \
 	    2>&1 | tee $(SYNTH_DIR)/synth.log
+	mv $(SYNTH_DIR)/rtl.sha256.new $(SYNTH_DIR)/rtl.sha256
 
 .PHONY: FORCE
 FORCE:
