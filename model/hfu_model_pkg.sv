@@ -445,6 +445,7 @@ package hfu_model_pkg;
     read_item reads[HEADS][logic [15:0]];
     write_item write_by_id[int];
     int media_reads_allowed[HEADS][line_addr_t];
+    int preimage_reads_allowed[line_addr_t];
     int errors;
     int checks;
     string first_error;
@@ -492,6 +493,9 @@ package hfu_model_pkg;
       end
       writes[item.head][item.tag] = item;
       write_by_id[item.id] = item;
+      if (item.allow_done && item.partial()) begin
+        preimage_reads_allowed[item.line] = 1;
+      end
       if (item.allow_done) begin
         entry = history(item.line);
         void'(entry.append(item.data, item.effective_mask(), item.any_poison(), item.partial(), item.id));
@@ -639,6 +643,9 @@ package hfu_model_pkg;
       int head;
       checks++;
       if (media_tag[9]) begin
+        if (!preimage_reads_allowed.exists(line)) begin
+          fail($sformatf("pre-image read of line %h, which has no admissible partial write", line));
+        end
         return;
       end
       head = media_tag[8:7];

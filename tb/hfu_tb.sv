@@ -304,6 +304,7 @@ module hfu_tb;
   int axi_b_count;
   int axi_ar_count;
   int axi_r_count;
+  int axi_ar_cycle;
   logic [1:0] axi_b_resp;
   logic [31:0] axi_r_data;
   logic [1:0] axi_r_resp;
@@ -546,6 +547,7 @@ module hfu_tb;
     end
     if (cfg_arvalid && cfg_arready) begin
       axi_ar_count++;
+      axi_ar_cycle = cfg_cycle;
     end
     if (cfg_rvalid && cfg_rready) begin
       axi_r_count++;
@@ -1597,7 +1599,7 @@ module hfu_tb;
       wait_core(1);
       cycles++;
     end
-    expect_true(cycles <= 8, $sformatf("core reset: head 0 ready came %0d cycles after the reset", cycles));
+    expect_true(cycles <= 7, $sformatf("core reset: head 0 can transfer only at edge %0d after the reset", cycles + 1));
     wait_quiet(4000, "first requests after the core reset");
     core_reset_recent = 1'b0;
     check_owner_table("core reset keeps ownership");
@@ -1615,6 +1617,7 @@ module hfu_tb;
 
   task automatic test_reset_mem();
     int cycles;
+    int transfers;
     own_by_head(1'b0);
 
     note("traffic with partial writes waiting for pre-images");
@@ -1637,6 +1640,7 @@ module hfu_tb;
     note("memory reset in mid-traffic");
     #0.4;
     rst_mem_n = 1'b0;
+    transfers = req_transfers[0] + req_transfers[1] + req_transfers[2] + req_transfers[3];
     wait_cfg(4);
     for (int h = 0; h < HEADS; h++) begin
       void'(send_write(h, line_of(4 * 9 + h, 70), 1'b1));
@@ -1646,6 +1650,7 @@ module hfu_tb;
     for (int h = 0; h < HEADS; h++) begin
       void'(send_read(h, line_of(4 * 10 + h, 72)));
     end
+    expect_true(req_transfers[0] + req_transfers[1] + req_transfers[2] + req_transfers[3] > transfers, "memory reset: head ports took no request during the reset");
     #0.1;
     rst_mem_n = 1'b1;
     wait_quiet(8000, "replay after the memory reset");
@@ -1680,7 +1685,7 @@ module hfu_tb;
     release_cycle = cfg_cycle;
     axi_read(ADDR_ID, value, response);
     expect_true(value == ID_VALUE && response == RESP_OKAY, $sformatf("first read after the configuration reset returned %h, %b", value, response));
-    expect_true(cfg_cycle - release_cycle <= 12, $sformatf("first read after the configuration reset took %0d cycles", cfg_cycle - release_cycle));
+    expect_true(axi_ar_cycle - release_cycle <= 8, $sformatf("AXI port took AR %0d clk_cfg edges after the configuration reset", axi_ar_cycle - release_cycle));
     wait_quiet(6000, "traffic through the configuration reset");
     for (int h = 0; h < HEADS; h++) begin
       req_idle_pct[h] = 0;
@@ -1950,6 +1955,7 @@ module hfu_tb;
     axi_b_count = 0;
     axi_ar_count = 0;
     axi_r_count = 0;
+    axi_ar_cycle = 0;
     axi_b_resp = '0;
     axi_r_data = '0;
     axi_r_resp = '0;
