@@ -521,7 +521,7 @@ module hfu
   end
 
   // Hazard tracker
-  // A write is granted only while its head owes the log fewer than two lines.
+  // A write is granted only while its head owes the log no line.
   assign hazard_ready = search_ready & (line_space | ~search_write);
 
   logic [D-1:0] release_entry;
@@ -549,11 +549,11 @@ module hfu
   );
 
   // Write log and merge
-  logic [2*HEADS-1:0] line_valid;
-  logic [2*HEADS-1:0][ENTRY_BITS-1:0] line_entry;
-  logic [2*HEADS-1:0][DATA_BITS-1:0] line_data;
-  logic [2*HEADS-1:0][MASK_BITS-1:0] line_mask;
-  logic [2*HEADS-1:0] line_grant;
+  logic [HEADS-1:0] line_valid;
+  logic [HEADS-1:0][ENTRY_BITS-1:0] line_entry;
+  logic [HEADS-1:0][DATA_BITS-1:0] line_data;
+  logic [HEADS-1:0][MASK_BITS-1:0] line_mask;
+  logic [HEADS-1:0] line_grant;
   logic pre_write_valid;
   logic [ENTRY_BITS-1:0] pre_write_entry;
   logic [DATA_BITS-1:0] pre_write_data;

@@ -47,11 +47,11 @@ module hfu_issue
   input  logic pre_poison,
 
   // Write log
-  output logic [2*HEADS-1:0] line_valid,
-  output logic [2*HEADS-1:0][ENTRY_BITS-1:0] line_entry,
-  output logic [2*HEADS-1:0][DATA_BITS-1:0] line_data,
-  output logic [2*HEADS-1:0][MASK_BITS-1:0] line_mask,
-  input  logic [2*HEADS-1:0] line_grant,
+  output logic [HEADS-1:0] line_valid,
+  output logic [HEADS-1:0][ENTRY_BITS-1:0] line_entry,
+  output logic [HEADS-1:0][DATA_BITS-1:0] line_data,
+  output logic [HEADS-1:0][MASK_BITS-1:0] line_mask,
+  input  logic [HEADS-1:0] line_grant,
   output logic pre_write_valid,
   output logic [ENTRY_BITS-1:0] pre_write_entry,
   output logic [DATA_BITS-1:0] pre_write_data,
@@ -78,11 +78,24 @@ module hfu_issue
   localparam int POOL = TRACKER_DEPTH / HEADS;
   localparam int RING_DEPTH = 16;
   localparam int RING_BITS = 4;
-  localparam int STAGE_DEPTH = 2;
-  localparam int BANKS = 2;
-  localparam int OFFERS = BANKS * HEADS;
-  localparam int OFFER_BITS = 3;
   localparam int RESULT_DEPTH = 2;
+
+  // Find the lowest set bit in a tree of seven levels
+  function automatic logic [7:0] lowest_set(input logic [127:0] bits);
+    logic [127:0] any;
+    logic [127:0][6:0] index;
+    for (int i = 0; i < 128; i++) begin
+      any[i] = bits[i];
+      index[i] = 7'(i);
+    end
+    for (int width = 64; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        index[i] = any[2*i] ? index[2*i] : index[2*i+1];
+        any[i] = any[2*i] | any[2*i+1];
+      end
+    end
+    return {any[0], index[0]};
+  endfunction
 
   // Entry state
   logic [D-1:0] valid_q;
@@ -144,6 +157,21 @@ module hfu_issue
   assign classify_any = |classify;
   assign accept = ~fence_seen_q;
 
+  // Hold the header of each head's open write
+  // A head sends the beats of one write before it admits the next, so the
+  // header of the open write is kept per head.
+  logic [HEADS-1:0][LINE_BITS-1:0] write_line_q;
+  logic [HEADS-1:0] write_partial_q;
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < HEADS; h++) begin
+      if (wr_admit[h]) begin
+        write_line_q[h] <= wr_line[h];
+        write_partial_q[h] <= wr_partial[h];
+      end
+    end
+  end
+
   // Hold the first beat of each head
   logic [HEADS-1:0] first_load;
   logic [HEADS-1:0][BEAT_BITS-1:0] first_data_q;
@@ -175,198 +203,112 @@ module hfu_issue
   logic [HEADS-1:0][MASK_BITS-1:0] incoming_mask;
   logic [HEADS-1:0] incoming_poison;
   logic [HEADS-1:0] incoming_full;
+  logic [HEADS-1:0][LINE_BITS-1:0] incoming_addr;
 
   for (genvar h = 0; h < HEADS; h++) begin : g_incoming
     assign incoming[h] = beat_valid[h] & beat_last[h] & accept[h];
     assign incoming_data[h] = {beat_data[h], first_data_q[h]};
     assign incoming_mask[h] = incoming_full[h] ? {MASK_BITS{1'b1}} : {beat_be[h], first_be_q[h]};
     assign incoming_poison[h] = beat_poison[h] | first_poison_q[h];
-    assign incoming_full[h] = !partial_q[beat_entry[h]];
+    assign incoming_full[h] = !write_partial_q[h];
+    assign incoming_addr[h] = write_line_q[h];
   end
 
-  // Stage lines that wait for their log bank
-  // A head cannot be held back once its write is admitted, so each head has
-  // two line slots, offered to both banks at once so that a line for a busy
-  // bank never blocks one for the other. Lines of one head are independent,
-  // because the tracker keeps one write per line in flight.
-  logic [HEADS-1:0][STAGE_DEPTH-1:0] slot_valid_q;
-  logic [HEADS-1:0][STAGE_DEPTH-1:0][ENTRY_BITS-1:0] slot_entry_q;
-  logic [HEADS-1:0][STAGE_DEPTH-1:0][DATA_BITS-1:0] slot_data_q;
-  logic [HEADS-1:0][STAGE_DEPTH-1:0][MASK_BITS-1:0] slot_mask_q;
-  logic [HEADS-1:0][STAGE_DEPTH-1:0] slot_poison_q;
-  logic [HEADS-1:0][STAGE_DEPTH-1:0] slot_full_q;
-  logic [HEADS-1:0][STAGE_DEPTH-1:0][LINE_BITS-1:0] slot_addr_q;
-  logic [OFFERS-1:0] line_done;
-  logic [OFFERS-1:0] line_poison;
-  logic [OFFERS-1:0] line_full;
-  logic [OFFERS-1:0][LINE_BITS-1:0] line_addr;
+  // Park a line that waits for its log bank
+  // A head cannot be held back once its write is admitted, so the tracker
+  // grants a write only while its head owes the log no line. One slot per
+  // head then holds the line while another head writes the same bank.
+  logic [HEADS-1:0] slot_valid_q;
+  logic [HEADS-1:0][ENTRY_BITS-1:0] slot_entry_q;
+  logic [HEADS-1:0][DATA_BITS-1:0] slot_data_q;
+  logic [HEADS-1:0][MASK_BITS-1:0] slot_mask_q;
+  logic [HEADS-1:0] slot_poison_q;
+  logic [HEADS-1:0] slot_full_q;
+  logic [HEADS-1:0][LINE_BITS-1:0] slot_addr_q;
+  logic [HEADS-1:0] slot_live;
+  logic [HEADS-1:0] slot_load;
+  logic [HEADS-1:0] line_done;
+  logic [HEADS-1:0] line_poison;
+  logic [HEADS-1:0] line_full;
+  logic [HEADS-1:0][LINE_BITS-1:0] line_addr;
   logic [HEADS-1:0] stage_overflow_now;
+  logic [HEADS-1:0] owed_q;
 
   for (genvar h = 0; h < HEADS; h++) begin : g_stage
-    logic [STAGE_DEPTH-1:0] slot_live;
-    logic [STAGE_DEPTH-1:0] slot_load;
-    logic [STAGE_DEPTH-1:0] slot_free;
-    logic [BANKS-1:0][STAGE_DEPTH-1:0] slot_offer;
-    logic [BANKS-1:0] incoming_offer;
-    logic incoming_done;
-    logic incoming_bank;
+    logic slot_clock;
 
     // Drop a poisoned partial line of a head being classified
-    for (genvar s = 0; s < STAGE_DEPTH; s++) begin : g_kill
-      assign slot_live[s] = slot_valid_q[h][s] & !(classify[h] & !slot_full_q[h][s] & slot_poison_q[h][s]);
-    end
+    assign slot_live[h] = slot_valid_q[h] & !(classify[h] & !slot_full_q[h] & slot_poison_q[h]);
 
-    assign incoming_bank = beat_entry[h][0];
+    // Offer the parked line, else the incoming one
+    assign line_valid[h] = slot_valid_q[h] ? slot_live[h] : incoming[h];
+    assign line_entry[h] = slot_valid_q[h] ? slot_entry_q[h] : beat_entry[h];
+    assign line_data[h] = slot_valid_q[h] ? slot_data_q[h] : incoming_data[h];
+    assign line_mask[h] = slot_valid_q[h] ? slot_mask_q[h] : incoming_mask[h];
+    assign line_poison[h] = slot_valid_q[h] ? slot_poison_q[h] : incoming_poison[h];
+    assign line_full[h] = slot_valid_q[h] ? slot_full_q[h] : incoming_full[h];
+    assign line_addr[h] = slot_valid_q[h] ? slot_addr_q[h] : incoming_addr[h];
+    assign line_done[h] = line_valid[h] & line_grant[h];
 
-    // Offer one line to each bank, slots first
-    always_comb begin
-      slot_offer = '0;
-      incoming_offer = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        if (slot_live[0] && slot_entry_q[h][0][0] == 1'(b)) begin
-          slot_offer[b][0] = 1'b1;
-        end else if (slot_live[1] && slot_entry_q[h][1][0] == 1'(b)) begin
-          slot_offer[b][1] = 1'b1;
-        end else if (incoming[h] && incoming_bank == 1'(b)) begin
-          incoming_offer[b] = 1'b1;
-        end
-      end
-    end
-
-    for (genvar b = 0; b < BANKS; b++) begin : g_offer
-      localparam int O = BANKS * h + b;
-
-      assign line_valid[O] = |slot_offer[b] | incoming_offer[b];
-
-      always_comb begin
-        if (slot_offer[b][0]) begin
-          line_entry[O] = slot_entry_q[h][0];
-          line_data[O] = slot_data_q[h][0];
-          line_mask[O] = slot_mask_q[h][0];
-          line_poison[O] = slot_poison_q[h][0];
-          line_full[O] = slot_full_q[h][0];
-          line_addr[O] = slot_addr_q[h][0];
-        end else if (slot_offer[b][1]) begin
-          line_entry[O] = slot_entry_q[h][1];
-          line_data[O] = slot_data_q[h][1];
-          line_mask[O] = slot_mask_q[h][1];
-          line_poison[O] = slot_poison_q[h][1];
-          line_full[O] = slot_full_q[h][1];
-          line_addr[O] = slot_addr_q[h][1];
-        end else begin
-          line_entry[O] = beat_entry[h];
-          line_data[O] = incoming_data[h];
-          line_mask[O] = incoming_mask[h];
-          line_poison[O] = incoming_poison[h];
-          line_full[O] = incoming_full[h];
-          line_addr[O] = line_q[beat_entry[h]];
-        end
-      end
-
-      assign line_done[O] = line_valid[O] & line_grant[O];
-    end
-
-    // Free written and dropped slots, and park an incoming line that was not written
-    assign incoming_done = |(incoming_offer & {line_grant[BANKS * h + 1], line_grant[BANKS * h]});
-
-    always_comb begin
-      for (int s = 0; s < STAGE_DEPTH; s++) begin
-        slot_free[s] = !slot_live[s];
-        for (int b = 0; b < BANKS; b++) begin
-          if (slot_offer[b][s] && line_grant[BANKS * h + b]) begin
-            slot_free[s] = 1'b1;
-          end
-        end
-      end
-      slot_load = '0;
-      if (incoming[h] && !incoming_done) begin
-        if (slot_free[0]) begin
-          slot_load[0] = 1'b1;
-        end else if (slot_free[1]) begin
-          slot_load[1] = 1'b1;
-        end
-      end
-    end
-
-    assign stage_overflow_now[h] = incoming[h] & !incoming_done & !slot_free[0] & !slot_free[1];
+    assign slot_load[h] = incoming[h] & !slot_valid_q[h] & !line_grant[h];
+    assign stage_overflow_now[h] = incoming[h] & slot_valid_q[h];
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        slot_valid_q[h] <= '0;
+        slot_valid_q[h] <= 1'b0;
+      end else if (slot_valid_q[h]) begin
+        slot_valid_q[h] <= slot_live[h] & !line_grant[h];
       end else begin
-        slot_valid_q[h] <= ~slot_free | slot_load;
+        slot_valid_q[h] <= slot_load[h];
       end
     end
 
-    // Load slot contents under a clock gate
-    for (genvar s = 0; s < STAGE_DEPTH; s++) begin : g_slot
-      logic slot_clock;
+    hfu_clock_gate u_slot_gate (
+      .clk_in     (clk),
+      .enable     (slot_load[h]),
+      .test_enable(scan_en),
+      .clk_out    (slot_clock)
+    );
 
-      hfu_clock_gate u_slot_gate (
-        .clk_in     (clk),
-        .enable     (slot_load[s]),
-        .test_enable(scan_en),
-        .clk_out    (slot_clock)
-      );
-
-      logic [ENTRY_BITS-1:0] entry_value;
-      logic [DATA_BITS-1:0] data_value;
-      logic [MASK_BITS-1:0] mask_value;
-      logic poison_value;
-      logic full_value;
-      logic [LINE_BITS-1:0] addr_value;
-
-      always_ff @(posedge slot_clock) begin
-        entry_value <= beat_entry[h];
-        data_value <= incoming_data[h];
-        mask_value <= incoming_mask[h];
-        poison_value <= incoming_poison[h];
-        full_value <= incoming_full[h];
-        addr_value <= line_q[beat_entry[h]];
-      end
-
-      assign slot_entry_q[h][s] = entry_value;
-      assign slot_data_q[h][s] = data_value;
-      assign slot_mask_q[h][s] = mask_value;
-      assign slot_poison_q[h][s] = poison_value;
-      assign slot_full_q[h][s] = full_value;
-      assign slot_addr_q[h][s] = addr_value;
+    always_ff @(posedge slot_clock) begin
+      slot_entry_q[h] <= beat_entry[h];
+      slot_data_q[h] <= incoming_data[h];
+      slot_mask_q[h] <= incoming_mask[h];
+      slot_poison_q[h] <= incoming_poison[h];
+      slot_full_q[h] <= incoming_full[h];
+      slot_addr_q[h] <= incoming_addr[h];
     end
 
-    // Limit the lines a head owes the log
-    // A write is admitted only while fewer than two of the head's admitted
-    // writes are not yet in the log, which keeps two slots enough when both
-    // banks are busy. The admission in flight counts as owed. At the fence
-    // only the parked lines stay owed, because later beats are discarded.
-    logic [1:0] owed_q;
-    logic [1:0] logged_now;
-
-    assign logged_now = 2'(line_done[BANKS * h]) + 2'(line_done[BANKS * h + 1]);
-    assign line_space[h] = (3'(owed_q) + 3'(wr_admit[h])) < 3'd2;
+    // Count the line a head owes the log
+    // The admission in flight counts as owed. At the fence only a parked
+    // line stays owed, because later beats are discarded.
+    assign line_space[h] = !owed_q[h] & !wr_admit[h];
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        owed_q <= '0;
+        owed_q[h] <= 1'b0;
       end else if (classify[h]) begin
-        owed_q <= 2'(!slot_free[0]) + 2'(!slot_free[1]);
-      end else begin
-        owed_q <= owed_q + 2'(wr_admit[h] & accept[h]) - logged_now;
+        owed_q[h] <= slot_live[h] & !line_grant[h];
+      end else if (wr_admit[h] && accept[h]) begin
+        owed_q[h] <= 1'b1;
+      end else if (line_done[h]) begin
+        owed_q[h] <= 1'b0;
       end
     end
   end
 
   // Pick one logged full line for the write queue
-  logic [OFFERS-1:0] direct_candidate;
+  logic [HEADS-1:0] direct_candidate;
   logic direct_any;
-  logic [OFFER_BITS-1:0] direct_offer;
+  logic [1:0] direct_offer;
 
   always_comb begin
     direct_candidate = line_done & line_full;
     direct_any = |direct_candidate;
     direct_offer = '0;
-    for (int o = OFFERS - 1; o >= 0; o--) begin
-      if (direct_candidate[o]) begin
-        direct_offer = OFFER_BITS'(o);
+    for (int h = HEADS - 1; h >= 0; h--) begin
+      if (direct_candidate[h]) begin
+        direct_offer = 2'(h);
       end
     end
   end
@@ -399,13 +341,7 @@ module hfu_issue
       need_rollback[e] = valid_q[e] & rollback_q[e] & !rollback_pushed_q[e] & !job_busy_q[e];
     end
     need_job = need_line | need_rollback;
-    job_found = |need_job;
-    job_pick = '0;
-    for (int e = D - 1; e >= 0; e--) begin
-      if (need_job[e]) begin
-        job_pick = ENTRY_BITS'(e);
-      end
-    end
+    {job_found, job_pick} = (ENTRY_BITS + 1)'(lowest_set(128'(need_job)));
   end
 
   // Launch a read only when its result will have a place
@@ -609,13 +545,7 @@ module hfu_issue
 
   always_comb begin
     pre_eligible = pre_request_q & valid_q & ~drop_q;
-    pre_found = |pre_eligible;
-    pre_pick = '0;
-    for (int e = D - 1; e >= 0; e--) begin
-      if (pre_eligible[e]) begin
-        pre_pick = ENTRY_BITS'(e);
-      end
-    end
+    {pre_found, pre_pick} = (ENTRY_BITS + 1)'(lowest_set(128'(pre_eligible)));
   end
 
   always_ff @(posedge clk) begin
@@ -642,14 +572,20 @@ module hfu_issue
   assign rd_open = rd_push_ready & !read_hold & !mem_reset & !classify_any;
   assign rd_request = {pre_sel_valid_q, read_valid};
 
+  function automatic logic [2:0] next_source(input logic [2:0] last, input logic [3:0] step);
+    logic [3:0] sum;
+    sum = 4'(last) + step;
+    return (sum >= 4'(RD_SOURCES)) ? 3'(sum - 4'(RD_SOURCES)) : 3'(sum);
+  endfunction
+
   always_comb begin
-    logic [2:0] source;
     rd_grant = '0;
     for (int step = RD_SOURCES; step >= 1; step--) begin
-      source = 3'((int'(rd_last_q) + step) % RD_SOURCES);
-      if (rd_open && rd_request[source]) begin
-        rd_grant = '0;
-        rd_grant[source] = 1'b1;
+      for (int source = 0; source < RD_SOURCES; source++) begin
+        if (next_source(rd_last_q, 4'(step)) == 3'(source) && rd_open && rd_request[source]) begin
+          rd_grant = '0;
+          rd_grant[source] = 1'b1;
+        end
       end
     end
   end
@@ -778,9 +714,9 @@ module hfu_issue
     end
 
     // Record log writes and pushes
-    for (int o = 0; o < OFFERS; o++) begin
-      if (line_done[o]) begin
-        logged_d[line_entry[o]] = 1'b1;
+    for (int h = 0; h < HEADS; h++) begin
+      if (line_done[h]) begin
+        logged_d[line_entry[h]] = 1'b1;
       end
     end
     if (push_direct) begin
@@ -899,15 +835,26 @@ module hfu_issue
   for (genvar e = 0; e < D; e++) begin : g_header
     localparam int OWNER = e / POOL;
     logic header_load;
+    logic header_clock;
+    logic [TAG_BITS-1:0] tag_value;
+    logic [LINE_BITS-1:0] line_value;
 
     assign header_load = wr_admit[OWNER] && wr_entry[OWNER] == ENTRY_BITS'(e);
 
-    always_ff @(posedge clk) begin
-      if (header_load) begin
-        tag_q[e] <= wr_tag[OWNER];
-        line_q[e] <= wr_line[OWNER];
-      end
+    hfu_clock_gate u_header_gate (
+      .clk_in     (clk),
+      .enable     (header_load),
+      .test_enable(scan_en),
+      .clk_out    (header_clock)
+    );
+
+    always_ff @(posedge header_clock) begin
+      tag_value <= wr_tag[OWNER];
+      line_value <= wr_line[OWNER];
     end
+
+    assign tag_q[e] = tag_value;
+    assign line_q[e] = line_value;
   end
 
   // Send Cmp for a taken write

@@ -9,12 +9,12 @@ module hfu_log
   input  logic clk,
   input  logic reset,
 
-  // Assembled lines, one offer per head and bank
-  input  logic [2*HEADS-1:0] line_valid,
-  input  logic [2*HEADS-1:0][ENTRY_BITS-1:0] line_entry,
-  input  logic [2*HEADS-1:0][DATA_BITS-1:0] line_data,
-  input  logic [2*HEADS-1:0][MASK_BITS-1:0] line_mask,
-  output logic [2*HEADS-1:0] line_grant,
+  // Assembled lines, one offer per head
+  input  logic [HEADS-1:0] line_valid,
+  input  logic [HEADS-1:0][ENTRY_BITS-1:0] line_entry,
+  input  logic [HEADS-1:0][DATA_BITS-1:0] line_data,
+  input  logic [HEADS-1:0][MASK_BITS-1:0] line_mask,
+  output logic [HEADS-1:0] line_grant,
 
   // Pre-images from the media
   input  logic pre_write_valid,
@@ -33,6 +33,7 @@ module hfu_log
   localparam int BANKS = 2;
   localparam int HALF = DATA_BITS / 2;
 
+  logic [BANKS-1:0][HEADS-1:0] bank_grant;
   logic [BANKS-1:0] read_bank_grant;
   logic read_bank_q;
   logic [BANKS-1:0][DATA_BITS-1:0] bank_data;
@@ -60,9 +61,10 @@ module hfu_log
 
     // Rotate the line port among the heads
     for (genvar h = 0; h < HEADS; h++) begin : g_request
-      assign request[h] = line_valid[BANKS * h + b];
-      assign line_grant[BANKS * h + b] = grant[h];
+      assign request[h] = line_valid[h] & (line_entry[h][0] == 1'(b));
     end
+
+    assign bank_grant[b] = grant;
 
     always_comb begin
       logic [1:0] head;
@@ -93,9 +95,9 @@ module hfu_log
       write_mask = '0;
       for (int h = 0; h < HEADS; h++) begin
         if (grant[h]) begin
-          line_row = row_of(line_entry[BANKS * h + b]);
-          write_data = line_data[BANKS * h + b];
-          write_mask = line_mask[BANKS * h + b];
+          line_row = row_of(line_entry[h]);
+          write_data = line_data[h];
+          write_mask = line_mask[h];
         end
       end
     end
@@ -160,6 +162,8 @@ module hfu_log
       .read_data    (bank_mask[b])
     );
   end
+
+  assign line_grant = bank_grant[0] | bank_grant[1];
 
   // Return the read one cycle later
   assign read_grant = |read_bank_grant;

@@ -45,25 +45,38 @@ module hfu_readtag
   logic [ROW_WIDTH-1:0] row_read;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Find the lowest free and the lowest waiting index
-  always_comb begin
-    free = ~valid_q;
-    free_index = '0;
-    need_index = '0;
-    for (int i = READ_TAGS - 1; i >= 0; i--) begin
-      if (free[i]) begin
-        free_index = READ_INDEX_BITS'(i);
-      end
-      if (need_q[i]) begin
-        need_index = READ_INDEX_BITS'(i);
+  // Find the lowest set bit in a tree of seven levels
+  function automatic logic [7:0] lowest_set(input logic [127:0] bits);
+    logic [127:0] any;
+    logic [127:0][6:0] index;
+    for (int i = 0; i < 128; i++) begin
+      any[i] = bits[i];
+      index[i] = 7'(i);
+    end
+    for (int width = 64; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        index[i] = any[2*i] ? index[2*i] : index[2*i+1];
+        any[i] = any[2*i] | any[2*i+1];
       end
     end
-    need_any = |need_q;
-  end
+    return {any[0], index[0]};
+  endfunction
+
+  // Find the lowest free and the lowest waiting index
+  logic free_any;
+
+  assign free = ~valid_q;
+  assign {free_any, free_index} = lowest_set(free);
+  assign {need_any, need_index} = lowest_set(need_q);
 
   // Report room for the next admission
   // The admission in flight takes one index, so two must be free while it lands.
-  assign rd_space = rd_admit ? |(free & (free - 1'b1)) : |free;
+  logic [READ_TAGS-1:0] free_lowest;
+  logic free_two;
+
+  assign free_lowest = READ_TAGS'(1) << free_index;
+  assign free_two = |(free & ~free_lowest);
+  assign rd_space = rd_admit ? free_two : free_any;
 
   // Fetch the line of a waiting read when the lookup leaves the port free
   assign fetch = need_any & !lookup_valid & !fetch_q & (!request_q | read_take) & !mem_reset;
