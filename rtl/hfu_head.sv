@@ -1,6 +1,8 @@
 // Host head port
 
-module hfu_head #(
+module hfu_head
+  import hfu_pkg::*;
+#(
   parameter int HEAD = 0,
   parameter int TRACKER_DEPTH = 128,
   localparam int ENTRY_BITS = $clog2(TRACKER_DEPTH)
@@ -82,16 +84,8 @@ module hfu_head #(
 
   localparam int SKID_DEPTH = 3;
   localparam int RWD_ROWS = 4;
-  localparam int NDR_DEPTH = 32;
   localparam int DRS_DEPTH = 2;
   localparam int POOL_SIZE = TRACKER_DEPTH / 4;
-
-  localparam logic [3:0] REQ_MEM_RD = 4'h1;
-  localparam logic [3:0] REQ_MEM_RD_DATA = 4'h2;
-  localparam logic [3:0] RWD_MEM_WR = 4'h1;
-  localparam logic [3:0] RWD_MEM_WR_PTL = 4'h2;
-  localparam logic [2:0] NDR_CMP = 3'h0;
-  localparam logic [2:0] NDR_ERROR = 3'h7;
 
   typedef struct packed {
     logic [3:0]  opcode;
