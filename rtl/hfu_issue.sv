@@ -353,10 +353,10 @@ module hfu_issue
   always_ff @(posedge clk) begin
     if (reset || mem_reset) begin
       job_valid_q <= 1'b0;
-    end else if (!job_valid_q || job_take || release_now[job_entry_q]) begin
+    end else if (!job_valid_q || job_take) begin
       job_valid_q <= job_found & !classify_any;
     end
-    if (!job_valid_q || job_take || release_now[job_entry_q]) begin
+    if (!job_valid_q || job_take) begin
       job_entry_q <= job_pick;
       job_rollback_q <= need_rollback[job_pick];
     end
@@ -366,7 +366,7 @@ module hfu_issue
     if (reset || mem_reset) begin
       read_valid_q <= 1'b0;
     end else begin
-      read_valid_q <= job_take & !release_now[job_entry_q];
+      read_valid_q <= job_take;
     end
     read_entry_q <= job_entry_q;
     read_rollback_q <= job_rollback_q;
@@ -404,7 +404,7 @@ module hfu_issue
       result_load[0] = result_valid_q[1];
       result_shift = result_valid_q[1];
     end
-    if (read_valid_q && !release_now[read_entry_q]) begin
+    if (read_valid_q) begin
       if (!result_valid_d[0]) begin
         result_valid_d[0] = 1'b1;
         result_load[0] = 1'b1;
@@ -413,9 +413,6 @@ module hfu_issue
         result_valid_d[1] = 1'b1;
         result_load[1] = 1'b1;
       end
-    end
-    if (result_valid_q[1] && !result_shift && release_now[result_entry_q[1]]) begin
-      result_valid_d[1] = 1'b0;
     end
   end
 
@@ -459,13 +456,16 @@ module hfu_issue
 
   // Check the oldest result against its entry
   // An entry can be dropped or released while its read is in flight, so
-  // the result goes to the media only if the entry still wants it.
+  // the result goes to the media only if the entry still wants it. The
+  // check uses registered state alone, because every release in the same
+  // cycle either blocks pushes or belongs to an entry that no longer wants
+  // one, and this keeps the release logic out of the push path.
   logic [ENTRY_BITS-1:0] result_entry;
 
   assign result_entry = result_entry_q[0];
   assign result_ok = result_rollback_q[0] ? (valid_q[result_entry] & rollback_q[result_entry] & !rollback_pushed_q[result_entry])
                                           : (valid_q[result_entry] & !drop_q[result_entry] & !pushed_q[result_entry]);
-  assign result_kill = result_valid_q[0] & (!result_ok | release_now[result_entry]);
+  assign result_kill = result_valid_q[0] & !result_ok;
 
   // Arbitrate the write queue
   // The result and a fresh line take turns when both wait. A fresh line that
@@ -530,9 +530,20 @@ module hfu_issue
     end
   end
 
-  assign retire_entry = ring_entry_q[ring_read_q];
+  // Register each retirement, which keeps the ring read out of the release logic
+  logic retire_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retire_q <= 1'b0;
+    end else begin
+      retire_q <= wr_retired;
+    end
+    retire_entry <= ring_entry_q[ring_read_q];
+    retire_rollback <= ring_rollback_q[ring_read_q];
+  end
+
   assign retire_head = 2'(int'(retire_entry) / POOL);
-  assign retire_rollback = ring_rollback_q[ring_read_q];
 
   // Pick a pre-image read
   logic [D-1:0] pre_eligible;
@@ -542,6 +553,11 @@ module hfu_issue
   logic [ENTRY_BITS-1:0] pre_sel_entry_q;
   logic [LINE_BITS-1:0] pre_sel_line_q;
   logic pre_push;
+  logic pre_sel_live;
+
+  // A selection whose entry was dropped or freed is replaced without a read,
+  // so no response can come back for an entry that is reused.
+  assign pre_sel_live = pre_sel_valid_q & valid_q[pre_sel_entry_q] & !drop_q[pre_sel_entry_q];
 
   always_comb begin
     pre_eligible = pre_request_q & valid_q & ~drop_q;
@@ -551,10 +567,10 @@ module hfu_issue
   always_ff @(posedge clk) begin
     if (reset || mem_reset) begin
       pre_sel_valid_q <= 1'b0;
-    end else if (!pre_sel_valid_q || pre_push || release_now[pre_sel_entry_q] || drop_d[pre_sel_entry_q]) begin
+    end else if (!pre_sel_live || pre_push) begin
       pre_sel_valid_q <= pre_found & !classify_any;
     end
-    if (!pre_sel_valid_q || pre_push || release_now[pre_sel_entry_q] || drop_d[pre_sel_entry_q]) begin
+    if (!pre_sel_live || pre_push) begin
       pre_sel_entry_q <= pre_pick;
       pre_sel_line_q <= line_q[pre_pick];
     end
@@ -570,7 +586,7 @@ module hfu_issue
   logic rd_open;
 
   assign rd_open = rd_push_ready & !read_hold & !mem_reset & !classify_any;
-  assign rd_request = {pre_sel_valid_q, read_valid};
+  assign rd_request = {pre_sel_live, read_valid};
 
   function automatic logic [2:0] next_source(input logic [2:0] last, input logic [3:0] step);
     logic [3:0] sum;
@@ -644,7 +660,7 @@ module hfu_issue
     for (int e = 0; e < D; e++) begin
       rollback_at_fence[e] = classify[e / POOL] & valid_q[e] & partial_q[e] & (!beats_q[e] | poison_q[e]);
     end
-    if (wr_retired && (retire_rollback || !(rollback_q[retire_entry] || rollback_at_fence[retire_entry]))) begin
+    if (retire_q && (retire_rollback || !(rollback_q[retire_entry] || rollback_at_fence[retire_entry]))) begin
       release_now[retire_entry] = 1'b1;
     end
     for (int e = 0; e < D; e++) begin
@@ -728,7 +744,7 @@ module hfu_issue
     if (push_is_rollback) begin
       rollback_pushed_d[result_entry] = 1'b1;
     end
-    if (!job_valid_q || job_take || release_now[job_entry_q]) begin
+    if (!job_valid_q || job_take) begin
       if (job_found && !classify_any && !mem_reset) begin
         job_busy_d[job_pick] = 1'b1;
       end
@@ -738,7 +754,7 @@ module hfu_issue
     end
 
     // Record pre-image reads and responses
-    if ((!pre_sel_valid_q || pre_push) && pre_found && !classify_any && !mem_reset) begin
+    if ((!pre_sel_live || pre_push) && pre_found && !classify_any && !mem_reset) begin
       pre_request_d[pre_pick] = 1'b0;
     end
     if (pre_push) begin
@@ -862,7 +878,7 @@ module hfu_issue
   // clears its own reservations while fenced, so no unreserve is sent.
   logic retire_cmp;
 
-  assign retire_cmp = wr_retired & !retire_rollback & release_now[retire_entry] & !no_ndr_q[retire_entry] & !classify[retire_head];
+  assign retire_cmp = retire_q & !retire_rollback & release_now[retire_entry] & !no_ndr_q[retire_entry] & !classify[retire_head];
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < HEADS; h++) begin

@@ -29,6 +29,7 @@ module hfu_readtag
 
   logic [READ_TAGS-1:0] valid_q;
   logic [READ_TAGS-1:0] need_q;
+  logic [READ_TAGS-1:0] need_waiting;
   logic [READ_TAGS-1:0] free;
   logic [READ_INDEX_BITS-1:0] free_index;
   logic [READ_INDEX_BITS-1:0] need_index;
@@ -36,9 +37,6 @@ module hfu_readtag
   logic fetch;
   logic fetch_q;
   logic [READ_INDEX_BITS-1:0] fetch_index_q;
-  logic request_q;
-  logic [READ_INDEX_BITS-1:0] request_index_q;
-  logic [LINE_BITS-1:0] request_line_q;
   logic [ROW_WIDTH-1:0] row_write;
   // Only the tag and line bits of a row are used.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -67,7 +65,8 @@ module hfu_readtag
 
   assign free = ~valid_q;
   assign {free_any, free_index} = lowest_set(free);
-  assign {need_any, need_index} = lowest_set(need_q);
+  assign need_waiting = need_q & ~(fetch_q ? (READ_TAGS'(1) << fetch_index_q) : '0);
+  assign {need_any, need_index} = lowest_set(need_waiting);
 
   // Report room for the next admission
   // The admission in flight takes one index, so two must be free while it lands.
@@ -79,32 +78,43 @@ module hfu_readtag
   assign rd_space = rd_admit ? free_two : free_any;
 
   // Fetch the line of a waiting read when the lookup leaves the port free
-  assign fetch = need_any & !lookup_valid & !fetch_q & (!request_q | read_take) & !mem_reset;
+  // Reads are fetched back to back into a queue of two, counting a fetch
+  // still in flight. The index leaves the waiting set one cycle after its
+  // fetch, and is masked from the search meanwhile.
+  logic [1:0] request_count_q;
+  logic [1:0][READ_INDEX_BITS-1:0] request_index_q;
+  logic [1:0][LINE_BITS-1:0] request_line_q;
+  logic request_push;
+  logic request_pop;
+
+  assign fetch = need_any & !lookup_valid & ((3'(request_count_q) + 3'(fetch_q)) < 3'd2) & !mem_reset;
+  assign request_push = fetch_q;
+  assign request_pop = read_take;
 
   always_ff @(posedge clk) begin
     if (reset || mem_reset) begin
       fetch_q <= 1'b0;
-      request_q <= 1'b0;
+      request_count_q <= '0;
     end else begin
       fetch_q <= fetch;
-      if (fetch_q) begin
-        request_q <= 1'b1;
-      end else if (read_take) begin
-        request_q <= 1'b0;
-      end
+      request_count_q <= request_count_q + 2'(request_push) - 2'(request_pop);
     end
     if (fetch) begin
       fetch_index_q <= need_index;
     end
-    if (fetch_q) begin
-      request_index_q <= fetch_index_q;
-      request_line_q <= row_read[TAG_BITS +: LINE_BITS];
+    if (request_pop) begin
+      request_index_q[0] <= request_index_q[1];
+      request_line_q[0] <= request_line_q[1];
+    end
+    if (request_push) begin
+      request_index_q[request_count_q - 2'(request_pop)] <= fetch_index_q;
+      request_line_q[request_count_q - 2'(request_pop)] <= row_read[TAG_BITS +: LINE_BITS];
     end
   end
 
-  assign read_valid = request_q;
-  assign read_index = request_index_q;
-  assign read_line = request_line_q;
+  assign read_valid = request_count_q != '0;
+  assign read_index = request_index_q[0];
+  assign read_line = request_line_q[0];
 
   // Allocate, issue and free indices
   // A memory reset loses every read that was not answered, so all
@@ -123,7 +133,7 @@ module hfu_readtag
           need_q[i] <= 1'b0;
         end else if (mem_reset) begin
           need_q[i] <= valid_q[i];
-        end else if (fetch && need_index == READ_INDEX_BITS'(i)) begin
+        end else if (fetch_q && fetch_index_q == READ_INDEX_BITS'(i)) begin
           need_q[i] <= 1'b0;
         end
       end
