@@ -75,19 +75,6 @@ foreach bank {0 1} {
 }
 set cluster_top [expr {$core_ly + 2 * $log_height}]
 
-# Cap the cell density in each bank channel
-# Each channel meets two columns of 521 pins, and a full channel left its south end at 142% of
-# the routing capacity, so the placer may fill it only half. The blockage is soft, because the
-# legalizer treats a hard one as closed to the taps that stand in the channel rows.
-set channel_density 50.0
-foreach channel_left [list [expr {$core_lx + $log_width}] [expr {$core_ux - $log_width - $channel_width}]] {
-    set blockage [odb::dbBlockage_create $block \
-        [expr {round($channel_left * $dbu)}] [expr {round($core_ly * $dbu)}] \
-        [expr {round(($channel_left + $channel_width) * $dbu)}] [expr {round($cluster_top * $dbu)}]]
-    $blockage setMaxDensity $channel_density
-    $blockage setSoft
-}
-
 # Place the mask register files just north of each bank, pins facing the channel mouth
 lassign [macro_size [dict get $mask_macros 0]] mask_width mask_height
 set mask_y [expr {$cluster_top + 2 * $macro_halo}]

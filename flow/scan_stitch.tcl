@@ -61,10 +61,10 @@ if {$given != $chain_count} {
 }
 
 # Find flops at a clock-domain crossing
-# No chain may end on a flop whose D input comes, through buffers and inverters only, from a reset
-# pin or another domain (a synchronizer's first stage), nor on one whose output reaches a flop of
-# another domain within a few levels of logic (asynchronous FIFO storage). The crossing bounds
-# on those flops would otherwise cover the path to the scan output.
+# No chain may start or end on a flop whose D input comes, through buffers and inverters only,
+# from a reset pin or another domain (a synchronizer's first stage), nor on one whose output
+# reaches a flop of another domain within a few levels of logic (asynchronous FIFO storage). The
+# crossing bounds on those flops would otherwise cover the paths from scan_in and to scan_out.
 set asynchronous_ports {rst_core_n rst_cfg_n rst_mem_n}
 
 proc first_stage {inst domain} {
@@ -136,14 +136,25 @@ proc crossing_launch {inst domain} {
     return 0
 }
 
-proc ordinary_tail {order domain} {
-    for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
-        set candidate [lindex $order $tail]
-        if {![first_stage $candidate $domain] && ![crossing_launch $candidate $domain]} {
-            return $tail
+proc ordinary {inst domain} {
+    return [expr {![first_stage $inst $domain] && ![crossing_launch $inst $domain]}]
+}
+
+# Return the first and last ordinary flops of a chain, or -1 where there are not two
+proc chain_ends {order domain} {
+    set head -1
+    for {set index 0} {$index < [llength $order]} {incr index} {
+        if {[ordinary [lindex $order $index] $domain]} {
+            set head $index
+            break
         }
     }
-    return -1
+    for {set index [expr {[llength $order] - 1}]} {$index > $head} {incr index -1} {
+        if {[ordinary [lindex $order $index] $domain]} {
+            return [list $head $index]
+        }
+    }
+    return {-1 -1}
 }
 
 # Order each domain's flops into chains by location
@@ -184,39 +195,42 @@ dict for {domain flops} $domain_flops {
         lappend bands $order
     }
 
-    # End each chain on the last flop that is at no crossing
-    # A band made only of FIFO storage has none, so it takes one from the nearest band that can
-    # spare one, without touching that band's own end.
+    # Start and end each chain on ordinary flops
+    # A band made only of FIFO storage and synchronizers has none, so it takes them from the
+    # nearest band that can spare one and keep its own two ends.
     for {set band 0} {$band < $share} {incr band} {
         set order [lindex $bands $band]
-        set tail [ordinary_tail $order $domain]
-        if {$tail < 0} {
-            set donors {}
-            for {set other 0} {$other < $share} {incr other} {
-                if {$other != $band} {
-                    lappend donors [list $other [expr {abs($other - $band)}]]
-                }
+        set donors {}
+        for {set other 0} {$other < $share} {incr other} {
+            if {$other != $band} {
+                lappend donors [list $other [expr {abs($other - $band)}]]
             }
-            foreach donor [lsort -integer -index 1 $donors] {
-                set donor_order [lindex $bands [lindex $donor 0]]
-                for {set index 0} {$index < [llength $donor_order] - 1} {incr index} {
-                    set candidate [lindex $donor_order $index]
-                    if {![first_stage $candidate $domain] && ![crossing_launch $candidate $domain]} {
-                        break
-                    }
-                }
-                if {$index < [llength $donor_order] - 1 && [ordinary_tail [lreplace $donor_order $index $index] $domain] >= 0} {
-                    lset bands [lindex $donor 0] [lreplace $donor_order $index $index]
+        }
+        set donors [lsort -integer -index 1 $donors]
+        while {[lindex [chain_ends $order $domain] 0] < 0 && [llength $donors] > 0} {
+            set donor [lindex $donors 0 0]
+            set donor_order [lindex $bands $donor]
+            set lent 0
+            for {set index 0} {$index < [llength $donor_order]} {incr index} {
+                set candidate [lindex $donor_order $index]
+                set rest [lreplace $donor_order $index $index]
+                if {[ordinary $candidate $domain] && [lindex [chain_ends $rest $domain] 0] >= 0} {
+                    lset bands $donor $rest
                     lappend order $candidate
-                    set tail [expr {[llength $order] - 1}]
+                    set lent 1
                     break
                 }
             }
+            if {!$lent} {
+                set donors [lrange $donors 1 end]
+            }
         }
-        if {$tail < 0} {
-            error "scan_stitch: no $domain flop at no crossing is left to end a chain on"
+        lassign [chain_ends $order $domain] head tail
+        if {$head < 0} {
+            error "scan_stitch: no $domain flops at no crossing are left to start and end a chain on"
         }
-        lset bands $band [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+        set middle [lreplace [lreplace $order $tail $tail] $head $head]
+        lset bands $band [concat [list [lindex $order $head]] $middle [list [lindex $order $tail]]]
     }
     foreach order $bands {
         lappend chains [list $domain $order]
