@@ -572,6 +572,24 @@ class Netlist:
         return pins, ports, seen
 
 
+def samples_crossing(netlist, flop, flop_domain, domain, asynchronous):
+    """Names what a synchronizer's first stage samples, through buffers and inverters, or gives None."""
+    net = netlist.pin_net.get((flop, "D"))
+    for _ in range(8):
+        driver = netlist.driver(net) if net else None
+        if driver is None:
+            return None
+        instance, pin = driver
+        if instance == "PIN":
+            return pin if pin in asynchronous else None
+        if FLOP.match(netlist.master(instance)):
+            return f"{instance} of another domain" if domain(instance) != flop_domain else None
+        if not THROUGH_CELL.match(netlist.master(instance)):
+            return None
+        net = netlist.pin_net.get((instance, "A"))
+    return None
+
+
 def crosses_out(netlist, flop, flop_domain, domain):
     """Tells whether a flop's output reaches the D input of a flop of another domain within twelve levels."""
     nets = [netlist.pin_net.get((flop, "QN"))]
@@ -655,7 +673,7 @@ def check_scan(design, settings, report):
                 f"{len(missing)} of {len(flops)} scan flops on no chain (first {missing[:3]})" if missing
                 else f"all {len(flops)} scan flops are on a chain")
 
-    # One clock domain to a chain, never ending at a crossing
+    # One clock domain to a chain, never starting or ending at a crossing
     problems = []
     for index, order in sorted(chains.items()):
         if not order:
@@ -666,27 +684,14 @@ def check_scan(design, settings, report):
             problems.append(f"chain {index} spans {sorted(sorted(item) for item in domains)}")
             continue
         chain_domain = next(iter(domains))
-        net = netlist.pin_net.get((order[-1], "D"))
-        for _ in range(8):
-            driver = netlist.driver(net) if net else None
-            if driver is None:
-                break
-            instance, pin = driver
-            if instance == "PIN":
-                if pin in asynchronous:
-                    problems.append(f"chain {index} ends on {order[-1]}, which samples {pin}")
-                break
-            if FLOP.match(netlist.master(instance)):
-                if domain(instance) != chain_domain:
-                    problems.append(f"chain {index} ends on {order[-1]}, a synchronizer's first stage")
-                break
-            if not THROUGH_CELL.match(netlist.master(instance)):
-                break
-            net = netlist.pin_net.get((instance, "A"))
+        for end, flop in (("starts", order[0]), ("ends", order[-1])):
+            source = samples_crossing(netlist, flop, chain_domain, domain, asynchronous)
+            if source:
+                problems.append(f"chain {index} {end} on {flop}, which samples {source}")
         if crosses_out(netlist, order[-1], chain_domain, domain):
             problems.append(f"chain {index} ends on {order[-1]}, whose output reaches another clock domain")
     report.item("chain domains", not problems and len(chains) == chain_count, "; ".join(problems[:10]) or
-                "every chain in one clock domain and none ending on a flop at a clock-domain crossing")
+                "every chain in one clock domain, starting and ending away from clock-domain crossings")
 
     # Buffer tree on scan_en
     problems = []
