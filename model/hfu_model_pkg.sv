@@ -341,6 +341,7 @@ package hfu_model_pkg;
     realtime first_beat_time;
     realtime last_beat_time;
     bit responded;
+    bit taken;
     logic [2:0] response;
 
     function new(int write_head, logic [15:0] write_tag, logic [3:0] write_opcode, line_addr_t address);
@@ -366,6 +367,7 @@ package hfu_model_pkg;
       first_beat_time = 0;
       last_beat_time = 0;
       responded = 1'b0;
+      taken = 1'b0;
       response = '0;
     endfunction
 
@@ -631,11 +633,17 @@ package hfu_model_pkg;
     // Media write: the line must take a value that some write gave it
     function void media_write_seen(line_addr_t line, line_data_t data, bit poison);
       line_history entry;
+      int version;
       checks++;
       entry = history(line);
       if (!entry.ever_held(data, poison)) begin
         fail($sformatf("media write of line %h (poison %0b) matches no version of the line, %s", line, poison, entry.closest(data)));
         show_history(entry);
+        return;
+      end
+      version = entry.find(data, poison, 1);
+      if (version > 0 && write_by_id.exists(entry.owner_write[version])) begin
+        write_by_id[entry.owner_write[version]].taken = 1'b1;
       end
     endfunction
 
@@ -675,13 +683,15 @@ package hfu_model_pkg;
         if (item.responded) begin
           continue;
         end
-        resolution = classify(item.partial(), item.beats_sent == 2, item.any_poison());
+
+        // Responses already queued may still be transferred up to edge 4 or be lost
         item.allow_none = 1'b1;
-        item.allow_done = 1'b0;
-        item.allow_reject = 1'b0;
-        if (item.version < 0) begin
+        if (item.version < 0 || item.taken) begin
           continue;
         end
+        resolution = classify(item.partial(), item.beats_sent == 2, item.any_poison());
+        item.allow_done = 1'b0;
+        item.allow_reject = 1'b0;
         if (resolution == RESOLVE_COMPLETE) begin
           complete++;
           continue;
@@ -697,8 +707,20 @@ package hfu_model_pkg;
       foreach (reads[head][tag]) begin
         if (!reads[head][tag].responded) begin
           reads[head][tag].allow_none = 1'b1;
-          reads[head][tag].allow_done = 1'b0;
-          reads[head][tag].allow_reject = 1'b0;
+        end
+      end
+    endfunction
+
+    // Requests waiting for admission when ownership changes may see either value
+    function void unsettle_ownership(int head);
+      foreach (writes[head][tag]) begin
+        if (!writes[head][tag].responded && writes[head][tag].allow_done) begin
+          writes[head][tag].allow_reject = 1'b1;
+        end
+      end
+      foreach (reads[head][tag]) begin
+        if (!reads[head][tag].responded && reads[head][tag].allow_done) begin
+          reads[head][tag].allow_reject = 1'b1;
         end
       end
     endfunction

@@ -909,14 +909,14 @@ module hfu_tb;
     expect_true((value & mask) == (expected & mask), $sformatf("%s: register %h reads %h, expected %h", what, address, value & mask, expected & mask));
   endtask
 
-  // Extent e owned by head e % 4, except the extents given in unowned_mask
-  task automatic own_by_head(bit [3:0] skip_every_sixteenth);
+  // Give extent e to head e % 4, leaving every sixteenth extent unowned on request
+  task automatic own_by_head(bit leave_gaps);
     for (int word = 0; word < 32; word++) begin
       logic [31:0] value;
       for (int i = 0; i < 8; i++) begin
         int extent;
         extent = 8 * word + i;
-        value[4*i +: 4] = (skip_every_sixteenth != 0 && extent % 16 == 15) ? 4'h0 : {1'b1, 1'b0, 2'(extent % 4)};
+        value[4*i +: 4] = (leave_gaps && extent % 16 == 15) ? 4'h0 : {1'b1, 1'b0, 2'(extent % 4)};
       end
       reg_write(ADDR_OWNER + 12'(4 * word), value);
     end
@@ -1679,6 +1679,9 @@ module hfu_tb;
     #0.3;
     rst_cfg_n = 1'b0;
     board.ownership.reset();
+    for (int h = 0; h < HEADS; h++) begin
+      board.unsettle_ownership(h);
+    end
     wait_cfg(10);
     #0.2;
     rst_cfg_n = 1'b1;
