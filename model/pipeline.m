@@ -479,6 +479,7 @@ ruleset take_write: boolean; return_pre: boolean do
           seq_query_age := 0;
           if x = LINES-1 then
             seq_state[h] := SEQ_DONE;
+            seq_extent := 0;
           else
             seq_extent := x + 1;
           end;
@@ -540,6 +541,16 @@ ruleset take_write: boolean; return_pre: boolean do
               older[h][g] := false;
             end;
           end;
+        end;
+      end;
+    end;
+
+    -- Clear the age of empty C1 registers
+    for h: head_t do
+      if !c1[h].valid then
+        for g: head_t do
+          older[g][h] := false;
+          older[h][g] := false;
         end;
       end;
     end;
