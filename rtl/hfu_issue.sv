@@ -345,18 +345,23 @@ module hfu_issue
   end
 
   // Launch a read only when its result will have a place
+  // A job whose entry was freed is replaced, because the entry can be
+  // allocated again three cycles after its release.
+  logic job_live;
+
+  assign job_live = job_valid_q & valid_q[job_entry_q];
   assign job_room = (32'(result_count) + 32'(read_valid_q) - 32'(result_pop)) <= 1;
-  assign log_read_valid = job_valid_q & job_room & !mem_reset;
+  assign log_read_valid = job_live & job_room & !mem_reset;
   assign log_read_entry = job_entry_q;
   assign job_take = log_read_valid & log_read_grant;
 
   always_ff @(posedge clk) begin
     if (reset || mem_reset) begin
       job_valid_q <= 1'b0;
-    end else if (!job_valid_q || job_take) begin
+    end else if (!job_live || job_take) begin
       job_valid_q <= job_found & !classify_any;
     end
-    if (!job_valid_q || job_take) begin
+    if (!job_live || job_take) begin
       job_entry_q <= job_pick;
       job_rollback_q <= need_rollback[job_pick];
     end
@@ -390,6 +395,15 @@ module hfu_issue
   logic result_shift;
   logic result_kill;
   logic result_ok;
+  logic result_stale;
+
+  // Tell whether an entry still wants a job result
+  function automatic logic wants_result(input logic [ENTRY_BITS-1:0] entry, input logic rollback);
+    if (rollback) begin
+      return valid_q[entry] & rollback_q[entry] & !rollback_pushed_q[entry];
+    end
+    return valid_q[entry] & !drop_q[entry] & !pushed_q[entry];
+  endfunction
 
   assign merge_rollback = read_rollback_q;
   assign result_count = 2'(result_valid_q[0]) + 2'(result_valid_q[1]);
@@ -403,6 +417,9 @@ module hfu_issue
       result_valid_d[1] = 1'b0;
       result_load[0] = result_valid_q[1];
       result_shift = result_valid_q[1];
+    end
+    if (result_stale && !result_shift) begin
+      result_valid_d[1] = 1'b0;
     end
     if (read_valid_q) begin
       if (!result_valid_d[0]) begin
@@ -463,9 +480,9 @@ module hfu_issue
   logic [ENTRY_BITS-1:0] result_entry;
 
   assign result_entry = result_entry_q[0];
-  assign result_ok = result_rollback_q[0] ? (valid_q[result_entry] & rollback_q[result_entry] & !rollback_pushed_q[result_entry])
-                                          : (valid_q[result_entry] & !drop_q[result_entry] & !pushed_q[result_entry]);
+  assign result_ok = wants_result(result_entry, result_rollback_q[0]);
   assign result_kill = result_valid_q[0] & !result_ok;
+  assign result_stale = result_valid_q[1] & !wants_result(result_entry_q[1], result_rollback_q[1]);
 
   // Arbitrate the write queue
   // The result and a fresh line take turns when both wait. A fresh line that
@@ -744,7 +761,7 @@ module hfu_issue
     if (push_is_rollback) begin
       rollback_pushed_d[result_entry] = 1'b1;
     end
-    if (!job_valid_q || job_take) begin
+    if (!job_live || job_take) begin
       if (job_found && !classify_any && !mem_reset) begin
         job_busy_d[job_pick] = 1'b1;
       end
