@@ -158,7 +158,7 @@ var
   arch: array [line_t] of line_data_t;
   software_writes: 0..1;
 
--- Helpers
+-- Functions
 
 function owns(h: head_t; l: line_t): boolean;
 begin

@@ -98,7 +98,7 @@ var
   drain_busy: boolean;
   cfg_phase: boolean;
 
--- Helpers
+-- Functions
 
 function owns(h: head_t; l: line_t): boolean;
 begin
