@@ -7,22 +7,16 @@ source /opt/signoff/sdc.tcl
 create_clock -name clk_core -period 952 [get_ports clk_core]
 create_clock -name clk_cfg -period 1904 -waveform {0 952} [get_ports clk_cfg]
 create_clock -name clk_mem -period 1250 [get_ports clk_mem]
-create_clock -name clk_tst -period 10000 [get_ports clk_tst]
 
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 60 [get_clocks clk_cfg]
 set_clock_uncertainty -setup 40 [get_clocks clk_mem]
-set_clock_uncertainty -setup 60 [get_clocks clk_tst]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Hold the functional clocks at the clock muxes
 # test_mode and scan_en are tied low by the chip in functional operation.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-
-# The tester clock meets the functional clocks only at the clock muxes, which
-# pass one or the other, so only the scan ports see clk_tst in this mode.
-set_clock_groups -physically_exclusive -group [get_clocks clk_tst] -group [get_clocks {clk_core clk_cfg clk_mem}]
 
 # Neighbour's driver and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -67,23 +61,33 @@ set_input_delay {*}$cfg_edge -min 50 $cfg_inputs
 set_output_delay {*}$cfg_edge -max 950 $cfg_outputs
 set_output_delay {*}$cfg_edge -min 50 $cfg_outputs
 
-# Scan ports, against the tester clock
-set tst_edge [at_mean_arrival clk_tst]
-set_input_delay {*}$tst_edge -max 2000 [get_ports scan_in*]
-set_input_delay {*}$tst_edge -min 0 [get_ports scan_in*]
-set_output_delay {*}$tst_edge -max 2000 [get_ports scan_out*]
-set_output_delay {*}$tst_edge -min 0 [get_ports scan_out*]
+# Scan ports
+# Scan data is ignored while scan_en is low, and clk_tst is not defined in this
+# mode, so the scan ports are only held to one clk_core period here. Their
+# budgets are timed in shift.
+set_max_delay 952 -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 952 -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # Clock-domain crossings
 # Every path between clk_mem and the other clocks enters the first stage of a
 # two-flop synchronizer (FIFO pointers, flush handshakes, the core reset and
-# the media drop flag) or leaves the storage of an asynchronous FIFO, which is
-# read only once its pointer has crossed. Each is bounded to one clk_core
-# period, the faster clock, with clock latency left out and no hold check.
+# the media drop flags) or leaves the storage of an asynchronous FIFO for the
+# far side, which reads an entry only after its pointer has crossed. Each is
+# bounded to one clk_core period, the faster clock, with clock latency left out
+# and no hold check. The reset pins reach only their synchronizers' first
+# stages, so the same bound covers them from the pin.
 set sync_first [get_cells -hierarchical *sync*.first*]
-set fifo_storage [get_cells -hierarchical *_fifo.storage*]
 set_max_delay 952 -ignore_clock_latency -to $sync_first
 set_false_path -hold -to $sync_first
-set_max_delay 952 -ignore_clock_latency -from $fifo_storage
-set_false_path -hold -from $fifo_storage
 
+# Bound the write and read queue storage where clk_mem reads it
+set core_storage [get_cells -hierarchical {*u_write_fifo.storage* *u_read_fifo.storage*}]
+set_max_delay 952 -ignore_clock_latency -from $core_storage -to [get_clocks clk_mem]
+set_false_path -hold -from $core_storage -to [get_clocks clk_mem]
+
+# Bound the response storage where clk_core reads it
+set mem_storage [get_cells -hierarchical *u_response_fifo.storage*]
+set_max_delay 952 -ignore_clock_latency -from $mem_storage -to [get_clocks clk_core]
+set_false_path -hold -from $mem_storage -to [get_clocks clk_core]
