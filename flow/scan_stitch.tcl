@@ -67,6 +67,17 @@ if {$given != $chain_count} {
 # crossing bounds on those flops would otherwise cover the paths from scan_in and to scan_out.
 set asynchronous_ports {rst_core_n rst_cfg_n rst_mem_n}
 
+# Buffers and inverters of every kind, clock inverters and hold buffers too, have only A and Y
+proc through_cell {inst} {
+    set signals {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} {
+            lappend signals [[$iterm getMTerm] getName]
+        }
+    }
+    return [expr {[lsort $signals] eq {A Y}}]
+}
+
 proc first_stage {inst domain} {
     global flop_domain asynchronous_ports
     set net [[$inst findITerm D] getNet]
@@ -88,7 +99,7 @@ proc first_stage {inst domain} {
         if {[dict exists $flop_domain $driver]} {
             return [expr {[dict get $flop_domain $driver] ne $domain}]
         }
-        if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        if {![through_cell $driver]} {
             return 0
         }
         set net [[$driver findITerm A] getNet]

@@ -9,7 +9,6 @@ import re
 import sys
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
-THROUGH_CELL = re.compile(r"^(BUF|INV|HB)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 FLOP = re.compile(r"^(SDF|DFF)")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
@@ -526,6 +525,10 @@ class Netlist:
     def master(self, instance):
         return self.design.components[instance]["master"]
 
+    def through(self, instance):
+        """Buffers and inverters of every kind, clock inverters and hold buffers too, have only A and Y."""
+        return sorted(self.instance_pins.get(instance, [])) == ["A", "Y"]
+
     def driver(self, net):
         for instance, pin in self.design.nets.get(net, []):
             if instance == "PIN":
@@ -564,7 +567,7 @@ class Netlist:
                     ports.append(pin)
                 elif pin == pin_name:
                     pins.append(instance)
-                elif pin == "A" and THROUGH_CELL.match(self.master(instance)):
+                elif pin == "A" and self.through(instance):
                     following = self.pin_net.get((instance, "Y"))
                     if following and following not in seen:
                         seen.add(following)
@@ -584,7 +587,7 @@ def samples_crossing(netlist, flop, flop_domain, domain, asynchronous):
             return pin if pin in asynchronous else None
         if FLOP.match(netlist.master(instance)):
             return f"{instance} of another domain" if domain(instance) != flop_domain else None
-        if not THROUGH_CELL.match(netlist.master(instance)):
+        if not netlist.through(instance):
             return None
         net = netlist.pin_net.get((instance, "A"))
     return None
