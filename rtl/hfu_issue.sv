@@ -321,6 +321,7 @@ module hfu_issue
   logic [D-1:0] need_rollback;
   logic [D-1:0] need_job;
   logic job_found;
+  logic [7:0] job_search;
   logic [ENTRY_BITS-1:0] job_pick;
   logic job_valid_q;
   logic [ENTRY_BITS-1:0] job_entry_q;
@@ -341,7 +342,9 @@ module hfu_issue
       need_rollback[e] = valid_q[e] & rollback_q[e] & !rollback_pushed_q[e] & !job_busy_q[e];
     end
     need_job = need_line | need_rollback;
-    {job_found, job_pick} = (ENTRY_BITS + 1)'(lowest_set(128'(need_job)));
+    job_search = lowest_set(128'(need_job));
+    job_found = job_search[7];
+    job_pick = ENTRY_BITS'(job_search[6:0]);
   end
 
   // Launch a read only when its result will have a place
@@ -565,6 +568,7 @@ module hfu_issue
   // Pick a pre-image read
   logic [D-1:0] pre_eligible;
   logic pre_found;
+  logic [7:0] pre_search;
   logic [ENTRY_BITS-1:0] pre_pick;
   logic pre_sel_valid_q;
   logic [ENTRY_BITS-1:0] pre_sel_entry_q;
@@ -578,7 +582,9 @@ module hfu_issue
 
   always_comb begin
     pre_eligible = pre_request_q & valid_q & ~drop_q;
-    {pre_found, pre_pick} = (ENTRY_BITS + 1)'(lowest_set(128'(pre_eligible)));
+    pre_search = lowest_set(128'(pre_eligible));
+    pre_found = pre_search[7];
+    pre_pick = ENTRY_BITS'(pre_search[6:0]);
   end
 
   always_ff @(posedge clk) begin
