@@ -720,7 +720,10 @@ module hfu
     .rd_push_addr  (rd_push_addr),
     .rd_push_tag   (rd_push_tag),
     .rd_push_ready (rd_push_ready),
+    // Read takes need no tracking, because reads are replayed from the read tags.
+    /* verilator lint_off PINCONNECTEMPTY */
     .rd_retired    (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .rsp_valid     (rsp_valid),
     .rsp_tag       (rsp_tag),
     .rsp_data      (rsp_data),

@@ -30,7 +30,4 @@ package hfu_pkg;
   localparam logic [2:0] NDR_CMP = 3'h0;
   localparam logic [2:0] NDR_ERROR = 3'h7;
 
-  // Register file identity
-  localparam logic [31:0] ID_VALUE = 32'h4846_5501;
-
 endpackage
