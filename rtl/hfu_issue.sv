@@ -474,16 +474,44 @@ module hfu_issue
     end
   end
 
-  // Check the oldest result against its entry
-  // An entry can be dropped or released while its read is in flight, so
-  // the result goes to the media only if the entry still wants it. The
-  // check uses registered state alone, because every release in the same
-  // cycle either blocks pushes or belongs to an entry that no longer wants
-  // one, and this keeps the release logic out of the push path.
+  // Check each result against its entry a cycle ahead
+  // An entry can be dropped or freed while its read is in flight, so a
+  // result goes to the media only if the entry still wants it. The check is
+  // registered to keep the entry lookup out of the push path. Only a
+  // classification changes the answer for a waiting result, and results
+  // are held for two cycles after one.
   logic [ENTRY_BITS-1:0] result_entry;
+  logic result_ok_q;
+  logic result_ok_d;
+  logic classify_q;
+
+  always_comb begin
+    logic ok_first;
+    logic ok_second;
+    logic ok_read;
+    ok_first = wants_result(result_entry_q[0], result_rollback_q[0]);
+    ok_second = wants_result(result_entry_q[1], result_rollback_q[1]);
+    ok_read = wants_result(read_entry_q, read_rollback_q);
+    if (result_shift) begin
+      result_ok_d = ok_second;
+    end else if (result_load[0]) begin
+      result_ok_d = ok_read;
+    end else begin
+      result_ok_d = ok_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      classify_q <= 1'b0;
+    end else begin
+      classify_q <= classify_any;
+    end
+    result_ok_q <= result_ok_d;
+  end
 
   assign result_entry = result_entry_q[0];
-  assign result_ok = wants_result(result_entry, result_rollback_q[0]);
+  assign result_ok = result_ok_q;
   assign result_kill = result_valid_q[0] & !result_ok;
   assign result_stale = result_valid_q[1] & !wants_result(result_entry_q[1], result_rollback_q[1]);
 
@@ -500,7 +528,7 @@ module hfu_issue
   logic [ENTRY_BITS-1:0] push_entry;
 
   assign push_open = wr_push_ready & !mem_reset & !classify_any;
-  assign result_wants = result_valid_q[0] & !result_kill;
+  assign result_wants = result_valid_q[0] & result_ok & !classify_q;
   assign direct_wants = direct_any;
   assign push_result = push_open & result_wants & (prefer_result_q | !direct_wants);
   assign push_direct = push_open & direct_wants & !push_result;
