@@ -600,13 +600,14 @@ module hfu_issue
   logic [ENTRY_BITS-1:0] pre_pick;
   logic pre_sel_valid_q;
   logic [ENTRY_BITS-1:0] pre_sel_entry_q;
-  logic [LINE_BITS-1:0] pre_sel_line_q;
+  logic [LINE_BITS-1:0] pre_sel_line;
   logic pre_push;
   logic pre_sel_live;
 
   // A selection whose entry was dropped or freed is replaced without a read,
   // so no response can come back for an entry that is reused.
   assign pre_sel_live = pre_sel_valid_q & valid_q[pre_sel_entry_q] & !drop_q[pre_sel_entry_q];
+  assign pre_sel_line = line_q[pre_sel_entry_q];
 
   always_comb begin
     pre_eligible = pre_request_q & valid_q & ~drop_q;
@@ -623,7 +624,6 @@ module hfu_issue
     end
     if (!pre_sel_live || pre_push) begin
       pre_sel_entry_q <= pre_pick;
-      pre_sel_line_q <= line_q[pre_pick];
     end
   end
 
@@ -672,7 +672,7 @@ module hfu_issue
   assign rd_push = |rd_grant;
 
   always_comb begin
-    rd_push_addr = pre_sel_line_q;
+    rd_push_addr = pre_sel_line;
     rd_push_tag = {1'b1, (MEDIA_TAG_BITS - 1 - ENTRY_BITS)'(0), pre_sel_entry_q};
     for (int h = 0; h < HEADS; h++) begin
       if (rd_grant[h]) begin
@@ -929,7 +929,7 @@ module hfu_issue
   // clears its own reservations while fenced, so no unreserve is sent.
   logic retire_cmp;
 
-  assign retire_cmp = retire_q & !retire_rollback & release_now[retire_entry] & !no_ndr_q[retire_entry] & !classify[retire_head];
+  assign retire_cmp = retire_q & !retire_rollback & !rollback_q[retire_entry] & !no_ndr_q[retire_entry] & !classify[retire_head];
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < HEADS; h++) begin
