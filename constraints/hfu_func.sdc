@@ -18,6 +18,10 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The tester clock is held low in functional operation, so it reaches no
+# register and needs no input delay in this mode.
+set_case_analysis 0 [get_ports clk_tst]
+
 # Neighbour's driver and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -64,7 +68,8 @@ set_output_delay {*}$cfg_edge -min 50 $cfg_outputs
 # Scan ports
 # Scan data is ignored while scan_en is low, and clk_tst is not defined in this
 # mode, so the scan ports are only held to one clk_core period here. Their
-# budgets are timed in shift.
+# budgets are timed in shift. These bounds match paths once the layout has
+# stitched the chains.
 set_max_delay 952 -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 952 -to [get_ports scan_out*]
