@@ -332,6 +332,8 @@ module hfu_tb;
   endfunction
 
   task automatic finish_bench();
+    // Let stray responses show before the final checks
+    wait_core(300);
     checking = 1'b0;
     board.check_drained();
     board.check_image(image, image_unsettled);
@@ -1224,6 +1226,23 @@ module hfu_tb;
     wait_quiet(6000, "review case 2: NDR ready released");
     expect_true(ndr_transfers[1] - start_ndr == 40, $sformatf("review case 2: %0d Cmp for 40 writes", ndr_transfers[1] - start_ndr));
 
+    note("read tags: head 0 sends 300 reads back to back");
+    for (int i = 0; i < 300; i++) begin
+      void'(send_read(0, line_of(4 * (i % 64), 26 + i / 64)));
+    end
+    wait_quiet(8000, "read tags used up");
+
+    note("tracker pools full: the media holds writes while every head sends 40");
+    media_write_enable = 1'b0;
+    for (int h = 0; h < HEADS; h++) begin
+      for (int i = 0; i < 40; i++) begin
+        void'(send_write(h, line_of(4 * (i % 64) + h, 31 + i / 64), i % 4 == 1));
+      end
+    end
+    wait_core(600);
+    media_write_enable = 1'b1;
+    wait_quiet(8000, "tracker pools full");
+
     note("DRS back-pressure: head 2 holds DRS ready low with reads outstanding");
     drs_ready_pct[2] = 0;
     start_drs = drs_transfers[2];
@@ -1295,6 +1314,9 @@ module hfu_tb;
     rwd_queue[head].push_back(cut);
     wait_sent(cut, 1, 300);
     wait_read_sent(lost_read, 300);
+    if (partial_cut) begin
+      wait_mem(MEDIA_ROUND_TRIP + 40);
+    end
     wait_core(6);
     raise_link(head);
     wait_core(8);
@@ -1517,6 +1539,27 @@ module hfu_tb;
     void'(send_read(2, first.line));
     wait_quiet(3000, "extent given back by register write");
 
+    note("head 1 fails one edge after the last beat of a clean and a poisoned partial write");
+    begin
+      write_item clean;
+      write_item poisoned;
+      clean = send_write(1, line_of(4 * 6 + 1, 54), 1'b1);
+      poisoned = make_write(1, line_of(4 * 7 + 1, 54), 1'b1);
+      poisoned.beat_poison[1] = 1'b1;
+      rwd_queue[1].push_back(poisoned);
+      wait_sent(poisoned, 2, 100);
+      wait_core(1);
+      raise_link(1);
+      wait_core(8);
+      host_abandon[1] = 1'b1;
+      wait_status_clear(32'h20, 300, "failover of head 1 after its last beats");
+      release_head(1);
+      read_owner_table();
+      void'(send_read(0, clean.line));
+      void'(send_read(0, poisoned.line));
+      wait_quiet(3000, "survivor reads of head 1's last writes");
+    end
+
     note("four-edge bound with head 1 streaming reads and Cmp waiting");
     ndr_ready_pct[1] = 0;
     drs_ready_pct[1] = 0;
@@ -1620,7 +1663,8 @@ module hfu_tb;
     int transfers;
     own_by_head(1'b0);
 
-    note("traffic with partial writes waiting for pre-images");
+    note("traffic with partial writes waiting for pre-images and full writes held by the media");
+    media_write_enable = 1'b0;
     for (int h = 0; h < HEADS; h++) begin
       for (int i = 0; i < 8; i++) begin
         void'(send_write(h, line_of(4 * i + h, 70), 1'b1));
@@ -1640,6 +1684,7 @@ module hfu_tb;
     note("memory reset in mid-traffic");
     #0.4;
     rst_mem_n = 1'b0;
+    media_write_enable = 1'b1;
     transfers = req_transfers[0] + req_transfers[1] + req_transfers[2] + req_transfers[3];
     wait_cfg(4);
     for (int h = 0; h < HEADS; h++) begin
@@ -2029,8 +2074,8 @@ module hfu_tb;
     // Watchdog
     fork
       begin
-        #150us;
-        fail("watchdog: the run did not finish in 150 us");
+        #25us;
+        fail("watchdog: the run did not finish in 25 us");
         finish_bench();
       end
     join_none
