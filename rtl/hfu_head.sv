@@ -388,15 +388,24 @@ module hfu_head
   assign rwd_ready = rwd_ready_q;
 
   // C1 register
-  // The search copy of the line drives only the tracker compare.
+  // The search copy of the line drives only the tracker compare. The
+  // register is clock-gated by c1_load, so the stall at the end of the
+  // search loop reaches one clock gate instead of a hold multiplexer on
+  // every bit.
   logic [29:0] c1_search_line;
+  logic        c1_clock;
 
-  always_ff @(posedge clk_core) begin
-    if (c1_load) begin
-      c1_header <= pick_rwd ? rwd_head : req_head;
-      c1_search_line <= pick_rwd ? rwd_head.line : req_head.line;
-      c1_last <= rwd_head_last;
-    end
+  hfu_clock_gate u_c1_gate (
+    .clk_in      (clk_core),
+    .enable      (c1_load),
+    .test_enable (scan_en),
+    .clk_out     (c1_clock)
+  );
+
+  always_ff @(posedge c1_clock) begin
+    c1_header <= pick_rwd ? rwd_head : req_head;
+    c1_search_line <= pick_rwd ? rwd_head.line : req_head.line;
+    c1_last <= rwd_head_last;
   end
 
   // Look up ownership one cycle ahead
