@@ -315,8 +315,9 @@ module hfu_issue
 
   // Pick a log read job
   // Merges, rollback writes and replays after a memory reset all read the
-  // log. The pick is registered, and the entry is marked busy until its
-  // result leaves or is killed.
+  // log. The pick is registered, and the entry is marked busy from the next
+  // cycle until its result leaves or is killed, so the search skips the
+  // entry in the job register meanwhile.
   logic [D-1:0] need_line;
   logic [D-1:0] need_rollback;
   logic [D-1:0] need_job;
@@ -341,7 +342,7 @@ module hfu_issue
       need_line[e] = valid_q[e] & !drop_q[e] & logged_q[e] & !pushed_q[e] & (!partial_q[e] | pre_ok_q[e]) & !job_busy_q[e];
       need_rollback[e] = valid_q[e] & rollback_q[e] & !rollback_pushed_q[e] & !job_busy_q[e];
     end
-    need_job = need_line | need_rollback;
+    need_job = (need_line | need_rollback) & ~(job_valid_q ? (D'(1) << job_entry_q) : '0);
     job_search = lowest_set(128'(need_job));
     job_found = job_search[7];
     job_pick = ENTRY_BITS'(job_search[6:0]);
@@ -795,10 +796,8 @@ module hfu_issue
     if (push_is_rollback) begin
       rollback_pushed_d[result_entry] = 1'b1;
     end
-    if (!job_live || job_take) begin
-      if (job_found && !classify_any && !mem_reset) begin
-        job_busy_d[job_pick] = 1'b1;
-      end
+    if (job_valid_q && !mem_reset) begin
+      job_busy_d[job_entry_q] = 1'b1;
     end
     if (result_pop || result_kill) begin
       job_busy_d[result_entry] = 1'b0;
