@@ -710,7 +710,6 @@ module hfu
     .reset_core    (core_reset),
     .clk_mem       (mem_clk),
     .reset_mem     (mem_domain_reset),
-    .scan_en       (scan_en),
     .wr_push       (wr_push),
     .wr_push_addr  (wr_push_addr),
     .wr_push_data  (wr_push_data),
