@@ -29,9 +29,15 @@ help:
 	@echo "make ci          what CI runs"
 	@echo "make signoff     rebuild to GDS and run the whole sign-off"
 
-# Lint the RTL with the macro models
-lint:
-	verilator --lint-only -Wall -Wno-fatal --top-module hfu $(MACRO_MODELS) $(RTL_FILES)
+# Kit cell models for simulation, renamed from the kit's RVT file to the LVT cells that synthesis maps to
+KIT_CELL_MODELS := build/kit/asap7_seq_lvt.v
+$(KIT_CELL_MODELS): $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+# Lint the RTL with the macro and cell models
+lint: $(KIT_CELL_MODELS)
+	verilator --lint-only -Wall -Wno-fatal -Wno-SPECIFYIGN --top-module hfu $(KIT_CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES)
 
 # Run the RTL checks of the sign-off command
 function:
