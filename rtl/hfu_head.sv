@@ -97,12 +97,11 @@ module hfu_head
     logic [255:0] data;
     logic [31:0]  be;
     logic         poison;
-    logic         last;
   } payload_t;
 
   typedef struct packed {
-    header_t  header;
-    payload_t payload;
+    header_t header;
+    logic    last;
   } beat_t;
 
   typedef struct packed {
@@ -192,7 +191,7 @@ module hfu_head
 
   always_ff @(posedge clk_core) begin
     rwd_pin.header <= '{opcode: rwd_opcode, tag: rwd_tag, line: rwd_addr};
-    rwd_pin.payload <= '{data: rwd_data, be: rwd_be, poison: rwd_poison, last: rwd_last};
+    rwd_pin.last <= rwd_last;
   end
 
   // C1 candidate selection
@@ -226,6 +225,7 @@ module hfu_head
   logic [2:0] rwd_waiting;
   logic [2:0] rwd_used;
   beat_t      rwd_rows [RWD_ROWS];
+  payload_t   rwd_payloads [RWD_ROWS];
   logic       rwd_head_valid;
   header_t    rwd_head;
   logic       rwd_head_last;
@@ -244,7 +244,7 @@ module hfu_head
   assign req_head = (req_count != 2'd0) ? req_skid_head : req_pin;
   assign rwd_head_valid = (rwd_waiting != 3'd0) | rwd_pin_valid;
   assign rwd_head = (rwd_waiting != 3'd0) ? rwd_rows[rwd_next_ptr].header : rwd_pin.header;
-  assign rwd_head_last = (rwd_waiting != 3'd0) ? rwd_rows[rwd_next_ptr].payload.last : rwd_pin.payload.last;
+  assign rwd_head_last = (rwd_waiting != 3'd0) ? rwd_rows[rwd_next_ptr].last : rwd_pin.last;
 
   // Once a write beat without last has left C1, only RwD beats follow until
   // last, so a read can never sit between the two beats of an admitted write.
@@ -325,11 +325,14 @@ module hfu_head
 
   // RwD rows
   // Every beat takes a row as it leaves the pin register, also one that
-  // goes straight to C1, and keeps it until it leaves C1. The beat output
-  // reads the payload from that row, so no wide register waits for the grant.
-  logic rwd_row_free;
+  // goes straight to C1, and keeps it until it leaves C1.
+  logic       rwd_row_free;
+  logic [1:0] rwd_payload_ptr;
+  logic       rwd_transfer;
 
   assign rwd_row_free = c1_leave & c1_rwd;
+  assign rwd_payload_ptr = rwd_write_ptr + 2'(rwd_pin_valid);
+  assign rwd_transfer = rwd_valid & rwd_ready_q;
 
   for (genvar row = 0; row < RWD_ROWS; row++) begin : g_rwd_row
     logic  row_clock;
@@ -347,6 +350,30 @@ module hfu_head
     end
 
     assign rwd_rows[row] = row_value;
+  end
+
+  // Capture the payload straight from the pins
+  // Data, byte enables and poison skip the pin register and go to the row
+  // that the beat will take one cycle later. The registered ready already
+  // bounds rows, pin register and a transfer together to four, so the row
+  // is free. The row then stays untouched in the cycle after the beat
+  // leaves C1, which is when the beat output reads it.
+  for (genvar row = 0; row < RWD_ROWS; row++) begin : g_rwd_payload
+    logic     row_clock;
+    payload_t row_value;
+
+    hfu_clock_gate u_gate (
+      .clk_in      (clk_core),
+      .enable      (rwd_transfer && rwd_payload_ptr == 2'(row)),
+      .test_enable (scan_en),
+      .clk_out     (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      row_value <= '{data: rwd_data, be: rwd_be, poison: rwd_poison};
+    end
+
+    assign rwd_payloads[row] = row_value;
   end
 
   logic [2:0] rwd_waiting_kept;
@@ -502,8 +529,7 @@ module hfu_head
     end
   end
 
-  // Registered admissions and beats
-  // Beat data is reloaded every cycle, so only the valid flops see the grant.
+  // Registered admissions
   logic                  rd_admit_q;
   logic                  wr_admit_q;
   logic                  beat_valid_q;
@@ -511,7 +537,6 @@ module hfu_head
   logic [15:0]           admit_tag_q;
   logic [29:0]           admit_line_q;
   logic                  admit_partial_q;
-  payload_t              beat_payload_q;
 
   always_ff @(posedge clk_core) begin
     if (reset) begin
@@ -530,8 +555,12 @@ module hfu_head
     admit_tag_q <= c1_header.tag;
     admit_line_q <= c1_header.line;
     admit_partial_q <= c1_header.opcode == RWD_MEM_WR_PTL;
-    beat_payload_q <= rwd_rows[rwd_free_ptr].payload;
   end
+
+  // Read the beat from the row it just left
+  logic [1:0] beat_row;
+
+  assign beat_row = rwd_free_ptr - 2'd1;
 
   assign rd_admit = rd_admit_q;
   assign rd_tag = admit_tag_q;
@@ -543,10 +572,10 @@ module hfu_head
   assign wr_partial = admit_partial_q;
   assign beat_valid = beat_valid_q;
   assign beat_entry = beat_entry_q;
-  assign beat_last = beat_payload_q.last;
-  assign beat_data = beat_payload_q.data;
-  assign beat_be = beat_payload_q.be;
-  assign beat_poison = beat_payload_q.poison;
+  assign beat_last = rwd_rows[beat_row].last;
+  assign beat_data = rwd_payloads[beat_row].data;
+  assign beat_be = rwd_payloads[beat_row].be;
+  assign beat_poison = rwd_payloads[beat_row].poison;
 
   // NDR slot reservation
   // Both sums are formed before the grant arrives, which then only selects.
