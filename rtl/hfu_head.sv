@@ -684,14 +684,11 @@ module hfu_head
   logic       drs_write_ptr;
   line_t      drs_queue [DRS_DEPTH];
   logic       line_accept;
-  logic       drs_load;
+  logic       drs_sent;
   logic       drs_pop;
+  logic [1:0] drs_count_next;
   logic       drs_beat_q;
   logic       drs_valid_q;
-  logic [15:0] drs_tag_q;
-  logic       drs_poison_q;
-  logic       drs_last_q;
-  logic [255:0] drs_data_q;
   line_t      drs_head;
 
   assign line_accept = drs_push & !fence_gate_q;
@@ -723,9 +720,15 @@ module hfu_head
     assign drs_queue[row] = row_value;
   end
 
+  // Send beats straight from the head row
+  // The row is kept until its second beat is transferred, and valid is set
+  // by the edge that writes the line. Valid must not wait a cycle longer,
+  // because the route decides on drs_space a cycle ahead of its push, and
+  // one line every two cycles then needs the row free a cycle sooner.
   assign drs_head = drs_queue[drs_read_ptr];
-  assign drs_load = (drs_count != 2'd0) & (!drs_valid_q | drs_ready) & !fence_gate_q;
-  assign drs_pop = drs_load & drs_beat_q;
+  assign drs_sent = drs_valid_q & drs_ready;
+  assign drs_pop = drs_sent & drs_beat_q;
+  assign drs_count_next = drs_count + 2'(line_accept) + 2'(reject_read_go) - 2'(drs_pop);
 
   always_ff @(posedge clk_core) begin
     if (reset || fence_gate_q) begin
@@ -733,13 +736,13 @@ module hfu_head
       drs_read_ptr <= 1'b0;
       drs_write_ptr <= 1'b0;
       drs_beat_q <= 1'b0;
+      drs_valid_q <= 1'b0;
     end else begin
-      drs_count <= drs_count + 2'(line_accept) + 2'(reject_read_go) - 2'(drs_pop);
+      drs_count <= drs_count_next;
       drs_write_ptr <= drs_write_ptr ^ line_accept ^ reject_read_go;
       drs_read_ptr <= drs_read_ptr ^ drs_pop;
-      if (drs_load) begin
-        drs_beat_q <= !drs_beat_q;
-      end
+      drs_beat_q <= drs_beat_q ^ drs_sent;
+      drs_valid_q <= drs_count_next != 2'd0;
     end
   end
 
@@ -748,36 +751,11 @@ module hfu_head
   // so that the reject is not starved.
   assign drs_space = fence_gate_q | (!reject_read & drs_room);
 
-  // DRS output register
-  logic drs_data_clock;
-
-  hfu_clock_gate u_drs_data_gate (
-    .clk_in      (clk_core),
-    .enable      (drs_load),
-    .test_enable (scan_en),
-    .clk_out     (drs_data_clock)
-  );
-
-  always_ff @(posedge drs_data_clock) begin
-    drs_data_q <= (drs_beat_q ? drs_head.data[511:256] : drs_head.data[255:0]) & {256{!drs_head.reject}};
-    drs_tag_q <= drs_head.tag;
-    drs_poison_q <= drs_head.poison;
-    drs_last_q <= drs_beat_q;
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (reset || fence_gate_q) begin
-      drs_valid_q <= 1'b0;
-    end else begin
-      drs_valid_q <= drs_load | (drs_valid_q & !drs_ready);
-    end
-  end
-
   assign drs_valid = drs_valid_q;
-  assign drs_tag = drs_tag_q;
-  assign drs_data = drs_data_q;
-  assign drs_poison = drs_poison_q;
-  assign drs_last = drs_last_q;
+  assign drs_tag = drs_head.tag;
+  assign drs_data = (drs_beat_q ? drs_head.data[511:256] : drs_head.data[255:0]) & {256{!drs_head.reject}};
+  assign drs_poison = drs_head.poison;
+  assign drs_last = drs_beat_q;
 
   // Idle check for fence release
   assign head_idle = !req_pin_valid & !rwd_pin_valid & (req_count == 2'd0) & (rwd_used == 3'd0) & !c1_valid;
