@@ -30,6 +30,9 @@ Depth  Cells    Cell area  SLVT       Flops   clk_core  clk_cfg   clk_mem   Esti
 =====  =======  =========  =========  ======  ========  ========  ========  ==========
 
 Each step of 32 entries adds about 15,500 cells, 2,300 um2 and 3,000 flops.
+At 128 every flop is a ``DFFHQNx1`` (47,942), ``DFFHQNx2`` (36) or ``DFFHQNx3``
+(3), each of which has an ``SDFH`` scan twin, and the 439 ICGs that the RTL
+instantiates are kept.
 SLVT stays far below the specification's cap of 28% at every depth. The
 setup misses by ideal clocks at 64 and 128 end on the write queue storage
 (``u_media.u_write_fifo.storage``), from the entry registers of ``u_issue``::
@@ -87,22 +90,54 @@ changed to an ``OR2x2``. The target then failed with eqcheck exit 2 after
 17 minutes and named the changed cell as the first suspect. The other depths
 were not proved.
 
-Observations
-------------
+Early sign-off of the constraints
+---------------------------------
 
-The three clock muxes (``assign clk_out = test_mode ? clk_test : clk_func``)
-are mapped to ``OA222x2`` with a redundant term of both clocks, so clk_tst
-reaches every clk_core, clk_cfg and clk_mem register through a timing arc even
-while ``test_mode`` is 0. The logic is correct and free of glitches with
-``test_mode`` static, but a first early sign-off run, with clk_tst defined in
-the functional mode, failed on an unbounded clk_core to clk_tst path into the
-DRS data clock gates. The functional constraints no longer define clk_tst. A
-mux built from instantiated cells would keep the tester clock off those arcs.
+``signoff run --early`` was run on the netlist at depth 128 three times while
+the functional constraints were mended. Each run took 20 to 50 minutes.
+
+The first run, with clk_tst defined in the functional mode, failed two checks.
+The specification's limits give clk_tst no uncertainty in that mode, and
+clk_tst reached the DRS data clock gates through the clock muxes with no bound
+from clk_core::
+
+    fail uncertainty/func: clk_tst: no [[timing.clock]] gives uncertainty_ns
+    fail crossings/func: clk_core to clk_tst: no bound on the paths to
+        g_head[0].u_head.u_drs_data_gate.u_icg/ENA, ... and 2 more
+
+The three clock muxes (``test_mode ? clk_test : clk_func``) are mapped to
+``OA222x2`` with a redundant term of both clocks, so clk_tst keeps a timing arc
+to every functional register even while ``test_mode`` is 0. The logic is
+correct and free of glitches with ``test_mode`` static. The functional mode now
+defines no clk_tst and holds the port low by case analysis, and the scan ports
+are held there by a bound of one clk_core period. The same run showed that the
+FIFO storage exceptions also cut the hold check of each entry's own recirculation
+path, so they are now limited to the reading clock.
+
+=====================  ==========  ==========  ==========
+Check                  First run   Second run  Third run
+=====================  ==========  ==========  ==========
+sdc                    fail        pass        pass
+constrained            fail        fail        pass
+exceptions             pass        fail        fail
+=====================  ==========  ==========  ==========
+
+The second run failed only on the clk_tst input, which had neither a delay nor a
+bound. In the second and third runs the four exceptions on the scan ports match
+no path, because the synthesized netlist ties ``scan_out`` low and has no scan
+flops::
+
+    fail paths: 4 of 15 exceptions match no path in any mode: set_max_delay at
+        constraints/hfu_func.sdc:73, set_false_path at constraints/hfu_func.sdc:74, ...
+
+These paths exist only once the layout has swapped the scan flops and stitched
+the chains, so the check is expected to pass on the placed design. That has not
+been run yet.
 
 What was not run
 ----------------
 
 Timing here is from synthesis alone, before placement, clock tree and repair.
 No depth was placed, so the buffer share and the tap count are estimates. The
-early sign-off check of the constraints on this netlist was started but is not
-part of this record.
+shift mode was judged only by the early checks above, on a netlist without scan
+flops.
