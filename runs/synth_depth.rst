@@ -93,8 +93,9 @@ were not proved.
 Early sign-off of the constraints
 ---------------------------------
 
-``signoff run --early`` was run on the netlist at depth 128 three times while
-the functional constraints were mended. Each run took 20 to 50 minutes.
+``signoff run --early`` was run three times at depth 128 while the functional
+constraints were mended, the first time on a netlist from an earlier state of
+the RTL and then twice on the netlist above. Each run took 20 to 50 minutes.
 
 The first run, with clk_tst defined in the functional mode, failed two checks.
 The specification's limits give clk_tst no uncertainty in that mode, and
