@@ -197,18 +197,14 @@ module hfu_issue
     end
   end
 
-  // Assemble lines on the last beat
+  // Take the last beat
   logic [HEADS-1:0] incoming;
-  logic [HEADS-1:0][DATA_BITS-1:0] incoming_data;
-  logic [HEADS-1:0][MASK_BITS-1:0] incoming_mask;
   logic [HEADS-1:0] incoming_poison;
   logic [HEADS-1:0] incoming_full;
   logic [HEADS-1:0][LINE_BITS-1:0] incoming_addr;
 
   for (genvar h = 0; h < HEADS; h++) begin : g_incoming
     assign incoming[h] = beat_valid[h] & beat_last[h] & accept[h];
-    assign incoming_data[h] = {beat_data[h], first_data_q[h]};
-    assign incoming_mask[h] = incoming_full[h] ? {MASK_BITS{1'b1}} : {beat_be[h], first_be_q[h]};
     assign incoming_poison[h] = beat_poison[h] | first_poison_q[h];
     assign incoming_full[h] = !write_partial_q[h];
     assign incoming_addr[h] = write_line_q[h];
@@ -217,14 +213,14 @@ module hfu_issue
   // Park a line that waits for its log bank
   // A head cannot be held back once its write is admitted, so the tracker
   // grants a write only while its head owes the log no line. One slot per
-  // head then holds the line while another head writes the same bank.
+  // head then holds the line while another head writes the same bank. The
+  // slot keeps only the last beat, because the first beat and the header
+  // cannot change until the owed line is logged.
   logic [HEADS-1:0] slot_valid_q;
   logic [HEADS-1:0][ENTRY_BITS-1:0] slot_entry_q;
-  logic [HEADS-1:0][DATA_BITS-1:0] slot_data_q;
-  logic [HEADS-1:0][MASK_BITS-1:0] slot_mask_q;
+  logic [HEADS-1:0][BEAT_BITS-1:0] slot_data_q;
+  logic [HEADS-1:0][BEAT_BYTES-1:0] slot_be_q;
   logic [HEADS-1:0] slot_poison_q;
-  logic [HEADS-1:0] slot_full_q;
-  logic [HEADS-1:0][LINE_BITS-1:0] slot_addr_q;
   logic [HEADS-1:0] slot_live;
   logic [HEADS-1:0] slot_load;
   logic [HEADS-1:0] line_done;
@@ -236,18 +232,22 @@ module hfu_issue
 
   for (genvar h = 0; h < HEADS; h++) begin : g_stage
     logic slot_clock;
+    logic [BEAT_BITS-1:0] last_data;
+    logic [BEAT_BYTES-1:0] last_be;
 
     // Drop a poisoned partial line of a head being classified
-    assign slot_live[h] = slot_valid_q[h] & !(classify[h] & !slot_full_q[h] & slot_poison_q[h]);
+    assign slot_live[h] = slot_valid_q[h] & !(classify[h] & !incoming_full[h] & slot_poison_q[h]);
 
     // Offer the parked line, else the incoming one
+    assign last_data = slot_valid_q[h] ? slot_data_q[h] : beat_data[h];
+    assign last_be = slot_valid_q[h] ? slot_be_q[h] : beat_be[h];
     assign line_valid[h] = slot_valid_q[h] ? slot_live[h] : incoming[h];
     assign line_entry[h] = slot_valid_q[h] ? slot_entry_q[h] : beat_entry[h];
-    assign line_data[h] = slot_valid_q[h] ? slot_data_q[h] : incoming_data[h];
-    assign line_mask[h] = slot_valid_q[h] ? slot_mask_q[h] : incoming_mask[h];
+    assign line_data[h] = {last_data, first_data_q[h]};
+    assign line_mask[h] = incoming_full[h] ? {MASK_BITS{1'b1}} : {last_be, first_be_q[h]};
     assign line_poison[h] = slot_valid_q[h] ? slot_poison_q[h] : incoming_poison[h];
-    assign line_full[h] = slot_valid_q[h] ? slot_full_q[h] : incoming_full[h];
-    assign line_addr[h] = slot_valid_q[h] ? slot_addr_q[h] : incoming_addr[h];
+    assign line_full[h] = incoming_full[h];
+    assign line_addr[h] = incoming_addr[h];
     assign line_done[h] = line_valid[h] & line_grant[h];
 
     assign slot_load[h] = incoming[h] & !slot_valid_q[h] & !line_grant[h];
@@ -272,11 +272,9 @@ module hfu_issue
 
     always_ff @(posedge slot_clock) begin
       slot_entry_q[h] <= beat_entry[h];
-      slot_data_q[h] <= incoming_data[h];
-      slot_mask_q[h] <= incoming_mask[h];
+      slot_data_q[h] <= beat_data[h];
+      slot_be_q[h] <= beat_be[h];
       slot_poison_q[h] <= incoming_poison[h];
-      slot_full_q[h] <= incoming_full[h];
-      slot_addr_q[h] <= incoming_addr[h];
     end
 
     // Count the line a head owes the log
