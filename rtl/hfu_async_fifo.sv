@@ -15,8 +15,7 @@ module hfu_async_fifo #(
   input  logic             pop_reset,
   output logic             pop_valid,
   output logic [WIDTH-1:0] pop_data,
-  output logic             pop_next_valid,
-  output logic [WIDTH-1:0] pop_next_data,
+  input  logic             pop_ahead,
   input  logic             pop,
   output logic             pop_flush
 );
@@ -41,6 +40,7 @@ module hfu_async_fifo #(
   logic [3:0] write_gray_at_pop;
   logic [3:0] write_pointer_at_pop;
   logic [3:0] available;
+  logic [2:0] show_pointer;
   logic       pop_request;
   logic       pop_ack;
   logic       push_request_at_pop;
@@ -114,14 +114,14 @@ module hfu_async_fifo #(
   end
 
   // Pop side
-  // The entry after the head is shown too, so that a queue head register
-  // can load its successor in the cycle it is taken.
+  // With pop_ahead set, the entry behind the oldest is shown instead, for a
+  // queue head register that already holds the oldest entry. One read
+  // multiplexer then serves both cases.
   assign available = write_pointer_at_pop - read_pointer;
-  assign pop_valid = ~pop_flush & (available != 4'd0);
-  assign pop_next_valid = ~pop_flush & (available > 4'd1);
-  assign pop_data = storage[read_pointer[2:0]];
-  assign pop_next_data = storage[read_pointer[2:0] + 3'd1];
-  assign pop_accept = pop & pop_valid;
+  assign show_pointer = read_pointer[2:0] + {2'd0, pop_ahead};
+  assign pop_valid = ~pop_flush & (available > {3'd0, pop_ahead});
+  assign pop_data = storage[show_pointer];
+  assign pop_accept = pop & ~pop_flush & (available != 4'd0);
 
   always_ff @(posedge pop_clk) begin
     pop_request <= pop_reset | (pop_request & ~(push_ack_at_pop & (read_pointer == 4'd0)));

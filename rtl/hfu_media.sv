@@ -53,16 +53,12 @@ module hfu_media (
   logic                     wr_push_flush;
   logic                     wr_pop_valid;
   logic [WriteWidth-1:0]    wr_pop_data;
-  logic                     wr_pop_next_valid;
-  logic [WriteWidth-1:0]    wr_pop_next_data;
   logic                     wr_pop_flush;
   logic                     wr_take;
 
   logic                     rd_push_flush;
   logic                     rd_pop_valid;
   logic [ReadWidth-1:0]     rd_pop_data;
-  logic                     rd_pop_next_valid;
-  logic [ReadWidth-1:0]     rd_pop_next_data;
   logic                     rd_pop_flush;
   logic                     rd_take;
 
@@ -70,12 +66,9 @@ module hfu_media (
   logic                     rsp_push_retired;
   logic                     rsp_push_flush;
   logic                     rsp_pop_flush;
-  logic                     rsp_pop_valid;
-  logic [ResponseWidth-1:0] rsp_pop_data;
-  logic                     rsp_pop_next_valid;
-  logic [ResponseWidth-1:0] rsp_pop_next_data;
-  logic                     rsp_take;
   logic                     rsp_push;
+  logic                     wr_load;
+  logic                     rd_load;
 
   logic                     response_valid;
   logic [ResponseWidth-1:0] response_data;
@@ -84,6 +77,7 @@ module hfu_media (
   logic [4:0]               credit_owed;
   logic [4:0]               credit_owed_next;
   logic [9:0]               reads_outstanding;
+  logic [9:0]               reads_answered;
   logic                     drop_request;
   logic                     drop_request_at_mem;
   logic                     drop_ack;
@@ -104,8 +98,7 @@ module hfu_media (
     .pop_reset      (reset_mem),
     .pop_valid      (wr_pop_valid),
     .pop_data       (wr_pop_data),
-    .pop_next_valid (wr_pop_next_valid),
-    .pop_next_data  (wr_pop_next_data),
+    .pop_ahead      (mem_wr_valid),
     .pop            (wr_take),
     .pop_flush      (wr_pop_flush)
   );
@@ -123,8 +116,7 @@ module hfu_media (
     .pop_reset      (reset_mem),
     .pop_valid      (rd_pop_valid),
     .pop_data       (rd_pop_data),
-    .pop_next_valid (rd_pop_next_valid),
-    .pop_next_data  (rd_pop_next_data),
+    .pop_ahead      (mem_rd_valid),
     .pop            (rd_take),
     .pop_flush      (rd_pop_flush)
   );
@@ -140,27 +132,24 @@ module hfu_media (
     .push_flush     (rsp_push_flush),
     .pop_clk        (clk_core),
     .pop_reset      (reset_core),
-    .pop_valid      (rsp_pop_valid),
-    .pop_data       (rsp_pop_data),
-    .pop_next_valid (rsp_pop_next_valid),
-    .pop_next_data  (rsp_pop_next_data),
-    .pop            (rsp_take),
+    .pop_valid      (rsp_valid),
+    .pop_data       ({rsp_tag, rsp_data, rsp_poison}),
+    .pop_ahead      (1'b0),
+    .pop            (rsp_pop),
     .pop_flush      (rsp_pop_flush)
   );
 
   // Write queue head
-  // The head flops drive the pins directly. The take selects, in the same
-  // cycle, between holding the head and loading the entry behind it, and the
-  // FIFO entry is popped only when the media takes it.
+  // The head flops drive the pins directly. A take loads the entry behind
+  // the head in the same cycle, and the FIFO entry is popped only when the
+  // media takes it.
   assign wr_take = mem_wr_valid & mem_wr_take;
+  assign wr_load = wr_take | ~mem_wr_valid;
 
   always_ff @(posedge clk_mem) begin
     if (wr_pop_flush) begin
       mem_wr_valid <= 1'b0;
-    end else if (wr_take) begin
-      mem_wr_valid <= wr_pop_next_valid;
-      {mem_wr_addr, mem_wr_data, mem_wr_poison} <= wr_pop_next_data;
-    end else if (!mem_wr_valid) begin
+    end else if (wr_load) begin
       mem_wr_valid <= wr_pop_valid;
       {mem_wr_addr, mem_wr_data, mem_wr_poison} <= wr_pop_data;
     end
@@ -168,33 +157,14 @@ module hfu_media (
 
   // Read queue head
   assign rd_take = mem_rd_valid & mem_rd_take;
+  assign rd_load = rd_take | ~mem_rd_valid;
 
   always_ff @(posedge clk_mem) begin
     if (rd_pop_flush) begin
       mem_rd_valid <= 1'b0;
-    end else if (rd_take) begin
-      mem_rd_valid <= rd_pop_next_valid;
-      {mem_rd_addr, mem_rd_tag} <= rd_pop_next_data;
-    end else if (!mem_rd_valid) begin
+    end else if (rd_load) begin
       mem_rd_valid <= rd_pop_valid;
       {mem_rd_addr, mem_rd_tag} <= rd_pop_data;
-    end
-  end
-
-  // Response head in the core
-  // Responses reach the route from flops, which keeps the FIFO's read mux
-  // out of the route's cycle.
-  assign rsp_take = rsp_valid & rsp_pop;
-
-  always_ff @(posedge clk_core) begin
-    if (rsp_pop_flush) begin
-      rsp_valid <= 1'b0;
-    end else if (rsp_take) begin
-      rsp_valid <= rsp_pop_next_valid;
-      {rsp_tag, rsp_data, rsp_poison} <= rsp_pop_next_data;
-    end else if (!rsp_valid) begin
-      rsp_valid <= rsp_pop_valid;
-      {rsp_tag, rsp_data, rsp_poison} <= rsp_pop_data;
     end
   end
 
@@ -224,13 +194,21 @@ module hfu_media (
     .q   (drop_request_at_mem)
   );
 
+  // Count the response first and add the take last, because the take
+  // arrives late in the cycle.
+  assign reads_answered = reads_outstanding - {9'd0, response_valid};
+
   always_ff @(posedge clk_mem) begin
     if (reset_mem) begin
       reads_outstanding <= 10'd0;
       dropping <= 1'b0;
       drop_ack <= 1'b0;
     end else begin
-      reads_outstanding <= reads_outstanding + {9'd0, rd_take} - {9'd0, response_valid};
+      if (rd_take) begin
+        reads_outstanding <= reads_answered + 10'd1;
+      end else begin
+        reads_outstanding <= reads_answered;
+      end
       dropping <= drop_request_at_mem | (dropping & (reads_outstanding != 10'd0));
       drop_ack <= drop_request_at_mem;
     end
