@@ -105,7 +105,7 @@ module hfu_head
   } beat_t;
 
   typedef struct packed {
-    logic [2:0]  opcode;
+    logic        error;
     logic [15:0] tag;
   } ndr_t;
 
@@ -598,23 +598,24 @@ module hfu_head
 
   // NDR queue
   // A Cmp and a reject can arrive in one cycle, and the reject then takes
-  // the row after the Cmp.
+  // the row after the Cmp. A row holds only an error bit for the opcode,
+  // since Cmp and the error code are the only two that the head sends.
   logic [4:0] ndr_read_ptr;
   logic [4:0] ndr_write_ptr;
   logic [4:0] ndr_reject_ptr;
   logic [5:0] ndr_count;
+  logic [5:0] ndr_count_next;
   ndr_t       ndr_queue [NDR_DEPTH];
   ndr_t       ndr_reject;
+  ndr_t       ndr_head;
   logic       cmp_accept;
-  logic       ndr_load;
   logic       ndr_valid_q;
-  ndr_t       ndr_out_q;
 
   assign cmp_accept = cmp_push & !fence_gate_q;
-  assign ndr_load = (ndr_count != 6'd0) & (!ndr_valid_q | ndr_ready) & !fence_gate_q;
   assign ndr_sent = ndr_valid_q & ndr_ready;
+  assign ndr_count_next = ndr_count + 6'(cmp_accept) + 6'(reject_write_go) - 6'(ndr_sent);
   assign ndr_reject_ptr = ndr_write_ptr + 5'(cmp_accept);
-  assign ndr_reject = '{opcode: NDR_ERROR, tag: c1_header.tag};
+  assign ndr_reject = '{error: 1'b1, tag: c1_header.tag};
 
   for (genvar row = 0; row < NDR_DEPTH; row++) begin : g_ndr_row
     logic row_clock;
@@ -633,49 +634,33 @@ module hfu_head
     );
 
     always_ff @(posedge row_clock) begin
-      row_value <= row_cmp ? '{opcode: NDR_CMP, tag: cmp_tag} : ndr_reject;
+      row_value <= row_cmp ? '{error: 1'b0, tag: cmp_tag} : ndr_reject;
     end
 
     assign ndr_queue[row] = row_value;
   end
 
+  // Send straight from the head row
+  // The row is kept until its NDR is transferred, so the queue alone holds
+  // every reserved slot.
   always_ff @(posedge clk_core) begin
     if (reset || fence_gate_q) begin
       ndr_count <= 6'd0;
       ndr_read_ptr <= 5'd0;
       ndr_write_ptr <= 5'd0;
-    end else begin
-      ndr_count <= ndr_count + 6'(cmp_accept) + 6'(reject_write_go) - 6'(ndr_load);
-      ndr_write_ptr <= ndr_write_ptr + 5'(cmp_accept) + 5'(reject_write_go);
-      ndr_read_ptr <= ndr_read_ptr + 5'(ndr_load);
-    end
-  end
-
-  // NDR output register
-  always_ff @(posedge clk_core) begin
-    if (reset || fence_gate_q) begin
       ndr_valid_q <= 1'b0;
     end else begin
-      ndr_valid_q <= ndr_load | (ndr_valid_q & !ndr_ready);
+      ndr_count <= ndr_count_next;
+      ndr_write_ptr <= ndr_write_ptr + 5'(cmp_accept) + 5'(reject_write_go);
+      ndr_read_ptr <= ndr_read_ptr + 5'(ndr_sent);
+      ndr_valid_q <= ndr_count_next != 6'd0;
     end
   end
 
-  logic ndr_out_clock;
-
-  hfu_clock_gate u_ndr_out_gate (
-    .clk_in      (clk_core),
-    .enable      (ndr_load),
-    .test_enable (scan_en),
-    .clk_out     (ndr_out_clock)
-  );
-
-  always_ff @(posedge ndr_out_clock) begin
-    ndr_out_q <= ndr_queue[ndr_read_ptr];
-  end
-
+  assign ndr_head = ndr_queue[ndr_read_ptr];
   assign ndr_valid = ndr_valid_q;
-  assign ndr_opcode = ndr_out_q.opcode;
-  assign ndr_tag = ndr_out_q.tag;
+  assign ndr_opcode = ndr_head.error ? NDR_ERROR : NDR_CMP;
+  assign ndr_tag = ndr_head.tag;
 
   // DRS line queue
   // A reject row is marked instead of cleared, and its data is forced to
@@ -766,7 +751,7 @@ module hfu_head
       grant_without_request: assert (!grant || (search_valid && search_ready && !hit));
       entry_outside_pool: assert (!admit_write || (int'(grant_entry) >= HEAD * POOL_SIZE && int'(grant_entry) < (HEAD + 1) * POOL_SIZE));
       reservation_underflow: assert (fence_gate_q || reserved_q + 6'(reserve) >= 6'(ndr_sent) + 6'(ndr_unreserve));
-      ndr_overflow: assert (ndr_count + 6'(cmp_accept) + 6'(reject_write_go) <= 6'(NDR_DEPTH) + 6'(ndr_load));
+      ndr_overflow: assert (ndr_count + 6'(cmp_accept) + 6'(reject_write_go) <= 6'(NDR_DEPTH) + 6'(ndr_sent));
       drs_overflow: assert (3'(drs_count) + 3'(line_accept) + 3'(reject_read_go) <= 3'(DRS_DEPTH) + 3'(drs_pop));
     end
   end
