@@ -3,6 +3,8 @@
 module hfu_async_fifo #(
   parameter int WIDTH = 32
 ) (
+  input  logic             scan_en,
+
   input  logic             push_clk,
   input  logic             push_reset,
   input  logic             push,
@@ -20,7 +22,8 @@ module hfu_async_fifo #(
   output logic             pop_flush
 );
 
-  logic [WIDTH-1:0] storage [8];
+  logic [WIDTH-1:0] rows [8];
+  logic [7:0]       row_clock;
 
   logic [3:0] write_pointer;
   logic [3:0] write_gray;
@@ -107,10 +110,30 @@ module hfu_async_fifo #(
         retired_pointer <= retired_pointer + 4'd1;
       end
     end
+  end
 
-    if (push_accept) begin
-      storage[write_pointer[2:0]] <= push_data;
+  // Gate the clock of each storage row
+  // A row clock runs only in the cycle its row is written, so the rows need
+  // no hold multiplexer.
+  for (genvar row = 0; row < 8; row++) begin : g_row_gate
+    hfu_clock_gate u_gate (
+      .clk_in      (push_clk),
+      .enable      (push_accept & (write_pointer[2:0] == 3'(row))),
+      .test_enable (scan_en),
+      .clk_out     (row_clock[row])
+    );
+  end
+
+  // Write one storage row
+  // The block keeps the name storage, which the constraints look for.
+  for (genvar row = 0; row < 8; row++) begin : storage
+    logic [WIDTH-1:0] data;
+
+    always_ff @(posedge row_clock[row]) begin
+      data <= push_data;
     end
+
+    assign rows[row] = data;
   end
 
   // Pop side
@@ -120,7 +143,7 @@ module hfu_async_fifo #(
   assign available = write_pointer_at_pop - read_pointer;
   assign show_pointer = read_pointer[2:0] + {2'd0, pop_ahead};
   assign pop_valid = ~pop_flush & (available > {3'd0, pop_ahead});
-  assign pop_data = storage[show_pointer];
+  assign pop_data = rows[show_pointer];
   assign pop_accept = pop & ~pop_flush & (available != 4'd0);
 
   always_ff @(posedge pop_clk) begin

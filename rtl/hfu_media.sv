@@ -1,6 +1,7 @@
 // Media port and clock crossing
 
 module hfu_media (
+  input  logic         scan_en,
   input  logic         clk_core,
   input  logic         reset_core,
   input  logic         clk_mem,
@@ -68,7 +69,9 @@ module hfu_media (
   logic                     rsp_pop_flush;
   logic                     rsp_push;
   logic                     wr_load;
+  logic                     wr_head_clock;
   logic                     rd_load;
+  logic                     rd_head_clock;
 
   logic                     response_valid;
   logic [ResponseWidth-1:0] response_data;
@@ -87,6 +90,7 @@ module hfu_media (
 
   // Write queue
   hfu_async_fifo #(.WIDTH(WriteWidth)) u_write_fifo (
+    .scan_en        (scan_en),
     .push_clk       (clk_core),
     .push_reset     (reset_core),
     .push           (wr_push),
@@ -105,6 +109,7 @@ module hfu_media (
 
   // Read queue
   hfu_async_fifo #(.WIDTH(ReadWidth)) u_read_fifo (
+    .scan_en        (scan_en),
     .push_clk       (clk_core),
     .push_reset     (reset_core),
     .push           (rd_push),
@@ -123,6 +128,7 @@ module hfu_media (
 
   // Response FIFO
   hfu_async_fifo #(.WIDTH(ResponseWidth)) u_response_fifo (
+    .scan_en        (scan_en),
     .push_clk       (clk_mem),
     .push_reset     (reset_mem),
     .push           (rsp_push),
@@ -142,7 +148,8 @@ module hfu_media (
   // Write queue head
   // The head flops drive the pins directly. A take loads the entry behind
   // the head in the same cycle, and the FIFO entry is popped only when the
-  // media takes it.
+  // media takes it. The late take input reaches one clock gate instead of
+  // the select of every head flop.
   assign wr_take = mem_wr_valid & mem_wr_take;
   assign wr_load = wr_take | ~mem_wr_valid;
 
@@ -151,8 +158,18 @@ module hfu_media (
       mem_wr_valid <= 1'b0;
     end else if (wr_load) begin
       mem_wr_valid <= wr_pop_valid;
-      {mem_wr_addr, mem_wr_data, mem_wr_poison} <= wr_pop_data;
     end
+  end
+
+  hfu_clock_gate u_write_head_gate (
+    .clk_in      (clk_mem),
+    .enable      (wr_load & wr_pop_valid),
+    .test_enable (scan_en),
+    .clk_out     (wr_head_clock)
+  );
+
+  always_ff @(posedge wr_head_clock) begin
+    {mem_wr_addr, mem_wr_data, mem_wr_poison} <= wr_pop_data;
   end
 
   // Read queue head
@@ -164,8 +181,18 @@ module hfu_media (
       mem_rd_valid <= 1'b0;
     end else if (rd_load) begin
       mem_rd_valid <= rd_pop_valid;
-      {mem_rd_addr, mem_rd_tag} <= rd_pop_data;
     end
+  end
+
+  hfu_clock_gate u_read_head_gate (
+    .clk_in      (clk_mem),
+    .enable      (rd_load & rd_pop_valid),
+    .test_enable (scan_en),
+    .clk_out     (rd_head_clock)
+  );
+
+  always_ff @(posedge rd_head_clock) begin
+    {mem_rd_addr, mem_rd_tag} <= rd_pop_data;
   end
 
   // Register responses at the pins
