@@ -608,6 +608,7 @@ module hfu
   logic rd_push_ready;
   logic pre_valid;
   logic [ENTRY_BITS-1:0] pre_entry;
+  logic [D-1:0] pre_select;
   logic [DATA_BITS-1:0] pre_data;
   logic pre_poison;
 
@@ -643,6 +644,7 @@ module hfu
     .read_take      (read_take),
     .pre_valid      (pre_valid),
     .pre_entry      (pre_entry),
+    .pre_select     (pre_select),
     .pre_data       (pre_data),
     .pre_poison     (pre_poison),
     .line_valid     (line_valid),
@@ -700,6 +702,7 @@ module hfu
     .drs_poison   (drs_poison),
     .pre_valid    (pre_valid),
     .pre_entry    (pre_entry),
+    .pre_select   (pre_select),
     .pre_data     (pre_data),
     .pre_poison   (pre_poison)
   );

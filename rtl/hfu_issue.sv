@@ -43,6 +43,7 @@ module hfu_issue
   // Pre-image responses from the route
   input  logic pre_valid,
   input  logic [ENTRY_BITS-1:0] pre_entry,
+  input  logic [TRACKER_DEPTH-1:0] pre_select,
   input  logic [DATA_BITS-1:0] pre_data,
   input  logic pre_poison,
 
@@ -97,6 +98,26 @@ module hfu_issue
     return {any[0], index[0]};
   endfunction
 
+  // Find the lowest set bit and carry its flag along the tree
+  function automatic logic [8:0] lowest_flagged(input logic [127:0] bits, input logic [127:0] flags);
+    logic [127:0] any;
+    logic [127:0] flag;
+    logic [127:0][6:0] index;
+    for (int i = 0; i < 128; i++) begin
+      any[i] = bits[i];
+      flag[i] = flags[i];
+      index[i] = 7'(i);
+    end
+    for (int width = 64; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        index[i] = any[2*i] ? index[2*i] : index[2*i+1];
+        flag[i] = any[2*i] ? flag[2*i] : flag[2*i+1];
+        any[i] = any[2*i] | any[2*i+1];
+      end
+    end
+    return {any[0], flag[0], index[0]};
+  endfunction
+
   // Entry state
   logic [D-1:0] valid_q;
   logic [D-1:0] partial_q;
@@ -137,8 +158,9 @@ module hfu_issue
   // Admissions and beats that reach this unit in the cycle the fence is set
   // were in C1 before it, so they are taken and the writes classified one
   // cycle later. Later beats of a fenced head are discarded.
+  // The classify strobes are registered from the fence edge, because they
+  // fan out to every entry and into the push and log request paths.
   logic [HEADS-1:0] fence_seen_q;
-  logic [HEADS-1:0] fence_done_q;
   logic [HEADS-1:0] classify;
   logic [HEADS-1:0] accept;
   logic classify_any;
@@ -146,15 +168,15 @@ module hfu_issue
   always_ff @(posedge clk) begin
     if (reset) begin
       fence_seen_q <= '0;
-      fence_done_q <= '0;
+      classify <= '0;
+      classify_any <= 1'b0;
     end else begin
       fence_seen_q <= fence;
-      fence_done_q <= fence_seen_q;
+      classify <= fence & ~fence_seen_q;
+      classify_any <= |(fence & ~fence_seen_q);
     end
   end
 
-  assign classify = fence_seen_q & ~fence_done_q;
-  assign classify_any = |classify;
   assign accept = ~fence_seen_q;
 
   // Hold the header of each head's open write
@@ -172,6 +194,22 @@ module hfu_issue
     end
   end
 
+  // Count the beats of each head's open write
+  // The head's last flag comes late out of its beat rows, so the beat kind
+  // is taken from this count instead and checked against the flag. A beat
+  // that reaches a fenced head's write is discarded, so the count restarts.
+  logic [HEADS-1:0] second_q;
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < HEADS; h++) begin
+      if (reset || !accept[h]) begin
+        second_q[h] <= 1'b0;
+      end else if (beat_valid[h]) begin
+        second_q[h] <= !second_q[h];
+      end
+    end
+  end
+
   // Hold the first beat of each head
   logic [HEADS-1:0] first_load;
   logic [HEADS-1:0][BEAT_BITS-1:0] first_data_q;
@@ -181,7 +219,7 @@ module hfu_issue
   for (genvar h = 0; h < HEADS; h++) begin : g_first
     logic first_clock;
 
-    assign first_load[h] = beat_valid[h] & !beat_last[h] & accept[h];
+    assign first_load[h] = beat_valid[h] & !second_q[h] & accept[h];
 
     hfu_clock_gate u_first_gate (
       .clk_in     (clk),
@@ -204,7 +242,7 @@ module hfu_issue
   logic [HEADS-1:0][LINE_BITS-1:0] incoming_addr;
 
   for (genvar h = 0; h < HEADS; h++) begin : g_incoming
-    assign incoming[h] = beat_valid[h] & beat_last[h] & accept[h];
+    assign incoming[h] = beat_valid[h] & second_q[h] & accept[h];
     assign incoming_poison[h] = beat_poison[h] | first_poison_q[h];
     assign incoming_full[h] = !write_partial_q[h];
     assign incoming_addr[h] = write_line_q[h];
@@ -320,7 +358,8 @@ module hfu_issue
   logic [D-1:0] need_rollback;
   logic [D-1:0] need_job;
   logic job_found;
-  logic [7:0] job_search;
+  logic job_pick_rollback;
+  logic [8:0] job_search;
   logic [ENTRY_BITS-1:0] job_pick;
   logic job_valid_q;
   logic [ENTRY_BITS-1:0] job_entry_q;
@@ -341,8 +380,9 @@ module hfu_issue
       need_rollback[e] = valid_q[e] & rollback_q[e] & !rollback_pushed_q[e] & !job_busy_q[e];
     end
     need_job = (need_line | need_rollback) & ~(job_valid_q ? (D'(1) << job_entry_q) : '0);
-    job_search = lowest_set(128'(need_job));
-    job_found = job_search[7];
+    job_search = lowest_flagged(128'(need_job), 128'(need_rollback));
+    job_found = job_search[8];
+    job_pick_rollback = job_search[7];
     job_pick = ENTRY_BITS'(job_search[6:0]);
   end
 
@@ -365,7 +405,7 @@ module hfu_issue
     end
     if (!job_live || job_take) begin
       job_entry_q <= job_pick;
-      job_rollback_q <= need_rollback[job_pick];
+      job_rollback_q <= job_pick_rollback;
     end
   end
 
@@ -524,7 +564,7 @@ module hfu_issue
   logic push_direct;
   logic push_result;
   logic [ENTRY_BITS-1:0] direct_entry;
-  logic [ENTRY_BITS-1:0] push_entry;
+  logic pick_direct;
 
   assign push_open = wr_push_ready & !mem_reset & !classify_any;
   assign result_wants = result_valid_q[0] & result_ok & !classify_q;
@@ -533,7 +573,7 @@ module hfu_issue
   assign push_direct = push_open & direct_wants & !push_result;
   assign result_pop = push_result;
   assign direct_entry = line_entry[direct_offer];
-  assign push_entry = push_direct ? direct_entry : result_entry;
+  assign pick_direct = direct_wants & !(result_wants & prefer_result_q);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -543,10 +583,12 @@ module hfu_issue
     end
   end
 
+  // Select the payload without the queue's ready, which only matters for
+  // the push itself
   assign wr_push = push_direct | push_result;
-  assign wr_push_addr = push_direct ? line_addr[direct_offer] : result_addr_q[0];
-  assign wr_push_data = push_direct ? line_data[direct_offer] : result_data_q[0];
-  assign wr_push_poison = push_direct ? line_poison[direct_offer] : result_poison_q[0];
+  assign wr_push_addr = pick_direct ? line_addr[direct_offer] : result_addr_q[0];
+  assign wr_push_data = pick_direct ? line_data[direct_offer] : result_data_q[0];
+  assign wr_push_poison = pick_direct ? line_poison[direct_offer] : result_poison_q[0];
 
   // Record the order of the write queue
   logic [RING_DEPTH-1:0][ENTRY_BITS-1:0] ring_entry_q;
@@ -561,6 +603,8 @@ module hfu_issue
 
   assign push_is_rollback = push_result & result_rollback_q[0];
 
+  // Write the free row at the write pointer in every cycle that the ring is
+  // not full, so the late push decision only moves the pointer.
   always_ff @(posedge clk) begin
     if (reset || mem_reset) begin
       ring_write_q <= '0;
@@ -571,9 +615,9 @@ module hfu_issue
       ring_read_q <= ring_read_q + RING_BITS'(wr_retired);
       ring_count_q <= ring_count_q + (RING_BITS + 1)'(wr_push) - (RING_BITS + 1)'(wr_retired);
     end
-    if (wr_push) begin
-      ring_entry_q[ring_write_q] <= push_entry;
-      ring_rollback_q[ring_write_q] <= push_is_rollback;
+    if (!ring_count_q[RING_BITS]) begin
+      ring_entry_q[ring_write_q] <= pick_direct ? direct_entry : result_entry;
+      ring_rollback_q[ring_write_q] <= !pick_direct & result_rollback_q[0];
     end
   end
 
@@ -682,146 +726,148 @@ module hfu_issue
   end
 
   // Accept pre-image responses
-  logic pre_accept;
-  logic pre_discard;
+  logic [D-1:0] pre_accept;
+  logic pre_pick_load;
 
-  assign pre_accept = pre_valid & !mem_reset & valid_q[pre_entry] & pre_wait_q[pre_entry] & !drop_q[pre_entry];
-  assign pre_discard = pre_valid & !mem_reset & valid_q[pre_entry] & pre_wait_q[pre_entry] & drop_q[pre_entry];
-  assign pre_write_valid = pre_accept;
+  assign pre_write_valid = |pre_accept;
   assign pre_write_entry = pre_entry;
   assign pre_write_data = pre_data;
-
-  // Release entries
-  // An entry is freed when its last write copy is taken, when it is dropped
-  // with no pre-image read outstanding, or when its pre-image response is
-  // discarded. A memory reset ends every wait for a pre-image.
-  logic [D-1:0] rollback_at_fence;
-
-  always_comb begin
-    release_now = '0;
-    for (int h = 0; h < HEADS; h++) begin
-      if (wr_admit[h] && !accept[h]) begin
-        release_now[wr_entry[h]] = 1'b1;
-      end
-    end
-    if (pre_discard) begin
-      release_now[pre_entry] = 1'b1;
-    end
-    for (int e = 0; e < D; e++) begin
-      rollback_at_fence[e] = classify[e / POOL] & valid_q[e] & partial_q[e] & (!beats_q[e] | poison_q[e]);
-    end
-    if (retire_q && (retire_rollback || !(rollback_q[retire_entry] || rollback_at_fence[retire_entry]))) begin
-      release_now[retire_entry] = 1'b1;
-    end
-    for (int e = 0; e < D; e++) begin
-      if (classify[e / POOL] && valid_q[e]) begin
-        if (rollback_at_fence[e] && !pushed_q[e] && !(pre_wait_q[e] && !(pre_discard && pre_entry == ENTRY_BITS'(e)))) begin
-          release_now[e] = 1'b1;
-        end
-        if (!partial_q[e] && !beats_q[e]) begin
-          release_now[e] = 1'b1;
-        end
-      end
-      if (mem_reset && valid_q[e] && drop_q[e]) begin
-        release_now[e] = 1'b1;
-      end
-    end
-  end
+  assign pre_pick_load = (!pre_sel_live || pre_push) && pre_found && !classify_any && !mem_reset;
 
   // Next entry state
-  always_comb begin
-    valid_d = valid_q;
-    beats_d = beats_q;
-    poison_d = poison_q;
-    logged_d = logged_q;
-    pre_request_d = pre_request_q;
-    pre_wait_d = pre_wait_q;
-    pre_ok_d = pre_ok_q;
-    pre_poison_d = pre_poison_q;
-    pushed_d = pushed_q;
-    rollback_d = rollback_q;
-    rollback_pushed_d = rollback_pushed_q;
-    drop_d = drop_q;
-    no_ndr_d = no_ndr_q;
-    job_busy_d = job_busy_q;
+  // Each entry is allocated, filled and logged only by the head whose pool
+  // holds it, so those events are decoded from that head alone.
+  for (genvar e = 0; e < D; e++) begin : g_entry
+    localparam int OWNER = e / POOL;
+    localparam logic [ENTRY_BITS-1:0] INDEX = ENTRY_BITS'(e);
+    logic admit;
+    logic allocate;
+    logic beat;
+    logic logged;
+    logic direct;
+    logic result;
+    logic sent;
+    logic response;
+    logic discard;
+    logic fenced;
+    logic roll;
+    logic retired;
+    logic replay;
+    logic free;
 
-    // Allocate on admission
-    for (int h = 0; h < HEADS; h++) begin
-      if (wr_admit[h]) begin
-        if (accept[h]) begin
-          valid_d[wr_entry[h]] = 1'b1;
-          beats_d[wr_entry[h]] = 1'b0;
-          poison_d[wr_entry[h]] = 1'b0;
-          logged_d[wr_entry[h]] = 1'b0;
-          pre_request_d[wr_entry[h]] = wr_partial[h];
-          pre_wait_d[wr_entry[h]] = 1'b0;
-          pre_ok_d[wr_entry[h]] = 1'b0;
-          pre_poison_d[wr_entry[h]] = 1'b0;
-          pushed_d[wr_entry[h]] = 1'b0;
-          rollback_d[wr_entry[h]] = 1'b0;
-          rollback_pushed_d[wr_entry[h]] = 1'b0;
-          drop_d[wr_entry[h]] = 1'b0;
-          no_ndr_d[wr_entry[h]] = 1'b0;
-          job_busy_d[wr_entry[h]] = 1'b0;
-        end
+    assign admit = wr_admit[OWNER] && wr_entry[OWNER] == INDEX;
+    assign allocate = admit && accept[OWNER];
+    assign beat = beat_valid[OWNER] && accept[OWNER] && beat_entry[OWNER] == INDEX;
+    assign logged = line_done[OWNER] && line_entry[OWNER] == INDEX;
+    assign direct = push_direct && direct_offer == 2'(OWNER) && line_entry[OWNER] == INDEX;
+    assign result = result_entry == INDEX;
+    assign sent = pre_push && pre_sel_entry_q == INDEX;
+    assign response = pre_valid && !mem_reset && pre_select[e] && valid_q[e] && pre_wait_q[e];
+    assign pre_accept[e] = response && !drop_q[e];
+    assign discard = response && drop_q[e];
+    assign fenced = classify[OWNER] && valid_q[e];
+    assign roll = partial_q[e] && (!beats_q[e] || poison_q[e]);
+    assign retired = retire_q && retire_entry == INDEX;
+    assign replay = valid_q[e] && partial_q[e] && !drop_q[e] && !pre_ok_q[e];
+
+    // Release the entry
+    // An entry is freed when its last write copy is taken, when it is
+    // dropped with no pre-image read outstanding, or when its pre-image
+    // response is discarded. A memory reset ends every wait for a pre-image.
+    assign free = (admit && !accept[OWNER])
+                  || discard
+                  || (retired && (retire_rollback || !(rollback_q[e] || (fenced && roll))))
+                  || (fenced && roll && !pushed_q[e] && !(pre_wait_q[e] && !discard))
+                  || (fenced && !partial_q[e] && !beats_q[e])
+                  || (mem_reset && valid_q[e] && drop_q[e]);
+    assign release_now[e] = free;
+
+    always_comb begin
+      valid_d[e] = valid_q[e];
+      partial_d[e] = partial_q[e];
+      beats_d[e] = beats_q[e];
+      poison_d[e] = poison_q[e];
+      logged_d[e] = logged_q[e];
+      pre_request_d[e] = pre_request_q[e];
+      pre_wait_d[e] = pre_wait_q[e];
+      pre_ok_d[e] = pre_ok_q[e];
+      pre_poison_d[e] = pre_poison_q[e];
+      pushed_d[e] = pushed_q[e];
+      rollback_d[e] = rollback_q[e];
+      rollback_pushed_d[e] = rollback_pushed_q[e];
+      drop_d[e] = drop_q[e];
+      no_ndr_d[e] = no_ndr_q[e];
+      job_busy_d[e] = job_busy_q[e];
+
+      // Capture the header and clear the state on admission
+      if (admit) begin
+        partial_d[e] = wr_partial[OWNER];
       end
-    end
-
-    // Record beats
-    for (int h = 0; h < HEADS; h++) begin
-      if (beat_valid[h] && accept[h]) begin
-        if (beat_poison[h]) begin
-          poison_d[beat_entry[h]] = 1'b1;
-        end
-        if (beat_last[h]) begin
-          beats_d[beat_entry[h]] = 1'b1;
-        end
+      if (allocate) begin
+        valid_d[e] = 1'b1;
+        beats_d[e] = 1'b0;
+        poison_d[e] = 1'b0;
+        logged_d[e] = 1'b0;
+        pre_request_d[e] = wr_partial[OWNER];
+        pre_wait_d[e] = 1'b0;
+        pre_ok_d[e] = 1'b0;
+        pre_poison_d[e] = 1'b0;
+        pushed_d[e] = 1'b0;
+        rollback_d[e] = 1'b0;
+        rollback_pushed_d[e] = 1'b0;
+        drop_d[e] = 1'b0;
+        no_ndr_d[e] = 1'b0;
+        job_busy_d[e] = 1'b0;
       end
-    end
 
-    // Record log writes and pushes
-    for (int h = 0; h < HEADS; h++) begin
-      if (line_done[h]) begin
-        logged_d[line_entry[h]] = 1'b1;
+      // Record beats
+      if (beat && beat_poison[OWNER]) begin
+        poison_d[e] = 1'b1;
       end
-    end
-    if (push_direct) begin
-      pushed_d[direct_entry] = 1'b1;
-    end
-    if (push_result && !result_rollback_q[0]) begin
-      pushed_d[result_entry] = 1'b1;
-    end
-    if (push_is_rollback) begin
-      rollback_pushed_d[result_entry] = 1'b1;
-    end
-    if (job_valid_q && !mem_reset) begin
-      job_busy_d[job_entry_q] = 1'b1;
-    end
-    if (result_pop || result_kill) begin
-      job_busy_d[result_entry] = 1'b0;
-    end
+      if (beat && second_q[OWNER]) begin
+        beats_d[e] = 1'b1;
+      end
 
-    // Record pre-image reads and responses
-    if ((!pre_sel_live || pre_push) && pre_found && !classify_any && !mem_reset) begin
-      pre_request_d[pre_pick] = 1'b0;
-    end
-    if (pre_push) begin
-      pre_wait_d[pre_sel_entry_q] = 1'b1;
-    end
-    if (pre_accept) begin
-      pre_wait_d[pre_entry] = 1'b0;
-      pre_ok_d[pre_entry] = 1'b1;
-      pre_poison_d[pre_entry] = pre_poison;
-    end
-    if (pre_discard) begin
-      pre_wait_d[pre_entry] = 1'b0;
-    end
+      // Record log writes, pushes and jobs
+      if (logged) begin
+        logged_d[e] = 1'b1;
+      end
+      if (direct) begin
+        pushed_d[e] = 1'b1;
+      end
+      if (result && push_result && !result_rollback_q[0]) begin
+        pushed_d[e] = 1'b1;
+      end
+      if (result && push_is_rollback) begin
+        rollback_pushed_d[e] = 1'b1;
+      end
+      if (job_valid_q && !mem_reset && job_entry_q == INDEX) begin
+        job_busy_d[e] = 1'b1;
+      end
+      if (result && (result_pop || result_kill)) begin
+        job_busy_d[e] = 1'b0;
+      end
 
-    // Classify the writes of a newly fenced head
-    for (int e = 0; e < D; e++) begin
-      if (classify[e / POOL] && valid_q[e]) begin
+      // Record pre-image reads and responses
+      if (pre_pick_load && pre_pick == INDEX) begin
+        pre_request_d[e] = 1'b0;
+      end
+      if (sent) begin
+        pre_wait_d[e] = 1'b1;
+      end
+      if (pre_accept[e]) begin
+        pre_wait_d[e] = 1'b0;
+        pre_ok_d[e] = 1'b1;
+        pre_poison_d[e] = pre_poison;
+      end
+      if (discard) begin
+        pre_wait_d[e] = 1'b0;
+      end
+
+      // Classify the write of a newly fenced head
+      if (fenced) begin
         no_ndr_d[e] = 1'b1;
-        if (partial_q[e] && (!beats_q[e] || poison_q[e])) begin
+        if (roll) begin
           if (pushed_q[e]) begin
             rollback_d[e] = 1'b1;
           end else begin
@@ -832,20 +878,18 @@ module hfu_issue
           drop_d[e] = 1'b1;
         end
       end
-    end
 
-    // Replay after a memory reset
-    // Every write not yet taken is pushed again from the log, every pre-image
-    // still missing is read again, and a dropped write no longer waits for a
-    // response that cannot come.
-    if (mem_reset) begin
-      for (int e = 0; e < D; e++) begin
+      // Replay after a memory reset
+      // Every write not yet taken is pushed again from the log, every
+      // pre-image still missing is read again, and a dropped write no longer
+      // waits for a response that cannot come.
+      if (mem_reset) begin
         if (valid_q[e] && !rollback_q[e]) begin
           pushed_d[e] = 1'b0;
         end
         rollback_pushed_d[e] = 1'b0;
         job_busy_d[e] = 1'b0;
-        if (valid_q[e] && partial_q[e] && !drop_q[e] && !pre_ok_q[e]) begin
+        if (replay) begin
           pre_request_d[e] = 1'b1;
           pre_wait_d[e] = 1'b0;
         end
@@ -853,10 +897,12 @@ module hfu_issue
           pre_wait_d[e] = 1'b0;
         end
       end
-    end
 
-    // Release
-    valid_d = valid_d & ~release_now;
+      // Release
+      if (free) begin
+        valid_d[e] = 1'b0;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -884,16 +930,6 @@ module hfu_issue
     drop_q <= drop_d;
     no_ndr_q <= no_ndr_d;
     partial_q <= partial_d;
-  end
-
-  // Capture header fields on admission
-  always_comb begin
-    partial_d = partial_q;
-    for (int h = 0; h < HEADS; h++) begin
-      if (wr_admit[h]) begin
-        partial_d[wr_entry[h]] = wr_partial[h];
-      end
-    end
   end
 
   for (genvar e = 0; e < D; e++) begin : g_header
@@ -948,6 +984,7 @@ module hfu_issue
       ring_overflow: assert (ring_count_q < (RING_BITS + 1)'(RING_DEPTH) || !wr_push);
       retire_without_push: assert (!wr_retired || ring_count_q != '0);
       stage_overflow: assert (stage_overflow_now == '0);
+      beat_order: assert (((beat_last ^ second_q) & beat_valid & accept) == '0);
     end
   end
 

@@ -34,6 +34,7 @@ module hfu_route
   // Pre-images to the write log
   output logic pre_valid,
   output logic [ENTRY_BITS-1:0] pre_entry,
+  output logic [TRACKER_DEPTH-1:0] pre_select,
   output logic [DATA_BITS-1:0] pre_data,
   output logic pre_poison
 );
@@ -47,6 +48,7 @@ module hfu_route
   logic stage_discard_q;
   logic [1:0] stage_head_q;
   logic [ENTRY_BITS-1:0] stage_entry_q;
+  logic [TRACKER_DEPTH-1:0] stage_select_q;
   logic stage_poison_q;
   logic [DATA_BITS-1:0] stage_data_q;
   logic [HEADS-1:0] head_busy;
@@ -89,6 +91,16 @@ module hfu_route
     end
   end
 
+  // Decode the pre-image entry ahead, which keeps the decode out of the
+  // entry state that the response updates
+  always_ff @(posedge clk) begin
+    if (rsp_pop) begin
+      for (int e = 0; e < TRACKER_DEPTH; e++) begin
+        stage_select_q[e] <= is_pre && rsp_tag[ENTRY_BITS-1:0] == ENTRY_BITS'(e);
+      end
+    end
+  end
+
   hfu_clock_gate u_data_gate (
     .clk_in     (clk),
     .enable     (rsp_pop),
@@ -114,6 +126,7 @@ module hfu_route
   // because its read is issued again.
   assign pre_valid = stage_valid_q & stage_pre_q & !mem_reset;
   assign pre_entry = stage_entry_q;
+  assign pre_select = stage_select_q;
   assign pre_data = stage_data_q;
   assign pre_poison = stage_poison_q;
 
