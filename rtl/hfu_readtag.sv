@@ -80,8 +80,11 @@ module hfu_readtag
   // Fetch the line of a waiting read when the lookup leaves the port free
   // Reads are fetched back to back into a queue of two, counting a fetch
   // still in flight. The index leaves the waiting set one cycle after its
-  // fetch, and is masked from the search meanwhile.
+  // fetch, and is masked from the search meanwhile. The queue is a ring, so
+  // the late take only moves its read pointer.
   logic [1:0] request_count_q;
+  logic request_write_q;
+  logic request_read_q;
   logic [1:0][READ_INDEX_BITS-1:0] request_index_q;
   logic [1:0][LINE_BITS-1:0] request_line_q;
   logic request_push;
@@ -95,26 +98,44 @@ module hfu_readtag
     if (reset || mem_reset) begin
       fetch_q <= 1'b0;
       request_count_q <= '0;
+      request_write_q <= 1'b0;
+      request_read_q <= 1'b0;
     end else begin
       fetch_q <= fetch;
       request_count_q <= request_count_q + 2'(request_push) - 2'(request_pop);
+      request_write_q <= request_write_q ^ request_push;
+      request_read_q <= request_read_q ^ request_pop;
     end
     if (fetch) begin
       fetch_index_q <= need_index;
     end
-    if (request_pop) begin
-      request_index_q[0] <= request_index_q[1];
-      request_line_q[0] <= request_line_q[1];
-    end
     if (request_push) begin
-      request_index_q[request_count_q - 2'(request_pop)] <= fetch_index_q;
-      request_line_q[request_count_q - 2'(request_pop)] <= row_read[TAG_BITS +: LINE_BITS];
+      request_index_q[request_write_q] <= fetch_index_q;
+      request_line_q[request_write_q] <= row_read[TAG_BITS +: LINE_BITS];
     end
   end
 
   assign read_valid = request_count_q != '0;
-  assign read_index = request_index_q[0];
-  assign read_line = request_line_q[0];
+  assign read_index = request_index_q[request_read_q];
+  assign read_line = request_line_q[request_read_q];
+
+  // Free a looked-up index one cycle late
+  // The lookup arrives late from the response queue, so the index is freed
+  // from a register. It stays valid for that cycle, which only delays its
+  // reuse, and it is no longer waiting because its read was answered.
+  logic free_q;
+  logic [READ_INDEX_BITS-1:0] free_index_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_q <= 1'b0;
+    end else begin
+      free_q <= lookup_valid;
+    end
+    if (lookup_valid) begin
+      free_index_q <= lookup_index;
+    end
+  end
 
   // Allocate, issue and free indices
   // A memory reset loses every read that was not answered, so all
@@ -125,12 +146,12 @@ module hfu_readtag
       need_q <= '0;
     end else begin
       for (int i = 0; i < READ_TAGS; i++) begin
-        if (rd_admit && free_index == READ_INDEX_BITS'(i)) begin
-          valid_q[i] <= 1'b1;
-          need_q[i] <= 1'b1;
-        end else if (lookup_valid && lookup_index == READ_INDEX_BITS'(i)) begin
+        if (free_q && free_index_q == READ_INDEX_BITS'(i)) begin
           valid_q[i] <= 1'b0;
           need_q[i] <= 1'b0;
+        end else if (rd_admit && free_index == READ_INDEX_BITS'(i)) begin
+          valid_q[i] <= 1'b1;
+          need_q[i] <= 1'b1;
         end else if (mem_reset) begin
           need_q[i] <= valid_q[i];
         end else if (fetch_q && fetch_index_q == READ_INDEX_BITS'(i)) begin
@@ -160,7 +181,7 @@ module hfu_readtag
   always_ff @(posedge clk) begin
     if (!reset) begin
       admit_without_space: assert (!rd_admit || free != '0);
-      lookup_of_free_index: assert (!lookup_valid || valid_q[lookup_index]);
+      lookup_of_free_index: assert (!lookup_valid || (valid_q[lookup_index] && !(free_q && free_index_q == lookup_index)));
     end
   end
 
