@@ -436,21 +436,22 @@ module hfu_head
   end
 
   // Look up ownership one cycle ahead
-  // Each candidate and the held request have their own select, and the bit
-  // is refreshed every cycle, so a request held in C1 sees an ownership
+  // The next request and the held request have their own select, and the
+  // bit is refreshed every cycle, so a request held in C1 sees an ownership
   // change one cycle late. This keeps the 256-way select out of the search
-  // loop and out of drs_space.
-  logic owned_req_next;
-  logic owned_rwd_next;
-  logic owned_held;
-  logic c1_owned_q;
+  // loop and out of drs_space. The next request's extent is picked before
+  // its select, because pick_rwd comes from registers alone.
+  logic [7:0] extent_next;
+  logic       owned_next;
+  logic       owned_held;
+  logic       c1_owned_q;
 
-  assign owned_req_next = owned[req_head.line[29:22]];
-  assign owned_rwd_next = owned[rwd_head.line[29:22]];
+  assign extent_next = pick_rwd ? rwd_head.line[29:22] : req_head.line[29:22];
+  assign owned_next = owned[extent_next];
   assign owned_held = owned[c1_header.line[29:22]];
 
   always_ff @(posedge clk_core) begin
-    c1_owned_q <= c1_load ? (pick_rwd ? owned_rwd_next : owned_req_next) : owned_held;
+    c1_owned_q <= c1_load ? owned_next : owned_held;
   end
 
   always_ff @(posedge clk_core) begin
