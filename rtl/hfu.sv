@@ -711,6 +711,7 @@ module hfu
   hfu_media u_media (
     .clk_core      (core_clk),
     .reset_core    (core_reset),
+    .scan_en       (scan_en),
     .clk_mem       (mem_clk),
     .reset_mem     (mem_domain_reset),
     .wr_push       (wr_push),
