@@ -554,6 +554,8 @@ module hfu
   logic [HEADS-1:0][DATA_BITS-1:0] line_data;
   logic [HEADS-1:0][MASK_BITS-1:0] line_mask;
   logic [HEADS-1:0] line_grant;
+  logic [1:0][HEADS-1:0] line_bank_grant;
+  logic [1:0][DATA_BITS-1:0] line_bank_data;
   logic pre_write_valid;
   logic [ENTRY_BITS-1:0] pre_write_entry;
   logic [DATA_BITS-1:0] pre_write_data;
@@ -576,6 +578,8 @@ module hfu
     .line_data      (line_data),
     .line_mask      (line_mask),
     .line_grant     (line_grant),
+    .line_bank_grant(line_bank_grant),
+    .line_bank_data (line_bank_data),
     .pre_write_valid(pre_write_valid),
     .pre_write_entry(pre_write_entry),
     .pre_write_data (pre_write_data),
@@ -652,6 +656,8 @@ module hfu
     .line_data      (line_data),
     .line_mask      (line_mask),
     .line_grant     (line_grant),
+    .line_bank_grant(line_bank_grant),
+    .line_bank_data (line_bank_data),
     .pre_write_valid(pre_write_valid),
     .pre_write_entry(pre_write_entry),
     .pre_write_data (pre_write_data),

@@ -53,6 +53,8 @@ module hfu_issue
   output logic [HEADS-1:0][DATA_BITS-1:0] line_data,
   output logic [HEADS-1:0][MASK_BITS-1:0] line_mask,
   input  logic [HEADS-1:0] line_grant,
+  input  logic [1:0][HEADS-1:0] line_bank_grant,
+  input  logic [1:0][DATA_BITS-1:0] line_bank_data,
   output logic pre_write_valid,
   output logic [ENTRY_BITS-1:0] pre_write_entry,
   output logic [DATA_BITS-1:0] pre_write_data,
@@ -334,16 +336,25 @@ module hfu_issue
   end
 
   // Pick one logged full line for the write queue
-  logic [HEADS-1:0] direct_candidate;
+  // When both banks log a full line in one cycle, bank 0's line is pushed
+  // and the other comes back as a read job. The payload is the bank's own
+  // write data, so no second line multiplexer is needed.
+  logic [1:0] bank_full;
   logic direct_any;
+  logic direct_bank;
+  logic [HEADS-1:0] direct_heads;
   logic [1:0] direct_offer;
 
   always_comb begin
-    direct_candidate = line_done & line_full;
-    direct_any = |direct_candidate;
+    for (int b = 0; b < 2; b++) begin
+      bank_full[b] = |(line_bank_grant[b] & line_full);
+    end
+    direct_any = |bank_full;
+    direct_bank = !bank_full[0];
+    direct_heads = line_bank_grant[direct_bank];
     direct_offer = '0;
-    for (int h = HEADS - 1; h >= 0; h--) begin
-      if (direct_candidate[h]) begin
+    for (int h = 0; h < HEADS; h++) begin
+      if (direct_heads[h]) begin
         direct_offer = 2'(h);
       end
     end
@@ -587,7 +598,7 @@ module hfu_issue
   // the push itself
   assign wr_push = push_direct | push_result;
   assign wr_push_addr = pick_direct ? line_addr[direct_offer] : result_addr_q[0];
-  assign wr_push_data = pick_direct ? line_data[direct_offer] : result_data_q[0];
+  assign wr_push_data = pick_direct ? line_bank_data[direct_bank] : result_data_q[0];
   assign wr_push_poison = pick_direct ? line_poison[direct_offer] : result_poison_q[0];
 
   // Record the order of the write queue

@@ -15,6 +15,8 @@ module hfu_log
   input  logic [HEADS-1:0][DATA_BITS-1:0] line_data,
   input  logic [HEADS-1:0][MASK_BITS-1:0] line_mask,
   output logic [HEADS-1:0] line_grant,
+  output logic [1:0][HEADS-1:0] line_bank_grant,
+  output logic [1:0][DATA_BITS-1:0] line_bank_data,
 
   // Pre-images from the media
   input  logic pre_write_valid,
@@ -65,6 +67,7 @@ module hfu_log
     end
 
     assign bank_grant[b] = grant;
+    assign line_bank_data[b] = write_data;
 
     always_comb begin
       logic [1:0] head;
@@ -164,6 +167,7 @@ module hfu_log
   end
 
   assign line_grant = bank_grant[0] | bank_grant[1];
+  assign line_bank_grant = bank_grant;
 
   // Return the read one cycle later
   assign read_grant = |read_bank_grant;
