@@ -70,11 +70,22 @@ module hfu_readtag
 
   // Report room for the next admission
   // The admission in flight takes one index, so two must be free while it lands.
-  logic [READ_TAGS-1:0] free_lowest;
   logic free_two;
 
-  assign free_lowest = READ_TAGS'(1) << free_index;
-  assign free_two = |(free & ~free_lowest);
+  always_comb begin
+    logic [READ_TAGS-1:0] any;
+    logic [READ_TAGS-1:0] two;
+    any = free;
+    two = '0;
+    for (int width = READ_TAGS / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        two[i] = two[2*i] | two[2*i+1] | (any[2*i] & any[2*i+1]);
+        any[i] = any[2*i] | any[2*i+1];
+      end
+    end
+    free_two = two[0];
+  end
+
   assign rd_space = rd_admit ? free_two : free_any;
 
   // Fetch the line of a waiting read when the lookup leaves the port free
