@@ -41,7 +41,9 @@ module hfu_hazard #(
   logic [3:0]               pool_any;
   logic [TRACKER_DEPTH-1:0] line_load;
   logic [TRACKER_DEPTH-1:0] allocate;
-  logic [TRACKER_DEPTH-1:0] drain_match;
+  logic [POOL_SIZE-1:0]     drain_valid;
+  logic [POOL_SIZE-1:0][7:0] drain_line_extent;
+  logic [POOL_SIZE-1:0]     drain_match;
   logic                     drain_busy_q;
 
   // Compare every entry
@@ -159,9 +161,20 @@ module hfu_hazard #(
   end
 
   // Answer the drain query
-  for (genvar e = 0; e < TRACKER_DEPTH; e++) begin : g_drain
-    localparam logic [1:0] OWNER = 2'(e / POOL_SIZE);
-    assign drain_match[e] = valid_q[e] & (drain_head == OWNER) & (line_q[e][29:22] == drain_extent);
+  // Only the asking head's pool holds its writes, so the pool is selected
+  // first and one extent compare serves each place in the pools.
+  always_comb begin
+    for (int i = 0; i < POOL_SIZE; i++) begin
+      drain_valid[i] = 1'b0;
+      drain_line_extent[i] = '0;
+      for (int h = 0; h < 4; h++) begin
+        if (drain_head == 2'(h)) begin
+          drain_valid[i] = valid_q[h*POOL_SIZE + i];
+          drain_line_extent[i] = line_q[h*POOL_SIZE + i][29:22];
+        end
+      end
+      drain_match[i] = drain_valid[i] & (drain_line_extent[i] == drain_extent);
+    end
   end
 
   always_ff @(posedge clk_core) begin
