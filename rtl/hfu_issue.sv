@@ -368,6 +368,8 @@ module hfu_issue
   logic [D-1:0] need_line;
   logic [D-1:0] need_rollback;
   logic [D-1:0] need_job;
+  logic [D-1:0] job_after;
+  logic [1:0] job_pool_q;
   logic job_found;
   logic job_pick_rollback;
   logic [8:0] job_search;
@@ -391,7 +393,10 @@ module hfu_issue
       need_rollback[e] = valid_q[e] & rollback_q[e] & !rollback_pushed_q[e] & !job_busy_q[e];
     end
     need_job = (need_line | need_rollback) & ~(job_valid_q ? (D'(1) << job_entry_q) : '0);
-    job_search = lowest_flagged(128'(need_job), 128'(need_rollback));
+    for (int e = 0; e < D; e++) begin
+      job_after[e] = need_job[e] & (2'(e / POOL) > job_pool_q);
+    end
+    job_search = (|job_after) ? lowest_flagged(128'(job_after), 128'(need_rollback)) : lowest_flagged(128'(need_job), 128'(need_rollback));
     job_found = job_search[8];
     job_pick_rollback = job_search[7];
     job_pick = ENTRY_BITS'(job_search[6:0]);
@@ -417,6 +422,17 @@ module hfu_issue
     if (!job_live || job_take) begin
       job_entry_q <= job_pick;
       job_rollback_q <= job_pick_rollback;
+    end
+  end
+
+  // Start each search at the pool after the last pick
+  // A fixed lowest-entry pick serves head 0's pool first whenever the media
+  // holds the block back, which starves the higher heads and costs write rate.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      job_pool_q <= 2'd3;
+    end else if ((!job_live || job_take) && job_found) begin
+      job_pool_q <= 2'(int'(job_pick) / POOL);
     end
   end
 
