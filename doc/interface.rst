@@ -746,6 +746,12 @@ of the following limits holds.
    * - DRS room
      - A rejected read waits while its head's DRS queue has no room for a
        line.
+   * - Log staging
+     - A head's next write is admitted only once its previous line has been
+       written to the log. Each head therefore starts at most one write every
+       three core cycles (0.33 line a cycle). Four heads together offer 1.33
+       lines a core cycle, above the 0.76 that the media takes at one line a
+       clk_mem cycle.
 
 A write is in flight from the admission of its beat 0 until the media
 takes it. A read is outstanding from its admission until its second DRS
