@@ -70,9 +70,13 @@ set_output_delay {*}$cfg_edge -min 50 $cfg_outputs
 # mode, so the scan ports are only held to one clk_core period here. Their
 # budgets are timed in shift. These bounds match paths once the layout has
 # stitched the chains.
+# Bound scan data into the chains to one core period
 set_max_delay 952 -from [get_ports scan_in*]
+# Skip hold on scan data, which no register uses while scan_en is low
 set_false_path -hold -from [get_ports scan_in*]
+# Bound the chain ends to the scan outputs to one core period
 set_max_delay 952 -to [get_ports scan_out*]
+# Skip hold at the scan outputs, which the chip ignores in this mode
 set_false_path -hold -to [get_ports scan_out*]
 
 # Clock-domain crossings

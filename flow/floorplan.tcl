@@ -43,7 +43,7 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_target [expr {($cell_area * $placement_growth + $macro_area) / $target_utilization}]
 set core_rows [expr {int(ceil(sqrt($core_target / 2.0) / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
 set core_sites [expr {int(ceil($core_target / $core_height / $site_width))}]
