@@ -7,6 +7,14 @@ EQUIV_RTL_SUMS ?= $(SYNTH_DIR)/rtl.sha256
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 3600
 EQUIV_CLOCKS = clk_core, clk_cfg, clk_mem, clk_tst
+# The layout swaps and sizes cells into RVT too, so the job reads every Vt
+EQUIV_LIBS ?= $(SYNTH_LIBS) \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz
 EQUIV_DEPTH_FLAG = $(if $(strip $(TRACKER_DEPTH)),-G TRACKER_DEPTH=$(TRACKER_DEPTH))
 
 # eqcheck refuses paths through symbolic links (build/ is one) and inputs in
@@ -33,7 +41,7 @@ equiv: $(EQUIV_NETLIST)
 	    echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	    echo "verilog_design1_top: hfu"; \
 	    echo "verilog_design2_top: hfu"; \
-	    echo "liberty_files: [$$(echo $(SYNTH_LIBS) | sed 's/ /, /g')]"; \
+	    echo "liberty_files: [$$(echo $(EQUIV_LIBS) | sed 's/ /, /g')]"; \
 	    echo "mode: replace"; \
 	    echo "golden_x: free"; \
 	    echo "coarse_cells: true"; \
