@@ -39,7 +39,7 @@ $(FLOW_BUILD_DIR)/floorplan/hfu.odb: $(FLOW_BUILD_DIR)/floorplan/inputs.sha256
 $(FLOW_BUILD_DIR)/place/hfu.odb: $(FLOW_BUILD_DIR)/place/inputs.sha256
 	$(FLOW_ENV) $(PNR) $(PNR_FLAGS) -log $(@D)/place.log $(FLOW_DIR)/place.tcl || { rm -f $@; exit 1; }
 
-$(FLOW_BUILD_DIR)/place/hfu.def: $(FLOW_BUILD_DIR)/place/hfu.odb
+$(FLOW_BUILD_DIR)/place/hfu.def $(FLOW_BUILD_DIR)/place/hfu.v: $(FLOW_BUILD_DIR)/place/hfu.odb
 
 floorplan: $(FLOW_BUILD_DIR)/floorplan/hfu.odb
 place: $(FLOW_BUILD_DIR)/place/hfu.odb

@@ -41,6 +41,7 @@ check_placement -verbose
 # Save the placement
 write_db $build_dir/place/hfu.odb
 write_def $build_dir/place/hfu.def
+write_verilog $build_dir/place/hfu.v
 
 # Report size and timing at the slow corner
 estimate_parasitics -placement
@@ -70,6 +71,13 @@ foreach clock [all_clocks] {
     } else {
         puts $report [format "wns_ss %s %.1f" [get_name $clock] [get_property [lindex $paths 0] slack]]
     }
+}
+
+# Report the hazard loop of each head, from its C1 search address
+foreach head {0 1 2 3} {
+    set start [get_cells -hierarchical "g_head?${head}?.u_head.c1_search_line*"]
+    set paths [find_timing_paths -from $start -path_delay max -scenes ss -sort_by_slack]
+    puts $report [format "hazard_loop_ss head%d %.1f" $head [get_property [lindex $paths 0] slack]]
 }
 close $report
 report_design_area
