@@ -17,3 +17,58 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - Cell area (um2)
      - Instances
      - Record
+   * - synth_d128
+     - ``e10b191``
+     - synthesis
+     - -172 (ideal)
+     - 
+     - 
+     - 
+     - 
+     - 27,429
+     - 178,636 cells
+     - synth_depth.rst
+   * - synth_d32
+     - ``e10b191``
+     - synthesis
+     - -73 (ideal)
+     - 
+     - 
+     - 
+     - 
+     - 20,659
+     - 132,204 cells
+     - synth_depth.rst
+   * - place_first
+     - ``4c75944``
+     - placement
+     - -251.8
+     - -720
+     - 
+     - 0
+     - 
+     - 
+     - 243,514
+     - place_first.rst
+   * - synth_area_d32
+     - ``c44f915``
+     - synthesis
+     - -77 (ideal)
+     - 
+     - 
+     - 
+     - 
+     - 16,022
+     - 92,956 cells
+     - area_round.rst
+   * - place_d32
+     - ``c44f915``
+     - placement
+     - +61.1
+     - 0
+     - 
+     - 1 gcell edge
+     - 
+     - 
+     - 113,037
+     - place_d32.rst

@@ -1,0 +1,62 @@
+Placement at depth 32
+=====================
+
+This run placed the block after the area round, at tracker depth 32, the
+legal depth nearest the specification's 85,000 placed instances. RTL at
+commit ``c44f915``, flow at ``c2f9a70`` (outline with the placement growth
+allowance), four threads. Timing is at SS with 5% derates, the stated
+uncertainties, ideal clocks and wires estimated from placement.
+
+Results
+-------
+
+==========================  ====================
+Synthesized cells           92,956
+Placed instances            113,037
+Utilization                 62.1%
+Core                        330.6 x 165.8 um (1.99:1)
+SLVT share                  6.1% of cells
+WNS clk_core                +61.1 ps
+WNS clk_cfg                 +272.6 ps
+WNS clk_mem                 +164.0 ps
+Crossing bounds             +179.7 ps
+Hold buffers at placement   15
+Floorplan check             all items passed
+Equivalence (placed)        EQUIVALENT
+==========================  ====================
+
+Every clock meets setup at placement. The worst clk_core paths are the NDR
+outputs of head 2 (``g_head[2].u_head.ndr_read_ptr`` to ``h2_ndr_tag``),
+which now come from a row select after the area round. The worst clk_mem
+path is the ``mem_rd_take`` input into ``u_media.reads_outstanding``, which
+the plan names as a risk (the take arrives 810 ps into the cycle).
+
+Hazard loop by head
+-------------------
+
+The loop is reported from each head's C1 search address registers, through
+the compare over every entry, the hit reduction and the stall into the C1
+clock gate and the skid write.
+
+=====  ===============
+Head   Slack at SS (ps)
+=====  ===============
+0      +77.0
+1      +58.5
+2      +146.9
+3      +114.8
+=====  ===============
+
+Congestion
+----------
+
+Global routing for the congestion map finds one gcell edge short of tracks,
+with 22% of the die above 115% of its tracks, and the peak (151%) at the
+south end of bank 0's inner column pin edge near (51.3, 77.5) um. Clock
+tree, detailed routing and hold at TT and FF were not run for this record.
+
+Open
+----
+
+* 113,037 placed instances against about 85,000 (see the area round record).
+* Utilization before this change of the outline was 64.8% (same RTL).
