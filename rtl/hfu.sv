@@ -318,6 +318,7 @@ module hfu
   logic sequencer_busy;
   logic [HEADS-1:0] fence;
   logic [HEADS-1:0] fence_release;
+  logic [HEADS-1:0][READ_TAGS-1:0] fenced_reads;
 
   hfu_regs #(
     .TRACKER_DEPTH(TRACKER_DEPTH),
@@ -506,6 +507,7 @@ module hfu
       .clk         (core_clk),
       .reset       (core_reset),
       .mem_reset   (mem_reset),
+      .fence       (fence[h]),
       .rd_admit    (rd_admit[h]),
       .rd_tag      (rd_tag[h]),
       .rd_line     (rd_line[h]),
@@ -516,7 +518,8 @@ module hfu
       .read_take   (read_take[h]),
       .lookup_valid(lookup_valid[h]),
       .lookup_index(lookup_index[h]),
-      .lookup_tag  (lookup_tag[h])
+      .lookup_tag  (lookup_tag[h]),
+      .fenced      (fenced_reads[h])
     );
   end
 
@@ -693,6 +696,7 @@ module hfu
     .scan_en      (scan_en),
     .mem_reset    (mem_reset),
     .fence        (fence),
+    .fenced_reads (fenced_reads),
     .rsp_valid    (rsp_valid),
     .rsp_tag      (rsp_tag),
     .rsp_data     (rsp_data),

@@ -6,6 +6,7 @@ module hfu_readtag
   input  logic clk,
   input  logic reset,
   input  logic mem_reset,
+  input  logic fence,
 
   // Admitted reads
   input  logic rd_admit,
@@ -22,7 +23,10 @@ module hfu_readtag
   // Response lookup, which frees the index
   input  logic lookup_valid,
   input  logic [READ_INDEX_BITS-1:0] lookup_index,
-  output logic [TAG_BITS-1:0] lookup_tag
+  output logic [TAG_BITS-1:0] lookup_tag,
+
+  // Reads outstanding at a fence, whose responses are discarded
+  output logic [READ_TAGS-1:0] fenced
 );
 
   localparam int ROW_WIDTH = 64;
@@ -171,6 +175,27 @@ module hfu_readtag
       end
     end
   end
+
+  // Mark the reads outstanding while the head is fenced
+  // The fence can be released before the media answers a read taken before
+  // it, so each such read keeps its mark until its response is discarded.
+  logic [READ_TAGS-1:0] fenced_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fenced_q <= '0;
+    end else begin
+      for (int i = 0; i < READ_TAGS; i++) begin
+        if (free_q && free_index_q == READ_INDEX_BITS'(i)) begin
+          fenced_q[i] <= 1'b0;
+        end else if (fence && valid_q[i]) begin
+          fenced_q[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign fenced = fenced_q;
 
   // Tag and line of each outstanding read
   assign row_write = ROW_WIDTH'({rd_line, rd_tag});

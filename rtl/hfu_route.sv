@@ -11,6 +11,7 @@ module hfu_route
   input  logic scan_en,
   input  logic mem_reset,
   input  logic [HEADS-1:0] fence,
+  input  logic [HEADS-1:0][READ_TAGS-1:0] fenced_reads,
 
   // Response head of the media queue
   input  logic rsp_valid,
@@ -58,7 +59,7 @@ module hfu_route
   assign is_pre = rsp_tag[MEDIA_TAG_BITS-1];
   assign head = rsp_tag[READ_INDEX_BITS +: 2];
   assign index = rsp_tag[READ_INDEX_BITS-1:0];
-  assign discard = !is_pre & fence[head];
+  assign discard = !is_pre & (fence[head] | fenced_reads[head][index]);
 
   // Pop a response when its destination can take it
   // A read response waits for room in its head's DRS queue, counting the
