@@ -87,8 +87,11 @@ set_false_path -hold -to [get_ports scan_out*]
 # bounded to one clk_core period, the faster clock, with clock latency left out
 # and no hold check. The reset pins reach only their synchronizers' first
 # stages, so the same bound covers them from the pin.
-set sync_first [get_cells -hierarchical *sync*.first*]
+# The bound and the cut apply at the data pins alone, so that a scan chain
+# entering a first stage from its own domain keeps its hold check.
+set sync_first [get_pins -hierarchical *sync*.first*/D]
 set_max_delay 952 -ignore_clock_latency -to $sync_first
+# Skip hold into the first stages, which sample a foreign signal
 set_false_path -hold -to $sync_first
 
 # Bound the write and read queue storage where clk_mem reads it
