@@ -725,15 +725,19 @@ package hfu_model_pkg;
       end
     endfunction
 
-    // Writes that may or may not have reached the media
-    function void unsettle_writes(int head);
+    // Requests whose responses are lost from now on
+    function void expect_no_response(int head);
       foreach (writes[head][tag]) begin
         if (!writes[head][tag].responded) begin
+          writes[head][tag].allow_done = 1'b0;
+          writes[head][tag].allow_reject = 1'b0;
           writes[head][tag].allow_none = 1'b1;
         end
       end
       foreach (reads[head][tag]) begin
         if (!reads[head][tag].responded) begin
+          reads[head][tag].allow_done = 1'b0;
+          reads[head][tag].allow_reject = 1'b0;
           reads[head][tag].allow_none = 1'b1;
         end
       end

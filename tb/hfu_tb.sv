@@ -24,6 +24,16 @@ module hfu_tb;
   logic [31:0] scan_in;
   logic [31:0] scan_out;
   real core_period;
+  logic core_free;
+  logic cfg_free;
+  logic mem_free;
+  bit functional_stopped;
+  bit core_running = 1'b1;
+  bit cfg_running = 1'b1;
+  bit mem_running = 1'b1;
+  logic core_clock;
+  logic cfg_clock;
+  logic mem_clock;
 
   // Head ports
   logic req_valid [HEADS];
@@ -253,6 +263,8 @@ module hfu_tb;
   bit rwd_hold [HEADS];
   bit host_abandon [HEADS];
   bit fenced_host [HEADS];
+  bit silenced [HEADS];
+  realtime link_raise_time [HEADS];
   int req_idle_pct [HEADS];
   int rwd_idle_pct [HEADS];
   int ndr_ready_pct [HEADS];
@@ -284,6 +296,9 @@ module hfu_tb;
 
   response_t pending [$];
   bit media_write_enable;
+  int media_round_trip;
+  int preimage_entry_head [int];
+  bit read_index_seen [HEADS][int];
   bit media_read_enable;
   int media_extra_delay;
   bit hold_line [line_addr_t];
@@ -293,6 +308,7 @@ module hfu_tb;
   int read_takes;
   realtime write_take_time [line_addr_t];
   int write_take_count [line_addr_t];
+  // Takes of head reads per line
   int read_take_count [line_addr_t];
   bit window_open;
   int window_cycles;
@@ -348,9 +364,9 @@ module hfu_tb;
 
   // Clocks
   initial begin
-    clk_core = 1'b0;
-    clk_cfg = 1'b0;
-    clk_mem = 1'b0;
+    core_free = 1'b0;
+    cfg_free = 1'b0;
+    mem_free = 1'b0;
     clk_tst = 1'b0;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 0.952;
@@ -358,13 +374,13 @@ module hfu_tb;
     fork
       forever begin
         #(core_period / 2.0);
-        clk_core = ~clk_core;
+        core_free = ~core_free;
       end
       begin
         // Start clk_cfg on the first clk_core rising edge so that every clk_cfg edge meets a clk_core rising edge
         #(core_period / 2.0);
         forever begin
-          clk_cfg = ~clk_cfg;
+          cfg_free = ~cfg_free;
           #(core_period);
         end
       end
@@ -372,7 +388,7 @@ module hfu_tb;
         #0.313;
         forever begin
           #(MEM_PERIOD / 2.0);
-          clk_mem = ~clk_mem;
+          mem_free = ~mem_free;
         end
       end
       forever begin
@@ -382,11 +398,36 @@ module hfu_tb;
     join_none
   end
 
-  always @(posedge clk_core) begin
+  // Gate the functional clocks on their falling edges, so that stopping them makes no short pulse
+  // clk_core and clk_cfg restart together while clk_cfg is low, which keeps their edges aligned.
+  always @(negedge core_free) begin
+    if (functional_stopped) begin
+      core_running <= 1'b0;
+      cfg_running <= 1'b0;
+    end else if (!cfg_free) begin
+      core_running <= 1'b1;
+      cfg_running <= 1'b1;
+    end
+  end
+
+  always @(negedge mem_free) begin
+    mem_running <= !functional_stopped;
+  end
+
+  assign clk_core = core_free & core_running;
+  assign clk_cfg = cfg_free & cfg_running;
+  assign clk_mem = mem_free & mem_running;
+
+  // The bench follows the clock that each domain of the unit runs on
+  assign core_clock = test_mode ? clk_tst : clk_core;
+  assign cfg_clock = test_mode ? clk_tst : clk_cfg;
+  assign mem_clock = test_mode ? clk_tst : clk_mem;
+
+  always @(posedge core_clock) begin
     core_cycle++;
   end
 
-  always @(posedge clk_cfg) begin
+  always @(posedge cfg_clock) begin
     cfg_cycle++;
   end
 
@@ -394,12 +435,16 @@ module hfu_tb;
   for (genvar h = 0; h < HEADS; h++) begin : head_bench
 
     // Drive Req
-    always @(posedge clk_core) begin
+    always @(posedge core_clock) begin
       if (req_valid[h] && req_ready[h] && req_current[h] != null) begin
         req_current[h].sent_time = $realtime;
         board.read_started(req_current[h], ownership_unsettled);
         if (fenced_host[h]) begin
           req_current[h].allow_none = 1'b1;
+        end
+        if (silenced[h]) begin
+          req_current[h].allow_done = 1'b0;
+          req_current[h].allow_reject = 1'b0;
         end
         req_transfers[h]++;
         req_current[h] = null;
@@ -420,7 +465,7 @@ module hfu_tb;
     end
 
     // Drive RwD beats
-    always @(posedge clk_core) begin
+    always @(posedge core_clock) begin
       if (rwd_valid[h] && rwd_ready[h] && rwd_current[h] != null) begin
         if (rwd_beat[h] == 0) begin
           rwd_current[h].first_beat_time = $realtime;
@@ -428,6 +473,10 @@ module hfu_tb;
           board.write_started(rwd_current[h], ownership_unsettled);
           if (fenced_host[h]) begin
             rwd_current[h].allow_none = 1'b1;
+          end
+          if (silenced[h]) begin
+            rwd_current[h].allow_done = 1'b0;
+            rwd_current[h].allow_reject = 1'b0;
           end
         end else begin
           rwd_current[h].beats_sent = 2;
@@ -470,7 +519,7 @@ module hfu_tb;
     end
 
     // Take NDR
-    always @(posedge clk_core) begin
+    always @(posedge core_clock) begin
       if (checking && ndr_valid[h] && ndr_ready[h]) begin
         board.ndr_seen(h, ndr_opcode[h], ndr_tag[h]);
         ndr_transfers[h]++;
@@ -485,7 +534,7 @@ module hfu_tb;
     end
 
     // Take DRS and join the two beats of a line
-    always @(posedge clk_core) begin
+    always @(posedge core_clock) begin
       if (checking && drs_valid[h] && drs_ready[h]) begin
         drs_transfers[h]++;
         if (!drs_last[h]) begin
@@ -517,7 +566,7 @@ module hfu_tb;
     end
 
     // Fence reaches the pins within four edges
-    always @(posedge clk_core) begin
+    always @(posedge core_clock) begin
       if (link_down[h]) begin
         if (checking && link_edges[h] >= 4) begin
           if (req_ready[h] || rwd_ready[h] || ndr_valid[h] || drs_valid[h]) begin
@@ -536,7 +585,7 @@ module hfu_tb;
   end
 
   // Register port transfers
-  always @(posedge clk_cfg) begin
+  always @(posedge cfg_clock) begin
     if (cfg_awvalid && cfg_awready) begin
       axi_aw_count++;
     end
@@ -559,7 +608,7 @@ module hfu_tb;
   end
 
   // Head ports quiet during a core reset
-  always @(posedge clk_core) begin
+  always @(posedge core_clock) begin
     if (!rst_core_n) begin
       if (checking && core_reset_edges >= 3) begin
         for (int h = 0; h < HEADS; h++) begin
@@ -575,7 +624,7 @@ module hfu_tb;
   end
 
   // AXI port quiet during a configuration reset
-  always @(posedge clk_cfg) begin
+  always @(posedge cfg_clock) begin
     if (!rst_cfg_n) begin
       if (checking && cfg_reset_edges >= 3) begin
         if (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid) begin
@@ -589,7 +638,7 @@ module hfu_tb;
   end
 
   // Media scheduler with a fixed round trip
-  always @(posedge clk_mem) begin
+  always @(posedge mem_clock) begin
     mem_cycle++;
     if (!rst_mem_n) begin
       if (checking && mem_reset_edges >= 3 && (mem_wr_valid || mem_rd_valid || mem_rsp_credit)) begin
@@ -619,6 +668,11 @@ module hfu_tb;
       end
       if (mem_rd_take) begin
         response_t response;
+        if (mem_rd_tag[9]) begin
+          preimage_entry_head[int'(mem_rd_tag[6:0])] = int'(extent_of(mem_rd_addr)) % HEADS;
+        end else begin
+          read_index_seen[mem_rd_tag[8:7]][int'(mem_rd_tag[6:0])] = 1'b1;
+        end
         if (checking) begin
           board.media_read_seen(mem_rd_tag, mem_rd_addr);
           if (mem_rd_tag[9] && mem_rd_tag[8:7] != 2'b00) begin
@@ -634,7 +688,7 @@ module hfu_tb;
             end
           end
         end
-        response.due = mem_cycle + MEDIA_ROUND_TRIP + (media_extra_delay > 0 ? $urandom_range(media_extra_delay) : 0);
+        response.due = mem_cycle + media_round_trip + (media_extra_delay > 0 ? $urandom_range(media_extra_delay) : 0);
         response.tag = mem_rd_tag;
         response.line = mem_rd_addr;
         response.data = image.read_data(mem_rd_addr);
@@ -642,10 +696,12 @@ module hfu_tb;
         response.stale = 1'b0;
         pending.push_back(response);
         read_takes++;
-        if (!read_take_count.exists(mem_rd_addr)) begin
-          read_take_count[mem_rd_addr] = 0;
+        if (!mem_rd_tag[9]) begin
+          if (!read_take_count.exists(mem_rd_addr)) begin
+            read_take_count[mem_rd_addr] = 0;
+          end
+          read_take_count[mem_rd_addr]++;
         end
-        read_take_count[mem_rd_addr]++;
       end
       if (mem_rsp_credit) begin
         credits++;
@@ -680,17 +736,17 @@ module hfu_tb;
 
   // Waits end 10 ps after a rising edge, so that the tasks drive and read only between edges
   task automatic wait_core(int cycles);
-    repeat (cycles) @(posedge clk_core);
+    repeat (cycles) @(posedge core_clock);
     #0.01;
   endtask
 
   task automatic wait_mem(int cycles);
-    repeat (cycles) @(posedge clk_mem);
+    repeat (cycles) @(posedge mem_clock);
     #0.01;
   endtask
 
   task automatic wait_cfg(int cycles);
-    repeat (cycles) @(posedge clk_cfg);
+    repeat (cycles) @(posedge cfg_clock);
     #0.01;
   endtask
 
@@ -924,6 +980,27 @@ module hfu_tb;
     end
   endtask
 
+  // Give extent e to head 3 - e mod 4, so that every owner bit of every extent takes both values
+  task automatic own_inverted();
+    for (int word = 0; word < 32; word++) begin
+      logic [31:0] value;
+      for (int i = 0; i < 8; i++) begin
+        value[4*i +: 4] = {2'b10, ~2'((8 * word + i) % 4)};
+      end
+      reg_write(ADDR_OWNER + 12'(4 * word), value);
+    end
+  endtask
+
+  task automatic read_every_extent(int offset, string what);
+    note(what);
+    for (int extent = 0; extent < EXTENTS; extent++) begin
+      for (int h = 0; h < HEADS; h++) begin
+        void'(send_read(h, line_of(extent, offset)));
+      end
+    end
+    wait_quiet(8000, what);
+  endtask
+
   task automatic check_owner_table(string what);
     for (int word = 0; word < 32; word++) begin
       reg_expect(ADDR_OWNER + 12'(4 * word), board.ownership.owner_word(word), 32'hFFFF_FFFF, what);
@@ -966,8 +1043,10 @@ module hfu_tb;
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     rst_mem_n = 1'b1;
-    wait_core(16);
+
+    // Check from the release on, because no port may show a transfer that nobody requested
     checking = 1'b1;
+    wait_core(16);
   endtask
 
   // Fail a head: raise its link after a clock edge and resolve its writes in the model
@@ -977,8 +1056,20 @@ module hfu_tb;
     int dropped;
     link_down[head] = 1'b1;
     fenced_host[head] = 1'b1;
+    link_raise_time[head] = $realtime;
     board.resolve_failed_head(head, complete, rolled_back, dropped);
     note($sformatf("link down on head %0d: %0d writes complete, %0d rolled back, %0d dropped", head, complete, rolled_back, dropped));
+
+    // Forbid every response of the head after edge 4, because those not transferred by then are lost
+    fork
+      begin
+        int fenced_head;
+        fenced_head = head;
+        wait_core(4);
+        silenced[fenced_head] = 1'b1;
+        board.expect_no_response(fenced_head);
+      end
+    join_none
   endtask
 
   task automatic lower_link(int head);
@@ -991,6 +1082,7 @@ module hfu_tb;
     wait_status_clear(32'(1) << head, 100, $sformatf("fence release of head %0d", head));
     host_abandon[head] = 1'b0;
     fenced_host[head] = 1'b0;
+    silenced[head] = 1'b0;
     ndr_ready_pct[head] = 100;
     drs_ready_pct[head] = 100;
   endtask
@@ -1094,13 +1186,19 @@ module hfu_tb;
     bit rejected;
     own_by_head(1'b0);
 
-    note("a head's next request hits the write it has just admitted");
+    // Hold the media's write takes, so that a read that misses the new entry overtakes the write and returns old data
+    note("a head's next request hits the write it has just admitted, with the media holding writes");
     for (int h = 0; h < HEADS; h++) begin
       for (int partial = 0; partial < 2; partial++) begin
+        media_write_enable = 1'b0;
         write = send_write(h, line_of(4 * (2 + partial) + h, 10), partial[0]);
         wait_sent(write, 2, 100);
         read = send_read(h, write.line);
         read.exact_write = write.id;
+        wait_core(partial ? 400 : 200);
+        expect_true(!read.responded && !read_take_count.exists(write.line),
+                    $sformatf("head %0d read of the line of its own %s write reached the media before the write", h, partial ? "partial" : "full"));
+        media_write_enable = 1'b1;
         wait_quiet(3000, "next request after a write");
       end
     end
@@ -1184,6 +1282,7 @@ module hfu_tb;
   endtask
 
   task automatic test_backpressure();
+    write_item write;
     int start_takes;
     int taken;
     int start_ndr;
@@ -1206,10 +1305,16 @@ module hfu_tb;
     wait_quiet(6000, "O3: NDR ready released");
     expect_true(ndr_transfers[0] - start_ndr == 100, $sformatf("O3: %0d Cmp for 100 writes", ndr_transfers[0] - start_ndr));
 
-    note("review case 2: 20 partial and 20 full writes with NDR ready low on head 1");
+    // Rejected writes go first, because each of them holds an NDR slot as well
+    note("review case 2: 4 rejected, 20 partial and 20 full writes with NDR ready low on head 1");
     ndr_ready_pct[1] = 0;
     start_ndr = ndr_transfers[1];
     writes.delete();
+    for (int i = 0; i < 4; i++) begin
+      write = make_write(1, line_of(4 * i + 1, 19), 1'b0);
+      write.opcode = 4'h4 + 4'(i);
+      rwd_queue[1].push_back(write);
+    end
     for (int i = 0; i < 40; i++) begin
       writes.push_back(send_write(1, line_of(4 * (i % 64) + 1, 21), i < 20));
     end
@@ -1220,26 +1325,49 @@ module hfu_tb;
         taken++;
       end
     end
-    expect_true(taken <= NDR_DEPTH, $sformatf("review case 2: %0d writes taken with NDR ready low, the %0d NDR slots allow no more", taken, NDR_DEPTH));
+    expect_true(taken <= NDR_DEPTH - 4, $sformatf("review case 2: %0d writes taken with NDR ready low, the %0d NDR slots left by 4 rejects allow no more", taken, NDR_DEPTH - 4));
     expect_true(taken >= 20, $sformatf("review case 2: only %0d writes taken with NDR ready low", taken));
     ndr_ready_pct[1] = 100;
     wait_quiet(6000, "review case 2: NDR ready released");
-    expect_true(ndr_transfers[1] - start_ndr == 40, $sformatf("review case 2: %0d Cmp for 40 writes", ndr_transfers[1] - start_ndr));
+    expect_true(ndr_transfers[1] - start_ndr == 44, $sformatf("review case 2: %0d NDR for 44 writes", ndr_transfers[1] - start_ndr));
 
-    note("read tags: head 0 sends 300 reads back to back");
-    for (int i = 0; i < 300; i++) begin
-      void'(send_read(0, line_of(4 * (i % 64), 26 + i / 64)));
+    // With 140 reads waiting, every one of the 128 read tags of a head must come into use
+    note("read tags: the media holds reads while every head sends 140");
+    media_read_enable = 1'b0;
+    for (int h = 0; h < HEADS; h++) begin
+      read_index_seen[h].delete();
+      for (int i = 0; i < 140; i++) begin
+        void'(send_read(h, line_of(4 * (i % 64) + h, 26 + i / 64)));
+      end
     end
+    wait_core(400);
+    media_read_enable = 1'b1;
     wait_quiet(8000, "read tags used up");
+    for (int h = 0; h < HEADS; h++) begin
+      expect_true(read_index_seen[h].size() == 128, $sformatf("read tags: head %0d used %0d read-tag indices at the media, not 128", h, read_index_seen[h].size()));
+    end
 
-    note("tracker pools full: the media holds writes while every head sends 40");
+    // Every admitted partial write sends one pre-image read tagged with its entry, so the tags show the pool in use
+    note("tracker pools full: the media holds writes while every head sends 40 partial writes");
     media_write_enable = 1'b0;
+    preimage_entry_head.delete();
     for (int h = 0; h < HEADS; h++) begin
       for (int i = 0; i < 40; i++) begin
-        void'(send_write(h, line_of(4 * (i % 64) + h, 31 + i / 64), i % 4 == 1));
+        void'(send_write(h, line_of(4 * (i % 64) + h, 31 + i / 64), 1'b1));
       end
     end
     wait_core(600);
+    for (int h = 0; h < HEADS; h++) begin
+      int entries;
+      entries = 0;
+      foreach (preimage_entry_head[entry]) begin
+        if (preimage_entry_head[entry] == h) begin
+          entries++;
+          expect_true(entry / (TRACKER_DEPTH / HEADS) == h, $sformatf("tracker pools: head %0d write holds entry %0d outside its pool", h, entry));
+        end
+      end
+      expect_true(entries == TRACKER_DEPTH / HEADS, $sformatf("tracker pools: head %0d holds %0d entries with the media holding writes, not %0d", h, entries, TRACKER_DEPTH / HEADS));
+    end
     media_write_enable = 1'b1;
     wait_quiet(8000, "tracker pools full");
 
@@ -1298,8 +1426,10 @@ module hfu_tb;
     waiting_partial = make_write(head, line_of(4 * 4 + head, 30), 1'b1);
     hold_line[waiting_partial.line] = 1'b1;
     rwd_queue[head].push_back(waiting_partial);
+    // Enable every byte, so that the rollback write must restore each byte of the pre-image
     poison_taken = make_write(head, line_of(4 * 5 + head, 30), 1'b1);
     poison_taken.beat_poison[0] = 1'b1;
+    poison_taken.mask = '1;
     rwd_queue[head].push_back(poison_taken);
     poison_waiting = make_write(head, line_of(held_extent, 30), 1'b1);
     poison_waiting.beat_poison[1] = 1'b1;
@@ -1378,12 +1508,107 @@ module hfu_tb;
     wait_quiet(3000, "released head owns nothing");
   endtask
 
+  // A full write with only beat 0 sent, or a partial write whose beat 1 comes after the fence
+  task automatic fence_edge_round(int head, int survivor, int delay, bit partial);
+    write_item write;
+    read_item read;
+    int beat_edge;
+    write = make_write(head, line_of(head, 200 + delay + 8 * partial), partial);
+    if (partial) begin
+      write.hold_second_beat = 1'b1;
+      rwd_hold[head] = 1'b1;
+    end else begin
+      write.beats_to_send = 1;
+    end
+    rwd_queue[head].push_back(write);
+    wait_sent(write, 1, 100);
+    if (partial) begin
+      note($sformatf("head %0d: partial write with beat 1 released at the link-down edge", head));
+      wait_core(4);
+      raise_link(head);
+      rwd_hold[head] = 1'b0;
+    end else begin
+      note($sformatf("head %0d: link down %0d edges after beat 0 of a full write whose beat 1 never comes", head, delay));
+      wait_core(delay);
+      raise_link(head);
+    end
+    wait_core(8);
+    if (partial && write.beats_sent == 2) begin
+      beat_edge = int'((write.last_beat_time - link_raise_time[head] + 0.01) / core_period);
+      note($sformatf("beat 1 transferred at edge %0d of the fence", beat_edge));
+      expect_true(beat_edge >= 2, $sformatf("bench sent beat 1 at edge %0d, before the fence", beat_edge));
+    end
+    host_abandon[head] = 1'b1;
+    wait_status_clear(32'h10 << head, 300, $sformatf("failover of head %0d at the fence edge", head));
+    read_owner_table();
+    expect_true(board.ownership.valid[head] && board.ownership.owner[head] == 2'(survivor),
+                $sformatf("extent %0d of the cut write not handed to head %0d", head, survivor));
+    expect_true(!write.responded, $sformatf("%s got an NDR after its fence", write.describe()));
+    release_head(head);
+    read = send_read(survivor, write.line);
+    read.exact_write = BACKGROUND;
+    wait_quiet(3000, "survivor reads the line of the cut write");
+  endtask
+
   task automatic test_failover();
     own_by_head(1'b0);
     reg_write(ADDR_POLICY + 12'd0, 32'd1);
     reg_write(ADDR_POLICY + 12'd8, 32'd3);
     failover_round(0, 1, 1'b0, 128);
     failover_round(2, 3, 1'b1, 130);
+
+    // Heads 1 and 3 now own every extent and hand them to each other
+    reg_write(ADDR_POLICY + 12'd4, 32'd3);
+    reg_write(ADDR_POLICY + 12'd12, 32'd1);
+    for (int delay = 0; delay < 2; delay++) begin
+      fence_edge_round(delay % 2 == 0 ? 1 : 3, delay % 2 == 0 ? 3 : 1, delay, 1'b0);
+    end
+    fence_edge_round(1, 3, 0, 1'b1);
+  endtask
+
+  // Two heads fail with every entry of their pools holding a clean partial write that waits for its pre-image
+  task automatic full_pool_failover(int first, int second);
+    write_item pool_writes [$];
+    read_item read;
+    int survivor [HEADS];
+    note($sformatf("heads %0d and %0d fail with all %0d entries holding clean partial writes that wait for pre-images", first, second, TRACKER_DEPTH / HEADS));
+    for (int h = 0; h < HEADS; h++) begin
+      survivor[h] = (h + 1) % HEADS;
+      reg_write(ADDR_POLICY + 12'(4 * h), 32'(survivor[h]));
+    end
+    foreach (survivor[h]) begin
+      if (h != first && h != second) begin
+        continue;
+      end
+      for (int i = 0; i < TRACKER_DEPTH / HEADS; i++) begin
+        write_item write;
+        write = make_write(h, line_of(4 * i + h, 110 + first), 1'b1);
+        hold_line[write.line] = 1'b1;
+        rwd_queue[h].push_back(write);
+        pool_writes.push_back(write);
+      end
+    end
+    foreach (pool_writes[i]) begin
+      wait_sent(pool_writes[i], 2, 400);
+    end
+    wait_mem(40);
+    raise_link(first);
+    wait_core(2);
+    raise_link(second);
+    wait_core(8);
+    host_abandon[first] = 1'b1;
+    host_abandon[second] = 1'b1;
+    wait_core(100);
+    hold_line.delete();
+    wait_status_clear((32'h10 << first) | (32'h10 << second), 400, "failover of two heads with full pools");
+    read_owner_table();
+    release_head(first);
+    release_head(second);
+    foreach (pool_writes[i]) begin
+      read = send_read(survivor[pool_writes[i].head], pool_writes[i].line);
+      read.exact_write = pool_writes[i].id;
+    end
+    wait_quiet(4000, "survivors read the lines of the full pools");
   endtask
 
   task automatic test_failover_double();
@@ -1482,9 +1707,53 @@ module hfu_tb;
     reg_expect(ADDR_ERROR, 32'h0, 32'hF, "ERROR bit 3 cleared by writing one");
     release_head(2);
     release_head(3);
+
+    // Extents handed to head 1 before its fence move on to head 2 in its own failover, the rest are left unowned
+    note("survivor fails mid-handover: head 0 hands to head 1, which fails 150 cycles later and hands to head 2");
+    own_by_head(1'b0);
+    reg_write(ADDR_POLICY + 12'd0, 32'd1);
+    reg_write(ADDR_POLICY + 12'd4, 32'd2);
+    raise_link(0);
+    wait_core(150);
+    raise_link(1);
+    wait_core(8);
+    host_abandon[0] = 1'b1;
+    host_abandon[1] = 1'b1;
+    wait_status_clear(32'h1F0, 300, "failover of head 0 and its survivor head 1");
+    reg_expect(ADDR_ERROR, 32'h1, 32'hF, "survivor head 1 failed during the handover of head 0");
+    read_owner_table();
+    begin
+      int moved;
+      int left;
+      moved = 0;
+      left = 0;
+      for (int extent = 0; extent < EXTENTS; extent++) begin
+        if (extent % 4 == 0) begin
+          if (board.ownership.valid[extent]) begin
+            expect_true(board.ownership.owner[extent] == 2'd2 && left == 0,
+                        $sformatf("extent %0d of head 0 reads owner %0d after unowned extents below it", extent, board.ownership.owner[extent]));
+            moved++;
+          end else begin
+            left++;
+          end
+        end else if (extent % 4 == 1) begin
+          expect_true(board.ownership.valid[extent] && board.ownership.owner[extent] == 2'd2, $sformatf("extent %0d not handed from head 1 to head 2", extent));
+        end
+      end
+      note($sformatf("%0d extents of head 0 reached head 2 through head 1, %0d left unowned", moved, left));
+      expect_true(moved > 0 && left > 0, "head 1 did not fail in the middle of the handover of head 0");
+    end
+    axi_write(ADDR_ERROR, 32'h1, 4'hF, 0, response);
+    release_head(0);
+    release_head(1);
+
+    own_by_head(1'b0);
+    full_pool_failover(1, 3);
   endtask
 
   task automatic test_fence();
+    read_item stale [$];
+    int answered;
     write_item first;
     write_item held_write;
     read_item first_read;
@@ -1576,7 +1845,56 @@ module hfu_tb;
     wait_status_clear(32'h20, 300, "failover of head 1");
     release_head(1);
 
-    note("a one-cycle link-down pulse fences head 3");
+    // Keep the requests in the skid by stalling C1 on a rejected read that waits for DRS room
+    note("head 1 owns nothing: reads and a first write beat wait behind C1 when a one-cycle link-down pulse comes");
+    stale.delete();
+    drs_ready_pct[1] = 0;
+    cycles = 0;
+    while (cycles < 8 && stale.size() < 64) begin
+      if (req_current[1] == null && req_queue[1].size() == 0) begin
+        stale.push_back(send_read(1, line_of(4 * stale.size() + 1, 55)));
+      end
+      wait_core(1);
+      cycles = (!req_ready[1] && req_current[1] != null) ? cycles + 1 : 0;
+    end
+    expect_true(cycles >= 8, "head 1 Req ready never fell with DRS ready low and rejected reads waiting");
+    note($sformatf("head 1 Req ready low after %0d reads", stale.size()));
+    first = make_write(1, line_of(4 * 30 + 1, 55), 1'b0);
+    first.beats_to_send = 1;
+    rwd_queue[1].push_back(first);
+    wait_sent(first, 1, 50);
+    wait_core(2);
+    raise_link(1);
+    wait_core(1);
+    lower_link(1);
+    wait_core(3);
+    answered = 0;
+    foreach (stale[i]) begin
+      answered += stale[i].responded;
+    end
+    wait_core(5);
+    host_abandon[1] = 1'b1;
+    release_head(1);
+    wait_core(300);
+    foreach (stale[i]) begin
+      answered -= stale[i].responded;
+    end
+    expect_true(answered == 0, $sformatf("head 1 got %0d DRS after the pulse for reads held behind C1", -answered));
+    expect_true(!first.responded, "head 1 got an NDR after the pulse for a write whose first beat waited behind C1");
+    void'(send_read(1, line_of(4 * 31 + 1, 55)));
+    void'(send_write(1, line_of(4 * 31 + 1, 55), 1'b0));
+    wait_quiet(3000, "head 1 after the pulse");
+
+    note("a one-cycle link-down pulse fences head 3 with a read taken by the media");
+    held_read = send_read(3, line_of(4 * 3 + 3, 53));
+    hold_line[held_read.line] = 1'b1;
+    wait_read_sent(held_read, 100);
+    cycles = 0;
+    while (!read_take_count.exists(held_read.line) && cycles < 400) begin
+      wait_core(1);
+      cycles++;
+    end
+    expect_true(read_take_count.exists(held_read.line), "head 3 read not taken by the media before the pulse");
     raise_link(3);
     wait_core(1);
     lower_link(3);
@@ -1587,7 +1905,12 @@ module hfu_tb;
       expect_true(board.ownership.valid[extent] && board.ownership.owner[extent] == 2'd0, $sformatf("extent %0d not handed from head 3 to head 0 after a pulse", extent));
     end
     fenced_host[3] = 1'b0;
+    silenced[3] = 1'b0;
+    hold_line.delete(held_read.line);
+    wait_core(300);
+    expect_true(!held_read.responded, "head 3 got a DRS after the pulse for a read outstanding at the fence");
     void'(send_read(0, line_of(3, 53)));
+    void'(send_read(3, line_of(4 * 4 + 3, 53)));
     wait_quiet(3000, "survivor of the pulse");
   endtask
 
@@ -1623,7 +1946,7 @@ module hfu_tb;
     end
     wait_core(3);
     for (int h = 0; h < HEADS; h++) begin
-      board.unsettle_writes(h);
+      board.expect_no_response(h);
     end
     image_unsettled = 1'b1;
     reg_read(ADDR_STATUS, value);
@@ -1659,6 +1982,8 @@ module hfu_tb;
   endtask
 
   task automatic test_reset_mem();
+    write_item cut;
+    read_item read;
     int cycles;
     int transfers;
     own_by_head(1'b0);
@@ -1666,8 +1991,10 @@ module hfu_tb;
     note("traffic with partial writes waiting for pre-images and full writes held by the media");
     media_write_enable = 1'b0;
     for (int h = 0; h < HEADS; h++) begin
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < 24; i++) begin
         void'(send_write(h, line_of(4 * i + h, 70), 1'b1));
+      end
+      for (int i = 0; i < 8; i++) begin
         void'(send_write(h, line_of(4 * i + h, 71), 1'b0));
       end
       for (int i = 0; i < 12; i++) begin
@@ -1701,6 +2028,63 @@ module hfu_tb;
     wait_quiet(8000, "replay after the memory reset");
     wait_mem(200);
     expect_true(credits == CREDITS && pending.size() == 0, $sformatf("memory reset: media holds %0d credits and %0d responses at the end", credits, pending.size()));
+
+    // Hold the pre-images at the media, so that every partial write has its read taken and unanswered at the reset
+    note("memory reset with the pre-image read of every partial write taken and unanswered");
+    media_write_enable = 1'b0;
+    preimage_entry_head.delete();
+    for (int h = 0; h < HEADS; h++) begin
+      for (int i = 0; i < 24; i++) begin
+        cut = send_write(h, line_of(4 * i + h, 74), 1'b1);
+        hold_line[cut.line] = 1'b1;
+      end
+    end
+    cycles = 0;
+    while (preimage_entry_head.size() < 96 && cycles < 2000) begin
+      wait_core(1);
+      cycles++;
+    end
+    expect_true(preimage_entry_head.size() == 96, $sformatf("memory reset: %0d pre-image reads taken before the reset, not 96", preimage_entry_head.size()));
+    wait_mem(4);
+    #0.4;
+    rst_mem_n = 1'b0;
+    media_write_enable = 1'b1;
+    hold_line.delete();
+    wait_cfg(10);
+    #0.1;
+    rst_mem_n = 1'b1;
+    wait_quiet(8000, "replay of the held pre-images");
+
+    // The reset loses the held pre-image, so the dropped write must stop waiting for it
+    note("memory reset during a failover: head 2 drops a partial write whose pre-image the media holds");
+    reg_write(ADDR_POLICY + 12'd8, 32'd3);
+    cut = make_write(2, line_of(4 * 14 + 2, 73), 1'b1);
+    cut.beats_to_send = 1;
+    hold_line[cut.line] = 1'b1;
+    rwd_queue[2].push_back(cut);
+    wait_sent(cut, 1, 100);
+    wait_mem(40);
+    raise_link(2);
+    wait_core(8);
+    host_abandon[2] = 1'b1;
+    wait_core(400);
+    reg_expect(ADDR_STATUS, 32'h44, 32'h44, "failover of head 2 waits for the pre-image of its dropped write");
+    #0.4;
+    rst_mem_n = 1'b0;
+    wait_cfg(10);
+    #0.1;
+    rst_mem_n = 1'b1;
+    hold_line.delete(cut.line);
+    wait_status_clear(32'h40, 300, "failover of head 2 after the memory reset");
+    read_owner_table();
+    expect_true(board.ownership.valid[4 * 14 + 2] && board.ownership.owner[4 * 14 + 2] == 2'd3, "extent of the dropped write not handed to head 3 after the memory reset");
+    release_head(2);
+    read = send_read(3, cut.line);
+    read.exact_write = BACKGROUND;
+    void'(send_write(2, cut.line, 1'b0));
+    wait_quiet(3000, "after the failover across a memory reset");
+    wait_mem(200);
+    expect_true(credits == CREDITS && pending.size() == 0, $sformatf("memory reset in a failover: media holds %0d credits and %0d responses at the end", credits, pending.size()));
   endtask
 
   task automatic test_reset_cfg();
@@ -1830,6 +2214,14 @@ module hfu_tb;
     for (int word = 0; word < 32; word++) begin
       reg_write(ADDR_OWNER + 12'(4 * word), 32'h0);
     end
+    read_every_extent(88, "every head reads every unowned extent");
+    own_by_head(1'b0);
+    read_every_extent(89, "every head reads every extent, extent e owned by head e mod 4");
+    own_inverted();
+    read_every_extent(89, "every head reads every extent, extent e owned by head 3 - e mod 4");
+    for (int word = 0; word < 32; word++) begin
+      reg_write(ADDR_OWNER + 12'(4 * word), 32'h0);
+    end
     for (int h = 0; h < HEADS; h++) begin
       void'(send_read(h, line_of(4 * 9 + h, 90)));
       void'(send_write(h, line_of(4 * 9 + h, 90), 1'b0));
@@ -1902,6 +2294,54 @@ module hfu_tb;
     check_owner_table("handover of head 2 at the other clk_cfg phase");
     release_head(2);
     reg_expect(ADDR_ERROR, 32'h0, 32'hF, "ERROR after handovers to valid survivors");
+    test_mode_traffic();
+  endtask
+
+  // Switch the muxes only while every clock is low, so that no domain sees a short pulse
+  task automatic enter_test_mode();
+    functional_stopped = 1'b1;
+    #(4 * MEM_PERIOD);
+    @(negedge clk_tst);
+    test_mode = 1'b1;
+    media_round_trip = 8;
+    wait_core(2);
+  endtask
+
+  task automatic leave_test_mode();
+    @(negedge clk_tst);
+    test_mode = 1'b0;
+    functional_stopped = 1'b0;
+    media_round_trip = MEDIA_ROUND_TRIP;
+    wait_core(4);
+  endtask
+
+  // Run traffic and register access with every domain clocked from clk_tst
+  task automatic test_mode_traffic();
+    write_item written [$];
+    logic [31:0] value;
+    wait_quiet(3000, "idle before test mode");
+    own_by_head(1'b0);
+    note("test mode: every domain on clk_tst with scan enable low");
+    enter_test_mode();
+    reg_write(ADDR_POLICY + 12'd4, 32'd2);
+    reg_expect(ADDR_POLICY + 12'd4, 32'd2, 32'hFFFF_FFFF, "POLICY_1 written in test mode");
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in test mode");
+    for (int h = 0; h < HEADS; h++) begin
+      written.push_back(send_write(h, line_of(4 * 11 + h, 95), 1'b0));
+      written.push_back(send_write(h, line_of(4 * 12 + h, 95), 1'b1));
+      void'(send_read(h, line_of(4 * 13 + h, 95)));
+      void'(send_read(h, line_of(4 * 11 + ((h + 1) % 4), 95)));
+    end
+    wait_quiet(600, "traffic in test mode");
+    foreach (written[i]) begin
+      void'(send_read(written[i].head, written[i].line));
+    end
+    wait_quiet(600, "read back in test mode");
+    reg_read(ADDR_OWNER + 12'(4 * 5), value);
+    expect_true(value == board.ownership.owner_word(5), $sformatf("OWNER_5 reads %h in test mode", value));
+    leave_test_mode();
+    void'(send_read(0, written[0].line));
+    wait_quiet(3000, "functional mode after test mode");
   endtask
 
   task automatic test_random();
@@ -1989,6 +2429,8 @@ module hfu_tb;
     media_write_enable = 1'b1;
     media_read_enable = 1'b1;
     media_extra_delay = 0;
+    media_round_trip = MEDIA_ROUND_TRIP;
+    functional_stopped = 1'b0;
     write_takes = 0;
     read_takes = 0;
     window_open = 1'b0;
@@ -2044,6 +2486,8 @@ module hfu_tb;
       rwd_hold[h] = 1'b0;
       host_abandon[h] = 1'b0;
       fenced_host[h] = 1'b0;
+      silenced[h] = 1'b0;
+      link_raise_time[h] = 0;
       req_idle_pct[h] = 0;
       rwd_idle_pct[h] = 0;
       ndr_ready_pct[h] = 100;
