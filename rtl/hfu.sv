@@ -3,7 +3,7 @@
 module hfu
   import hfu_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 128
+  parameter int TRACKER_DEPTH = 32
 ) (
   // Head 0
   input  logic h0_req_valid,
