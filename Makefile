@@ -47,4 +47,9 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD_DIR)/place/hfu.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci: function synth place check-floorplan check-floorplan-bad early equiv
+# Prove the placed netlist, the last netlist of the flow, equal to the RTL
+.PHONY: equiv-place
+equiv-place: place
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_BUILD_DIR)/place/hfu.v EQUIV_DIR=build/equiv_place
+
+ci: function synth place check-floorplan check-floorplan-bad early equiv-place
