@@ -3,8 +3,9 @@ Placement at depth 32
 
 This run placed the block after the area round, at tracker depth 32, the
 legal depth nearest the specification's 85,000 placed instances. RTL at
-commit ``c44f915``, flow at ``c2f9a70`` (outline with the placement growth
-allowance), four threads. Timing is at SS with 5% derates, the stated
+commit ``c44f915``, flow at ``8bf4b7b`` (outline with the placement growth
+allowance, loop report), eight threads as in CI. A run at four threads gave the
+same instance count and the same slack per clock. Timing is at SS with 5% derates, the stated
 uncertainties, ideal clocks and wires estimated from placement.
 
 Results
@@ -41,10 +42,10 @@ clock gate and the skid write.
 =====  ===============
 Head   Slack at SS (ps)
 =====  ===============
-0      +77.0
-1      +58.5
-2      +146.9
-3      +114.8
+0      +105.7
+1      +99.7
+2      +163.1
+3      +122.7
 =====  ===============
 
 Congestion
@@ -60,3 +61,5 @@ Open
 
 * 113,037 placed instances against about 85,000 (see the area round record).
 * Utilization before this change of the outline was 64.8% (same RTL).
+* The picture (``place_d32.png``) is drawn from this run's placed DEF by
+  ``make picture``.
