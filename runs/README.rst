@@ -72,3 +72,14 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - 
      - 113,037
      - place_d32.rst
+   * - place_01d1d3a
+     - ``01d1d3a``
+     - placement
+     - +53.4
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 114,026
+     - place_d32.rst

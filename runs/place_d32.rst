@@ -63,3 +63,27 @@ Open
 * Utilization before this change of the outline was 64.8% (same RTL).
 * The picture (``place_d32.png``) is drawn from this run's placed DEF by
   ``make picture``.
+
+Final RTL from a clean checkout (place_01d1d3a)
+-----------------------------------------------
+
+The flow was run again from a clean clone of commit ``8c79a3a`` (RTL
+``01d1d3a``, which adds the fence mark of each read tag and sets the depth
+default to 32) at eight threads, with the commands that CI runs.
+
+==========================  ====================
+Synthesized cells           94,856 (34,007 flops)
+Placed instances            114,026
+Utilization                 61.5%
+Core                        332.3 x 166.6 um (1.99:1)
+SLVT share                  6.4% of cells
+WNS clk_core                +53.4 ps
+WNS clk_cfg                 +216.9 ps
+WNS clk_mem                 +114.4 ps
+Hazard loop head 0 to 3     +83.8, +83.6, +72.4, +134.3 ps
+Floorplan check             all items passed, 12 of 12 bad cases caught
+==========================  ====================
+
+The read-tag fence marks add 512 flops and move the loop slack by up to
+90 ps between heads, because placement changes with them. Every head keeps
+more than 70 ps.
