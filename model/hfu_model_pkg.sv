@@ -4,7 +4,7 @@ package hfu_model_pkg;
 
   localparam int HEADS = 4;
   localparam int EXTENTS = 256;
-  localparam int TRACKER_DEPTH = 128;
+  localparam int TRACKER_DEPTH = 32;
   localparam int NDR_DEPTH = 32;
   localparam int RESPONSE_CREDITS = 8;
 
