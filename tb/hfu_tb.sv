@@ -1983,23 +1983,35 @@ module hfu_tb;
 
   task automatic test_reset_mem();
     write_item cut;
+    write_item last_write;
+    write_item last_writes [$];
     read_item read;
+    write_item reset_writes [$];
+    read_item reset_reads [$];
+    int pool;
+    int partials;
     int cycles;
-    int transfers;
     own_by_head(1'b0);
 
-    note("traffic with partial writes waiting for pre-images and full writes held by the media");
+    // Leave half of every pool free, so that the free entries outnumber what the pin registers and the skid can hold
+    pool = TRACKER_DEPTH / HEADS;
+    partials = pool / 2 * 3 / 4;
+    note($sformatf("traffic with %0d partial writes waiting for pre-images and %0d full writes held by the media per head", partials, pool / 2 - partials));
     media_write_enable = 1'b0;
     for (int h = 0; h < HEADS; h++) begin
-      for (int i = 0; i < 24; i++) begin
-        void'(send_write(h, line_of(4 * i + h, 70), 1'b1));
+      for (int i = 0; i < partials; i++) begin
+        last_write = send_write(h, line_of(4 * i + h, 70), 1'b1);
       end
-      for (int i = 0; i < 8; i++) begin
-        void'(send_write(h, line_of(4 * i + h, 71), 1'b0));
+      for (int i = 0; i < pool / 2 - partials; i++) begin
+        last_write = send_write(h, line_of(4 * i + h, 71), 1'b0);
       end
       for (int i = 0; i < 12; i++) begin
         void'(send_read(h, line_of(4 * i + h, 72)));
       end
+      last_writes.push_back(last_write);
+    end
+    foreach (last_writes[i]) begin
+      wait_sent(last_writes[i], 2, 400);
     end
     cycles = 0;
     while (read_takes < 30 && cycles < 600) begin
@@ -2008,21 +2020,45 @@ module hfu_tb;
     end
     wait_mem(10);
 
-    note("memory reset in mid-traffic");
+    note($sformatf("memory reset in mid-traffic, every head sends %0d writes and 16 reads during it", pool / 2));
     #0.4;
     rst_mem_n = 1'b0;
     media_write_enable = 1'b1;
-    transfers = req_transfers[0] + req_transfers[1] + req_transfers[2] + req_transfers[3];
     wait_cfg(4);
     for (int h = 0; h < HEADS; h++) begin
-      void'(send_write(h, line_of(4 * 9 + h, 70), 1'b1));
-      void'(send_read(h, line_of(4 * 9 + h, 72)));
+      for (int i = 0; i < pool / 4; i++) begin
+        reset_writes.push_back(send_write(h, line_of(4 * (16 + i) + h, 76), 1'b1));
+      end
+      for (int i = 0; i < 8; i++) begin
+        reset_reads.push_back(send_read(h, line_of(4 * i + h, 77)));
+      end
     end
     wait_cfg(8);
     for (int h = 0; h < HEADS; h++) begin
-      void'(send_read(h, line_of(4 * 10 + h, 72)));
+      for (int i = 0; i < pool / 4; i++) begin
+        reset_writes.push_back(send_write(h, line_of(4 * (24 + i) + h, 76), 1'b0));
+      end
+      for (int i = 8; i < 16; i++) begin
+        reset_reads.push_back(send_read(h, line_of(4 * i + h, 77)));
+      end
     end
-    expect_true(req_transfers[0] + req_transfers[1] + req_transfers[2] + req_transfers[3] > transfers, "memory reset: head ports took no request during the reset");
+
+    // Check the transfers at the pins while the reset is still held
+    cycles = 0;
+    foreach (reset_writes[i]) begin
+      while (reset_writes[i].beats_sent < 2 && cycles < 300) begin
+        wait_core(1);
+        cycles++;
+      end
+      expect_true(reset_writes[i].beats_sent == 2, $sformatf("memory reset: head %0d did not take %s into a free entry during the reset", reset_writes[i].head, reset_writes[i].describe()));
+    end
+    foreach (reset_reads[i]) begin
+      while (reset_reads[i].sent_time == 0 && cycles < 300) begin
+        wait_core(1);
+        cycles++;
+      end
+      expect_true(reset_reads[i].sent_time != 0, $sformatf("memory reset: head %0d did not take %s during the reset", reset_reads[i].head, reset_reads[i].describe()));
+    end
     #0.1;
     rst_mem_n = 1'b1;
     wait_quiet(8000, "replay after the memory reset");
@@ -2034,17 +2070,17 @@ module hfu_tb;
     media_write_enable = 1'b0;
     preimage_entry_head.delete();
     for (int h = 0; h < HEADS; h++) begin
-      for (int i = 0; i < 24; i++) begin
+      for (int i = 0; i < pool; i++) begin
         cut = send_write(h, line_of(4 * i + h, 74), 1'b1);
         hold_line[cut.line] = 1'b1;
       end
     end
     cycles = 0;
-    while (preimage_entry_head.size() < 96 && cycles < 2000) begin
+    while (preimage_entry_head.size() < TRACKER_DEPTH && cycles < 2000) begin
       wait_core(1);
       cycles++;
     end
-    expect_true(preimage_entry_head.size() == 96, $sformatf("memory reset: %0d pre-image reads taken before the reset, not 96", preimage_entry_head.size()));
+    expect_true(preimage_entry_head.size() == TRACKER_DEPTH, $sformatf("memory reset: %0d pre-image reads taken before the reset, not %0d", preimage_entry_head.size(), TRACKER_DEPTH));
     wait_mem(4);
     #0.4;
     rst_mem_n = 1'b0;
