@@ -730,7 +730,7 @@ of the following limits holds.
      - Rule
    * - Tracker entries
      - Head *h* allocates entries ``h*D/4`` to ``h*D/4 + D/4 - 1``, so each
-       head holds at most D/4 writes in flight (32 at the default depth). An
+       head holds at most D/4 writes in flight (8 at the default depth of 32). An
        entry is freed when the media takes the write, or later as
        described under failover.
    * - NDR slots

@@ -116,6 +116,13 @@ log and read-tag macros do not change with depth. The cell count is taken
 from the first synthesis, and the depth is then set within its range to
 come nearest 85,000 placed instances.
 
+The first synthesis gave 132,204 cells at *D* = 32 and 178,636 at 128, so
+every depth lies above the planned size and the block is built at 32, the
+bottom of the range. Full-line writes still run at the channel rate at this
+depth (see Throughput). A stream of partial writes is limited by the entries
+held through the pre-image round trip to about 32/145, or 22% of the
+channel rate.
+
 Throughput
 ----------
 
