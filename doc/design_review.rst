@@ -150,7 +150,8 @@ passes is recorded with the runs, not here.
      - high
      - An NDR slot is reserved when a write is admitted or rejected, and
        freed when its NDR leaves or the write resolves without one. Each
-       head has 32 slots, which equals *D*/4 at 128.
+       head has 32 slots, which equals *D*/4 at 128 and is four times the
+       pool at the built depth of 32.
      - ``+test=backpressure``
    * - R3
      - Heads 0 and 1 fail two cycles apart. Head 1's writes wait to be
@@ -170,4 +171,8 @@ Case R1 has a twin on the read side. A fenced head's read whose response
 is still on its way must not give up its read tag, or a read admitted
 after the fence is released could receive the old line. The interface
 document therefore keeps such a tag in use until the response has
-returned and been discarded.
+returned and been discarded. The fence run's one-cycle link-down case then
+showed that a head owning no extent can finish its failover and release its
+fence before the media answers such a read, and the response reached the
+host. Each read tag now keeps a fence mark until its response is discarded,
+whatever the fence is by then, and the case passes.
