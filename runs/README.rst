@@ -83,3 +83,14 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - 
      - 114,026
      - place_d32.rst
+   * - function
+     - ``50e49e8``
+     - bench and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - function.rst

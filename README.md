@@ -19,6 +19,7 @@ Figures come from the runs named in the last column (records in `runs/`). Run pl
 | Hazard loop in one cycle, by head | head 0 +83.8 ps, head 1 +83.6 ps, head 2 +72.4 ps, head 3 +134.3 ps | place_01d1d3a |
 | SLVT at most 28% of cells | 6.4% | place_01d1d3a |
 | 32 scan chains, each in one domain | 32 stitched, all 34,007 scan flops on a chain | place_01d1d3a |
+| Bench and mutants (sign-off command) | bench 12 of 12 runs pass; mutants 27/30 and 17/20 | function at `50e49e8` |
 | Equivalence of the last netlist to the RTL | EQUIVALENT (placed netlist) | place_d32, place_01d1d3a |
 | Skew 60 ps, insertion 380 ps, core to cfg insertion 40 ps | not run (no clock tree yet) | |
 | Hold in both modes at SS, TT and FF, hold buffers under 7% of cell area | not run | |
@@ -39,7 +40,7 @@ Closed:
 Open (each with its figure in `signoff/pending` where the sign-off command or an own script measures it):
 
 * Placed instances: 114,026 against about 85,000. The tracker depth is at the bottom of its range, and the area round took the synthesized size from 132,204 to 92,956 cells (94,856 after the fence fix that followed). What remains is mostly the plan's fixed storage (four 256-bit head data paths with their queues, three eight-entry media FIFOs of up to 543 bits).
-* Mutants: the sign-off command's last full draw caught 20 of 30 over all modules and 15 of 20 in control logic, before the bench's latest cases were added. The figure of the CI run is the one to read.
+* Mutant survivors: the sign-off command's mutant check passes (27 of 30 over all modules, 17 of 20 in control logic, run function at `50e49e8`), and six survivors still want better tests: `hfu_hazard.sv:52` (an entry's valid bit in the match), `hfu_rf_128x64.sv:15` (read enable stuck at 1, no effect at the ports that the bench can see), `hfu_issue.sv:393`, `hfu_issue.sv:833`, `hfu_issue.sv:474` and `hfu_media.sv:245`.
 * Clock trees, routing, hold repair, GDS, IR drop, DRC and LVS, the hand-off views and the full sign-off run.
 * Coverage is not yet run in CI (it starts at RTL freeze).
 
