@@ -62,7 +62,7 @@ The test command, which `.ci/run` calls, is:
 | `make early` | Early sign-off of the constraints and taps on the placed design |
 | `make equiv-place` | Proves the placed netlist equal to the RTL |
 
-Set `THREADS` for the layout stages (CI uses 8). A layout stage is redone when the content of its inputs changes.
+Set `THREADS` for the layout stages (CI uses 8). A layout stage is redone when the content of its inputs changes. `.ci/run` from a clean clone of commit `25d5338` with an empty HOME passed in 30 minutes on this machine.
 
 The project needs the sign-off command `signoff` (version 1.6d), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Yosys, the model checker `rumur` (for `make model`), and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` lists.
 
