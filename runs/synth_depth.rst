@@ -77,16 +77,11 @@ Equivalence
 -----------
 
 ``make equiv`` proved the netlist at depth 128 equal to the RTL of the same
-commit (eqcheck exit 0, mode replace, all four clocks, ``scan_en`` held at 0,
-``scan_out`` taken off both sides, the 14 macros compared at their pins) in
-about 3 minutes::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
-    replace, with registers free (not paired one to one), assuming inputs held at
-    constants: scan_en=0; ... boxes, compared at their pins alone: 14
+commit (exit 0, all four clocks, ``scan_en`` held at 0, ``scan_out`` taken
+off both sides, the 14 macros compared at their pins) in about 3 minutes.
 
 To see the target fail, one ``AND2x2`` of the netlist at commit ``2665dbc`` was
-changed to an ``OR2x2``. The target then failed with eqcheck exit 2 after
+changed to an ``OR2x2``. The target then failed with exit 2 after
 17 minutes and named the changed cell as the first suspect. The other depths
 were not proved.
 
