@@ -15,6 +15,9 @@ FLOW_ENV = FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SD
 # so make sees a new date only for new content.
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,config.tcl floorplan.tcl macros.tcl taps.tcl grid.tcl pins.tcl scan_swap.tcl)
 PLACE_INPUTS = $(FLOW_BUILD_DIR)/floorplan/hfu.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,config.tcl place.tcl scan_stitch.tcl)
+CTS_INPUTS = $(FLOW_BUILD_DIR)/place/hfu.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,config.tcl cts.tcl scan_reorder.tcl)
+ROUTE_INPUTS = $(FLOW_BUILD_DIR)/cts/hfu.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,config.tcl route.tcl)
+FINISH_INPUTS = $(FLOW_BUILD_DIR)/route/hfu.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,config.tcl finish.tcl)
 
 define stage_hash
 	@mkdir -p $(dir $@)
@@ -22,7 +25,7 @@ define stage_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(@D)) changed"; fi
 endef
 
-.PHONY: floorplan place picture check-floorplan check-floorplan-bad FORCE
+.PHONY: floorplan place cts route finish picture check-floorplan check-floorplan-bad FORCE
 FORCE:
 
 $(FLOW_BUILD_DIR)/floorplan/inputs.sha256: FORCE
@@ -41,8 +44,34 @@ $(FLOW_BUILD_DIR)/place/hfu.odb: $(FLOW_BUILD_DIR)/place/inputs.sha256
 
 $(FLOW_BUILD_DIR)/place/hfu.def $(FLOW_BUILD_DIR)/place/hfu.v: $(FLOW_BUILD_DIR)/place/hfu.odb
 
+$(FLOW_BUILD_DIR)/cts/inputs.sha256: $(FLOW_BUILD_DIR)/place/hfu.odb FORCE
+	$(call stage_hash,$(CTS_INPUTS))
+
+# Clock trees, clk_cfg padding, setup and hold repair
+$(FLOW_BUILD_DIR)/cts/hfu.odb: $(FLOW_BUILD_DIR)/cts/inputs.sha256
+	$(FLOW_ENV) $(PNR) $(PNR_FLAGS) -log $(@D)/cts.log $(FLOW_DIR)/cts.tcl || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD_DIR)/route/inputs.sha256: $(FLOW_BUILD_DIR)/cts/hfu.odb FORCE
+	$(call stage_hash,$(ROUTE_INPUTS))
+
+# Global route, repair, detailed route and repair on extracted wires
+$(FLOW_BUILD_DIR)/route/hfu.odb: $(FLOW_BUILD_DIR)/route/inputs.sha256
+	$(FLOW_ENV) $(PNR) $(PNR_FLAGS) -log $(@D)/route.log $(FLOW_DIR)/route.tcl || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD_DIR)/final/inputs.sha256: $(FLOW_BUILD_DIR)/route/hfu.odb FORCE
+	$(call stage_hash,$(FINISH_INPUTS))
+
+# Fill, checks of wiring and rules, and the final database, DEF and netlist
+$(FLOW_BUILD_DIR)/final/hfu.odb: $(FLOW_BUILD_DIR)/final/inputs.sha256
+	$(FLOW_ENV) $(PNR) $(PNR_FLAGS) -log $(@D)/finish.log $(FLOW_DIR)/finish.tcl || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD_DIR)/final/hfu.def $(FLOW_BUILD_DIR)/final/hfu.v: $(FLOW_BUILD_DIR)/final/hfu.odb
+
 floorplan: $(FLOW_BUILD_DIR)/floorplan/hfu.odb
 place: $(FLOW_BUILD_DIR)/place/hfu.odb
+cts: $(FLOW_BUILD_DIR)/cts/hfu.odb
+route: $(FLOW_BUILD_DIR)/route/hfu.odb
+finish: $(FLOW_BUILD_DIR)/final/hfu.odb
 
 # Picture of the placed block
 picture: $(FLOW_BUILD_DIR)/place/hfu.png

@@ -1,0 +1,51 @@
+# Finishing stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/config.tcl
+
+read_db $build_dir/route/hfu.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+file mkdir $build_dir/final
+
+# Fill the rows and join the fillers to the supply
+filler_placement
+global_connect
+check_placement -verbose
+
+# Check the wiring, the router's rules and the antenna rules
+set wiring_faults [check_wiring]
+set router_violations [detailed_route -check_only -output_drc $build_dir/final/drc.rpt]
+set antenna_violations [check_antennas -report_file $build_dir/final/antenna.rpt]
+
+# Save the final block before extraction, which drops the router's patches
+write_db $build_dir/final/hfu.odb
+write_def $build_dir/final/hfu.def
+write_verilog $build_dir/final/hfu.v
+
+# Time the block on extracted wires at each corner
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set report [open $build_dir/final/summary.txt w]
+puts $report [format "instances %d" [llength [$block getInsts]]]
+puts $report [format "wiring_faults %s" $wiring_faults]
+puts $report [format "router_violations %s" $router_violations]
+puts $report [format "antenna_violations %s" $antenna_violations]
+foreach corner {ss tt ff} {
+    foreach {kind delay} {setup max hold min} {
+        set paths [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack]
+        if {[llength $paths] == 0} {
+            puts $report [format "%s_%s none" $kind $corner]
+        } else {
+            puts $report [format "%s_%s %.1f" $kind $corner [get_property [lindex $paths 0] slack]]
+        }
+    }
+}
+close $report
+report_checks -path_delay max -scenes ss -group_path_count 3 -format full_clock_expanded > $build_dir/final/worst_setup.txt
+report_checks -path_delay min -scenes ff -group_path_count 3 -format full_clock_expanded > $build_dir/final/worst_hold.txt
+report_design_area

@@ -1,0 +1,62 @@
+# Routing stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/config.tcl
+
+# Read the tree and time it with the port budgets that follow it
+read_db $build_dir/cts/hfu.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+
+set block [ord::get_db_block]
+file mkdir $build_dir/route
+
+# Route globally and stop on overflow
+global_route -congestion_report_file $build_dir/route/congestion.rpt -verbose
+
+# Repair on global-route parasitics
+# Margins are in ps, as in the clock tree stage.
+set setup_margin 5
+set hold_margin 5
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+
+# Legalize the repairs and update their global routes
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+write_db $build_dir/route/global.odb
+
+# Report timing at global route
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+
+# Route in detail on M1 to M7
+# The time limit ends a route that does not converge, with its violations left for the report.
+set route_time_limit 7200
+detailed_route \
+    -output_drc $build_dir/route/drc.rpt \
+    -droute_time_limit $route_time_limit \
+    -verbose 1
+write_db $build_dir/route/detailed.odb
+
+# Repair timing and hold on extracted wires, and route the changes
+set routed_hold_margin 3
+repair_routed_timing \
+    -hold_margin $routed_hold_margin \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+finish_route
+
+# Save the routed block
+write_db $build_dir/route/hfu.odb
