@@ -1,0 +1,42 @@
+# Own target checks
+
+TARGETS_DIR ?= build/targets
+TARGETS_DB ?= build/flow/final/hfu.odb
+TARGETS_DEF ?= $(basename $(TARGETS_DB)).def
+TARGETS_SPEF ?=
+TARGETS_PENDING ?= signoff/pending
+
+# One session a mode and corner, at a fixed thread count
+# The router reads its own database. Plain OpenROAD needs TARGETS_DB to be a DEF.
+CLOCK_THREADS ?= 2
+CLOCK_TOOL ?= $(PNR)
+CLOCK_TOOL_FLAGS ?= -no_init -no_splash -exit -threads $(CLOCK_THREADS)
+CLOCK_RUNS := func_ss func_tt func_ff shift_ss shift_tt shift_ff
+CLOCK_DIR := $(TARGETS_DIR)/clock
+CLOCK_REPORTS := $(addprefix $(CLOCK_DIR)/,$(addsuffix .json,$(CLOCK_RUNS)))
+
+.PHONY: clock-report targets targets-bad targets-always
+
+targets-always:
+
+# Clock report of one mode at one corner, made afresh on every call
+$(CLOCK_DIR)/%.json: $(TARGETS_DB) scripts/clock_tree.tcl targets-always
+	@test -n "$(CLOCK_TOOL)" || { echo "clock report: no layout tool is set (CLOCK_TOOL)"; exit 1; }
+	@mkdir -p $(@D)
+	@rm -f $@ $(@D)/$*.sinks
+	@echo "clock report: $(word 1,$(subst _, ,$*)) mode at $(word 2,$(subst _, ,$*)) on $(TARGETS_DB)"
+	CLOCK_DB=$(TARGETS_DB) CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) \
+		CLOCK_OUT=$(@D) CLOCK_SPEF=$(TARGETS_SPEF) THREADS=$(CLOCK_THREADS) \
+		$(CLOCK_TOOL) $(CLOCK_TOOL_FLAGS) -log $(@D)/$*.log scripts/clock_tree.tcl
+
+clock-report: $(CLOCK_REPORTS)
+
+# Judge every own target on the clock reports and the layout
+targets: clock-report $(TARGETS_DEF)
+	python3 scripts/check_targets.py --clock-dir $(CLOCK_DIR) --def $(TARGETS_DEF) \
+		--pending $(TARGETS_PENDING) --out $(TARGETS_DIR)/targets.json
+
+# Show that the target check fails on each bad case
+targets-bad: clock-report $(TARGETS_DEF)
+	python3 tests/cases/targets_cases.py --clock-dir $(CLOCK_DIR) --def $(TARGETS_DEF) \
+		--pending $(TARGETS_PENDING) --work $(TARGETS_DIR)/cases
