@@ -3,6 +3,7 @@
 VIEWS_DIR ?= build/views
 VIEWS_DEF ?= $(FLOW_BUILD_DIR)/final/hfu.def
 VIEWS_ODB ?= $(FLOW_BUILD_DIR)/final/hfu.odb
+VIEWS_GDS ?= $(VIEWS_DIR)/hfu.gds
 # 1 accepts a placed design (no tree, no signal wires) for development only
 VIEWS_UNROUTED ?= 0
 VIEWS_MODES := func shift
@@ -27,9 +28,9 @@ GDS_ALLOW_EMPTY = $(subst $(views_space),|,$(strip $(GDS_MACROS)))
 .PHONY: gds views check-gds-bad
 
 # Merge the layout with the cells' GDS
-gds: $(VIEWS_DIR)/hfu.gds
-$(VIEWS_DIR)/hfu.gds: $(VIEWS_DEF) scripts/gds_merge.py
-	@mkdir -p $(VIEWS_DIR)
+gds: $(VIEWS_GDS)
+$(VIEWS_GDS): $(VIEWS_DEF) scripts/gds_merge.py
+	@mkdir -p $(VIEWS_DIR) $(@D)
 	$(VIEWS_PYTHON) scripts/gds_merge.py --def $(VIEWS_DEF) --top hfu \
 	    --tech-lef $(GDS_TECH_LEF) $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
 	    --lyt $(GDS_KIT)/KLayout/asap7.lyt --lyp $(GDS_KIT)/KLayout/asap7.lyp \
@@ -69,6 +70,6 @@ $(VIEWS_DIR)/models.ok: $(VIEWS_MODELS) flow/views.tcl
 	VIEWS_STEP=check $(VIEWS_ENV) $(PNR) $(PNR_FLAGS) -log $(VIEWS_LOGS)/check.log flow/views.tcl
 	touch $@
 
-views: $(VIEWS_DIR)/hfu.gds $(VIEWS_DIR)/hfu.lef $(VIEWS_DIR)/hfu.v $(VIEWS_DIR)/hfu.spef \
+views: $(VIEWS_GDS) $(VIEWS_DIR)/hfu.lef $(VIEWS_DIR)/hfu.v $(VIEWS_DIR)/hfu.spef \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sdc/hfu_$(mode)_layout.sdc) $(VIEWS_DIR)/models.ok
 	@echo "views: written to $(VIEWS_DIR)"
