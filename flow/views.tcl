@@ -200,7 +200,8 @@ switch $step {
             }
             lassign $means slow typical fast
             if {!($slow > $typical && $typical > $fast)} {
-                error "views: $mode clock-to-output is not ordered by corner (ss $slow, tt $typical, ff $fast)"
+                error [format "views: %s clock-to-output is not ordered by corner (ss %.1f, tt %.1f, ff %.1f ps)" \
+                    $mode $slow $typical $fast]
             }
         }
         if {[llength [lsort -unique $pin_counts]] != 1} {
