@@ -89,6 +89,11 @@ corner (mean of the first entry of every late clock-to-output arc):
      - 119.4
      - 4,059
 
+The check failed, as it must, on a copy of these models in which the
+func FF model was replaced by the SS one::
+
+    views: func clock-to-output is not ordered by corner (ss 212.8, tt 153.1, ff 212.8 ps)
+
 A one-off model session on the clock-tree database, with propagated
 clocks and estimated wires, gave the clock pins an insertion of about 307
 to 355 ps at SS, so a model with a tree carries it. Those figures are not
