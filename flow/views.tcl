@@ -17,7 +17,7 @@ set_thread_count $::env(THREADS)
 # A placed design has no tree and no wires. It is accepted only on request, for development.
 set unrouted [expr {[info exists ::env(VIEWS_UNROUTED)] && $::env(VIEWS_UNROUTED) eq "1"}]
 if {$unrouted} {
-    puts "views: WARNING unrouted layout accepted, clocks ideal and parasitics estimated"
+    puts "views: WARNING unrouted layout accepted, clocks ideal and wires estimated from the placement"
 }
 
 # Every Vt of one corner, and the macros' single view
@@ -89,6 +89,10 @@ proc clock_to_output {path} {
 file mkdir $view_dir
 switch $step {
     block {
+        # The layer values of the estimate are in the libraries' units
+        if {$unrouted} {
+            read_corner SS
+        }
         read_db $layout_db
         set block [ord::get_db_block]
 
@@ -105,14 +109,14 @@ switch $step {
         write_verilog -remove_cells $physical_masters $view_dir/hfu.v
         puts "views: abstract and netlist of [llength [$block getInsts]] instances"
 
-        # Extract the routed wires
-        # A placed design is all opens, so development runs keep the faulty result.
+        # Extract the routed wires, or estimate those of a placed design
         if {$unrouted} {
-            extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
+            source $platform_dir/setRC.tcl
+            estimate_parasitics -placement -spef_file $view_dir/hfu.spef
         } else {
             extract_parasitics -ext_model_file $rc_rules
+            write_spef $view_dir/hfu.spef
         }
-        write_spef $view_dir/hfu.spef
         puts "views: parasitics in $view_dir/hfu.spef"
     }
 
@@ -161,13 +165,8 @@ switch $step {
         puts "views: $dropped driving cell lines left out of $model_sdc"
         read_mode $model_sdc
 
-        # Time the extracted layout, or estimate an unrouted one
-        if {$unrouted} {
-            source $platform_dir/setRC.tcl
-            estimate_parasitics -placement
-        } else {
-            read_spef $view_dir/hfu.spef
-        }
+        # Time the layout with the parasitics that the top receives
+        read_spef $view_dir/hfu.spef
 
         # Write the model and the clock insertion that it holds
         set name hfu_${mode}_${corner}
