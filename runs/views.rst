@@ -4,15 +4,15 @@ Hand-off views on the placed design
 The block has no routed layout yet, so ``make views`` was run on the
 placed design (114,026 instances, as in run place_01d1d3a) with the
 development switch that accepts a layout without signal wires. Scripts at
-commit ``1f746aa``, two threads::
+commit ``e92600e``, two threads::
 
     make views VIEWS_DIR=build/views/placed VIEWS_DEF=build/flow/place/hfu.def \
         VIEWS_ODB=build/flow/place/hfu.odb VIEWS_UNROUTED=1 THREADS=2
 
 Every view was written in 3 minutes. Each timing model took about 37 s in
 its own session, and the GDS merge 6 s. With the switch the clocks stay
-ideal and the models are timed on estimated wires, so none of the timing
-figures below describe the routed block.
+ideal and the wires are estimated from the placement, so none of the
+timing figures below describe the routed block.
 
 GDS merge
 ---------
@@ -102,10 +102,8 @@ the routed block's.
 What was not checked
 --------------------
 
-* The abstract, netlist, SPEF and models of the routed block. The
-  placed SPEF holds only pin loads, because every net is open.
+* The abstract, netlist, SPEF and models of the routed block. With the
+  development switch the SPEF holds wires estimated from the placement,
+  and the models are timed from it as they will be from the extracted one.
 * Reading the views in a top level.
 * The latency reports, which are written only for a layout with a tree.
-* In ``shift`` the worst hold on the placed design was -5,006 ps, a clock
-  gating check at a clock mux where ``clk_core`` arrives as a data input
-  against ``clk_tst``. It comes from the shift constraints and is open.
