@@ -96,6 +96,16 @@ reset_bvalid           The same for ``cfg_bvalid``                     ``cfg_bva
 
 The scan cases took about two minutes together and the reset cases under one.
 
+After the clock tree
+--------------------
+
+The netlist that the clock tree stage of the flow at ``9900f6f`` wrote
+(``build/flow/cts/hfu.v``, 124,593 instances with clock tree and hold
+buffers, chains reordered by clock arrival) was run in the same way. Both
+checks passed, against the reordered chain file and against the one from
+stitching, which agree on every chain's length and end flops. All eight bad
+cases built from it failed as required.
+
 What was not checked
 --------------------
 
@@ -108,7 +118,8 @@ What was not checked
 * Capture cycles, and the reset outputs' values beyond being known.
   Only idle inputs were applied.
 
-The simulator warned about 1,511 names in the placed netlist. Each buffer
+The simulator warned about 1,511 names in the placed netlist (962 after
+the clock tree). Each buffer
 of the scan enable tree has the name of the net that it drives
 (``scan_en_l0_0`` and so on). Verilog keeps instances and nets in one name
 space, so a stricter tool can refuse this netlist.
