@@ -51,14 +51,6 @@ class Netlist:
         self.instances = {}
         self.assigns = {}
 
-    def port_bits(self, name):
-        direction, width = self.ports[name]
-        if width is None:
-            return [name]
-        high, low = width
-        step = -1 if high >= low else 1
-        return [f"{name}[{index}]" for index in range(high, low + step, step)]
-
 
 def net_key(tokens, position):
     """Reads one net reference and returns its name and the next position"""
