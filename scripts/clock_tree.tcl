@@ -77,8 +77,9 @@ unset_timing_derate
 
 # Classify a master once
 set master_kinds [dict create]
+set port_flags [dict create]
 proc master_kind {master} {
-    global master_kinds
+    global master_kinds port_flags
     set name [$master getName]
     if {[dict exists $master_kinds $name]} {
         return [dict get $master_kinds $name]
@@ -90,12 +91,23 @@ proc master_kind {master} {
         if {$cell eq ""} {
             error "clock_tree: no Liberty cell for $name"
         }
-        if {[get_property $cell is_clock_gate]} {
-            set kind gate
-        } elseif {[get_property $cell is_sequential]} {
-            set kind register
-        } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        # Tell registers from clock gates by their clock pins
+        # A register's clock pin is a register clock in Liberty, and a clock
+        # gate's is a clock pin that clocks no register of its own.
+        set register_clocks 0
+        set clock_pins 0
+        foreach port [get_lib_pins -of_objects $cell] {
+            set flags [list [get_property $port is_clock] [get_property $port is_register_clock]]
+            dict set port_flags $name [get_property $port name] $flags
+            incr clock_pins [lindex $flags 0]
+            incr register_clocks [lindex $flags 1]
+        }
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
             set kind buffer
+        } elseif {$register_clocks > 0} {
+            set kind register
+        } elseif {$clock_pins > 0} {
+            set kind gate
         } else {
             set kind logic
         }
@@ -104,9 +116,22 @@ proc master_kind {master} {
     return $kind
 }
 
-proc is_clock_input {iterm} {
-    set pin [sta::db_to_sta_pin $iterm]
-    return [get_property [get_property $pin liberty_port] is_clock]
+# Find the timing pin of a database pin
+# The database keeps the brackets of a name escaped, so the name serves as an
+# exact pattern.
+proc timing_pin {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1} {
+        error "clock_tree: $name matches [llength $pins] timing pins"
+    }
+    return $pins
+}
+
+proc is_clock_input {iterm flag} {
+    global port_flags
+    set flags [dict get $port_flags [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+    return [lindex $flags [dict get {clock 0 register_clock 1} $flag]]
 }
 
 proc output_nets {inst} {
@@ -151,14 +176,14 @@ proc trace_tree {port} {
                     dict lappend result sinks [list macro $iterm]
                 }
                 register {
-                    if {[is_clock_input $iterm]} {
+                    if {[is_clock_input $iterm register_clock]} {
                         dict lappend result sinks [list register $iterm]
                     } else {
                         dict lappend result other $iterm
                     }
                 }
                 gate {
-                    if {[is_clock_input $iterm]} {
+                    if {[is_clock_input $iterm clock]} {
                         dict lappend result gates $iterm
                         lappend queue {*}[output_nets $inst]
                     } else {
@@ -219,6 +244,10 @@ if {$spef_file ne ""} {
 }
 puts "clock_tree: parasitics $parasitics"
 
+# Time the design before reading arrivals
+# Plain OpenROAD builds its timing graph only for a report.
+report_worst_slack -max
+
 # Measure every sink
 # A sink's latency is the mean of its early and late arrival of the active
 # edge. Every register and macro here takes the rising edge. An arrival
@@ -247,7 +276,7 @@ foreach port $domain_ports {
         other [llength [dict get $trees $port other]] logic [lsort -unique [dict get $trees $port logic]]]
     foreach entry [concat [dict get $trees $port sinks] [lmap iterm [dict get $trees $port gates] {list gate $iterm}]] {
         lassign $entry kind iterm
-        set pin [sta::db_to_sta_pin $iterm]
+        set pin [timing_pin $iterm]
         set name [get_full_name $pin]
         if {[sink_clock $pin] ne [list $clock_name]} {
             dict set samples $port unclocked [expr {[dict get $samples $port unclocked] + 1}]
