@@ -14,6 +14,18 @@ set_clock_uncertainty -hold 10 [get_clocks clk_tst]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Hold the functional clock pins low and the resets inactive
+# The tester keeps clk_core, clk_cfg and clk_mem low and every reset high for the whole
+# shift, so the clock muxes see no second clock and no register leaves the chain.
+set_case_analysis 0 [get_ports {clk_core clk_cfg clk_mem}]
+set_case_analysis 1 [get_ports {rst_core_n rst_cfg_n rst_mem_n}]
+
+# Skip the data-input checks of the scan flops
+# With scan_en at 1 every scan flop takes SI, so D is never sampled in this mode. The
+# library also gives D a setup and hold check with no condition on SE, which would
+# time every functional path and crossing as if it were captured.
+set_disable_timing -from CLK -to D [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+
 # Neighbour's driver and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
