@@ -53,16 +53,18 @@ proc macro_size {name} {
 }
 
 # Place the log banks in the south corners
-# Each bank has a column of pre-images on the outside and a column of data on the inside, with
-# a channel for the bank's port logic between them. All macro pins sit on the west edge in R0,
-# so the column west of each channel is mirrored to face it.
-set channel_width 16.0
+# Each bank has a column of pre-images on the outside and a column of data on the inside. All
+# macro pins sit on the west edge in R0. The pre-image column faces a channel between the two
+# columns, and the data column faces the middle of the core, so that only half of the bank's
+# data nets leave through the channel. With both columns facing the channel, about 4,200 nets
+# had to cross the data column on M6 and global routing overflowed on 1,101 gcell edges.
+set channel_width 20.0
 set macro_halo 2.0
 lassign [macro_size [dict get $log_macros 0 data lo]] log_width log_height
 set cluster_width [expr {2 * $log_width + $channel_width}]
 set column_x [dict create \
-    0 [list pre $core_lx MY data [expr {$core_lx + $log_width + $channel_width}] R0] \
-    1 [list data [expr {$core_ux - $cluster_width}] MY pre [expr {$core_ux - $log_width}] R0]]
+    0 [list pre $core_lx MY data [expr {$core_lx + $log_width + $channel_width}] MY] \
+    1 [list data [expr {$core_ux - $cluster_width}] R0 pre [expr {$core_ux - $log_width}] R0]]
 foreach bank {0 1} {
     foreach {kind x orient} [dict get $column_x $bank] {
         set y $core_ly

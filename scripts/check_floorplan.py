@@ -331,7 +331,7 @@ def check_macros(design, sizes, settings, report, core, row_boxes):
             problems.append(f"bank {bank} does not have two columns of two macros")
             continue
         outer, inner = (columns[0], columns[1]) if bank == 0 else (columns[1], columns[0])
-        want = {0: {"outer": "FN", "inner": "N"}, 1: {"outer": "N", "inner": "FN"}}[bank]
+        want = {0: {"outer": "FN", "inner": "FN"}, 1: {"outer": "N", "inner": "N"}}[bank]
         for role, (x, names) in (("outer", outer), ("inner", inner)):
             for name in names:
                 if design.components[name]["orient"] != want[role]:
@@ -395,7 +395,7 @@ def check_macros(design, sizes, settings, report, core, row_boxes):
             problems.append(f"the middle read-tag gap ({double / design.dbu:.1f} um) holds two pin edges but is narrower than two single gaps")
 
     report.item("macro orientation", not problems, "; ".join(problems) or
-                "banks in the south corners with pins facing their channels, mask files north of them, read-tag files in head order facing the middle")
+                "banks in the south corners with pre-image pins facing their channels and data pins facing the middle, mask files north of them, read-tag files in head order facing the middle")
 
     # Halos and keep-outs
     problems = []
