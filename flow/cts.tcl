@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/config.tcl
 
 read_db $build_dir/place/hfu.odb
+set_mode func
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -39,7 +40,11 @@ proc clock_mux_output {inst} {
     }
     error "cts: clock mux [$inst getName] has no output"
 }
-set cfg_mux [clock_mux clk_cfg]
+set domain_mux [dict create]
+foreach domain {clk_core clk_cfg clk_mem} {
+    dict set domain_mux $domain [clock_mux $domain]
+}
+set cfg_mux [dict get $domain_mux clk_cfg]
 
 # Build the trees of clk_core, clk_cfg and clk_mem behind their clock muxes
 # The SRAM clock pins are sinks of the register tree, so a macro is clocked with its neighbours.
@@ -85,9 +90,14 @@ detailed_placement
 # Reorder the scan chains by clock arrival
 source $flow_dir/scan_reorder.tcl
 
-# Read the constraints again, so that the port budgets follow the tree
+# Add the shift mode and bring clk_tst to the clock muxes
+source $flow_dir/modes.tcl
+source $flow_dir/test_clock.tcl
+
+# Read the constraints of both modes again, so that the port budgets follow the trees
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+source $flow_dir/modes.tcl
 estimate_parasitics -placement
 write_db $build_dir/cts/tree.odb
 

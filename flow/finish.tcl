@@ -5,9 +5,11 @@ source $flow_dir/config.tcl
 
 read_db $build_dir/route/hfu.odb
 set ::clock_tree_built 1
+set_mode func
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
+source $flow_dir/modes.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]

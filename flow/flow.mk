@@ -4,20 +4,21 @@ THREADS ?= 4
 SYNTH_DIR ?= build/synth
 FLOW_NETLIST ?= $(SYNTH_DIR)/hfu.v
 FLOW_SDC ?= constraints/hfu_func.sdc
+FLOW_SHIFT_SDC ?= constraints/hfu_shift.sdc
 FLOW_BUILD_DIR ?= build/flow
 PICTURE_TOOL ?= openroad
 FLOW_DIR := flow
 
-FLOW_ENV = FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS)
+FLOW_ENV = FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) THREADS=$(THREADS)
 
 # Stage inputs
 # A stage is redone when the hash of its inputs changes. The hash file is rewritten only then,
 # so make sees a new date only for new content.
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,config.tcl floorplan.tcl macros.tcl taps.tcl grid.tcl pins.tcl scan_swap.tcl)
 PLACE_INPUTS = $(FLOW_BUILD_DIR)/floorplan/hfu.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,config.tcl place.tcl scan_stitch.tcl)
-CTS_INPUTS = $(FLOW_BUILD_DIR)/place/hfu.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,config.tcl cts.tcl scan_reorder.tcl)
-ROUTE_INPUTS = $(FLOW_BUILD_DIR)/cts/hfu.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,config.tcl route.tcl)
-FINISH_INPUTS = $(FLOW_BUILD_DIR)/route/hfu.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,config.tcl finish.tcl)
+CTS_INPUTS = $(FLOW_BUILD_DIR)/place/hfu.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(addprefix $(FLOW_DIR)/,config.tcl cts.tcl scan_reorder.tcl modes.tcl test_clock.tcl)
+ROUTE_INPUTS = $(FLOW_BUILD_DIR)/cts/hfu.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(addprefix $(FLOW_DIR)/,config.tcl route.tcl modes.tcl)
+FINISH_INPUTS = $(FLOW_BUILD_DIR)/route/hfu.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(addprefix $(FLOW_DIR)/,config.tcl finish.tcl modes.tcl)
 
 define stage_hash
 	@mkdir -p $(dir $@)

@@ -6,10 +6,12 @@ source $flow_dir/config.tcl
 # Read the tree and time it with the port budgets that follow it
 read_db $build_dir/cts/hfu.odb
 set ::clock_tree_built 1
+set_mode func
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
+source $flow_dir/modes.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_extraction_rules_file $platform_dir/rcx_patterns.rules

@@ -72,13 +72,16 @@ puts "scan_reorder: traced [llength $traced_chains] chains"
 
 # Take the clock arrival of every rising-edge flop at the typical corner
 set flop_arrival [dict create]
+set flop_domain_of [dict create]
 foreach clock {clk_core clk_cfg clk_mem} {
     set found [::clock_arrival::sinks $clock]
     if {![dict exists $found $reorder_corner]} {
         error "scan_reorder: no clock arrivals of $clock at $reorder_corner"
     }
     dict for {pin time} [dict get $found $reorder_corner] {
-        dict set flop_arrival [[sta::sta_to_db_inst [$pin instance]] getName] $time
+        set name [[sta::sta_to_db_inst [$pin instance]] getName]
+        dict set flop_arrival $name $time
+        dict set flop_domain_of $name $clock
     }
 }
 
@@ -194,11 +197,12 @@ while {[llength $pending] > 0} {
 
 # Record the new order
 set report [open $build_dir/cts/scan_chains.txt w]
-puts $report "chain flops leaf_groups first last"
+puts $report "chain domain flops leaf_groups first last"
 set chain 0
 foreach order $reordered_chains {
     set leaves [lsort -unique [lmap inst $order {[[$inst findITerm CLK] getNet] getName}]]
-    puts $report [format "%d %d %d %s %s" $chain [llength $order] [llength $leaves] \
+    set domain [dict get $flop_domain_of [[lindex $order 0] getName]]
+    puts $report [format "%d %s %d %d %s %s" $chain $domain [llength $order] [llength $leaves] \
         [[lindex $order 0] getName] [[lindex $order end] getName]]
     incr chain
 }

@@ -372,7 +372,7 @@ proc buffer_level {net loads level} {
             }
             set name "scan_en_l${level}_$group"
             set buffer [odb::dbInst_create $block $master $name]
-            set branch [odb::dbNet_create $block $name]
+            set branch [odb::dbNet_create $block ${name}_net]
             foreach entry $part {
                 set iterm [lindex $entry 0]
                 $iterm disconnect
