@@ -15,6 +15,9 @@ MACRO_MODELS := model/fakeram7_64x256.sv model/fakeregfile_64x64.sv model/fakere
 -include tools/pnr.mk
 -include flow/flow.mk
 -include model/model.mk
+-include tools/sim.mk
+-include tools/views.mk
+-include scripts/targets.mk
 
 .PHONY: help lint function early ci signoff
 
@@ -23,7 +26,18 @@ help:
 	@echo "make function    sign-off checks on the RTL: lock, design, bench and mutants"
 	@echo "make synth       synthesize the block"
 	@echo "make place       floorplan and place it"
+	@echo "make cts         build the clock trees and repair setup and hold"
+	@echo "make route       route globally and in detail, and repair on extracted wires"
+	@echo "make finish      fill, check the wiring and write the final database"
+	@echo "make gds         merge the layout with the cells' layouts"
+	@echo "make views       write the hand-off views"
 	@echo "make early       early sign-off of the constraints on the placed design"
+	@echo "make routed-checks  the sign-off checks that CI runs on the routed block"
+	@echo "make scan-shift  shift through every scan chain of the final netlist"
+	@echo "make reset-xcheck  check the control outputs for unknowns after reset"
+	@echo "make clock-report  measure the clock trees at every corner"
+	@echo "make targets     judge the targets that the sign-off command does not measure"
+	@echo "make bumps       regenerate the power sources from the bump sites"
 	@echo "make equiv       prove the last netlist equal to the RTL"
 	@echo "make model       run the protocol models"
 	@echo "make ci          what CI runs"
@@ -47,9 +61,39 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD_DIR)/place/hfu.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# Prove the placed netlist, the last netlist of the flow, equal to the RTL
-.PHONY: equiv-place
+# Prove the placed netlist equal to the RTL
+.PHONY: equiv-place equiv-final
 equiv-place: place
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_BUILD_DIR)/place/hfu.v EQUIV_DIR=build/equiv_place
 
-ci: function synth place check-floorplan check-floorplan-bad early equiv-place
+# Prove the final netlist, the last netlist of the flow, equal to the RTL
+equiv-final: finish
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_BUILD_DIR)/final/hfu.v EQUIV_DIR=build/equiv_final
+
+# Power sources at the bump sites of the supply mesh
+BUMP_FILE := signoff/hfu_bumps.toml
+.PHONY: bumps check-bumps
+bumps: floorplan
+	python3 scripts/bump_sites.py --def $(FLOW_BUILD_DIR)/floorplan/hfu.def --output $(BUMP_FILE)
+
+check-bumps: floorplan
+	python3 scripts/bump_sites.py --def $(FLOW_BUILD_DIR)/floorplan/hfu.def --output $(BUMP_FILE) --check
+	python3 tests/cases/bumps_cases.py --def $(FLOW_BUILD_DIR)/floorplan/hfu.def --work build/bumps_cases
+
+# Sign-off checks that CI runs on the routed block
+# Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies,
+# unrouted nets, router rule violations and negative slack fail here unless signoff/pending lists them.
+ROUTED_CHECKS := constrained,sdc,exceptions,macros,grid,placement,routing,slack
+.PHONY: routed-checks
+routed-checks: finish gds
+	signoff run $(SIGNOFF_CONFIG) --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/routed
+
+ci: function synth place check-floorplan check-floorplan-bad check-bumps early cts route finish routed-checks equiv-final
+
+# Rebuild from a clean checkout to GDS and run the whole sign-off and the own scripts
+.PHONY: signoff
+signoff:
+	rm -rf $(SYNTH_DIR) $(FLOW_BUILD_DIR)
+	$(MAKE) synth place cts route finish gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+	$(MAKE) scan-shift reset-xcheck clock-report targets

@@ -1,4 +1,4 @@
-include = "signoff/hfu.limits.toml"
+include = ["signoff/hfu.limits.toml", "signoff/hfu_bumps.toml"]
 design = "design.json"
 # clk_cfg is divided from the core PLL and edge-aligned with clk_core at the pins
 related_clocks = [["clk_core", "clk_cfg"]]
@@ -6,7 +6,7 @@ related_clocks = [["clk_core", "clk_cfg"]]
 [files]
 synth = "build/synth/hfu.v"
 def = "build/flow/final/hfu.def"
-gds = "build/flow/final/hfu.gds"
+gds = "build/views/hfu.gds"
 
 [[mode]]
 name = "func"
