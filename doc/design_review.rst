@@ -7,7 +7,9 @@ before design work began. Each finding was shown with a concrete case
 worked through the plan, and the plan was fixed for each one. Findings O1
 to O4 concern ordinary operation, L1 to L5 limits, errors and mode
 changes, and B1 to B3 the budgets. R1 to R3 came from a second review of
-the fixed plan. No fix eases a requirement.
+the fixed plan. B4 was shown by the first global route at full size, not
+by a review, and its fix to the floorplan has not been reviewed again. No
+fix eases a requirement.
 
 Severity is high when the case loses or corrupts data or deadlocks the
 unit, and medium when it breaks a bound or a target or stalls traffic for
@@ -131,6 +133,18 @@ passes is recorded with the runs, not here.
        only in the core cycle that ends on a clk_cfg edge. Events into the
        core pass as toggles.
      - ``+test=registers``
+   * - B4
+     - Global routing of the first full-size layout left 1,101 gcell edges
+       short of tracks, all on horizontal layers, at bank 0's channel and
+       bank 1's. With both columns facing a 16 um channel, every data and
+       pre-image net of a bank leaves the corner through the channel mouth
+       or over the data column on M6, the only free horizontal layer above
+       the macros, and about 4,200 nets cross there.
+     - high
+     - The data column faces the middle of the core and the pre-image
+       column faces a 20 um channel, so half of the nets run straight to
+       the logic. Global routing then leaves one gcell edge short.
+     - ``route``, ``floorplan check``
    * - R1
      - Head 0 fails while its partial write waits for a pre-image that the
        media has taken. The dropped write frees its entry, which head 0's

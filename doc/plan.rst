@@ -468,11 +468,15 @@ in head order and the media logic sits in the middle of the south edge.
 Log bank 0 is a cluster of four fakeram7_64x256 in the south-west corner,
 flush with the west and south core edges, and bank 1 is the mirror image
 in the south-east corner. Each cluster has two columns of two abutting
-macros with a channel of about 16 um between the columns, which holds
-that bank's port logic. In R0 a macro has all its pins on its west edge
-(M4), so each column is oriented with its pins facing the channel. That
-puts bank 0's outer column and bank 1's inner column in MY. A cluster is
-2 x 33.25 + 16 = 82.5 um wide. Each bank's mask register file sits just
+macros with a channel of 20 um between the columns. In R0 a macro has all
+its pins on its west edge (M4). The outer pre-image column faces the
+channel, and the inner data column faces the middle of the core, so bank
+0's columns are both in MY and bank 1's are both in R0. Only the
+pre-image nets then leave through the channel, and the data nets run
+straight to the logic in the middle. With both columns facing a 16 um
+channel, about 4,200 nets had to leave bank 0's corner over the data
+column on M6, and global routing overflowed. A cluster is
+2 x 33.25 + 20 = 86.5 um wide. Each bank's mask register file sits just
 north of its cluster beside the mouth of the channel, which makes the
 cluster 93.6 um of RAM plus the 28 um register file and its gap, about
 124 um tall. That leaves about 29 um above each cluster for the AXI logic
@@ -480,7 +484,7 @@ on the west and the test logic on the east.
 
 The four read-tag register files stand in a row between the clusters,
 north of the media logic, in head order, with pins facing the issue and
-response logic. The 306 - 2 x 82.5 = 141 um between the clusters holds
+response logic. The 306 - 2 x 86.5 = 133 um between the clusters holds
 them (about 50 um with halos) and the media logic. The hazard tracker sits
 at the centre of the north half, with each head's skid, C1 and stall logic
 around it.
