@@ -942,6 +942,124 @@ module hfu_tb;
     response = axi_r_resp;
   endtask
 
+  // Offer AW and W together and drop each valid once it is taken
+  task automatic axi_offer_write(logic [11:0] address, logic [31:0] value);
+    int address_seen;
+    int data_seen;
+    int cycles;
+    address_seen = axi_aw_count;
+    data_seen = axi_w_count;
+    cfg_awvalid = 1'b1;
+    cfg_awaddr = address;
+    cfg_wvalid = 1'b1;
+    cfg_wdata = value;
+    cfg_wstrb = 4'hF;
+    cycles = 0;
+    while ((cfg_awvalid || cfg_wvalid) && cycles < 64) begin
+      wait_cfg(1);
+      cycles++;
+      if (axi_aw_count != address_seen) begin
+        cfg_awvalid = 1'b0;
+      end
+      if (axi_w_count != data_seen) begin
+        cfg_wvalid = 1'b0;
+      end
+    end
+    expect_true(cycles < 64, $sformatf("AXI write to %h not accepted", address));
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+  endtask
+
+  // Hold B and R ready low, so that the unit must keep each response and take no other request until it is transferred
+  task automatic axi_stalled_access(logic [11:0] address, logic [31:0] value, logic [1:0] expected, logic [31:0] expected_data, int stall);
+    logic [1:0] response;
+    logic [31:0] data;
+    int address_seen;
+    int data_seen;
+    int responses_seen;
+    int cycles;
+
+    cfg_bready = 1'b0;
+    responses_seen = axi_b_count;
+    wait_cfg(1);
+    axi_offer_write(address, value);
+    wait_cfg(3);
+    expect_true(cfg_bvalid, $sformatf("AXI write to %h: no B within two cycles", address));
+    response = cfg_bresp;
+    expect_true(response == expected, $sformatf("AXI write to %h answered %b with B held, expected %b", address, response, expected));
+
+    // Offer a write to ID, which must wait for the held B
+    address_seen = axi_aw_count;
+    data_seen = axi_w_count;
+    cfg_awvalid = 1'b1;
+    cfg_awaddr = ADDR_ID;
+    cfg_wvalid = 1'b1;
+    cfg_wdata = 32'h0;
+    cfg_wstrb = 4'hF;
+    for (int i = 0; i < stall; i++) begin
+      wait_cfg(1);
+      expect_true(cfg_bvalid && cfg_bresp == response, $sformatf("AXI write to %h: B changed or fell before its transfer", address));
+      expect_true(axi_aw_count == address_seen && axi_w_count == data_seen, "AXI port took a second write before the B transfer of the first");
+    end
+    cfg_bready = 1'b1;
+    cycles = 0;
+    while ((cfg_awvalid || cfg_wvalid) && cycles < 64) begin
+      wait_cfg(1);
+      cycles++;
+      if (axi_aw_count != address_seen) begin
+        cfg_awvalid = 1'b0;
+      end
+      if (axi_w_count != data_seen) begin
+        cfg_wvalid = 1'b0;
+      end
+    end
+    cycles = 0;
+    while (axi_b_count < responses_seen + 2 && cycles < 64) begin
+      wait_cfg(1);
+      cycles++;
+    end
+    expect_true(axi_b_count == responses_seen + 2 && axi_b_resp == RESP_OKAY, "AXI write to ID after a held B got no OKAY");
+
+    // Read back with R held
+    cfg_rready = 1'b0;
+    responses_seen = axi_r_count;
+    address_seen = axi_ar_count;
+    wait_cfg(1);
+    cfg_arvalid = 1'b1;
+    cfg_araddr = address;
+    cycles = 0;
+    while (axi_ar_count == address_seen && cycles < 64) begin
+      wait_cfg(1);
+      cycles++;
+    end
+    cfg_araddr = ADDR_ID;
+    address_seen = axi_ar_count;
+    wait_cfg(2);
+    expect_true(cfg_rvalid, $sformatf("AXI read of %h: no R within two cycles", address));
+    data = cfg_rdata;
+    response = cfg_rresp;
+    expect_true(response == expected && data == expected_data,
+                $sformatf("AXI read of %h returned %h, %b with R held, expected %h, %b", address, data, response, expected_data, expected));
+    for (int i = 0; i < stall; i++) begin
+      wait_cfg(1);
+      expect_true(cfg_rvalid && cfg_rdata == data && cfg_rresp == response, $sformatf("AXI read of %h: R changed or fell before its transfer", address));
+      expect_true(axi_ar_count == address_seen, "AXI port took a second read before the R transfer of the first");
+    end
+    cfg_rready = 1'b1;
+    cycles = 0;
+    while (axi_ar_count == address_seen && cycles < 64) begin
+      wait_cfg(1);
+      cycles++;
+    end
+    cfg_arvalid = 1'b0;
+    cycles = 0;
+    while (axi_r_count < responses_seen + 2 && cycles < 64) begin
+      wait_cfg(1);
+      cycles++;
+    end
+    expect_true(axi_r_count == responses_seen + 2 && axi_r_data == ID_VALUE && axi_r_resp == RESP_OKAY, "AXI read of ID after a held R did not return ID");
+  endtask
+
   task automatic reg_write(logic [11:0] address, logic [31:0] value);
     logic [1:0] response;
     ownership_unsettled = 1'b1;
@@ -1168,6 +1286,7 @@ module hfu_tb;
     rate = window_cycles > 0 ? 100.0 * window_takes / window_cycles : 0.0;
     $display("FIGURE write_rate_pct %0.1f", rate);
     note($sformatf("%0d writes taken in %0d clk_mem cycles", window_takes, window_cycles));
+    expect_true(window_takes == window_cycles, $sformatf("workload: the media took a write in only %0d of %0d clk_mem cycles, not one in every cycle", window_takes, window_cycles));
     wait_quiet(20000, "workload drain");
 
     note("five-cycle bound after the stream, with entries spread over both banks");
@@ -1201,6 +1320,36 @@ module hfu_tb;
         media_write_enable = 1'b1;
         wait_quiet(3000, "next request after a write");
       end
+    end
+
+    // Round k fills entries 0 to k of every pool, so that the read can wait only on entry k
+    note("a read waits on each entry of its head's pool, with the media holding writes");
+    for (int index = 0; index < TRACKER_DEPTH / HEADS; index++) begin
+      write_item youngest [HEADS];
+      read_item waiting [HEADS];
+      media_write_enable = 1'b0;
+      for (int h = 0; h < HEADS; h++) begin
+        for (int i = 0; i <= index; i++) begin
+          youngest[h] = send_write(h, line_of(4 * (6 + i) + h, 14 + index), 1'b0);
+        end
+      end
+      for (int h = 0; h < HEADS; h++) begin
+        wait_sent(youngest[h], 2, 200);
+      end
+
+      // Let beat 0 of the last write leave the skid, because Req and RwD of one head are not ordered before admission
+      wait_core(16);
+      for (int h = 0; h < HEADS; h++) begin
+        waiting[h] = send_read(h, youngest[h].line);
+        waiting[h].exact_write = youngest[h].id;
+      end
+      wait_core(80);
+      for (int h = 0; h < HEADS; h++) begin
+        expect_true(!waiting[h].responded && !read_take_count.exists(youngest[h].line),
+                    $sformatf("head %0d read of the line in entry %0d of its pool reached the media before the write", h, h * TRACKER_DEPTH / HEADS + index));
+      end
+      media_write_enable = 1'b1;
+      wait_quiet(3000, "read behind each tracker entry");
     end
 
     note("writes of one head to one line land in order");
@@ -1550,16 +1699,59 @@ module hfu_tb;
     wait_quiet(3000, "survivor reads the line of the cut write");
   endtask
 
+  // Fill the write queue with head 2's lines, so that merged lines of heads 0 and 1 wait in the two result places
+  task automatic queued_merge_round();
+    write_item fillers [$];
+    write_item clean;
+    write_item poisoned;
+    read_item read;
+    note("head 1 fails while its poisoned merged line waits behind head 0's for a full write queue");
+    media_write_enable = 1'b0;
+    for (int i = 0; i < TRACKER_DEPTH / HEADS; i++) begin
+      fillers.push_back(send_write(2, line_of(4 * i + 2, 33), 1'b0));
+    end
+    clean = send_write(0, line_of(4 * 9, 33), 1'b1);
+    poisoned = make_write(1, line_of(4 * 9 + 1, 33), 1'b1);
+    poisoned.beat_poison[1] = 1'b1;
+    hold_line[poisoned.line] = 1'b1;
+    rwd_queue[1].push_back(poisoned);
+    wait_sent(fillers[fillers.size() - 1], 2, 400);
+    wait_sent(clean, 2, 100);
+    wait_sent(poisoned, 2, 100);
+
+    // Release head 1's pre-image only after head 0's line has been merged, which orders the two places
+    wait_mem(MEDIA_ROUND_TRIP + 40);
+    hold_line.delete(poisoned.line);
+    wait_core(60);
+    raise_link(1);
+    wait_core(8);
+    host_abandon[1] = 1'b1;
+    wait_core(20);
+    media_write_enable = 1'b1;
+    wait_status_clear(32'h20, 300, "failover of head 1 with its merged line queued");
+    read_owner_table();
+    release_head(1);
+    read = send_read(3, poisoned.line);
+    read.exact_write = BACKGROUND;
+    read = send_read(0, clean.line);
+    read.exact_write = clean.id;
+    wait_quiet(3000, "lines of the queued merges");
+  endtask
+
   task automatic test_failover();
     own_by_head(1'b0);
     reg_write(ADDR_POLICY + 12'd0, 32'd1);
+    reg_write(ADDR_POLICY + 12'd4, 32'd3);
     reg_write(ADDR_POLICY + 12'd8, 32'd3);
+    queued_merge_round();
     failover_round(0, 1, 1'b0, 128);
     failover_round(2, 3, 1'b1, 130);
 
-    // Heads 1 and 3 now own every extent and hand them to each other
-    reg_write(ADDR_POLICY + 12'd4, 32'd3);
+    // Entry 28 of head 3's pool takes the write that is rolled back from the write queue
     reg_write(ADDR_POLICY + 12'd12, 32'd1);
+    failover_round(3, 1, 1'b0, 131);
+
+    // Head 1 now owns every extent, and heads 1 and 3 hand them to each other
     for (int delay = 0; delay < 2; delay++) begin
       fence_edge_round(delay % 2 == 0 ? 1 : 3, delay % 2 == 0 ? 3 : 1, delay, 1'b0);
     end
@@ -2127,6 +2319,8 @@ module hfu_tb;
     logic [31:0] value;
     logic [1:0] response;
     int release_cycle;
+    write_item held;
+    read_item read;
     own_by_head(1'b0);
     reg_write(ADDR_POLICY + 12'd4, 32'd2);
 
@@ -2180,6 +2374,45 @@ module hfu_tb;
       end
     end
     wait_quiet(3000, "requests after ownership is written again");
+
+    // The drain ends inside the reset, so the sequencer meets the extent unowned and scans on once clk_cfg is back
+    note("configuration reset while head 0's failover drains an extent held by a late pre-image");
+    reg_write(ADDR_POLICY, 32'd1);
+    held = make_write(0, line_of(4 * 20, 87), 1'b1);
+    held.beat_poison[0] = 1'b1;
+    hold_line[held.line] = 1'b1;
+    rwd_queue[0].push_back(held);
+    wait_sent(held, 2, 200);
+    wait_core(20);
+    raise_link(0);
+    wait_core(8);
+    host_abandon[0] = 1'b1;
+    wait_core(300);
+    reg_expect(ADDR_STATUS, 32'h111, 32'h1FF, "failover of head 0 waits for the held pre-image");
+    reg_read(ADDR_OWNER + 12'(4 * 9), value);
+    expect_true(value[19:16] == 4'h9, $sformatf("extent 76 reads %h, not handed to head 1", value[19:16]));
+    reg_read(ADDR_OWNER + 12'(4 * 10), value);
+    expect_true(value[3:0] == 4'h8, $sformatf("extent 80 reads %h, not held by head 0", value[3:0]));
+    ownership_unsettled = 1'b1;
+    #0.3;
+    rst_cfg_n = 1'b0;
+    board.ownership.reset();
+    wait_cfg(4);
+    hold_line.delete(held.line);
+    wait_mem(MEDIA_ROUND_TRIP / 2);
+    #0.2;
+    rst_cfg_n = 1'b1;
+    wait_status_clear(32'h10, 300, "failover of head 0 across the configuration reset");
+    ownership_unsettled = 1'b0;
+    check_owner_table("ownership after a failover across the configuration reset");
+    reg_expect(ADDR_ERROR, 32'h0, 32'hF, "ERROR after a failover across the configuration reset");
+    release_head(0);
+    own_by_head(1'b0);
+    read = send_read(0, held.line);
+    read.exact_write = BACKGROUND;
+    wait_quiet(3000, "rolled-back line after a failover across the configuration reset");
+    void'(send_write(0, held.line, 1'b1));
+    wait_quiet(3000, "write after a failover across the configuration reset");
   endtask
 
   task automatic test_registers();
@@ -2246,6 +2479,12 @@ module hfu_tb;
     join
     expect_true(value == ID_VALUE, "ID read beside a write");
 
+    note("B and R held by the master, on a mapped and an unmapped address");
+    axi_stalled_access(ADDR_POLICY + 12'd12, 32'h0000_0002, RESP_OKAY, 32'h0000_0002, 6);
+    board.ownership.policy[3] = 2'd2;
+    axi_stalled_access(12'h040, 32'hFFFF_FFFF, RESP_SLVERR, 32'h0, 5);
+    reg_expect(ADDR_POLICY + 12'd12, 32'd2, 32'hFFFF_FFFF, "POLICY_3 after held responses");
+
     note("ownership rejects and unknown opcodes");
     for (int word = 0; word < 32; word++) begin
       reg_write(ADDR_OWNER + 12'(4 * word), 32'h0);
@@ -2308,10 +2547,20 @@ module hfu_tb;
       expect_true(response == RESP_OKAY, "OWNER write during a failover answered SLVERR");
       board.ownership.write_owner_word(word, 32'hAB00_AB00, 4'b1010);
     end
+
+    // Give the held extent to head 2 while the sequencer drains it, so that the handover must skip it
+    note("the extent being drained is moved to head 2 by a register write");
+    reg_read(ADDR_OWNER + 12'(4 * 15), value);
+    expect_true(value[19:16] == 4'h9, $sformatf("extent 124 reads %h before the held extent 128, not handed to head 1", value[19:16]));
+    axi_write(ADDR_OWNER + 12'(4 * 16), 32'h0000_009A, 4'b0001, 0, response);
+    expect_true(response == RESP_OKAY, "OWNER write of the drained extent answered SLVERR");
+    board.ownership.write_owner_word(16, 32'h0000_009A, 4'b0001);
     hold_line.delete(held.line);
     wait_status_clear(32'h10, 300, "failover of head 0");
     for (int extent = 0; extent < EXTENTS; extent += 4) begin
-      board.ownership.hand_over(extent, 1, 1'b1);
+      if (extent != 128) begin
+        board.ownership.hand_over(extent, 1, 1'b1);
+      end
     end
     check_owner_table("handover of head 0 beside register writes");
     release_head(0);
