@@ -76,41 +76,47 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 
 # Classify a master once
+# A register's clock pin is a register clock in Liberty, and a clock gate's is
+# a clock pin that clocks no register of its own. Every clock pin of a macro
+# is a sink, because a register file reads on one clock pin that Liberty
+# gives no register of its own.
 set master_kinds [dict create]
 set port_flags [dict create]
+set register_clock_ports [dict create]
 proc master_kind {master} {
-    global master_kinds port_flags
+    global master_kinds port_flags register_clock_ports
     set name [$master getName]
     if {[dict exists $master_kinds $name]} {
         return [dict get $master_kinds $name]
     }
+    set cell [lindex [get_lib_cells -quiet */$name] 0]
+    dict set register_clock_ports $name {}
+    if {$cell eq ""} {
+        dict set master_kinds $name physical
+        return physical
+    }
+    set clock_pins 0
+    foreach port [get_lib_pins -of_objects $cell] {
+        set flags [list [get_property $port is_clock] [get_property $port is_register_clock]]
+        if {[$master isBlock]} {
+            set flags [list [lindex $flags 0] [lindex $flags 0]]
+        }
+        dict set port_flags $name [get_property $port name] $flags
+        incr clock_pins [lindex $flags 0]
+        if {[lindex $flags 1]} {
+            dict lappend register_clock_ports $name [get_property $port name]
+        }
+    }
     if {[$master isBlock]} {
         set kind macro
+    } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        set kind buffer
+    } elseif {[llength [dict get $register_clock_ports $name]] > 0} {
+        set kind register
+    } elseif {$clock_pins > 0} {
+        set kind gate
     } else {
-        set cell [lindex [get_lib_cells -quiet */$name] 0]
-        if {$cell eq ""} {
-            error "clock_tree: no Liberty cell for $name"
-        }
-        # Tell registers from clock gates by their clock pins
-        # A register's clock pin is a register clock in Liberty, and a clock
-        # gate's is a clock pin that clocks no register of its own.
-        set register_clocks 0
-        set clock_pins 0
-        foreach port [get_lib_pins -of_objects $cell] {
-            set flags [list [get_property $port is_clock] [get_property $port is_register_clock]]
-            dict set port_flags $name [get_property $port name] $flags
-            incr clock_pins [lindex $flags 0]
-            incr register_clocks [lindex $flags 1]
-        }
-        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-            set kind buffer
-        } elseif {$register_clocks > 0} {
-            set kind register
-        } elseif {$clock_pins > 0} {
-            set kind gate
-        } else {
-            set kind logic
-        }
+        set kind logic
     }
     dict set master_kinds $name $kind
     return $kind
@@ -172,12 +178,10 @@ proc trace_tree {port} {
             set inst [$iterm getInst]
             set kind [master_kind [$inst getMaster]]
             switch $kind {
-                macro {
-                    dict lappend result sinks [list macro $iterm]
-                }
+                macro -
                 register {
                     if {[is_clock_input $iterm register_clock]} {
-                        dict lappend result sinks [list register $iterm]
+                        dict lappend result sinks [list $kind $iterm]
                     } else {
                         dict lappend result other $iterm
                     }
@@ -197,6 +201,9 @@ proc trace_tree {port} {
                     dict lappend result logic "[$inst getName] [[$inst getMaster] getName]"
                     lappend queue {*}[output_nets $inst]
                 }
+                physical {
+                    error "clock_tree: $port reaches [$inst getName], a cell without timing"
+                }
             }
         }
     }
@@ -212,6 +219,20 @@ foreach port $domain_ports {
         [llength [dict get $trees $port sinks]] [llength [dict get $trees $port gates]] \
         [llength [dict get $trees $port other]] [llength [dict get $trees $port logic]]]
 }
+
+# Count the register and macro clock pins that no domain's tree reaches
+set traced_sinks 0
+foreach port $domain_ports {
+    incr traced_sinks [llength [dict get $trees $port sinks]]
+}
+set design_sinks 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[master_kind [$inst getMaster]] in {register macro}} {
+        incr design_sinks [llength [dict get $register_clock_ports [[$inst getMaster] getName]]]
+    }
+}
+set untraced_sinks [expr {$design_sinks - $traced_sinks}]
+puts "clock_tree: $design_sinks register and macro clock pins, $untraced_sinks outside the traced trees"
 
 # Take wires from the SPEF, the routed layout or the placement
 source $platform_dir/setRC.tcl
@@ -379,6 +400,7 @@ foreach domain $domains {
     puts $json "    \}[expr {$domain eq [lindex $domains end] ? {} : {,}}]"
 }
 puts $json "  \},"
+puts $json "  \"untraced_sinks\": $untraced_sinks,"
 puts $json [format "  \"core_cfg_insertion_ps\": %.2f" $difference]
 puts $json "\}"
 close $json
