@@ -169,6 +169,9 @@ def read_clock_reports(folder):
                 if mode == "shift":
                     everything = [sink for domain in FUNCTIONAL_DOMAINS for sink in sinks.get(domain, [])]
                     check_summary(name, "clk_tst", report["domains"]["clk_tst"], everything)
+                if report["untraced_sinks"] != 0:
+                    raise InputError(f"{path}: {report['untraced_sinks']} register or macro clock pins lie outside "
+                                     "every domain's tree")
                 difference = report["domains"]["clk_core"]["insertion_mean_ps"] - \
                     report["domains"]["clk_cfg"]["insertion_mean_ps"]
                 if not math.isclose(report["core_cfg_insertion_ps"], difference, abs_tol=0.02):
