@@ -119,6 +119,13 @@ def prepare(case, work, base_clock, def_file, base_pending):
             move_sinks(clock_dir, edit)
         elif edit["op"] == "truncate":
             truncate(os.path.join(clock_dir, edit["file"]), edit["fraction"])
+        elif edit["op"] == "set":
+            json_path = os.path.join(clock_dir, edit["file"])
+            with open(json_path) as handle:
+                report = json.load(handle)
+            report[edit["field"]] = edit["value"]
+            with open(json_path, "w") as handle:
+                json.dump(report, handle, indent=2)
         elif edit["op"] == "delete":
             os.remove(os.path.join(clock_dir, edit["file"]))
         else:
