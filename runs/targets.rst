@@ -18,8 +18,10 @@ of the rising edge, counted from the clock's source edge, so it holds the
 neighbour's driver that the SDC puts on every input (about 11 ps at SS). Skew
 and insertion count the clock pins of every register and macro (34,007 flops
 and 20 macro pins). The 285 clock-gate pins sit inside the tree and are
-reported apart. ``make targets`` then runs ``scripts/check_targets.py`` on the
-clock reports and on the stage's DEF.
+reported apart. The report also counts every register and macro clock pin
+of the design, and none lay outside the three domains' trees.
+``make targets`` then runs ``scripts/check_targets.py`` on the clock reports
+and on the stage's DEF.
 
 Clock trees
 -----------
@@ -91,13 +93,14 @@ Bad cases
 ---------
 
 ``make targets-bad`` first gives the unchanged inputs a pending row for each
-key that they miss, and requires a pass. It then requires each of the twelve
-cases in ``tests/cases/targets_*.json`` to fail on its own item, which must
-pass on the unchanged inputs. All twelve were caught: skew, insertion and the
-core to cfg difference moved past their limits, a truncated sink list, a
-truncated summary, a corner that did not run, a pin on the wrong edge, SLVT
-over its share, hold buffers over their area, a flop with a hold buffer's
-name, a lower utilization and a stale pending row.
+key that they miss, and requires a pass. It then requires each of the
+thirteen cases in ``tests/cases/targets_*.json`` to fail on its own item,
+which must pass on the unchanged inputs. All thirteen were caught: skew,
+insertion and the core to cfg difference moved past their limits, a
+truncated sink list, a truncated summary, a corner that did not run, clock
+pins outside every domain's tree, a pin on the wrong edge, SLVT over its
+share, hold buffers over their area, a flop with a hold buffer's name, a
+lower utilization and a stale pending row.
 
 Open
 ----
@@ -105,6 +108,6 @@ Open
 * The clk_tst insertion misses in shift at every corner, and needs a pending
   row under ``clock_insertion`` until the flow buffers clk_tst.
 * 124,593 placed instances against about 85,000 (already pending).
-* No routed database exists yet. The extraction path of the clock report and
-  its SPEF input were not run, and every figure here is an estimate from
-  placement.
+* No routed database exists yet. The clock report's extraction and SPEF
+  paths were not run on this design, and every figure here is an estimate
+  from placement.
