@@ -30,7 +30,7 @@ INSTANCE_BAND = 0.10
 OWN_KEYS = ("clock_skew", "clock_insertion", "core_cfg_insertion", "hold_buffer_area", "slvt_share",
             "utilization", "outline", "pin_sides", "placed_instances")
 
-# Hold repair names each of its buffers hold<N>, and nothing else in the flow takes that name.
+# Hold repair names each of its buffers hold<N>, so no other step may use that name.
 HOLD_NAME = re.compile(r"^hold[0-9]+$")
 HOLD_MASTER = re.compile(r"^(BUF|HB)")
 PHYSICAL_ONLY = ("FILLER", "DECAP")
@@ -76,7 +76,7 @@ def read_pending(path):
             text = line.strip()
             if not text or text.startswith("#"):
                 continue
-            key, _, reason = text.partition(" ")
+            key, reason = (text.split(None, 1) + [""])[:2]
             if ":" in key or key not in OWN_KEYS:
                 continue
             if not reason.strip():
