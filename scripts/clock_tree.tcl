@@ -220,11 +220,17 @@ foreach port $domain_ports {
         [llength [dict get $trees $port other]] [llength [dict get $trees $port logic]]]
 }
 
-# Count the register and macro clock pins that no domain's tree reaches
-set traced_sinks 0
+# Count the register and macro clock pins that no domain's tree reaches, or two do
+set traced [dict create]
+set listed_sinks 0
 foreach port $domain_ports {
-    incr traced_sinks [llength [dict get $trees $port sinks]]
+    foreach entry [dict get $trees $port sinks] {
+        dict set traced [lindex $entry 1] 1
+        incr listed_sinks
+    }
 }
+set traced_sinks [dict size $traced]
+set shared_sinks [expr {$listed_sinks - $traced_sinks}]
 set design_sinks 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[master_kind [$inst getMaster]] in {register macro}} {
@@ -232,7 +238,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set untraced_sinks [expr {$design_sinks - $traced_sinks}]
-puts "clock_tree: $design_sinks register and macro clock pins, $untraced_sinks outside the traced trees"
+puts "clock_tree: $design_sinks register and macro clock pins, $untraced_sinks outside the traced trees, $shared_sinks in two"
 
 # Take wires from the SPEF, the routed layout or the placement
 source $platform_dir/setRC.tcl
@@ -401,6 +407,7 @@ foreach domain $domains {
 }
 puts $json "  \},"
 puts $json "  \"untraced_sinks\": $untraced_sinks,"
+puts $json "  \"shared_sinks\": $shared_sinks,"
 puts $json [format "  \"core_cfg_insertion_ps\": %.2f" $difference]
 puts $json "\}"
 close $json
