@@ -172,6 +172,8 @@ def read_clock_reports(folder):
                 if report["untraced_sinks"] != 0:
                     raise InputError(f"{path}: {report['untraced_sinks']} register or macro clock pins lie outside "
                                      "every domain's tree")
+                if report["shared_sinks"] != 0:
+                    raise InputError(f"{path}: {report['shared_sinks']} clock pins lie in two domains' trees")
                 difference = report["domains"]["clk_core"]["insertion_mean_ps"] - \
                     report["domains"]["clk_cfg"]["insertion_mean_ps"]
                 if not math.isclose(report["core_cfg_insertion_ps"], difference, abs_tol=0.02):
