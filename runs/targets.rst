@@ -19,7 +19,8 @@ neighbour's driver that the SDC puts on every input (about 11 ps at SS). Skew
 and insertion count the clock pins of every register and macro (34,007 flops
 and 20 macro pins). The 285 clock-gate pins sit inside the tree and are
 reported apart. The report also counts every register and macro clock pin
-of the design, and none lay outside the three domains' trees.
+of the design, and none lay outside the three domains' trees or in two of
+them.
 ``make targets`` then runs ``scripts/check_targets.py`` on the clock reports
 and on the stage's DEF.
 
@@ -94,13 +95,13 @@ Bad cases
 
 ``make targets-bad`` first gives the unchanged inputs a pending row for each
 key that they miss, and requires a pass. It then requires each of the
-thirteen cases in ``tests/cases/targets_*.json`` to fail on its own item,
-which must pass on the unchanged inputs. All thirteen were caught: skew,
+fourteen cases in ``tests/cases/targets_*.json`` to fail on its own item,
+which must pass on the unchanged inputs. All fourteen were caught: skew,
 insertion and the core to cfg difference moved past their limits, a
 truncated sink list, a truncated summary, a corner that did not run, clock
-pins outside every domain's tree, a pin on the wrong edge, SLVT over its
-share, hold buffers over their area, a flop with a hold buffer's name, a
-lower utilization and a stale pending row.
+pins outside every domain's tree or in two, a pin on the wrong edge, SLVT
+over its share, hold buffers over their area, a flop with a hold buffer's
+name, a lower utilization and a stale pending row.
 
 Open
 ----
