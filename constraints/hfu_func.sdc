@@ -66,17 +66,18 @@ set_output_delay {*}$cfg_edge -max 950 $cfg_outputs
 set_output_delay {*}$cfg_edge -min 50 $cfg_outputs
 
 # Scan ports
-# Scan data is ignored while scan_en is low, and clk_tst is not defined in this
-# mode, so the scan ports are only held to one clk_core period here. Their
-# budgets are timed in shift. These bounds match paths once the layout has
-# stitched the chains.
-# Bound scan data into the chains to one core period
-set_max_delay 952 -from [get_ports scan_in*]
-# Skip hold on scan data, which no register uses while scan_en is low
-set_false_path -hold -from [get_ports scan_in*]
+# With scan_en at 0 every scan flop takes D, so SI is never sampled in this mode, and
+# scan_in reaches no check. The library also gives SI a setup and hold check with no
+# condition on SE, which would time every chain link as a functional path. The chain
+# links are timed in shift, where they shift.
+# Skip the scan-input checks of the scan flops
+set_disable_timing -from CLK -to SI [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+
+# The chain ends still drive the scan outputs, which the chip ignores in this mode.
+# They are held to one core period, and their budgets are timed in shift.
 # Bound the chain ends to the scan outputs to one core period
 set_max_delay 952 -to [get_ports scan_out*]
-# Skip hold at the scan outputs, which the chip ignores in this mode
+# Skip hold at the scan outputs
 set_false_path -hold -to [get_ports scan_out*]
 
 # Clock-domain crossings
