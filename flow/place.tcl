@@ -31,6 +31,9 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Buffer every switching port, so that no port drives or loads a register or a long wire alone
+buffer_ports
+
 # Repair limits and setup on estimated wires
 estimate_parasitics -placement
 repair_design
