@@ -1323,33 +1323,48 @@ module hfu_tb;
     end
 
     // Round k fills entries 0 to k of every pool, so that the read can wait only on entry k
-    note("a read waits on each entry of its head's pool, with the media holding writes");
+    // Each head writes into its own extent of OWNER_8, and a rotation hands these extents on by one to three heads, so that every search port meets every entry.
+    note("every head's read waits on each entry of every pool, with the media holding writes");
     for (int index = 0; index < TRACKER_DEPTH / HEADS; index++) begin
-      write_item youngest [HEADS];
-      read_item waiting [HEADS];
-      media_write_enable = 1'b0;
-      for (int h = 0; h < HEADS; h++) begin
-        for (int i = 0; i <= index; i++) begin
-          youngest[h] = send_write(h, line_of(4 * (6 + i) + h, 14 + index), 1'b0);
+      for (int rotation = 0; rotation < HEADS; rotation++) begin
+        write_item youngest [HEADS];
+        read_item waiting [HEADS];
+        media_write_enable = 1'b0;
+        for (int h = 0; h < HEADS; h++) begin
+          for (int i = 0; i <= index; i++) begin
+            youngest[h] = send_write(h, line_of(64 + h, 200 + 8 * (HEADS * index + rotation) + i), 1'b0);
+          end
+        end
+        for (int h = 0; h < HEADS; h++) begin
+          wait_sent(youngest[h], 2, 200);
+        end
+
+        // Let beat 0 of the last write leave the skid, because Req and RwD of one head are not ordered before admission
+        wait_core(16);
+        if (rotation != 0) begin
+          for (int h = 0; h < HEADS; h++) begin
+            board.ownership.hand_over(64 + h, (h + rotation) % HEADS, 1'b1);
+          end
+          reg_write(ADDR_OWNER + 12'(4 * 8), board.ownership.owner_word(8));
+        end
+        for (int h = 0; h < HEADS; h++) begin
+          waiting[h] = send_read((h + rotation) % HEADS, youngest[h].line);
+          waiting[h].exact_write = youngest[h].id;
+        end
+        wait_core(80);
+        for (int h = 0; h < HEADS; h++) begin
+          expect_true(!waiting[h].responded && !read_take_count.exists(youngest[h].line),
+                      $sformatf("head %0d read of the line in tracker entry %0d reached the media before the write", (h + rotation) % HEADS, h * TRACKER_DEPTH / HEADS + index));
+        end
+        media_write_enable = 1'b1;
+        wait_quiet(3000, "read behind each tracker entry");
+        if (rotation != 0) begin
+          for (int h = 0; h < HEADS; h++) begin
+            board.ownership.hand_over(64 + h, h, 1'b1);
+          end
+          reg_write(ADDR_OWNER + 12'(4 * 8), board.ownership.owner_word(8));
         end
       end
-      for (int h = 0; h < HEADS; h++) begin
-        wait_sent(youngest[h], 2, 200);
-      end
-
-      // Let beat 0 of the last write leave the skid, because Req and RwD of one head are not ordered before admission
-      wait_core(16);
-      for (int h = 0; h < HEADS; h++) begin
-        waiting[h] = send_read(h, youngest[h].line);
-        waiting[h].exact_write = youngest[h].id;
-      end
-      wait_core(80);
-      for (int h = 0; h < HEADS; h++) begin
-        expect_true(!waiting[h].responded && !read_take_count.exists(youngest[h].line),
-                    $sformatf("head %0d read of the line in entry %0d of its pool reached the media before the write", h, h * TRACKER_DEPTH / HEADS + index));
-      end
-      media_write_enable = 1'b1;
-      wait_quiet(3000, "read behind each tracker entry");
     end
 
     note("writes of one head to one line land in order");
