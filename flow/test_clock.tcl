@@ -8,7 +8,7 @@
 set test_repeater BUFx8_ASAP7_75t_SL
 set test_pad_buffer BUFx4_ASAP7_75t_SL
 set test_repeater_distance 60.0
-set test_pad_tolerance 8.0
+set test_pad_guess 20.0
 set test_pad_limit 16
 
 set block [ord::get_db_block]
@@ -106,16 +106,19 @@ foreach clock {clk_core clk_cfg clk_mem} {
 }
 
 # Pad the early domains at their mux to the latest one
+# The target is the latest domain before any pad, and a domain takes one more pad only
+# while it lies more than half a pad's delay short of the target, so that no pad overshoots.
 estimate_parasitics -placement
+set means [shift_domain_means $flop_domain shift_ss]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set pad_step $test_pad_guess
 set pads [dict create]
+puts "test_clock: shift_ss means [dict map {domain mean} $means {format %.1f $mean}], target [format %.1f $target]"
 for {set round 0} {$round < $test_pad_limit} {incr round} {
-    set means [shift_domain_means $flop_domain shift_ss]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    puts "test_clock: shift_ss means [dict map {domain mean} $means {format %.1f $mean}]"
-    set padded 0
+    set padded {}
     dict for {mux entry} $mux_input {
         set domain [dict get $mux_domain $mux]
-        if {$latest - [dict get $means $domain] <= $test_pad_tolerance} {
+        if {$target - [dict get $means $domain] <= $pad_step / 2.0} {
             continue
         }
         lassign $entry pin x y
@@ -123,12 +126,17 @@ for {set round 0} {$round < $test_pad_limit} {incr round} {
             -buffer_name ${domain}_test_pad -net_name ${domain}_test_pad_net]
         dict set mux_input $mux [list [$pad findITerm A] $x $y]
         dict incr pads $domain
-        incr padded
+        lappend padded $domain
     }
-    if {$padded == 0} {
+    if {[llength $padded] == 0} {
         break
     }
     detailed_placement
     estimate_parasitics -placement
+    set before $means
+    set means [shift_domain_means $flop_domain shift_ss]
+    set steps [lmap domain $padded {expr {[dict get $means $domain] - [dict get $before $domain]}}]
+    set pad_step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+    puts "test_clock: shift_ss means [dict map {domain mean} $means {format %.1f $mean}], pad [format %.1f $pad_step] ps"
 }
 puts "test_clock: pads by domain $pads"
