@@ -1,0 +1,167 @@
+Bench coverage and mutant survivors
+===================================
+
+The sign-off command measures line and branch coverage of the RTL over all
+twelve bench runs together, and draws mutants of the RTL that the runs must
+catch. Both checks were run on the bench before and after the changes
+below, at three jobs, with the RTL unchanged (tracker depth 32). Runs cov0
+and bc1 are ``signoff run signoff/hfu.toml --only coverage`` (bc1 with
+``bench`` as well), mut1 is ``--only mutants``.
+
+Coverage
+--------
+
+The bench already passed the coverage bars before this round. The points it
+missed were a B or R response held by the master, the sequencer meeting an
+extent that is no longer owned when it hands it over, the sequencer paused
+by a configuration reset during its scan, and a merged line that is no
+longer wanted while it waits in the second result place of the write
+issue. Each now has a case in an existing run:
+
+* ``registers`` holds ``cfg_bready`` and ``cfg_rready`` low for several
+  cycles on a mapped and on an unmapped address. B and R must stay valid
+  and unchanged, and a second write or read offered meanwhile must not be
+  taken before the held transfer.
+* ``registers`` moves the extent that head 0's failover is draining to
+  head 2 by a register write. The handover must skip it, so the extent
+  stays with head 2.
+* ``reset_cfg`` resets clk_cfg while head 0's failover waits on an extent
+  held by a late pre-image. The pre-image returns during the reset, and
+  after it the failover must finish with every extent unowned, ERROR clear
+  and the rolled-back line holding its pre-image.
+* ``failover`` fills the write FIFO with head 2's lines, so that a clean
+  merged line of head 0 and a poisoned merged line of head 1 wait in the
+  two result places. Head 1 then fails, and its line must never reach the
+  media.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lines
+     - Branches
+   * - cov0 (before)
+     - 99.40% (1,000 of 1,006)
+     - 98.38% (424 of 431)
+   * - bc1 (after, bench commit ``5fb088c``)
+     - 99.80% (1,004 of 1,006)
+     - 99.54% (429 of 431)
+
+Two points stay uncovered, and no legal input reaches either of them:
+
+* ``hfu_issue``, the else arm of ``if (!ring_count_q[RING_BITS])``. A line
+  is pushed only while the eight-entry write FIFO has room, and the media
+  side's pop is retired within a cycle, so at most nine pushed lines wait
+  for retirement and the sixteen-row ring never fills.
+* ``hfu_sequencer``, ``default`` of the state case. Reset sets ``Idle`` and
+  every state assigns one of the six named codes, so the two spare codes of
+  the three-bit state never occur.
+
+Each can take a coverage exclusion with that reason in the sign-off
+configuration, which this round does not change. The uncovered list of bc1
+reads::
+
+    rtl/hfu_issue.sv:645	hfu_issue	else	if (!ring_count_q[RING_BITS]) begin
+    rtl/hfu_sequencer.sv:190	hfu_sequencer	case	default: begin
+
+The two entries were tried in a copy of the configuration outside the
+repository, on the bench of commit ``483e19f`` (run try1). Each matched its
+points (two for the ring, since the line carries both arms, and one for the
+default), and coverage then read 100% of 1,002 lines and 100% of 428
+branches.
+
+Mutant survivors
+----------------
+
+The run at ``50e49e8`` left six survivors. Three now have a check that
+fails when the mutant is on, and mut1 caught two of them
+(``hfu_issue.sv:393`` in ``failover``, ``hfu_issue.sv:474`` in
+``workload``). The other three change nothing that any legal input can show
+at a port, so they stay as survivors within the command's bars.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Survivor
+     - Change
+     - Answer
+   * - ``hfu_hazard.sv:52``
+     - Entry 3's valid bit stuck at 0 in the search compare
+     - ``hazard`` fills every pool up to entry *k* with full writes that the
+       media holds, for *k* = 0 to 7, and sends a read of entry *k*'s line
+       from each head in turn, after handing the extent to that head. No
+       read may reach the media before its write, and each must return the
+       write's data.
+   * - ``hfu_issue.sv:393``
+     - ``rollback_pushed_q[28]`` inverted, so entry 28 never sends its
+       rollback write
+     - ``failover`` runs its round of writes in every state on head 3 as
+       well, whose fifth entry (28) holds the poisoned partial write that is
+       rolled back from the write queue. Without the rollback write the
+       extent never drains and the failover does not finish.
+   * - ``hfu_issue.sv:474``
+     - ``drop_q`` inverted in the check of a result that moves to the first
+       place, so every such line is discarded and read from the log again
+     - The line still reaches the media, only later. ``workload`` now
+       requires a write take in every clk_mem cycle of its 2,000-cycle
+       window, which is the specification's write rate. With this mutant
+       the run measured 1,996 takes (99.8%).
+   * - ``hfu_issue.sv:833``
+     - Allocation of entry 9 no longer clears ``pre_poison_q``
+     - Not observable. The bit is read only for a partial write's merge or
+       rollback, and both wait until the pre-image response has written it.
+   * - ``hfu_rf_128x64.sv:15``
+     - Read enable of head 1's read-tag register file stuck at 1
+     - Not observable. The register file's read data is used only in the
+       cycle after an enabled read (the line of a fetch and the tag of a
+       lookup), and those reads are unchanged.
+   * - ``hfu_media.sv:245``
+     - A response is no longer dropped when the response FIFO is not ready
+     - Not reachable with a media that keeps to its credits. The FIFO
+       cannot fill, since the media holds at most eight credits, and its
+       push side is in a flush only while a core reset drops every response
+       anyway (the drop request reaches clk_mem through the same two
+       synchronizer stages as the flush). After a memory reset, the first
+       read reaches the media several clk_mem cycles after the flush ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+     - Survivors
+   * - function at ``50e49e8`` (before)
+     - 27 of 30
+     - 17 of 20
+     - 6
+   * - mut1 (after, bench commit ``5fb088c``)
+     - 28 of 30
+     - 18 of 20
+     - 4
+
+The first version of the ``hazard`` case read each entry only from its own
+head, and mut1 still listed ``hfu_hazard.sv:52`` as a survivor. The draw
+mutates the compare of one search port, and a head's own read searches only
+its own port, so the case was widened to reads from all four heads (bench
+commit ``483e19f``). With entry 3 removed from the compare of every port
+in a hand-edited copy of the RTL, outside the repository, the ``hazard``
+run fails at the head 0, 1, 2 and 3 reads of entry 3's line::
+
+    BENCH FAIL at 7796.414 ns: hazard: head 0 read of the line in tracker entry 3 reached the media before the write
+    BENCH FAIL at 7900.172 ns: head 0 read tag 002d line 1000012b returned version 0 of the line, expected version 1
+
+The mutant check itself was not run again on ``483e19f``, so the figures
+of mut1 above still count this survivor. The other new checks were seen to
+fail in the same way, on copies of the RTL in which the AXI port takes a
+second AW while B is held, R falls while ``cfg_rready`` is low, the
+handover skips its second ownership check, or a stale result is kept and
+pushed (the last one stops the ``failover`` run at the tracker's
+``release_of_free_entry`` assertion).
+
+Runs
+----
+
+All twelve runs pass on the bench after these changes (bc1). Together they
+took 19.1 s in the bench check, against the command's limit of 40 s.
