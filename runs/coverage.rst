@@ -163,5 +163,8 @@ pushed (the last one stops the ``failover`` run at the tracker's
 Runs
 ----
 
-All twelve runs pass on the bench after these changes (bc1). Together they
-took 19.1 s in the bench check, against the command's limit of 40 s.
+All twelve runs pass on the bench after these changes, in bc1 (commit
+``5fb088c``) and again in b2 (``--only bench`` on commit ``483e19f``).
+Together they took 19.1 s in bc1 and 22.1 s in b2, against the command's
+limit of 40 s. The widened ``hazard`` run is the longest, at 5.0 s and 17 us
+of simulated time against its 25 us watchdog.
