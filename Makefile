@@ -23,7 +23,7 @@ MACRO_MODELS := model/fakeram7_64x256.sv model/fakeregfile_64x64.sv model/fakere
 
 help:
 	@echo "make lint        lint the RTL"
-	@echo "make function    sign-off checks on the RTL: lock, design, bench and mutants"
+	@echo "make function    sign-off checks on the RTL: lock, design, bench, coverage and mutants"
 	@echo "make synth       synthesize the block"
 	@echo "make place       floorplan and place it"
 	@echo "make cts         build the clock trees and repair setup and hold"
@@ -53,9 +53,9 @@ $(KIT_CELL_MODELS): $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ
 lint: $(KIT_CELL_MODELS)
 	verilator --lint-only -Wall -Wno-fatal -Wno-SPECIFYIGN --top-module hfu $(KIT_CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES)
 
-# Run the RTL checks of the sign-off command
+# Run the RTL checks of the sign-off command, with coverage from RTL freeze on
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # Judge constraints and taps on the placed design
 early: place
