@@ -31,7 +31,8 @@ write_def $build_dir/final/hfu.def
 write_verilog $build_dir/final/hfu.v
 
 # Time the block on extracted wires at each corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Opens and shorts that the router left are counted above, so the reports keep the extraction despite them
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 set report [open $build_dir/final/summary.txt w]
 puts $report [format "instances %d" [llength [$block getInsts]]]
 puts $report [format "wiring_faults %s" $wiring_faults]

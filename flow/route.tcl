@@ -46,7 +46,8 @@ report_tns -max
 
 # Route in detail on M1 to M7
 # The time limit ends a route that does not converge, with its violations left for the report.
-set route_time_limit 7200
+# At this size the markers fell to about 14,000 in the first 45 minutes and then stalled.
+set route_time_limit 2700
 detailed_route \
     -output_drc $build_dir/route/drc.rpt \
     -droute_time_limit $route_time_limit \
@@ -55,9 +56,11 @@ write_db $build_dir/route/detailed.odb
 
 # Repair timing and hold on extracted wires, and route the changes
 set routed_hold_margin 3
+set repair_route_limit 900
 repair_routed_timing \
     -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -route_args [list -droute_time_limit $repair_route_limit]
 finish_route
 
 # Save the routed block
