@@ -94,3 +94,80 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - 
      - 
      - function.rst
+   * - cts_9900f6f
+     - ``9900f6f``
+     - clock tree
+     - +29.7 (estimated wires)
+     - 0
+     - +11.2 (cap reached)
+     - 
+     - 
+     - 
+     - 
+     - cts.rst
+   * - route_9900f6f
+     - ``9900f6f``
+     - global route
+     - 
+     - 
+     - 
+     - 1,101 gcell edges
+     - 
+     - 
+     - 124,579
+     - route_congestion.rst
+   * - route_f710ef5
+     - ``f710ef5``
+     - global route
+     - -109 (global route)
+     - -1.2
+     - +13.2
+     - 1 gcell edge
+     - 
+     - 
+     - 
+     - route_congestion.rst
+   * - route_e71bd70
+     - ``e71bd70``
+     - sign-off (partial)
+     - 
+     - 
+     - 
+     - 0
+     - 14,590
+     - 
+     - 
+     - route_first_pass.rst
+   * - route_adjust25
+     - ``ad1fd44`` with a 0.25 layer adjustment
+     - global route
+     - 
+     - 
+     - 
+     - 140,035 gcell edges
+     - 
+     - 
+     - 117,533
+     - route_first_pass.rst
+   * - route_daf448f
+     - ``daf448f``
+     - finish, GDS, views
+     - +2.0 (router's extraction)
+     - 0
+     - +10.7
+     - 0
+     - 14,146
+     - 
+     - 130,484
+     - route_first_pass.rst
+   * - coverage_5fb088c
+     - ``5fb088c``
+     - bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - coverage.rst
