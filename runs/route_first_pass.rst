@@ -73,6 +73,9 @@ route_daf448f. The crossings entries have not yet been judged, because
 that check takes about 40 minutes. The shorts and opens are those of the
 router and stand in ``signoff/pending``.
 
+The scan shift through all 32 chains and the reset from X passed on the
+routed netlist of route_daf448f (``make scan-shift reset-xcheck``, 18 s),
+which the router's shorts do not enter.
+
 What was not run: the whole sign-off of route_daf448f, the power and IR
-checks, DRC, and the scan shift and reset simulations on the routed
-netlist (they passed on the netlist after the tree).
+checks, and DRC.

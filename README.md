@@ -24,8 +24,8 @@ Figures come from the runs named in the last column (records in `runs/`, table i
 | SLVT at most 28% of cells | 5.6% after placement | route_daf448f |
 | Routing on M1 to M7, no overflow, no rule markers | global route: no overflow; detailed route: 14,146 markers and 105 wiring faults left (open) | route_daf448f |
 | Static IR drop 3% per rail | not yet judged on a clean layout | |
-| 32 scan chains, each in one domain, shift through every chain | 32 chains, reordered by clock arrival after the tree; shift simulation passed on the netlist after the tree | scan_sim |
-| Reset from X leaves no control output unknown | passed on the netlist after the tree | scan_sim |
+| 32 scan chains, each in one domain, shift through every chain | 32 chains, reordered by clock arrival after the tree; shift simulation through all 32 chains (34,007 flops) passed on the routed netlist | route_daf448f (`make scan-shift`) |
+| Reset from X leaves no control output unknown | 28 control outputs known after reset on the routed netlist | route_daf448f (`make reset-xcheck`) |
 | Coverage 90% of lines and branches | 99.8% of lines, 99.5% of branches | coverage at `5fb088c` |
 | Bench and mutants (sign-off command) | bench 12 of 12 runs pass; mutants 28/30 and 18/20 | coverage at `5fb088c` |
 | Equivalence of the last netlist to the RTL | EQUIVALENT (sign-off equiv on the routed netlist of route_e71bd70) | route_e71bd70 |
