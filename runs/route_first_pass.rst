@@ -49,8 +49,23 @@ These figures are the router's own, on an extraction that reads the
 shorted nets as one. The finishing stage's report on the same layout,
 which extracts despite the faults, reads hold -40.9 ps at FF between
 ``u_sequencer.error_head`` (clk_core) and ``u_regs.error_flags`` (clk_cfg).
-Which of the two holds is for the sign-off command to decide on a clean
-layout.
+The sign-off command's slack check on route_daf448f, with its own
+extraction, passed all 36 items (``build/signoff/routed``, worst path of
+each report):
+
+=====  ======  ==============  =============
+Mode   Corner  Setup (ps)      Hold (ps)
+=====  ======  ==============  =============
+func   SS      +67.1           +34.8
+func   TT      +292.1          +30.6
+func   FF      +414.0          +26.5
+shift  SS      +7,264.6        +21.1
+shift  TT      +7,422.1        +17.2
+shift  FF      +7,513.1        +10.1
+=====  ======  ==============  =============
+
+The layout still holds the router's shorts, so these figures are those of
+a layout that is not yet clean.
 
 Sign-off
 --------
@@ -77,5 +92,8 @@ The scan shift through all 32 chains and the reset from X passed on the
 routed netlist of route_daf448f (``make scan-shift reset-xcheck``, 18 s),
 which the router's shorts do not enter.
 
-What was not run: the whole sign-off of route_daf448f, the power and IR
-checks, and DRC.
+The CI subset of the sign-off checks on route_daf448f passed structure,
+placement, grid, slack and macros, and failed routing (4 of 44 items) on
+the router's markers. What was not run: the whole sign-off of
+route_daf448f, the power and IR checks, DRC, and the crossings check with
+its new entries.

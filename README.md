@@ -17,8 +17,8 @@ Figures come from the runs named in the last column (records in `runs/`, table i
 | Sustained write rate, one line per memory cycle (100%) | 100% (`FIGURE write_rate_pct`, workload run, depth 32); the bench now requires a take in every cycle of its window | bench at `5fb088c` |
 | Placed instances, about 85,000 | 130,484 placed instances after routing (124,196 cells, 6,288 taps, no fill), 117,533 after placement, from 94,856 synthesized cells (open) | route_daf448f |
 | Utilization 62%, outline about 2:1, head ports north | 62.0% after placement, 64.5% after routing (cells, taps and macros over the core), core 332.3 x 166.6 um (1.99:1), every pin on its edge | route_daf448f |
-| Setup at SS with 5% OCV | +2.0 ps by the router's extraction after repair; see the sign-off figures below | route_daf448f |
-| Hold in both modes at SS, TT and FF | +10.7 ps by the router's extraction after repair (both modes, slow and fast scenes); see below | route_daf448f |
+| Setup at SS with 5% OCV (sign-off command, extracted parasitics) | func: +67.1 ps at SS, +292.1 at TT, +414.0 at FF; shift: +7,265 ps at SS. The slack check passed 36 of 36 items, on the layout with the router's shorts | route_daf448f (`make routed-checks`) |
+| Hold in both modes at SS, TT and FF (sign-off command) | func: +34.8 ps at SS, +30.6 at TT, +26.5 at FF; shift: +21.1, +17.2, +10.1 ps | route_daf448f (`make routed-checks`) |
 | Hold buffers under 7% of standard-cell area | 2.80% (7,332 buffers, 607.6 of 21,670.2 um2) | route_daf448f (`make targets`) |
 | Skew 60 ps, insertion 380 ps, core to cfg insertion 40 ps | routed, at SS: clk_core 357.9 ps largest insertion and 55.6 ps skew, clk_cfg 313.1 / 4.0 ps, clk_mem 337.0 / 22.4 ps, clk_core less clk_cfg +11.8 ps (+8.2 at TT, +6.7 at FF); all met at every corner. clk_tst in shift: 493.2 ps at SS (open), 373.9 at TT, 310.8 at FF | route_daf448f (`make clock-report targets`) |
 | SLVT at most 28% of cells | 8.5% after routing (11,039 of 130,470 cells) | route_daf448f |
@@ -49,7 +49,7 @@ Open (each with its figure in `signoff/pending`):
 * Detailed routing leaves about 14,000 rule markers (end-of-line keep-out and spacing on M2 and M4, shorts on M2, M4 and M6) and about 100 wiring faults, in the areas that global routing filled to 135-148% of what detailed routing can take. The sign-off routing, DRC and LVS checks fail on them, and the parasitics and every timing, power and IR figure of that layout carry them. A global-route layer adjustment of 0.25, as the platform uses, overflowed by 140,035 edges at 62% utilization, so the cause is the wire demand of the block at its target utilization.
 * Placed instances: 130,484 after routing against about 85,000. Two attempts so far (tracker depth at the bottom of its range, one area round). Repair adds about 12,000 buffers and inverters and hold repair 7,332 buffers.
 * clk_tst insertion in shift: the tester clock enters on the east edge and reaches the clk_cfg mux 288 um away before the functional tree, so its insertion in shift is 493.2 ps at SS against 380 ps (it meets the limit at TT and FF). The functional domains meet it at every corner.
-* The whole sign-off run of the final layout has not finished in this session. The run of route_e71bd70 gave, before it was stopped: design, size, placement, grid and equiv passed; structure and crossings failed on entries that the configuration now has; LVS failed on the router's shorts and opens.
+* The whole sign-off run of the final layout has not been made. The CI subset on route_daf448f passed structure, placement, grid, slack and macros, and failed routing on the router's markers (listed). The whole run of route_e71bd70 gave, before it was stopped: design, size, placement, grid and equiv passed; structure and crossings failed on entries that the configuration now has; LVS failed on the router's shorts and opens. Power, IR drop and DRC have not been judged, and the crossings entries not yet checked.
 * Mutant survivors: `hfu_hazard.sv:52` has a new test that the mutant check has not yet been run on; `hfu_issue.sv:833` and `hfu_rf_128x64.sv:15` are equivalent mutants and `hfu_media.sv:245` needs a media that ignores its credits (reasons in `runs/coverage.rst`).
 * CI now runs the flow through detailed routing, so it takes about two and a half hours, far over its 30-minute aim. It has not yet been run from a clean clone with these stages.
 
