@@ -151,10 +151,10 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - route_first_pass.rst
    * - route_daf448f
      - ``daf448f``
-     - finish, GDS, views
-     - +2.0 (router's extraction)
+     - finish, GDS, views, sign-off subset
+     - +67.1 (sign-off, func SS)
      - 0
-     - +10.7
+     - +10.1 (sign-off, shift FF)
      - 0
      - 14,146
      - 
