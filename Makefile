@@ -83,10 +83,12 @@ check-bumps: floorplan
 # Sign-off checks that CI runs on the routed block
 # Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies,
 # unrouted nets, router rule violations and negative slack fail here unless signoff/pending lists them.
-ROUTED_CHECKS := constrained,sdc,exceptions,macros,grid,placement,routing,slack
+# At about 130,000 instances each job of the command needs about 9 GB, so these run four at a time.
+ROUTED_CHECKS := constrained,sdc,exceptions,structure,macros,grid,placement,routing,slack
+ROUTED_JOBS ?= 4
 .PHONY: routed-checks
 routed-checks: finish gds
-	signoff run $(SIGNOFF_CONFIG) --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/routed
+	signoff run $(SIGNOFF_CONFIG) --only $(ROUTED_CHECKS) -j $(ROUTED_JOBS) --out build/signoff/routed
 
 ci: function synth place check-floorplan check-floorplan-bad check-bumps early cts route finish routed-checks equiv-final
 
