@@ -83,7 +83,7 @@ check-bumps: floorplan
 # Sign-off checks that CI runs on the routed block
 # Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies,
 # unrouted nets, router rule violations and negative slack fail here unless signoff/pending lists them.
-# At about 130,000 instances each job of the command needs about 9 GB, so these run four at a time.
+# Each job loads the whole routed block, so these run fewer at a time than the RTL checks.
 ROUTED_CHECKS := constrained,sdc,exceptions,structure,macros,grid,placement,routing,slack
 ROUTED_JOBS ?= 4
 .PHONY: routed-checks
