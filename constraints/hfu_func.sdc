@@ -66,6 +66,10 @@ set_output_delay {*}$cfg_edge -max 950 $cfg_outputs
 set_output_delay {*}$cfg_edge -min 50 $cfg_outputs
 
 # Scan ports
+# The chip holds scan_in low in functional operation, as it does scan_en, so the
+# scan inputs need no input delay in this mode.
+set_case_analysis 0 [get_ports scan_in*]
+
 # With scan_en at 0 every scan flop takes D, so SI is never sampled in this mode, and
 # scan_in reaches no check. The library also gives SI a setup and hold check with no
 # condition on SE, which would time every chain link as a functional path. The chain
