@@ -140,6 +140,10 @@ at a port, so they stay as survivors within the command's bars.
      - 28 of 30
      - 18 of 20
      - 4
+   * - function_5da3a6f (RTL of ``5da3a6f``)
+     - 29 of 30
+     - 18 of 20 (one more proved equivalent)
+     - 3
 
 The first version of the ``hazard`` case read each entry only from its own
 head, and mut1 still listed ``hfu_hazard.sv:52`` as a survivor. The draw
@@ -168,3 +172,16 @@ All twelve runs pass on the bench after these changes, in bc1 (commit
 Together they took 19.1 s in bc1 and 22.1 s in b2, against the command's
 limit of 40 s. The widened ``hazard`` run is the longest, at 5.0 s and 17 us
 of simulated time against its 25 us watchdog.
+
+Run function_5da3a6f is ``make function`` on the RTL of commit ``5da3a6f``,
+in which each log bank merges its own read. Bench (18 of 18 items) and
+coverage passed, with 99.8% of lines (1,004 of 1,006) and 99.5% of branches
+(429 of 431). The mutant check no longer lists ``hfu_hazard.sv:52``, so the
+widened ``hazard`` case catches it. The three survivors left are
+``hfu_rf_128x64.sv:15``, ``hfu_issue.sv:833`` and ``hfu_media.sv:245``,
+with the reasons in the table above::
+
+    PASS  mutants      2 of 2 items passed, 2412 s
+    all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    control  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
