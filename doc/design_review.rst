@@ -7,8 +7,8 @@ before design work began. Each finding was shown with a concrete case
 worked through the plan, and the plan was fixed for each one. Findings O1
 to O4 concern ordinary operation, L1 to L5 limits, errors and mode
 changes, and B1 to B3 the budgets. R1 to R3 came from a second review of
-the fixed plan. B4 and B5 were shown by global routes at full size, not
-by a review, and their fixes to the floorplan have not been reviewed again. No
+the fixed plan. B4 was shown by the first global route at full size, not
+by a review, and its fix to the floorplan has not been reviewed again. No
 fix eases a requirement.
 
 Severity is high when the case loses or corrupts data or deadlocks the
@@ -144,17 +144,6 @@ passes is recorded with the runs, not here.
      - The data column faces the middle of the core and the pre-image
        column faces a 20 um channel, so half of the nets run straight to
        the logic. Global routing then leaves one gcell edge short.
-     - ``route``, ``floorplan check``
-   * - B5
-     - With the outer read-tag files one halo from the banks, the row
-       stood 4 um in front of the data columns' pins from 42 to 76 um up.
-       The bank logic had no room there, the placement's tightest area lay
-       in that gap, and global routing stopped with 28 gcell edges short of
-       tracks along the west edge of head 2's file, where the nets crossed
-       the files on M6.
-     - high
-     - The outer files keep a gap as wide as the middle one from their
-       banks (gap weights 2, 1, 2, 1, 2 across the row).
      - ``route``, ``floorplan check``
    * - R1
      - Head 0 fails while its partial write waits for a pre-image that the

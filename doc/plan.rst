@@ -489,10 +489,7 @@ on the west and the test logic on the east.
 The four read-tag register files stand in a row between the clusters,
 north of the media logic, in head order, with pins facing the issue and
 response logic. The 306 - 2 x 86.5 = 133 um between the clusters holds
-them (about 50 um with halos) and the media logic. The row lies at the
-height of the data columns' pins, so each outer file stands back from its
-bank by a gap as wide as the middle gap, which leaves the bank's write and
-merge logic room in front of its pins. The hazard tracker sits
+them (about 50 um with halos) and the media logic. The hazard tracker sits
 at the centre of the north half, with each head's skid, C1 and stall logic
 around it.
 

@@ -88,15 +88,13 @@ set bank_top [expr {$mask_y + $mask_height}]
 
 # Place the read-tag files in a row between the banks, above the media logic
 # Heads 0 and 1 face east and heads 2 and 3 face west, so both pin edges meet in the middle gap,
-# which gets twice the room of a gap with one pin edge. The row stands at the height of the
-# banks' data pins, so each outer file keeps a gap as wide as the middle one from its bank: with
-# the outer files one halo from the banks, the bank logic had no room at those pins and global
-# routing overflowed where the nets crossed the files on M6.
+# which gets twice the room of a gap with one pin edge. The outer files stand back to back with
+# the banks, one halo from them.
 set media_band 40.0
 lassign [macro_size [dict get $tag_macros 0]] tag_width tag_height
 set row_left [expr {$core_lx + $cluster_width + 2 * $macro_halo}]
 set row_right [expr {$core_ux - $cluster_width - 2 * $macro_halo}]
-set gap_weights {2 1 2 1 2}
+set gap_weights {0 2 4 2 0}
 set gap_unit [expr {($row_right - $row_left - 4 * $tag_width) / [tcl::mathop::+ {*}$gap_weights]}]
 set tag_y [expr {$core_ly + $media_band}]
 set x $row_left
@@ -105,8 +103,8 @@ foreach head {0 1 2 3} orient {MY MY R0 R0} weight [lrange $gap_weights 0 3] {
     place_macro -macro_name [dict get $tag_macros $head] -location [list $x $tag_y] -orientation $orient
     set x [expr {$x + $tag_width}]
 }
-puts [format "macros: banks %.1f um wide and %.1f um high, read-tag gaps %.1f um (outer and middle) and %.1f um" \
-    $cluster_width [expr {$bank_top - $core_ly}] [expr {2 * $gap_unit}] $gap_unit]
+puts [format "macros: banks %.1f um wide and %.1f um high, read-tag gaps %.1f and %.1f um" \
+    $cluster_width [expr {$bank_top - $core_ly}] [expr {2 * $gap_unit}] [expr {4 * $gap_unit}]]
 
 # Fix the macros and give each a halo
 foreach inst [$block getInsts] {
