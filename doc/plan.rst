@@ -34,9 +34,8 @@ Data flow
    * - ``hfu_log``
      - Two-bank write log with data, pre-image and byte mask of each entry,
        and the arbitration of the bank ports
-   * - ``hfu_merge`` (2)
-     - Merges a partial write's bytes over its pre-image, one in each log
-       bank
+   * - ``hfu_merge``
+     - Merges a partial write's bytes over its pre-image
    * - ``hfu_issue``
      - Core-side write, read and pre-image queues to the media, take
        tracking, entry release, replay after a memory reset
@@ -80,9 +79,6 @@ does not depend on the log bank. The log is read only to merge, roll back
 and replay. A partial write sends its pre-image read to the read queue in
 the cycle after allocation. The pre-image returns through ``hfu_route``
 into the log, and ``hfu_merge`` sends the merged line to the write queue.
-Each bank has its own ``hfu_merge`` beside its macros, and the bank select
-comes after the merge, so that a bank sends one 512-bit line towards the
-write queue rather than its data, pre-image and mask (1,088 bits).
 
 A read that misses takes an index in its head's read-tag tracker and
 enters the read queue. Its response is looked up by media tag and sent as

@@ -565,6 +565,9 @@ module hfu
   logic log_read_valid;
   logic [ENTRY_BITS-1:0] log_read_entry;
   logic log_read_grant;
+  logic [DATA_BITS-1:0] log_read_data;
+  logic [DATA_BITS-1:0] log_read_pre;
+  logic [MASK_BITS-1:0] log_read_mask;
   logic merge_rollback;
   logic [DATA_BITS-1:0] merged_line;
 
@@ -585,9 +588,18 @@ module hfu
     .pre_write_data (pre_write_data),
     .read_valid     (log_read_valid),
     .read_entry     (log_read_entry),
-    .read_rollback  (merge_rollback),
     .read_grant     (log_read_grant),
-    .read_line      (merged_line)
+    .read_data      (log_read_data),
+    .read_pre       (log_read_pre),
+    .read_mask      (log_read_mask)
+  );
+
+  hfu_merge u_merge (
+    .data    (log_read_data),
+    .pre     (log_read_pre),
+    .mask    (log_read_mask),
+    .rollback(merge_rollback),
+    .line    (merged_line)
   );
 
   // Media queues, core side

@@ -26,9 +26,10 @@ module hfu_log
   // Reads for merge, rollback and replay
   input  logic read_valid,
   input  logic [ENTRY_BITS-1:0] read_entry,
-  input  logic read_rollback,
   output logic read_grant,
-  output logic [DATA_BITS-1:0] read_line
+  output logic [DATA_BITS-1:0] read_data,
+  output logic [DATA_BITS-1:0] read_pre,
+  output logic [MASK_BITS-1:0] read_mask
 );
 
   localparam int BANKS = 2;
@@ -40,7 +41,6 @@ module hfu_log
   logic [BANKS-1:0][DATA_BITS-1:0] bank_data;
   logic [BANKS-1:0][DATA_BITS-1:0] bank_pre;
   logic [BANKS-1:0][MASK_BITS-1:0] bank_mask;
-  logic [BANKS-1:0][DATA_BITS-1:0] bank_line;
 
   // Map an entry to its row
   function automatic logic [ROW_BITS-1:0] row_of(input logic [ENTRY_BITS-1:0] entry);
@@ -164,17 +164,6 @@ module hfu_log
       .read_address (read_row),
       .read_data    (bank_mask[b])
     );
-
-    // Merge beside the bank
-    // The bank's data, pre-image and mask are merged before the bank select, so
-    // that each bank sends one line to the write queue instead of all three.
-    hfu_merge u_merge (
-      .data    (bank_data[b]),
-      .pre     (bank_pre[b]),
-      .mask    (bank_mask[b]),
-      .rollback(read_rollback),
-      .line    (bank_line[b])
-    );
   end
 
   assign line_grant = bank_grant[0] | bank_grant[1];
@@ -189,6 +178,8 @@ module hfu_log
     end
   end
 
-  assign read_line = bank_line[read_bank_q];
+  assign read_data = bank_data[read_bank_q];
+  assign read_pre = bank_pre[read_bank_q];
+  assign read_mask = bank_mask[read_bank_q];
 
 endmodule
