@@ -22,8 +22,16 @@ check_placement -verbose
 
 # Check the wiring, the router's rules and the antenna rules
 set wiring_faults [check_wiring]
-set router_violations [detailed_route -check_only -output_drc $build_dir/final/drc.rpt]
+detailed_route -check_only -output_drc $build_dir/final/drc.rpt
+set router_violations [detailed_route_num_drvs]
 set antenna_violations [check_antennas -report_file $build_dir/final/antenna.rpt]
+
+# Stop on a count that did not come back as a number
+foreach {name count} [list wiring_faults $wiring_faults router_violations $router_violations antenna_violations $antenna_violations] {
+    if {![string is integer -strict $count]} {
+        error "finish: the $name count is not a number: '$count'"
+    }
+}
 
 # Save the final block before extraction, which drops the router's patches
 write_db $build_dir/final/hfu.odb
