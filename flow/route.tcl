@@ -20,9 +20,9 @@ set block [ord::get_db_block]
 file mkdir $build_dir/route
 
 # Route globally and count the overflow
-# At 62% utilization the global route of this block ends with a few dozen gcell edges over
-# capacity at the read-tag files' pin edges. Detailed routing then goes on, so that its
-# markers show what is left, and the count is written for the run record.
+# At 62% utilization the global route of this block can end with a few gcell edges over
+# capacity. Detailed routing then goes on, so that its markers show what is left, and the
+# count is written for the run record.
 global_route -allow_congestion -congestion_report_file $build_dir/route/congestion.rpt -verbose
 set congestion_file [open $build_dir/route/congestion.rpt r]
 set overflow_gcells [regexp -all -line {^violation type:} [read $congestion_file]]
