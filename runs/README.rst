@@ -171,3 +171,102 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - 
      - 
      - coverage.rst
+   * - function_5da3a6f
+     - ``5da3a6f``
+     - bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - coverage.rst
+   * - judge E0 to E4
+     - ``5da3a6f`` and trial settings, four threads
+     - placement and tree, global route without timing
+     - +20.7 (E0, tree stage)
+     - 
+     - +9.7 (E0, tree stage)
+     - see record
+     - 
+     - 
+     - 117,756 (E0, placement)
+     - route_crowding.rst
+   * - route_5da3a6f
+     - ``5da3a6f``
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - 28 gcell edges
+     - 
+     - 
+     - 
+     - route_crowding.rst
+   * - route_892924e
+     - ``892924e``
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - 10 gcell edges
+     - 
+     - 
+     - 
+     - route_crowding.rst
+   * - route_pairs
+     - ``892924e`` with a trial RTL, not committed
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - 42 gcell edges
+     - 
+     - 
+     - 
+     - route_crowding.rst
+   * - early_0e7c170
+     - ``0e7c170`` (placement of ``5da3a6f``)
+     - early sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - route_crowding.rst
+   * - route_49a01e5
+     - ``49a01e5``
+     - finish, GDS
+     - -330 (global route); +77.5 (finishing stage, SS)
+     - -16.0 (global route)
+     - -38.5 (finishing stage, FF)
+     - 6 gcell edges
+     - 120,490
+     - 
+     - 280,386 with fill
+     - route_crowding.rst
+   * - layout_49a01e5
+     - ``49a01e5``
+     - sign-off layout checks
+     - 
+     - 
+     - 
+     - 
+     - 1,232 LVS shorts
+     - 
+     - 
+     - route_crowding.rst
+   * - route_e91fcb6
+     - ``e91fcb6``
+     - finish, GDS
+     - -220 (global route); +77.5 (finishing stage, SS)
+     - -6.2 (global route)
+     - -50.2 (finishing stage, FF)
+     - 3 gcell edges
+     - 83,401
+     - 
+     - 131,104
+     - route_crowding.rst
