@@ -188,3 +188,35 @@ read setup +77.5 ps at SS, +187.2 at TT and +229.9 at FF, and hold -36.8,
 This layout is worse than route_daf448f, which stays the best routed
 layout; its figures in the README are those of route_daf448f where the
 row says so.
+
+Layout checks of route_49a01e5
+------------------------------
+
+The sign-off command's layout checks ran on the layout of route_49a01e5
+(run layout_49a01e5, ``--only`` with every layout check but the RTL
+checks and gate-level simulation, three jobs), the first run of its power
+and IR checks on this block::
+
+    PASS  size, placement, structure, grid, rtl, macros, corners
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    9 of 9 items passed
+    PASS  power        6 of 6 items passed
+    OPEN  lvs          fail shorts: 1232 shorts: VDD to VSS to _000627_ to _000643_, ...
+                       fail opens: 1 of 129756 nets open: net18210
+    FAIL  electrical   fail slew/func/SS: 660 pins over; worst ... g_drs_row[1].row_value[70]$_DFF_P_/SI 1.579 ns (at most 0.32)
+    FAIL  parasitics   fail SS: 1 of 129666 loaded nets have no or partial parasitics (unrouted or open?): net18210
+    FAIL  slack        fail setup/func/SS: -0.13147 ns (at least 0), h0_rwd_data[91] to g_head[0].u_head.g_rwd_payload[3].row_value[124]$_DFF_P_/D
+    FAIL  ir           fail drop/VDD: 5.0816 % (at most 3), 35.6 mV at u_log.g_bank[1].mask.u_macro (276.938, 113.712)
+                       fail drop/VSS: 4.8861 % (at most 3), 34.2 mV at g_head[0].u_readtag.tags.u_macro (126.282, 58.752)
+
+The crossings check passes with the configuration's entries, which the
+frozen RTL shares, since the merged read changed no crossing. The slew,
+open-net and setup misses sit on the router's shorts and on a layout that
+was not repaired on extracted wires. The IR drop is a finding of its own:
+both worst points lie at macros, which reach the supply only through their
+M4 pins and the M5 straps that cross them, so the macro grid needs more
+connection. The power and IR figures are estimates, since the macros'
+power is only what the specification states. The DRC and routing checks
+of this run had not finished when this record was written, and a slack
+and routing run on route_e91fcb6 (``build/signoff/routed_s1``) had not
+either.

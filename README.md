@@ -23,7 +23,9 @@ Figures come from the runs named in the last column (records in `runs/`, table i
 | Skew 60 ps, insertion 380 ps, core to cfg insertion 40 ps | routed, at SS: clk_core 357.9 ps largest insertion and 55.6 ps skew, clk_cfg 313.1 / 4.0 ps, clk_mem 337.0 / 22.4 ps, clk_core less clk_cfg +11.8 ps (+8.2 at TT, +6.7 at FF); all met at every corner. clk_tst in shift: 493.2 ps at SS (open), 373.9 at TT, 310.8 at FF | route_daf448f (`make clock-report targets`) |
 | SLVT at most 28% of cells | 8.5% after routing (11,039 of 130,470 cells) | route_daf448f |
 | Routing on M1 to M7, no overflow, no rule markers | route_daf448f: global route with no overflow, 14,146 markers and 105 wiring faults left (open). route_e91fcb6: global route 3 gcell edges short, 83,401 markers and 192 wiring faults, setup at global route -220 ps, so no repair on extracted wires | route_daf448f, route_e91fcb6 |
-| Static IR drop 3% per rail | not yet judged on a clean layout | |
+| Static IR drop 3% per rail | 5.08% on VDD and 4.89% on VSS, worst at macros, bump sites as sources (open); power check passed 6 of 6 items; both estimates, as the macros' power is the specification's figure | layout_49a01e5 |
+| DRC and LVS (sign-off command) | LVS: 1,232 shorts and 1 open from the router (open); DRC had not finished when this README was written | layout_49a01e5 |
+| Clock-domain crossings (sign-off command) | 9 of 9 items pass with the configuration's entries | layout_49a01e5 |
 | 32 scan chains, each in one domain, shift through every chain | 32 chains, reordered by clock arrival after the tree; shift simulation through all 32 chains (34,007 flops) passed on the routed netlist | route_daf448f (`make scan-shift`) |
 | Reset from X leaves no control output unknown | 28 control outputs known after reset on the routed netlist | route_daf448f (`make reset-xcheck`) |
 | Coverage 90% of lines and branches | 99.8% of lines, 99.5% of branches (the same on the merged-read RTL) | coverage at `5fb088c`, function_5da3a6f |
@@ -51,7 +53,7 @@ Open (each with its figure in `signoff/pending`):
 * Routing. The global route of this block ends at or just above full capacity: route_daf448f closed with no overflow, and the same RTL and floorplan with the later functional constraints stopped with 3 gcell edges short. Detailed routing leaves 14,146 markers in the best layout (route_daf448f) and over 100,000 where it goes on past an overflow, in the areas that global routing fills to 135-149% of what detailed routing can take. Three further attempts are in `runs/route_crowding.rst`: each log bank merging its own read (global route 28 edges short), the read-tag files stood back from the banks (10 edges short), and routing past the overflow (120,490 markers, -330 ps at global route). Lower density and padding made the crowding behind the tree worse in trials. The sign-off routing, DRC and LVS checks fail on the markers, and every extracted figure carries them. What limits it is the wire demand of the block at 62% utilization, with three horizontal layers for signals.
 * Placed instances: 130,484 after routing against about 85,000 (route_daf448f). Two attempts so far (tracker depth at the bottom of its range, one area round). Repair adds about 12,000 buffers and inverters and hold repair 7,332 buffers.
 * clk_tst insertion in shift: the tester clock enters on the east edge and reaches the clk_cfg mux 288 um away before the functional tree, so its insertion in shift is 493.2 ps at SS against 380 ps (it meets the limit at TT and FF). Two attempts so far. The functional domains meet it at every corner.
-* The whole sign-off run of a final layout in both modes has not given a verdict: power, IR drop, DRC and LVS are listed below with what was reached.
+* The whole sign-off run of a final layout in both modes has not given a verdict. The layout checks of layout_49a01e5 failed IR drop (5.08% on VDD, 4.89% on VSS, worst at the macros), LVS, electrical, parasitics and slack (setup -131.5 ps at func SS) on a layout with the router's shorts that was not repaired on extracted wires; its DRC check had not finished.
 * Mutant survivors: `hfu_issue.sv:833` and `hfu_rf_128x64.sv:15` are equivalent mutants and `hfu_media.sv:245` needs a media that ignores its credits (reasons in `runs/coverage.rst`). The mutant run that caught `hfu_hazard.sv:52` was on the merged-read RTL, whose hazard tracker and bench are those of the frozen RTL; the check has not been run again on the frozen RTL.
 * CI runs the flow through detailed routing, so it takes hours, far over its 30-minute aim. The last CI run failed its early check on the scan inputs, which the functional constraints now hold low; CI with the routing stages has not passed from a clean clone.
 
