@@ -217,6 +217,13 @@ both worst points lie at macros, which reach the supply only through their
 M4 pins and the M5 straps that cross them, so the macro grid needs more
 connection. The power and IR figures are estimates, since the macros'
 power is only what the specification states. The DRC and routing checks
-of this run had not finished when this record was written, and a slack
-and routing run on route_e91fcb6 (``build/signoff/routed_s1``) had not
-either.
+of this run had not finished when this record was written.
+
+The slack check on route_e91fcb6 (run routed_s1, ``--only slack,routing``)
+passed 34 of 36 items, with hold met at every corner in both modes::
+
+    FAIL  slack        34 of 36 items passed, 3475 s
+        fail setup/func/SS: -0.030877 ns (at least 0), g_head[0].u_head.c1_search_line[17]$_DFF_P_/QN to g_head[0].u_head.beat_valid_q$_DFF_P_/D; 19 of 36784 endpoints miss
+        fail output_setup/func/SS: -0.097986 ns (at least 0), g_head[3].u_head.drs_read_ptr$_DFF_P_/QN to h3_drs_data[148]; 7 of 1847 endpoints miss
+
+Its routing check had not finished when this record was written.
