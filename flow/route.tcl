@@ -21,16 +21,22 @@ file mkdir $build_dir/route
 
 # Route globally and count the overflow
 # At 62% utilization the global route of this block can end with a few gcell edges over
-# capacity. Detailed routing then goes on, so that its markers show what is left, and the
-# count is written for the run record.
+# capacity. Detailed routing then goes on, so that its markers show what is left. The count
+# comes from the total row of the final congestion table, since the congestion report file
+# is written only when there is overflow.
+file delete -force $build_dir/route/congestion.rpt
+utl::teeStringBegin
 global_route -allow_congestion -congestion_report_file $build_dir/route/congestion.rpt -verbose
-set congestion_file [open $build_dir/route/congestion.rpt r]
-set overflow_gcells [regexp -all -line {^violation type:} [read $congestion_file]]
-close $congestion_file
+set global_route_log [utl::teeStringEnd]
+set congestion_rows [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $global_route_log]
+if {[llength $congestion_rows] == 0} {
+    error "route: the global route printed no total row of its congestion table"
+}
+set overflow_tracks [lindex $congestion_rows end]
 set overflow_report [open $build_dir/route/overflow.txt w]
-puts $overflow_report "congested_gcells $overflow_gcells"
+puts $overflow_report "overflow_tracks $overflow_tracks"
 close $overflow_report
-puts "route: the congestion report lists $overflow_gcells gcells over capacity"
+puts "route: global route overflow of $overflow_tracks tracks"
 
 # Repair on global-route parasitics
 # Margins are in ps, as in the clock tree stage.
