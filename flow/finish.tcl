@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/config.tcl
+source $::env(FLOW_HOOKS)
 
 read_db $build_dir/route/hfu.odb
 set ::clock_tree_built 1
@@ -21,7 +22,7 @@ global_connect
 check_placement -verbose
 
 # Check the wiring, the router's rules and the antenna rules
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 detailed_route -check_only -output_drc $build_dir/final/drc.rpt
 set router_violations [detailed_route_num_drvs]
 set antenna_violations [check_antennas -report_file $build_dir/final/antenna.rpt]
@@ -40,7 +41,7 @@ write_verilog $build_dir/final/hfu.v
 
 # Time the block on extracted wires at each corner
 # Opens and shorts that the router left are counted above, so the reports keep the extraction despite them
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+extract_routed_wires $platform_dir/rcx_patterns.rules
 set report [open $build_dir/final/summary.txt w]
 puts $report [format "instances %d" [llength [$block getInsts]]]
 puts $report [format "wiring_faults %s" $wiring_faults]

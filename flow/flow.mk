@@ -9,7 +9,7 @@ FLOW_BUILD_DIR ?= build/flow
 PICTURE_TOOL ?= openroad
 FLOW_DIR := flow
 
-FLOW_ENV = FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) THREADS=$(THREADS)
+FLOW_ENV = FLOW_HOOKS=$(FLOW_HOOKS) FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) THREADS=$(THREADS)
 
 # Stage inputs
 # A stage is redone when the hash of its inputs changes. The hash file is rewritten only then,
@@ -17,8 +17,8 @@ FLOW_ENV = FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SD
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,config.tcl floorplan.tcl macros.tcl taps.tcl grid.tcl pins.tcl scan_swap.tcl)
 PLACE_INPUTS = $(FLOW_BUILD_DIR)/floorplan/hfu.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,config.tcl place.tcl scan_stitch.tcl)
 CTS_INPUTS = $(FLOW_BUILD_DIR)/place/hfu.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(addprefix $(FLOW_DIR)/,config.tcl cts.tcl scan_reorder.tcl modes.tcl test_clock.tcl)
-ROUTE_INPUTS = $(FLOW_BUILD_DIR)/cts/hfu.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(addprefix $(FLOW_DIR)/,config.tcl route.tcl modes.tcl)
-FINISH_INPUTS = $(FLOW_BUILD_DIR)/route/hfu.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(addprefix $(FLOW_DIR)/,config.tcl finish.tcl modes.tcl)
+ROUTE_INPUTS = $(FLOW_BUILD_DIR)/cts/hfu.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,config.tcl route.tcl modes.tcl)
+FINISH_INPUTS = $(FLOW_BUILD_DIR)/route/hfu.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,config.tcl finish.tcl modes.tcl)
 
 define stage_hash
 	@mkdir -p $(dir $@)

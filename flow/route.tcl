@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/config.tcl
+source $::env(FLOW_HOOKS)
 
 # Read the tree and time it with the port budgets that follow it
 read_db $build_dir/cts/hfu.odb
@@ -73,11 +74,7 @@ write_db $build_dir/route/detailed.odb
 # Repair timing and hold on extracted wires, and route the changes
 set routed_hold_margin 3
 set repair_route_limit 900
-repair_routed_timing \
-    -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args [list -droute_time_limit $repair_route_limit]
-finish_route
+repair_routed_wires $platform_dir/rcx_patterns.rules $routed_hold_margin $repair_route_limit
 
 # Save the routed block
 write_db $build_dir/route/hfu.odb

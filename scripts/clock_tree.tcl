@@ -257,8 +257,8 @@ if {$spef_file ne ""} {
     set parasitics "read from $spef_file"
 } elseif {$routed_nets == $tree_nets} {
     define_process_corner -ext_model_index 0 X
-    # Keep the extraction where the router left shorts or opens, which the routing checks count
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+    source $::env(FLOW_HOOKS)
+    extract_routed_wires $platform_dir/rcx_patterns.rules
     write_spef $out_dir/$run_name.spef
     read_spef $out_dir/$run_name.spef
     set parasitics "extracted with the platform's rules"

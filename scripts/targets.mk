@@ -20,13 +20,13 @@ CLOCK_REPORTS := $(addprefix $(CLOCK_DIR)/,$(addsuffix .json,$(CLOCK_RUNS)))
 targets-always:
 
 # Clock report of one mode at one corner, made afresh on every call
-$(CLOCK_DIR)/%.json: $(TARGETS_DB) scripts/clock_tree.tcl targets-always
+$(CLOCK_DIR)/%.json: $(TARGETS_DB) scripts/clock_tree.tcl $(FLOW_HOOKS) targets-always
 	@test -n "$(CLOCK_TOOL)" || { echo "clock report: no layout tool is set (CLOCK_TOOL)"; exit 1; }
 	@mkdir -p $(@D)
 	@rm -f $@ $(@D)/$*.sinks
 	@echo "clock report: $(word 1,$(subst _, ,$*)) mode at $(word 2,$(subst _, ,$*)) on $(TARGETS_DB)"
 	CLOCK_DB=$(TARGETS_DB) CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) \
-		CLOCK_OUT=$(@D) CLOCK_SPEF=$(TARGETS_SPEF) THREADS=$(CLOCK_THREADS) \
+		CLOCK_OUT=$(@D) CLOCK_SPEF=$(TARGETS_SPEF) FLOW_HOOKS=$(FLOW_HOOKS) THREADS=$(CLOCK_THREADS) \
 		$(CLOCK_TOOL) $(CLOCK_TOOL_FLAGS) -log $(@D)/$*.log scripts/clock_tree.tcl
 
 clock-report: $(CLOCK_REPORTS)
