@@ -10,9 +10,11 @@ bank corners::
     M4             1524964        970343           63.63%             1 /  0 / 607
     M6             1334025        821946           61.61%             1 /  0 / 404
     Total          9625807       4886004           50.76%             3 /  0 / 1101
-    [INFO GRT-9011] Tightest area (51.3, 2.3) (53.6, 4.6) um: 185% of what detailed routing can fill
-    [INFO GRT-1286] Routing has little room in the area from (0.0, 0.0) to (59.3, 170.9) um:
-        4172 nets must cross its edge, and at these settings the router counts 4219 tracks across it.
+
+The router's estimate put the tightest area at (51.3, 2.3) um, at 185% of
+what detailed routing can fill, and counted 4,172 nets across the edge of
+the area from x = 0 to 59.3 um for 4,219 tracks. The router's own lines
+stand in ``tools/log_excerpts.rst``.
 
 Of the 907 congestion markers, 574 lay between x = 40 and 60 um (bank 0's
 channel and the west half of its data column) and 130 between x = 240 and

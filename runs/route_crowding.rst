@@ -9,7 +9,9 @@ the M4 markers touched the supply via stacks. The horizontal layers carry
 the load (global route of route_daf448f)::
 
     M2   44.35%   M3   38.88%   M4   59.35%   M5   28.97%   M6   55.26%   M7   30.35%
-    [WARNING GRT-9012] 40% of the die asks for more than detailed routing can fill, up to 133% near (179.0, 166.4) um.
+
+By the router's estimate, 40% of the die asked for more than detailed
+routing can fill, up to 133% near (179.0, 166.4) um.
 
 Where the wire goes
 -------------------
@@ -27,7 +29,7 @@ Trials at placement and behind the tree
 Each trial was placed, and some given their trees, at four threads from
 the netlist of ``5da3a6f``. Each database was then routed globally twice
 with no timing, once with every track free and once with a 0.25 layer
-adjustment on M2 to M7, and ``check_routability`` judged the placement.
+adjustment on M2 to M7, and the router's routability check judged the placement.
 The percentage is the router's own share of the die that asks for more
 than detailed routing can fill. OLD is the database of route_daf448f.
 
@@ -79,8 +81,9 @@ The flow of ``5da3a6f`` at eight threads stopped in global routing with
 197.8 um, from 45 to 75 um up::
 
     comment: capacity:9 usage:11 congestion:2   bbox = (197.2200, 73.5300) - (197.7900, 74.1000)
-    [INFO GRT-1286] Routing has little room in the area from (0.0, 0.0) to (198.9, 170.9) um:
-        6435 nets must cross its edge, and at these settings the router counts 7400 tracks across it.
+
+The router counted 6,435 nets across the edge of the area from x = 0 to
+198.9 um, for 7,400 tracks.
 
 That column is the west edge of head 2's read-tag file. The outer read-tag
 files stood one halo from the banks, 4 um in front of the data columns'
@@ -90,11 +93,10 @@ The placement's tightest area also lay in the 4 um gap at bank 0. Commit
 ``892924e`` stands the outer files back from the banks by a gap as wide
 as the middle one (review table row B5). Its global route at eight
 threads still stopped, with 10 edges short along the west edge of head
-2's file, now at x = 183.0 um::
-
-    [WARNING GRT-9012] 44% of the die asks for more than detailed routing can fill, up to 143% near (182.4, 37.6) um.
-    [INFO GRT-1286] Routing has little room in the area from (0.0, 0.0) to (183.5, 170.9) um:
-        6453 nets must cross its edge, and at these settings the router counts 7190 tracks across it.
+2's file, now at x = 183.0 um. By the router's estimate 44% of the die
+asked for more than detailed routing can fill, up to 143% near (182.4,
+37.6) um, and 6,453 nets crossed the edge of the area from x = 0 to
+183.5 um, for 7,190 tracks.
 
 The cut through the middle of the die carries 6,453 nets for 7,190
 tracks. Each head's assembled line (512 bits of data and 64 of mask) goes
@@ -105,11 +107,10 @@ for each pair cross instead of two. Synthesis gave 95,721 cells (960
 more), and its global route at eight threads crossed the cut with 6,388
 nets, only 65 fewer, while the demand over all layers rose from 40.7% to
 43.6% and 42 gcell edges were left short, at head 2's file and in the
-north band::
-
-    [WARNING GRT-9012] 41% of the die asks for more than detailed routing can fill, up to 143% near (200.6, 119.7) um.
-    [INFO GRT-1286] Routing has little room in the area from (0.0, 0.0) to (184.7, 170.9) um:
-        6388 nets must cross its edge, and at these settings the router counts 7304 tracks across it.
+north band. By the router's estimate 41% of the die asked for more than
+detailed routing can fill, up to 143% near (200.6, 119.7) um, and 6,388
+nets crossed the edge of the area from x = 0 to 184.7 um, for 7,304
+tracks.
 
 The trial was dropped.
 
@@ -121,14 +122,14 @@ overflow (run route_49a01e5, the flow of ``892924e`` at eight threads).
 The first global route left 6 gcell edges short. After repair, the
 incremental update rerouted the nets around them and the crowding rose
 sharply, setup at global route fell to -330 ps, and detailed routing gave
-up after 45 minutes::
-
-    [INFO GRT-0752] Incremental routing of 5 nets left an overflow of 15023. Rerouting them with the nets around the congestion, in up to 50 passes.
-    [WARNING GRT-9012] 42% of the die asks for more than detailed routing can fill, up to 149% near (173.3, 166.4) um.
-        With 91743 tracks over 115% and 5 gcell edges short of free tracks ...
-    worst slack max -330.01
-    [WARNING DRT-9910] 120490 violations are left after 13 rounds; this layout does not close.
-    [WARNING RCX-0943] The route is far from closing, so nothing is repaired on it.
+up after 45 minutes with 120,490 violations after 13 rounds. The
+incremental update of 5 nets had left an overflow of 15,023 and rerouted
+them with the nets around the congestion. The router's estimate then read
+91,743 tracks over 115%, 5 gcell edges short and up to 149% of what
+detailed routing can fill near (173.3, 166.4) um, and ``report_worst_slack
+-max`` read -330.01 ps. The repair on extracted wires did nothing on a
+route so far from closing. The router's lines stand in
+``tools/log_excerpts.rst``.
 
 A second trial at six threads from the same tree replaced the incremental
 update with a full global route after repair. It also read -284 ps of
@@ -153,11 +154,9 @@ route_49a01e5 (past overflow)  6, then 5 short       91,743              -330 ps
 The rebuild of the reverted flow (frozen RTL and floorplan, functional
 constraints of ``0e7c170``, eight threads) then stopped in global routing
 too, with 3 gcell edges short in the north band at x = 180 um, where
-route_daf448f had closed with none::
-
-    [INFO GRT-9038] Overflow: 3 tracks on 3 gcell edges, 3 edges short of tracks.
-    [WARNING GRT-9012] 45% of the die asks for more than detailed routing can fill, up to 140% near (179.0, 166.4) um.
-        With 39461 tracks over 115% ...
+route_daf448f had closed with none. By the router's estimate 45% of the
+die asked for more than detailed routing can fill, up to 140% near
+(179.0, 166.4) um, with 39,461 tracks over 115%.
 
 So the global route of this block sits at the edge of closing whatever the
 RTL or read-tag gaps, and the revert does not give back a layout that
@@ -174,12 +173,10 @@ Layout of the committed flow
 
 Run route_e91fcb6 is the flow of ``e91fcb6`` at eight threads, which
 ``make`` rebuilds. Past the 3 short edges, the update after repair
-crowded the die again, and detailed routing gave up as in route_49a01e5::
-
-    route: the congestion report lists 3 gcells over capacity
-    worst slack max -220.13
-    [WARNING DRT-9910] 83466 violations are left after 8 rounds; this layout does not close.
-    [WARNING RCX-0943] The route is far from closing, so nothing is repaired on it.
+crowded the die again (``report_worst_slack -max`` read -220.13 ps at
+global route), and detailed routing gave up after 8 rounds with 83,466
+violations, as in route_49a01e5. The repair on extracted wires again did
+nothing. The router's lines stand in ``tools/log_excerpts.rst``.
 
 The finishing stage counted 83,401 router markers, 192 wiring faults and
 no antenna violations. Its own extraction, which keeps the shorted nets,

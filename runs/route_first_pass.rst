@@ -20,13 +20,10 @@ not close. Its markers fell quickly and then stalled::
     Violations left: 2330 Lef58EolKeepOut on M4, 2086 Lef58EolKeepOut on M2, 1679 Short on M6,
         1319 Short on M2, 1064 Lef58SpacingEndOfLine on M2, 1019 Short on M4, ...
     [INFO DRT-0199]   Number of violations = 14146.      (finishing check, route_daf448f)
-    [INFO DRT-9905] check_wiring: 105 faults.
 
-The markers sit where global routing had asked for the most::
-
-    [WARNING GRT-9012] 42% of the die asks for more than detailed routing can fill, up to 148% ...
-
-that is, the centre of the north half around the hazard tracker and head
+The wiring check by metal alone found 105 faults. The markers sit where
+global routing had asked for the most, where 42% of the die asked for more
+than detailed routing can fill and up to 148% of it, that is, the centre of the north half around the hazard tracker and head
 3's slice, and the media band along the south edge. Global routing counted
 every track as free. With a layer adjustment of 0.25 on M2 to M7, as the
 platform uses, the same placement overflowed on 140,035 gcell edges (run
@@ -38,12 +35,11 @@ minutes and lists the markers.
 Timing on extracted wires
 -------------------------
 
-Repair on extracted wires (``repair_routed_timing``, hold margin 3 ps) took
-route_daf448f from -13.0 ps of setup to +2.0 ps in three rounds, with hold
-at +10.7 ps over both modes at the slow and fast scenes::
-
-    [INFO RCX-0910] Routed: setup slack -12.954, total -40.578, hold slack 10.719, pins at or over limits 100.
-    [INFO RCX-0911] Round 3 kept: setup slack 1.954, total 0.000, hold slack 10.718, pins at or over limits 0.
+Repair on extracted wires (hold margin 3 ps) took route_daf448f from
+-13.0 ps of setup (total -40.6 ps, 100 pins at or over their limits) to
++2.0 ps in three rounds, with hold at +10.7 ps over both modes at the slow
+and fast scenes and no pin over its limit. The router's lines stand in
+``tools/log_excerpts.rst``.
 
 These figures are the router's own, on an extraction that reads the
 shorted nets as one. The finishing stage's report on the same layout,
