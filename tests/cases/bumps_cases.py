@@ -10,11 +10,23 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 GENERATOR = os.path.join(HERE, "..", "..", "scripts", "bump_sites.py")
 
+
+def move_m9(text, count=0):
+    """Shift M9 stripes of the DEF 0.4 um east: the first count of them, or all."""
+    def shifted(match):
+        x = int(match.group(2)) + 400
+        return f"{match.group(1)}{x} {match.group(3)} ) ( {x} {match.group(4)} )"
+    return re.sub(r"(M9 \d+ \+ SHAPE STRIPE \( )(-?\d+) (-?\d+) \) \( -?\d+ (-?\d+) \)", shifted, text, count=count)
+
+
 # Each case: name, the message the generator must give, and the edit that breaks the DEF
 CASES = [
     ("no_m9_mesh", "has no M9 stripes on VDD", lambda text: re.sub(r"(?m)^(\s*NEW) M9 (\d+) \+ SHAPE STRIPE.*$", "", text)),
+    ("no_m8_mesh", "has no M8 stripes on VDD", lambda text: re.sub(r"(?m)^(\s*NEW) M8 (\d+) \+ SHAPE STRIPE \(.*\) \(.*\)$", "", text)),
     ("no_units", "has no UNITS line", lambda text: re.sub(r"(?m)^UNITS DISTANCE MICRONS \d+ ;$", "", text)),
-    ("mesh_moved", "differs from the sites", lambda text: text.replace("M9 1600 + SHAPE STRIPE ( 12160 11360 ) ( 12160 132960 )", "M9 1600 + SHAPE STRIPE ( 14160 11360 ) ( 14160 132960 )", 1)),
+    ("no_rows", "has no ROW lines", lambda text: re.sub(r"(?m)^ROW .*$", "", text)),
+    ("mesh_moved", "differs from the sites", move_m9),
+    ("uneven_columns", "are not evenly spaced", lambda text: move_m9(text, 1)),
 ]
 
 
