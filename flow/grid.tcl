@@ -7,14 +7,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps over the core
-# M5 straps stand at the kit's 10.8 um pitch. Each M5 strap lands on every rail of its net with
-# a via stack through M3 and M4, so half as many straps as at 5.4 um give those tracks back to
-# signals, for about 1 mV more drop. M6 stays at 5.4 um, since it spreads the current of each
-# M7 riser along the rows.
+# Each M5 strap lands on every rail of its net with a via stack through M3 and M4, so M5 stands
+# at 7.2 um, which leaves a quarter fewer stacks than 5.4 um. At the kit's 10.8 um, rows that stop
+# at a macro's halo ran up to 10 um past their last strap, and the clock leaf buffers beside the
+# register files at such rail ends took the worst drop of the block. M6 stays at 5.4 um, since it
+# spreads the current of each M7 riser along the rows.
 define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 7.2 -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Mesh under the bumps
@@ -50,7 +51,7 @@ add_pdn_connect -grid core_grid -layers {M7 M8}
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
 # Tie the log macros' M4 pins to the M5 straps that cross them
-# Each log macro is 33 um wide, so the core straps cross its pins three times for each net.
+# Each log macro is 33 um wide, so the core straps cross its pins four or five times for each net.
 define_pdn_grid -name log_grid -macro -cells {fakeram7_64x256} -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid log_grid -layers {M4 M5}
