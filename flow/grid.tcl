@@ -7,16 +7,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps over the core
-# Each M5 strap lands on every rail of its net with a via stack through M3 and M4, so M5 stands
-# at 7.2 um, which leaves a quarter fewer stacks than 5.4 um. At the kit's 10.8 um, rows that stop
-# at a macro's halo ran up to 10 um past their last strap, and the clock leaf buffers beside the
-# register files at such rail ends took the worst drop of the block. M6 stays at 5.4 um, since it
-# spreads the current of each M7 riser along the rows.
+# M5 and M6 stand at the kit's 10.8 um. Each M5 strap lands on every rail of its net with a via
+# stack through M3 and M4, and M6 is one of the two crowded horizontal signal layers, so at
+# 5.4 um the grid took the tracks that detailed routing lacked. The M7 risers every 10 um keep
+# the run along M6 short, and the macros get denser straps of their own below.
 define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 7.2 -offset 0.3
-add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
 # Mesh under the bumps
 # Bumps stand 40 um apart for each rail with VDD and VSS interleaved, and each rail has an M9
@@ -50,22 +49,28 @@ add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core_grid -layers {M7 M8}
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
-# Tie the log macros' M4 pins to the M5 straps that cross them
-# Each log macro is 33 um wide, so the core straps cross its pins four or five times for each net.
+# Tie the log macros' M4 pins to straps of their own
+# Over the macros M5 and M6 stay at 5.4 um, where few signals cross, so that the macro pins
+# reach the M7 risers without a long run along the sparser core straps.
 define_pdn_grid -name log_grid -macro -cells {fakeram7_64x256} -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid log_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid log_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid log_grid -layers {M4 M5}
+add_pdn_connect -grid log_grid -layers {M5 M6}
+add_pdn_connect -grid log_grid -layers {M6 M7} -cut_pitch 0.078
 
 # Give the register files straps of their own up to M8
 # A register file draws as much as a log macro on a quarter of its width, and feeding it from
-# the M6 straps alone left the worst drop of the block at the register files. Each gets three
-# pairs of M5 straps and two pairs of M7 risers over its body, which joins it to the M8 straps
-# above without a run along M6.
+# the core straps alone left the worst drop of the block at the register files. Each gets M5
+# straps every 2.7 um, M6 straps every 5.4 um and two pairs of M7 risers over its body, which
+# join it to the M8 straps above.
 define_pdn_grid -name register_file_grid -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
     -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid register_file_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_stripe -grid register_file_grid -layer M7 -width $riser_width -spacing [expr {2.0 - $riser_width}] \
     -pitch 4.0 -offset 1.5
+add_pdn_stripe -grid register_file_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid register_file_grid -layers {M4 M5}
 add_pdn_connect -grid register_file_grid -layers {M5 M6}
 add_pdn_connect -grid register_file_grid -layers {M6 M7} -cut_pitch 0.078
