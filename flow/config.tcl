@@ -44,10 +44,11 @@ foreach {corner code} $corner_codes {
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set target_utilization 0.62
-# Placement adds tap, tie and scan_en buffers and sizes cells up, so the outline
-# allows for that growth of standard-cell area (8% in the first placement at
-# depth 32) and the placed block ends near the target.
-set placement_growth 1.08
+# Taps, tie and scan_en buffers, sizing and the repairs of every stage grow the
+# standard-cell area by about 15% from synthesis to routing (14.5% in run
+# route_e91fcb6), so the outline allows for that and the routed block ends near
+# the target.
+set placement_growth 1.15
 set core_margin 2.16
 
 # Routing layers: signals stay on M7 and below, M8 and M9 carry only the supply mesh
