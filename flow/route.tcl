@@ -48,6 +48,17 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 
+# Route the repaired netlist afresh and repair what that moved
+# The repair routes its new nets without regard to capacity, and the incremental update then
+# spreads that overflow over the neighbouring nets. A fresh global route of the repaired
+# netlist leaves only the second, smaller repair to the update.
+detailed_placement
+global_route -allow_congestion
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+
 # Legalize the repairs and update their global routes
 global_route -start_incremental
 detailed_placement
