@@ -248,14 +248,16 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS. Cells are fed by
-M1 and M2 followpins, M5 and M6 straps and a top mesh on M8 and M9. The
-mesh has a 1.6 um strap of each rail every 40 um on both layers, with
-VDD and VSS interleaved half a pitch apart. It is built in
-``flow/grid.tcl``.
+M1 and M2 followpins, M5 and M6 straps every 10.8 um, M7 risers every
+20 um for each rail and a top mesh on M8 and M9. The macros have M5 and
+M6 straps of their own every 5.4 um (M5 every 2.7 um over the register
+files). The mesh has a 2.0 um M9 strap of each rail every 40 um and a
+2.0 um M8 strap of each rail every 10 um, with VDD and VSS interleaved.
+It is built in ``flow/grid.tcl``.
 
 Place the supply bumps on the mesh at a pitch of 40 um per rail, VDD and
 VSS interleaved with VSS offset by 20 um in both directions. Each bump
-sits where an M9 strap of its rail crosses an M8 strap of the same rail.
+sits on an M9 strap of its rail.
 The sites are listed in ``signoff/hfu_bumps.toml``, which ``make bumps``
 writes from the floorplan. In the abstract, every supply shape of the
 block is part of the VDD or VSS pin, but you connect only at these M9

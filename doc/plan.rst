@@ -492,9 +492,14 @@ around it.
 Power grid
 ----------
 
-M1 and M2 carry the followpins. M5 and M6 straps cross the macros' M4
-supply pins and feed the rows. M8 and M9 form the top mesh, and signals
-route on M1 to M7 only.
+M1 and M2 carry the followpins. M5 and M6 straps every 10.8 um feed the
+rows, and the macros get M5 and M6 straps of their own every 5.4 um that
+cross their M4 supply pins. M7 risers every 20 um for each rail join M6
+to the top mesh, where M8 straps repeat every 10 um for each rail and M9
+straps run under the bump columns. Signals route on M1 to M7 only, and
+M4 and M6 are their crowded horizontal layers, so the core straps stay at
+the kit's 10.8 um pitch, and the drop is kept down by the risers and the
+mesh above, which take few signal tracks.
 
 The supply comes from a bump array with 40 um pitch per rail, VDD and VSS
 interleaved. Each rail gets 8 columns by 4 rows, and the VSS array is
