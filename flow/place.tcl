@@ -14,6 +14,16 @@ set db [ord::get_db]
 file mkdir $build_dir/place
 set place_density 0.65
 
+# Keep room for routes behind the middle of the head ports
+# Routed at the plain density, the rows behind head 1's east end and head 2's west end held
+# 110 of the 137 router markers left in run route_80d754f, among port and hold buffers and
+# the first registers of both heads' write data. A partial blockage over those rows holds
+# them to half their sites during global placement, and is removed before legalization.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set blockage [odb::dbBlockage_create $block [expr {round(150.0 * $dbu)}] [expr {[$core yMax] - round(25.0 * $dbu)}] [expr {round(210.0 * $dbu)}] [$core yMax]]
+$blockage setMaxDensity 50
+
 # Place once to order the scan chains
 global_placement -density $place_density
 
@@ -22,6 +32,7 @@ source $flow_dir/scan_stitch.tcl
 
 # Place again for timing
 global_placement -timing_driven -routability_driven -density $place_density
+odb::dbBlockage_destroy $blockage
 
 # Free the scan_en tree for repair
 foreach inst [$block getInsts] {
