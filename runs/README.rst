@@ -270,3 +270,91 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - 
      - 131,104
      - route_crowding.rst
+   * - function_b7260d7
+     - ``b7260d7``
+     - RTL checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - coverage.rst
+   * - route_b7260d7
+     - ``b7260d7``
+     - global route (stopped)
+     - -273.7 (first global route); -220.1 (after repair)
+     - -6.2 (after repair)
+     - +6.5
+     - none, then 11,511 tracks in the update
+     - 
+     - 
+     - 
+     - route_capacity.rst
+   * - judge E1, E2, E3
+     - grid and outline trials
+     - global route
+     - -173.7, -235.5, -179.5 (first global route)
+     - 
+     - 
+     - none
+     - estimated 370,155, 440,994, 93,707
+     - 
+     - 
+     - route_capacity.rst
+   * - route_e3
+     - E3 trial
+     - detailed route
+     - -4.8 (global route)
+     - 0.0
+     - +12.6
+     - none, then 3,762 tracks in the update
+     - 5,338
+     - 
+     - 
+     - route_capacity.rst
+   * - early_80d754f
+     - ``80d754f``
+     - early sign-off on the placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 117,498
+     - route_capacity.rst
+   * - route_80d754f
+     - ``80d754f``
+     - finish, GDS
+     - +1.0 (global route); +67.4 (finishing stage, SS)
+     - 0.0
+     - -28.3 (finishing stage, FF)
+     - none, then 1,428 tracks in the update
+     - 137
+     - 21,815 (cells, routed)
+     - 132,865 without fill
+     - route_capacity.rst
+   * - full_80d754f
+     - ``80d754f``
+     - whole sign-off
+     - see the record
+     - 
+     - 
+     - 
+     - 45 LVS shorts
+     - 
+     - 
+     - route_capacity.rst
+   * - route_98747e9
+     - ``98747e9``
+     - finish, GDS
+     - +17.0 (global route); +96.8 (finishing stage, SS)
+     - 0.0
+     - -31.5 (finishing stage, FF)
+     - none, then 1,780 tracks in the update
+     - 37
+     - 
+     - 
+     - route_capacity.rst

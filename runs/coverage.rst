@@ -185,3 +185,13 @@ with the reasons in the table above::
     all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
     control  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
 
+
+Run function_b7260d7 is ``make function`` on the frozen RTL (commit
+``b7260d7``, three jobs). Lock, design, bench (18 of 18 items), coverage
+(99.8% of lines, 99.5% of branches) and mutants passed, and the mutant
+check again caught ``hfu_hazard.sv:52``. The survivors are the same three
+as above, at 29 of 30 (96.7%) and 18 of 20 (90%) caught::
+
+    PASS  bench        18 of 18 items passed, 715 s
+    PASS  coverage     3 of 3 items passed, 720 s
+    PASS  mutants      2 of 2 items passed, 1542 s
