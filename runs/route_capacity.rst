@@ -165,3 +165,63 @@ router markers (7 metal spacing on M4, 7 shorts on M2, 4 each on M4 and
 M6, the rest end-of-line rules), no wiring faults and no antenna
 violations. The markers are spread: the densest 20 um square holds 6.
 Utilization after routing is 62.3%.
+
+Sign-off
+--------
+
+Run full_80d754f is the whole sign-off run (``signoff run``, three jobs)
+on the layout of route_80d754f in both modes at SS, TT and FF::
+
+    PASS  size, placement, structure, design, grid, rtl, corners, macros, lock
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    9 of 9 items passed
+    PASS  power        6 of 6 items passed
+    PASS  bench        18 of 18 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    OPEN  lvs          6 of 7 items passed
+            fail shorts: 45 shorts: h2_drs_data[122] to net23159, h2_rwd_data[130] to net16757, ...
+    OPEN  routing      4 of 18 items passed
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst g_head[3].u_head.g_drs_row[0].row_value[107]$_DFF_P_/SI 0.4109 ns (at most 0.32)
+
+The IR, slack and parasitics checks failed only on the rows of
+``signoff/pending`` that no longer had a miss under them, which were then
+removed. The static drop was 1.62% on VDD (11.3 mV) and 2.08% on VSS
+(14.6 mV), both worst at a clock leaf buffer beside head 0's read-tag file
+(126.95, 52.65 um), against 5.08% and 4.89% with the old grid (run
+layout_49a01e5). Setup and hold by the slack check:
+
+=====  ======  ==========  ==========  ==========
+Mode   Check   SS (ps)     TT (ps)     FF (ps)
+=====  ======  ==========  ==========  ==========
+func   setup   +118.0      +328.3      +436.6
+func   hold    +30.3       +26.8       +24.0
+shift  setup   +7,358.8    +7,534.2    +7,639.4
+shift  hold    +26.3       +21.3       +12.6
+=====  ======  ==========  ==========  ==========
+
+Run layout_98747e9 is the sign-off command's layout checks (``--only``
+structure, placement, grid, macros, routing, lvs, slack, electrical and
+parasitics, two jobs) on the layout of route_98747e9. Structure,
+placement, grid and macros passed, and slack and parasitics failed only on
+the stale pending rows::
+
+    OPEN  lvs          6 of 7 items passed
+            fail shorts: 12 shorts: _008511_ to h2_rwd_data[98], _038157_ to _039037_, ...
+    OPEN  electrical   9 of 13 items passed
+            fail slew/func/SS: 27 pins over; worst scan_en_l1_8/A 0.5037 ns (at most 0.32), ...
+
+=====  ======  ==========  ==========  ==========
+Mode   Check   SS (ps)     TT (ps)     FF (ps)
+=====  ======  ==========  ==========  ==========
+func   setup   +115.5      +330.2      +435.3
+func   hold    +25.7       +24.3       +21.1
+shift  setup   +7,416.6    +7,559.7    +7,645.4
+shift  hold    +37.4       +23.9       +14.6
+=====  ======  ==========  ==========  ==========
+
+On this layout the worst slews are on the scan enable tree (two
+second-level buffer inputs at 0.504 ns at SS), where route_80d754f had
+none. Why the tree's first level drives them more slowly here was not
+traced.
