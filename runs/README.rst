@@ -339,11 +339,11 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
    * - full_80d754f
      - ``80d754f``
      - whole sign-off
-     - see the record
+     - +118.0
+     - 0.0
+     - +12.6 (shift, FF)
      - 
-     - 
-     - 
-     - 45 LVS shorts
+     - 45 LVS shorts, 18 DRC markers
      - 
      - 
      - route_capacity.rst
@@ -355,6 +355,17 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - -31.5 (finishing stage, FF)
      - none, then 1,780 tracks in the update
      - 37
+     - 
+     - 
+     - route_capacity.rst
+   * - layout_98747e9
+     - ``98747e9``
+     - sign-off layout checks
+     - +115.5
+     - 0.0
+     - +14.6 (shift, FF)
+     - 
+     - 12 LVS shorts
      - 
      - 
      - route_capacity.rst

@@ -184,6 +184,9 @@ on the layout of route_80d754f in both modes at SS, TT and FF::
     OPEN  routing      4 of 18 items passed
     OPEN  electrical   7 of 13 items passed
             fail slew/func/SS: 1 pins over; worst g_head[3].u_head.g_drs_row[0].row_value[107]$_DFF_P_/SI 0.4109 ns (at most 0.32)
+    FAIL  drc          3 of 4 items passed
+            fail rule/M4.S.2: 18 of 'Min. horizontal spacing between M4 : 40nm' at (182.62, 169.84) in hfu, ...
+            note: the deck ran on 126 of the die's 630 windows; --seed draws others
 
 The IR, slack and parasitics checks failed only on the rows of
 ``signoff/pending`` that no longer had a miss under them, which were then

@@ -24,7 +24,7 @@ Figures come from the runs named in the last column (records in `runs/`, table i
 | SLVT at most 28% of cells | 6.5% after routing (8,544 of 130,742 cells) | route_98747e9 |
 | Routing on M1 to M7, no overflow, no rule markers | global route with no overflow; 37 router markers, no wiring faults and no antenna violations after detailed routing (open); 137 markers in route_80d754f, 14,146 in the best layout before the grid and outline changes | route_98747e9, route_80d754f |
 | Static IR drop 3% per rail | 1.62% on VDD (11.3 mV) and 2.08% on VSS (14.6 mV), bump sites as sources; power check passed 6 of 6 items; both estimates, as the macros' power is Liberty's and the specification's figure | full_80d754f |
-| DRC and LVS (sign-off command) | LVS: 12 shorts from the router's markers, no opens (open; 45 shorts in full_80d754f); DRC: see the closed and open lists | layout_98747e9, full_80d754f |
+| DRC and LVS (sign-off command) | LVS: 12 shorts from the router's markers, no opens (open; 45 shorts in full_80d754f). DRC: 18 M4.S.2 spacing markers at the router's markers on the 126 of 630 windows that the deck ran, no other class beyond a stock block's (open; full_80d754f, not run on route_98747e9) | layout_98747e9, full_80d754f |
 | Slew, capacitance and fanout (sign-off command) | 27 pins over the slew limit at SS and 6 at TT, the worst two scan_en buffer inputs at 0.504 ns against 0.32 ns (open); no capacitance miss. One pin (0.411 ns) in full_80d754f | layout_98747e9, full_80d754f |
 | Clock-domain crossings (sign-off command) | 9 of 9 items pass with the configuration's entries | full_80d754f |
 | 32 scan chains, each in one domain, shift through every chain | 32 chains, reordered by clock arrival after the tree; shift simulation through all 32 chains passed on the routed netlist | route_98747e9 and route_80d754f (`make scan-shift`) |
@@ -51,6 +51,7 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 
 * Routing: 37 router markers after detailed routing (route_98747e9), and 12 LVS shorts from them. The supply grid, the outline, a second repair round at global route and a partial blockage took the markers from 14,146 to 37 (`runs/route_capacity.rst`). Three routing ECOs on the routed database (rerouting the marked nets, padding the cells around the markers, routing on from the wires that were left) did not lower them. What limits it is the wire demand behind the middle of the head ports at 62% utilization, with three horizontal signal layers.
+* DRC: 18 M4.S.2 spacing markers where the router left its markers (full_80d754f, on the 126 of 630 windows that the deck ran); the DRC check was not run on route_98747e9.
 * Electrical: 27 pins over the slew limit at SS, the worst the inputs of two scan_en buffers at 0.504 ns against 0.32 ns (layout_98747e9; one pin in full_80d754f). The repair on extracted wires was undone because its changes did not route, and no electrical ECO was tried.
 * Placed instances: 130,756 after routing against about 85,000 (route_98747e9). Two attempts so far (tracker depth at the bottom of its range, one area round). Repair adds about 12,000 buffers and inverters and hold repair about 7,500 buffers.
 * clk_tst insertion in shift: the tester clock enters on the east edge and reaches the clk_cfg mux 288 um away before the functional tree, so its insertion in shift is 488.2 ps at SS against 380 ps (461.4 ps in route_80d754f) (it meets the limit at TT and FF). Two attempts so far. The functional domains meet it at every corner.
