@@ -210,6 +210,9 @@ parasitics, two jobs) on the layout of route_98747e9. Structure,
 placement, grid and macros passed, and slack and parasitics failed only on
 the stale pending rows::
 
+    OPEN  routing      4 of 16 items passed
+            fail rules/Metal_Spacing/M4: 7 in .../routing/violations.txt: VSS and _034520_ at 88.570 49.020 um, ...
+            fail rules/Short/M2: 7 in .../routing/violations.txt: _008511_ and h2_rwd_data[98] at 229.365 169.983 um, ...
     OPEN  lvs          6 of 7 items passed
             fail shorts: 12 shorts: _008511_ to h2_rwd_data[98], _038157_ to _039037_, ...
     OPEN  electrical   9 of 13 items passed
