@@ -4,7 +4,7 @@ The host failover unit (`hfu`) sits between the four CXL.mem head ports of a mem
 
 ![Routed block](runs/route_final.png)
 
-The block is taken through every stage of the flow at full size: synthesis, scan, floorplan, supply grid, placement, clock trees, repair in both modes, global and detailed routing, repair on extracted wires, fill, the GDS merge and the hand-off views. It is not signed off. Detailed routing leaves 37 rule markers in the rows behind the head ports (no wiring faults), which the sign-off routing and LVS checks fail, and one scan input is over the slew limit. Every other check of the whole sign-off run on the previous layout passed or is still to give its verdict, as the tables below say.
+The block is taken through every stage of the flow at full size: synthesis, scan, floorplan, supply grid, placement, clock trees, repair in both modes, global and detailed routing, repair on extracted wires, fill, the GDS merge and the hand-off views. It is not signed off. Detailed routing leaves 37 rule markers, most of them in the rows behind the middle of the head ports (no wiring faults), which the sign-off routing, LVS and DRC checks fail, and 27 pins are over the slew limit. Setup and hold in both modes at every corner and the 3% IR-drop limit are met, and the other checks of the whole sign-off run passed or had not finished, as the tables below say.
 
 RTL freeze: the RTL has been frozen since commit `01d1d3a`. One change after it was made for a report and taken back: commit `5da3a6f` merged each log bank's read beside the bank, because the log macros' read data made a quarter of the horizontal wire (`runs/route_crowding.rst`). Its global route did not close, and the change was reverted in `868d989`, so the RTL is again that of `01d1d3a`. After the freeze, an RTL change needs a reason from a report, a review or a failing test.
 
@@ -56,6 +56,7 @@ Open (each with its figure in `signoff/pending`):
 * Placed instances: 130,756 after routing against about 85,000 (route_98747e9). Two attempts so far (tracker depth at the bottom of its range, one area round). Repair adds about 12,000 buffers and inverters and hold repair about 7,500 buffers.
 * clk_tst insertion in shift: the tester clock enters on the east edge and reaches the clk_cfg mux 288 um away before the functional tree, so its insertion in shift is 488.2 ps at SS against 380 ps (461.4 ps in route_80d754f) (it meets the limit at TT and FF). Two attempts so far. The functional domains meet it at every corner.
 * Mutant survivors: `hfu_issue.sv:833` and `hfu_rf_128x64.sv:15` are equivalent mutants and `hfu_media.sv:245` needs a media that ignores its credits (reasons in `runs/coverage.rst`).
+* The whole sign-off run full_80d754f had not finished its constraint audit (sdc, constrained, exceptions) and its clocks, levels, goals, faults and record checks when this README was written; the early run passed the three constraint checks on the placement (early_80d754f). The layout of the committed flow (route_98747e9) had only the layout checks of layout_98747e9, and `make signoff` has not been run end to end.
 * CI runs the flow through detailed routing, so it takes hours, far over its 30-minute aim, and it has not yet passed from a clean clone with the routing stages.
 
 ## How to build and test
