@@ -37,9 +37,9 @@ E3: E1 and E2                    93,707       2.5          37%           13,489 
 ===============================  ===========  ===========  ============  ===========  ==============
 
 At 10.8 um the global router counts 8.7% more M6, 4.5% more M5 and 1.7%
-more M3 and M4 capacity. The router's note on E3 changed from "will not
-route" to "will route, but it is crowded" (most dies close under 4
-violations a net, few over 5). E3's core is 338.9 x 169.6 um, the die
+more M3 and M4 capacity. By the router's estimate E3 would route, though
+crowded, where the committed flow would not (2.5 against 9.5 estimated
+violations a net where they lie). E3's core is 338.9 x 169.6 um, the die
 343.2 x 173.9 um.
 
 Detailed route of E3
@@ -97,9 +97,10 @@ Result
 Run route_80d754f is the flow of ``80d754f`` at eight threads, which
 ``make`` rebuilds. Its global route had no overflow, and after the two
 repairs setup at global route was +1.02 ps and hold +13.39 ps. The first
-detailed route stopped after 10 minutes with 813 markers, "violations at
-obstructions, pins or supply wires do not move", and the calls of the
-repair on extracted wires took them to 160. The repair itself was undone,
+detailed route stopped after 10 minutes with 813 markers, which the router
+put down to markers at obstructions, pins and supply wires that it could
+not move, and the calls of the repair on extracted wires took them to
+160. The repair itself was undone,
 since its changes did not route, and left 7 pins over their slew limit
 (worst on a scan input of head 3's DRS rows). The finishing stage counted::
 
