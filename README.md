@@ -31,7 +31,7 @@ Figures come from the runs named in the last column (records in `runs/`, table i
 | Reset from X leaves no control output unknown | 28 control outputs known after reset on the routed netlist | route_98747e9 and route_80d754f (`make reset-xcheck`) |
 | Coverage 90% of lines and branches | 99.8% of lines, 99.5% of branches | function_b7260d7 |
 | Bench and mutants (sign-off command) | bench 18 of 18 items pass; mutants 29/30 and 18/20 caught | function_b7260d7 |
-| Equivalence of the last netlist to the RTL | the sign-off equiv check passed 6 of 6 items, and its rtl check 6 of 6 | full_80d754f |
+| Equivalence of the last netlist to the RTL | EQUIVALENT: the final netlist of route_98747e9 (`make equiv`); the sign-off equiv and rtl checks passed 6 of 6 items each on route_80d754f | route_98747e9, full_80d754f |
 
 The block is flat, so there is no flat timing across a hierarchy to run.
 
