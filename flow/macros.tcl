@@ -60,6 +60,11 @@ proc macro_size {name} {
 # had to cross the data column on M6 and global routing overflowed on 1,101 gcell edges.
 set channel_width 20.0
 set macro_halo 2.0
+# The two halves of a column stand a gap apart. The lowest pin of the upper half (rd_out[0])
+# lies 48 nm above its edge, so with the halves abutting its wire ran beside the lower half's
+# obstruction, and each of the four upper halves kept a short or spacing marker there after
+# detailed routing (run route_98747e9).
+set stack_gap 1.08
 lassign [macro_size [dict get $log_macros 0 data lo]] log_width log_height
 set cluster_width [expr {2 * $log_width + $channel_width}]
 set column_x [dict create \
@@ -71,11 +76,11 @@ foreach bank {0 1} {
         foreach half {lo hi} {
             place_macro -macro_name [dict get $log_macros $bank $kind $half] \
                 -location [list $x $y] -orientation $orient
-            set y [expr {$y + $log_height}]
+            set y [expr {$y + $log_height + $stack_gap}]
         }
     }
 }
-set cluster_top [expr {$core_ly + 2 * $log_height}]
+set cluster_top [expr {$core_ly + 2 * $log_height + $stack_gap}]
 
 # Place the mask register files just north of each bank, pins facing the channel mouth
 lassign [macro_size [dict get $mask_macros 0]] mask_width mask_height
