@@ -59,6 +59,17 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 
+# Repair the limits of the test nets
+# Both modes hold scan_en and test_mode constant, so the repairs above see no slew on the nets
+# behind them, while sign-off judges slew and load on every net. On the layout of run
+# route_98747e9 all 27 pins over the slew limit at SS were on the scan_en tree, behind an
+# inverter that a setup repair had put at its head. With the two ports free in the functional
+# mode for this call alone, the repair sees those nets as well.
+set held_test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $held_test_ports
+repair_design
+set_case_analysis 0 $held_test_ports
+
 # Legalize the repairs and update their global routes
 global_route -start_incremental
 detailed_placement
