@@ -19,3 +19,20 @@ proc repair_routed_wires {rules_file hold_margin route_time_limit} {
 proc count_wiring_faults {} {
     return [check_wiring]
 }
+
+# Count the router's rule markers on the routed design and write them to a report
+proc count_router_markers {report} {
+    file delete -force $report
+    detailed_route -check_only -output_drc $report
+    set count [detailed_route_num_drvs]
+    if {![string is integer -strict $count]} {
+        error "count_router_markers: the count is not a number: '$count'"
+    }
+    if {![file exists $report]} {
+        if {$count > 0} {
+            error "count_router_markers: $count markers but no report written to $report"
+        }
+        close [open $report w]
+    }
+    return $count
+}
