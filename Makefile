@@ -28,6 +28,7 @@ help:
 	@echo "make place       floorplan and place it"
 	@echo "make cts         build the clock trees and repair setup and hold"
 	@echo "make route       route globally and in detail, and repair on extracted wires"
+	@echo "make eco         free the supply via stacks beside the last router markers and mend them"
 	@echo "make finish      fill, check the wiring and write the final database"
 	@echo "make gds         merge the layout with the cells' layouts"
 	@echo "make views       write the hand-off views"
@@ -92,7 +93,7 @@ ROUTED_JOBS ?= 4
 routed-checks: finish gds
 	signoff run $(SIGNOFF_CONFIG) --only $(ROUTED_CHECKS) -j $(ROUTED_JOBS) --out build/signoff/routed
 
-ci: function synth place check-floorplan check-floorplan-bad check-bumps early cts route finish routed-checks equiv-final
+ci: function synth place check-floorplan check-floorplan-bad check-bumps early cts route eco finish routed-checks equiv-final
 
 # Rebuild from a clean checkout to GDS and run the whole sign-off and the own scripts
 .PHONY: signoff

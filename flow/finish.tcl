@@ -4,7 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/config.tcl
 source $::env(FLOW_HOOKS)
 
-read_db $build_dir/route/hfu.odb
+read_db $build_dir/eco/hfu.odb
 set ::clock_tree_built 1
 set_mode func
 read_sdc $sdc_file

@@ -18,7 +18,8 @@ FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,config.t
 PLACE_INPUTS = $(FLOW_BUILD_DIR)/floorplan/hfu.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,config.tcl place.tcl scan_stitch.tcl)
 CTS_INPUTS = $(FLOW_BUILD_DIR)/place/hfu.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(addprefix $(FLOW_DIR)/,config.tcl cts.tcl scan_reorder.tcl modes.tcl test_clock.tcl)
 ROUTE_INPUTS = $(FLOW_BUILD_DIR)/cts/hfu.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,config.tcl route.tcl modes.tcl)
-FINISH_INPUTS = $(FLOW_BUILD_DIR)/route/hfu.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,config.tcl finish.tcl modes.tcl)
+ECO_INPUTS = $(FLOW_BUILD_DIR)/route/hfu.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,config.tcl eco.tcl modes.tcl)
+FINISH_INPUTS = $(FLOW_BUILD_DIR)/eco/hfu.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,config.tcl finish.tcl modes.tcl)
 
 define stage_hash
 	@mkdir -p $(dir $@)
@@ -26,7 +27,7 @@ define stage_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(@D)) changed"; fi
 endef
 
-.PHONY: floorplan place cts route finish picture check-floorplan check-floorplan-bad FORCE
+.PHONY: floorplan place cts route eco finish picture check-floorplan check-floorplan-bad FORCE
 FORCE:
 
 $(FLOW_BUILD_DIR)/floorplan/inputs.sha256: FORCE
@@ -59,7 +60,14 @@ $(FLOW_BUILD_DIR)/route/inputs.sha256: $(FLOW_BUILD_DIR)/cts/hfu.odb FORCE
 $(FLOW_BUILD_DIR)/route/hfu.odb: $(FLOW_BUILD_DIR)/route/inputs.sha256
 	$(FLOW_ENV) $(PNR) $(PNR_FLAGS) -log $(@D)/route.log $(FLOW_DIR)/route.tcl || { rm -f $@; exit 1; }
 
-$(FLOW_BUILD_DIR)/final/inputs.sha256: $(FLOW_BUILD_DIR)/route/hfu.odb FORCE
+$(FLOW_BUILD_DIR)/eco/inputs.sha256: $(FLOW_BUILD_DIR)/route/hfu.odb FORCE
+	$(call stage_hash,$(ECO_INPUTS))
+
+# Routing ECO: supply via stacks beside the last markers taken out, and the markers mended
+$(FLOW_BUILD_DIR)/eco/hfu.odb: $(FLOW_BUILD_DIR)/eco/inputs.sha256
+	$(FLOW_ENV) $(PNR) $(PNR_FLAGS) -log $(@D)/eco.log $(FLOW_DIR)/eco.tcl || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD_DIR)/final/inputs.sha256: $(FLOW_BUILD_DIR)/eco/hfu.odb FORCE
 	$(call stage_hash,$(FINISH_INPUTS))
 
 # Fill, checks of wiring and rules, and the final database, DEF and netlist
@@ -72,6 +80,7 @@ floorplan: $(FLOW_BUILD_DIR)/floorplan/hfu.odb
 place: $(FLOW_BUILD_DIR)/place/hfu.odb
 cts: $(FLOW_BUILD_DIR)/cts/hfu.odb
 route: $(FLOW_BUILD_DIR)/route/hfu.odb
+eco: $(FLOW_BUILD_DIR)/eco/hfu.odb
 finish: $(FLOW_BUILD_DIR)/final/hfu.odb
 
 # Picture of the placed block
