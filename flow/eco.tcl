@@ -1,14 +1,23 @@
-# Routing ECO: free the supply via stacks beside the router's last markers
+# Routing ECO: limits repaired on extracted wires, and the supply via stacks beside the
+# router's last markers freed
 
 # The markers that detailed routing leaves lie where the wires behind the middle of the head
 # ports meet the via stacks that join each M5 strap to every rail of its net (run
 # route_98747e9: 26 of 37 markers within 0.4 um of a stack on the straps at x = 218.5 and
-# 229.3 um), and the router reports that they do not move because the straps are fixed. Each
-# round takes the stacks from M2 to M5 next to the markers out of the grid, so that their M2,
-# M3 and M4 pads free the tracks round them, and lets the router mend the markers. A rail
+# 229.3 um), and the router reports that they do not move because the straps are fixed. A
+# via round takes the stacks from M2 to M5 next to the markers out of the grid, so that their
+# M2, M3 and M4 pads free the tracks round them, and lets the router mend the markers. A rail
 # whose stack is taken keeps its connection through the straps on either side, 10.8 um away,
-# and through the stacks of the other rails on the same strap. The ECO is kept only if it
-# leaves fewer markers than it found.
+# and through the stacks of the other rails on the same strap.
+#
+# The repair on extracted wires in the route stage undoes its rounds when their changes bring
+# new markers, which left a few pins over the slew limit on nets that detailed routing had
+# lengthened (8 pins at SS in run route_99b1c05 before this round). The limits round repairs
+# them on extracted wires, with the test ports free as in the route stage, moves only the new
+# and resized cells, routes the nets that they touch, and hands any new markers to a further
+# via round.
+#
+# The ECO is kept only if it leaves no more markers than it found.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/config.tcl
@@ -96,54 +105,144 @@ proc near_marker {centre markers reach} {
     return 0
 }
 
-set found [count_router_markers $eco_dir/markers_0.rpt]
-set count $found
-set log [open $eco_dir/eco.txt w]
-puts $log "markers_before $found"
-set reach [expr {round($stack_reach * $dbu)}]
-set taken_total 0
-for {set round 1} {$round <= $eco_rounds && $count > 0} {incr round} {
-    set markers [read_markers $eco_dir/markers_[expr {$round - 1}].rpt]
-    if {[llength $markers] == 0} {
-        error "eco: the router counted $count markers but its report lists none"
-    }
-    set taken 0
-    foreach net_name {VDD VSS} {
-        set stacks [supply_stacks [$block findNet $net_name]]
-        if {[dict size $stacks] == 0} {
-            error "eco: no via stacks found on $net_name"
+# Via rounds until no stack lies beside a marker, the count stops falling, or none is left
+proc via_rounds {count} {
+    global eco_dir eco_rounds eco_route_limit stack_reach dbu block log round
+    set reach [expr {round($stack_reach * $dbu)}]
+    for {set pass 1} {$pass <= $eco_rounds && $count > 0} {incr pass} {
+        set markers [read_markers $eco_dir/markers_$round.rpt]
+        if {[llength $markers] == 0} {
+            error "eco: the router counted $count markers but its report lists none"
         }
-        dict for {centre members} $stacks {
-            if {[near_marker $centre $markers $reach]} {
-                foreach member $members {
-                    odb::dbSBox_destroy [lindex $member 1]
+        incr round
+        set taken 0
+        foreach net_name {VDD VSS} {
+            set stacks [supply_stacks [$block findNet $net_name]]
+            if {[dict size $stacks] == 0} {
+                error "eco: no via stacks found on $net_name"
+            }
+            dict for {centre members} $stacks {
+                if {[near_marker $centre $markers $reach]} {
+                    foreach member $members {
+                        odb::dbSBox_destroy [lindex $member 1]
+                    }
+                    lassign $centre x y
+                    puts $log [format "round %d %s stack at %.3f %.3f" $round $net_name \
+                        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+                    incr taken
                 }
-                lassign $centre x y
-                puts $log [format "round %d %s stack at %.3f %.3f" $round $net_name \
-                    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-                incr taken
+            }
+        }
+        if {$taken == 0} {
+            puts "eco: round $round finds no stack next to the $count markers"
+            puts $log "round $round stacks 0 markers $count"
+            # The report of this round is the one before it
+            file copy -force $eco_dir/markers_[expr {$round - 1}].rpt $eco_dir/markers_$round.rpt
+            break
+        }
+        incr ::taken_total $taken
+        detailed_route -output_drc $eco_dir/route_$round.rpt -droute_time_limit $eco_route_limit -verbose 1
+        set previous $count
+        set count [count_router_markers $eco_dir/markers_$round.rpt]
+        puts "eco: round $round took $taken stacks out, markers $previous -> $count"
+        puts $log "round $round stacks $taken markers $count"
+        if {$count >= $previous} {
+            break
+        }
+    }
+    return $count
+}
+
+# Pins over a slew or capacitance limit at SS and TT, the test nets among them
+proc limit_violations {} {
+    global held_test_ports
+    unset_case_analysis $held_test_ports
+    report_check_types -max_slew -max_capacitance -violators -scenes {ss tt}
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set_case_analysis 0 $held_test_ports
+    return $count
+}
+
+# Limits round: repair on extracted wires, legalize the new and resized cells alone, and route
+# every net that they touch
+proc limits_round {count} {
+    global platform_dir limit_margin held_test_ports block eco_dir eco_route_limit log round
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing -allow_connection_faults
+    set found [limit_violations]
+    puts $log "limits_before $found"
+    if {$found == 0} {
+        return $count
+    }
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    global_route -start_incremental
+    unset_case_analysis $held_test_ports
+    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+    set_case_analysis 0 $held_test_ports
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name]} {
+            lassign [dict get $placed $name] location master
+            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+                if {[$inst getPlacementStatus] eq "PLACED"} {
+                    $inst setPlacementStatus LOCKED
+                    lappend locked $inst
+                }
+                continue
+            }
+        }
+        lappend changed $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set nets [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
             }
         }
     }
-    if {$taken == 0} {
-        puts "eco: round $round finds no stack next to the $count markers"
-        break
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
-    incr taken_total $taken
+    global_route -end_incremental
+    incr round
     detailed_route -output_drc $eco_dir/route_$round.rpt -droute_time_limit $eco_route_limit -verbose 1
-    set previous $count
     set count [count_router_markers $eco_dir/markers_$round.rpt]
-    puts "eco: round $round took $taken stacks out, markers $previous -> $count"
-    puts $log "round $round stacks $taken markers $count"
-    if {$count >= $previous} {
-        break
-    }
+    puts "eco: limits round changed [llength $changed] cells and routed [dict size $nets] nets, markers $count"
+    puts $log "round $round limits cells [llength $changed] nets [dict size $nets] markers $count"
+    return $count
 }
+
+set held_test_ports [get_ports {scan_en test_mode}]
+# Margin in percent of each limit, for the sign-off extraction beside the flow's own
+set limit_margin 10
+set log [open $eco_dir/eco.txt w]
+set round 0
+set taken_total 0
+set found [count_router_markers $eco_dir/markers_0.rpt]
+puts $log "markers_before $found"
+set count [via_rounds $found]
+set count [limits_round $count]
+set count [via_rounds $count]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing -allow_connection_faults
+puts $log "limits_after [limit_violations]"
 puts $log "stacks_taken $taken_total"
 puts $log "markers_after $count"
 
-# Keep the ECO only if it lowered the count
-if {$count < $found} {
+# Keep the ECO only if it leaves no more markers than it found
+if {$count <= $found} {
     puts $log "kept 1"
     close $log
     puts "eco: kept, $taken_total stacks taken out, markers $found -> $count"
