@@ -40,8 +40,13 @@ write_def $build_dir/final/hfu.def
 write_verilog $build_dir/final/hfu.v
 
 # Time the block on extracted wires at each corner
-# Opens and shorts that the router left are counted above, so the reports keep the extraction despite them
+# Opens and shorts that the router left are counted above, so the reports keep the extraction despite them.
+# The extraction reaches timing only through a SPEF that is written and read back; without that
+# the figures below had no wire in them, and hold at FF read about 60 ps worse than sign-off's
+# (run route_fa03d91: -38.0 ps against +21 ps).
 extract_routed_wires $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final/hfu.spef
+read_spef $build_dir/final/hfu.spef
 set report [open $build_dir/final/summary.txt w]
 puts $report [format "instances %d" [llength [$block getInsts]]]
 puts $report [format "wiring_faults %s" $wiring_faults]
