@@ -467,8 +467,9 @@ in head order and the media logic sits in the middle of the south edge.
 
 Log bank 0 is a cluster of four fakeram7_64x256 in the south-west corner,
 flush with the west and south core edges, and bank 1 is the mirror image
-in the south-east corner. Each cluster has two columns of two abutting
-macros with a channel of 20 um between the columns. In R0 a macro has all
+in the south-east corner. Each cluster has two columns of two macros,
+1.08 um apart so that the upper macro's lowest pin, 48 nm above its edge,
+has room for its wire, with a channel of 20 um between the columns. In R0 a macro has all
 its pins on its west edge (M4). The outer pre-image column faces the
 channel, and the inner data column faces the middle of the core, so bank
 0's columns are both in MY and bank 1's are both in R0. Only the
@@ -478,8 +479,8 @@ channel, about 4,200 nets had to leave bank 0's corner over the data
 column on M6, and global routing overflowed. A cluster is
 2 x 33.25 + 20 = 86.5 um wide. Each bank's mask register file sits just
 north of its cluster beside the mouth of the channel, which makes the
-cluster 93.6 um of RAM plus the 28 um register file and its gap, about
-124 um tall. That leaves about 29 um above each cluster for the AXI logic
+cluster 93.6 um of RAM, the 1.08 um gap, the 28 um register file and its
+gap, about 126.7 um tall. That leaves about 29 um above each cluster for the AXI logic
 on the west and the test logic on the east.
 
 The four read-tag register files stand in a row between the clusters,
@@ -499,7 +500,11 @@ to the top mesh, where M8 straps repeat every 10 um for each rail and M9
 straps run under the bump columns. Signals route on M1 to M7 only, and
 M4 and M6 are their crowded horizontal layers, so the core straps stay at
 the kit's 10.8 um pitch, and the drop is kept down by the risers and the
-mesh above, which take few signal tracks.
+mesh above, which take few signal tracks. Each M5 strap meets every rail
+of its net with a via stack from M2 to M5. Where detailed routing leaves
+markers beside such stacks, the routing ECO takes them out of the grid
+(56 in run route_fa03d91, all behind the middle of the head ports); each
+rail there stays joined through the straps 10.8 um to either side.
 
 The supply comes from a bump array with 40 um pitch per rail, VDD and VSS
 interleaved. Each rail gets 8 columns by 4 rows, and the VSS array is

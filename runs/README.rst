@@ -369,3 +369,25 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - 
      - 
      - route_capacity.rst
+   * - route_99b1c05
+     - ``99b1c05``
+     - finish, GDS; sign-off layout checks (whole run stopped)
+     - +17.6 (global route); sign-off slack 36 of 36 items met
+     - 0.0
+     - +14.9 (global route)
+     - none
+     - 31, then 0 after the routing ECO; 0 LVS shorts
+     - 
+     - 
+     - route_eco.rst
+   * - route_fa03d91
+     - ``fa03d91``
+     - finish, GDS, views
+     - +17.6 (global route); +26.4 (finishing stage of ``7ba3c1c``, SS, on extracted wires)
+     - 0.0
+     - +13.4 (finishing stage of ``7ba3c1c``, FF)
+     - none
+     - 31, then 0 after the routing ECO
+     - 21,704 (cells, routed)
+     - 130,940 without fill
+     - route_eco.rst

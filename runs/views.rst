@@ -107,3 +107,30 @@ What was not checked
   and the models are timed from it as they will be from the extracted one.
 * Reading the views in a top level.
 * The latency reports, which are written only for a layout with a tree.
+
+Views of the routed block
+-------------------------
+
+Run views_fa03d91 is ``make views`` at two threads on the layout of run
+route_fa03d91, without the development switch: the tree is propagated and
+the wires are extracted from the routed layout with the kit's rules. Every
+view was written in about 3 minutes, each timing model in a session of its
+own (about 35 s each). The corner check passed::
+
+    func ss, 4059 pins, 1847 clock-to-output arcs, mean 592.0 ps
+    func tt, 4059 pins, 1847 clock-to-output arcs, mean 439.1 ps
+    func ff, 4059 pins, 1847 clock-to-output arcs, mean 355.8 ps
+    shift ss, 4059 pins, 1847 clock-to-output arcs, mean 696.1 ps
+    shift tt, 4059 pins, 1847 clock-to-output arcs, mean 519.3 ps
+    shift ff, 4059 pins, 1847 clock-to-output arcs, mean 422.5 ps
+
+The GDS merge of the same layout found every standard cell and via; the
+three SRAM masters stay empty, as allowed. From ``gds.rpt``::
+
+    instances    286471 of 286 masters, 4059 pins
+    signal nets  2155388 wire segments, 1995250 vias
+    supply nets  18552 wire segments, 55938 vias
+    die          343.224 x 173.880 um (DEF 343.224 x 173.880 um)
+    placed       286471 instances, 2051188 vias (DEF 286471 and 2051188)
+
+The views are build products and are not committed.
