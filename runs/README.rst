@@ -3,6 +3,8 @@ Runs
 
 One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 5% OCV unless a column says otherwise.
 
+``signoff.csv`` is generated: the sign-off command writes it with ``--record`` (last from run full_fa03d91), and its record check compares later whole runs with it.
+
 .. list-table::
    :header-rows: 1
 
@@ -390,4 +392,26 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - 31, then 0 after the routing ECO
      - 21,704 (cells, routed)
      - 130,940 without fill
+     - route_eco.rst
+   * - full_fa03d91
+     - ``fa03d91`` (layout), ``863e4fd`` (configuration)
+     - whole sign-off (``--record``)
+     - +47.1
+     - 0.0
+     - +12.5 (shift, FF)
+     - 
+     - 0 router markers, 0 LVS shorts, 0 DRC violations
+     - 21,518 (cells)
+     - 124,542 placed cells (sign-off count)
+     - route_eco.rst
+   * - drc_seed1
+     - ``fa03d91`` (layout)
+     - DRC on another draw of windows (``--seed 1``)
+     - 
+     - 
+     - 
+     - 
+     - 0 DRC violations
+     - 
+     - 
      - route_eco.rst

@@ -136,3 +136,48 @@ the functional tree's 347.6 ps at SS), over about 176 um from the port on the ea
 edge to the clk_core mux at (171.0, 147.7) um, below the clk_core port; the other two
 domains are padded to it. With the functional tree alone at 347.6 ps, the
 trip would have to take under 33 ps for the limit to hold at SS.
+
+Sign-off
+--------
+
+Run full_fa03d91 is the whole sign-off run (``signoff run
+signoff/hfu.toml -j 5 --record``, 6,707 s) on the layout of route_fa03d91,
+in both modes at SS, TT and FF, with the configuration of ``863e4fd``::
+
+    PASS  lock, size, placement, design, structure, grid, equiv (6 of 6),
+          crossings (9 of 9), rtl (6 of 6), lvs (7 of 7), coverage,
+          bench (18 of 18), power (6 of 6), electrical (13 of 13),
+          parasitics, slack (36 of 36), corners, macros (15 of 15), ir,
+          gatesim (24 of 24), routing (6 of 6), drc (3 of 3), mutants, goals
+    ERROR sdc, exceptions, clocks, constrained
+          error run: openroad had not finished after 60 minutes
+          (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+    N/A   levels, faults, record (10 figures written to runs/signoff.csv)
+    SIGNOFF FAIL hfu (not signed off): 24 passed; failed: clocks, sdc,
+          constrained, exceptions
+
+Figures of the run (``report.json``):
+
+=====  ======  ==========  ==========  ==========
+Mode   Check   SS (ps)     TT (ps)     FF (ps)
+=====  ======  ==========  ==========  ==========
+func   setup   +47.1       +172.5      +212.9
+func   hold    +15.0       +17.3       +14.1
+shift  setup   +7,312.9    +7,504.9    +7,609.4
+shift  hold    +27.8       +23.7       +12.5
+=====  ======  ==========  ==========  ==========
+
+Static drop 2.63% (18.4 mV) on VSS, worst at a filler at (239.65,
+73.98) um, and 1.65% (11.5 mV) on VDD, worst at a clock leaf buffer at
+(103.46, 73.71) um; the ECO's stacks lie 76 um north of the VSS worst. Power
+120.2 mW on the workload (89.4 mW in the macros, 7.5 mW in the clock
+network). DRC: no violation beyond the 14 rules that stock blocks break
+(117,060 such markers, not judged), on 126 of the die's 630 windows. Run
+drc_seed1 (``--only drc --seed 1``) drew 126 other windows and passed as
+well. Mutants: survivors at ``hfu_rf_128x64.sv:15``, ``hfu_issue.sv:833``
+and ``hfu_media.sv:245``, as in function_b7260d7.
+
+The constraint audit of the routed block was ended by its 60-minute
+time-out. On the placement the same audit took
+13 minutes (early_80d754f). The configuration now sets ``patience = 3``,
+and the four checks were started again on their own with it.
