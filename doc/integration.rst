@@ -5,7 +5,7 @@ Host failover unit integration notes
 The host failover unit (cell ``hfu``) is one flat hard block in ASAP7. You
 place one copy per DDR5 channel, four in all. Each copy contains its own
 14 SRAM macros, its clock trees and its scan chains, and is powered from
-bumps over its own M8 and M9 mesh. The die is 336.582 um by 170.910 um,
+bumps over its own M8 and M9 mesh. The die is 343.224 um by 173.880 um,
 with the four head ports on the north edge and the media port on the
 south edge. What the block does at its ports is specified in the *Host
 failover unit interface*, and its structure and clocking in the *Host
@@ -177,7 +177,7 @@ Clocks
      - heads, tracker, log, issue, read tags, sequencer, all SRAMs
    * - ``clk_cfg``
      - 1.904 ns
-     - west edge, 149.8 um from the south
+     - west edge, 151.9 um from the south
      - M4
      - AXI4-Lite, registers, ownership and policy
    * - ``clk_mem``
@@ -187,7 +187,7 @@ Clocks
      - media port and the clk_mem side of the FIFOs
    * - ``clk_tst``
      - 10 ns
-     - east edge, 149.8 um from the south
+     - east edge, 151.9 um from the south
      - M4
      - every register in ``shift``
 
