@@ -181,3 +181,19 @@ The constraint audit of the routed block was ended by its 60-minute
 time-out. On the placement the same audit took
 13 minutes (early_80d754f). The configuration now sets ``patience = 3``,
 and the four checks were started again on their own with it.
+
+Rebuild from a clean clone
+--------------------------
+
+``.ci/run`` from a clean clone of commit ``c36347e`` with an empty HOME
+(run ci_c36347e, about 71 minutes) rebuilt the flow at eight threads. Its
+detailed routing left the same 31 markers, and the ECO took out the same
+56 stacks and left 0 markers, but the limits round changed 25 cells and
+routed 44 nets (30 and 54 in route_fa03d91). The finishing stage counted
+no marker, wiring fault or antenna violation, with setup +26.4, +162.4 and
++209.4 ps and hold +16.9, +16.8 and +13.4 ps at SS, TT and FF. The routed
+sign-off checks of CI (structure, macros, grid, placement, routing 6 of 6,
+slack 36 of 36) passed and the final netlist was proved EQUIVALENT. The
+limits round therefore does not repeat exactly; the flow's extraction,
+which prices only a sample of the nets exactly, is the likely cause, and
+it was not traced.

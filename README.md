@@ -56,7 +56,8 @@ Open (each with its figure in `signoff/pending`):
 * clk_tst insertion in shift: the tester clock enters on the east edge and reaches the clk_core mux 176 um away, 120 ps after the port, ahead of a functional tree that alone takes 347.6 ps at SS; its insertion in shift is 466.9 ps at SS against 380 ps (it meets the limit at TT and FF). Two attempts so far. The functional domains meet it at every corner.
 * Mutant survivors: `hfu_issue.sv:833` and `hfu_rf_128x64.sv:15` are equivalent mutants and `hfu_media.sv:245` needs a media that ignores its credits (reasons in `runs/coverage.rst`).
 * The routing ECO takes 56 of the grid's via stacks from M2 to M5 out, behind the middle of the head ports (`runs/route_eco.rst`); the IR check passed with them out, and the cure for the crowding there is still more room, not fewer stacks.
-* `make signoff` has not been run end to end, and CI with the routing ECO stage has not yet been seen to pass from a clean clone.
+* `make signoff` has not been run end to end.
+* The routing ECO's limits round does not repeat exactly: a rebuild from a clean clone changed 25 cells and routed 44 nets where route_fa03d91 changed 30 and routed 54, with the same 31 markers before it and none after, and the same finishing-stage slack to 0.1 ps. The extraction that it repairs on prices only a sample of the nets exactly, which is the likely cause; it was not traced.
 
 ## How to build and test
 
@@ -86,7 +87,7 @@ The test command, which `.ci/run` calls, is:
 | `make early` | Early sign-off of the constraints and taps on the placed design |
 | `make equiv-place` | Proves the placed netlist equal to the RTL |
 
-Set `THREADS` for the layout stages (CI uses 8). A layout stage is redone when the content of its inputs changes. CI with the flow through detailed routing passed in 4,657 s on the commits before the routing ECO stage; with that stage it has not yet been seen to pass.
+Set `THREADS` for the layout stages (CI uses 8). A layout stage is redone when the content of its inputs changes. `.ci/run` from a clean clone of commit `c36347e` with an empty HOME passed in about 71 minutes on this machine, through the routing ECO (31 markers to 0), the routed sign-off checks (structure, macros, grid, placement, routing, slack) and the equivalence proof of the final netlist.
 
 The project needs the sign-off command `signoff` (version 1.6d), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Yosys, the model checker `rumur` (for `make model`), and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` lists.
 
