@@ -197,3 +197,7 @@ slack 36 of 36) passed and the final netlist was proved EQUIVALENT. The
 limits round therefore does not repeat exactly; the flow's extraction,
 which prices only a sample of the nets exactly, is the likely cause, and
 it was not traced.
+
+Run audit_fa03d91 (``--only sdc,constrained,exceptions,clocks -j 4``,
+``patience = 3``) on the same layout passed all four in 11,414 s: sdc 23
+of 23, constrained 19 of 19, exceptions 3 of 3, clocks 16 of 16.

@@ -4,7 +4,7 @@ The host failover unit (`hfu`) sits between the four CXL.mem head ports of a mem
 
 ![Routed block](runs/route_final.png)
 
-The block is taken through every stage of the flow at full size: synthesis, scan, floorplan, supply grid, placement, clock trees, repair in both modes, global and detailed routing, repair on extracted wires, a routing ECO, fill, the GDS merge and the hand-off views. It is not signed off. The whole sign-off run full_fa03d91 on the committed flow's layout ended `SIGNOFF FAIL`: 24 checks passed, among them routing (no router marker, no open, no short), LVS, DRC, electrical, slack in both modes at every corner, IR drop and power, and the four checks that rest on the constraint audit (sdc, constrained, exceptions, clocks) gave no result, because the audit of the routed block ran past the command's 60-minute time-out. Two targets of the own scripts stay open: the placed instance count and the clk_tst insertion at SS.
+The block is taken through every stage of the flow at full size: synthesis, scan, floorplan, supply grid, placement, clock trees, repair in both modes, global and detailed routing, repair on extracted wires, a routing ECO, fill, the GDS merge and the hand-off views. It is not signed off. The whole sign-off run full_fa03d91 on the committed flow's layout ended `SIGNOFF FAIL`: 24 checks passed, among them routing (no router marker, no open, no short), LVS, DRC, electrical, slack in both modes at every corner, IR drop and power, and the four checks that rest on the constraint audit (sdc, constrained, exceptions, clocks) gave no result, because the audit of the routed block ran past the command's 60-minute time-out. With three times the patience, those four checks then passed on the same layout on their own (run audit_fa03d91, 11,414 s), so every check of the command has passed on this layout, though not yet in one whole run. Two targets of the own scripts stay open: the placed instance count and the clk_tst insertion at SS.
 
 RTL freeze: the RTL has been frozen since commit `01d1d3a`. One change after it was made for a report and taken back: commit `5da3a6f` merged each log bank's read beside the bank, because the log macros' read data made a quarter of the horizontal wire (`runs/route_crowding.rst`). Its global route did not close, and the change was reverted in `868d989`, so the RTL is again that of `01d1d3a`. After the freeze, an RTL change needs a reason from a report, a review or a failing test.
 
@@ -26,7 +26,7 @@ Figures come from the runs named in the last column (records in `runs/`, table i
 | Static IR drop 3% per rail | 2.63% worst (18.4 mV, on VSS), 1.65% on VDD (11.5 mV), bump sites as sources; power 120.2 mW on the workload, of which 89.4 mW in the macros; both estimates, as the macros' power is Liberty's and the specification's figure | full_fa03d91 |
 | DRC and LVS (sign-off command) | LVS 7 of 7 items; DRC no violation beyond the rules that stock blocks break, on 126 of the die's 630 windows in each of two draws | full_fa03d91, drc_seed1 |
 | Slew, capacitance and fanout (sign-off command) | electrical 13 of 13 items | full_fa03d91 |
-| Constraints (sign-off command) | no result on the routed block: the audit ran past its 60-minute time-out (open); on the placement the three constraint checks passed (early_80d754f) | full_fa03d91, early_80d754f |
+| Constraints (sign-off command) | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 and clocks 16 of 16 on the routed block with `patience = 3`; in the whole run the audit ran past its 60-minute time-out | audit_fa03d91, full_fa03d91 |
 | Clock-domain crossings (sign-off command) | 9 of 9 items pass with the configuration's entries | full_fa03d91 |
 | 32 scan chains, each in one domain, shift through every chain | 32 chains, reordered by clock arrival after the tree; shift simulation through all 32 chains passed on the routed netlist | route_fa03d91 (`make scan-shift`) |
 | Reset from X leaves no control output unknown | 28 control outputs known after reset on the routed netlist | route_fa03d91 (`make reset-xcheck`) |
@@ -51,7 +51,7 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-* Constraint audit on the routed block: sdc, constrained, exceptions and clocks gave no result in full_fa03d91, because the sign-off command's audit of the routed block (130,940 instances with extracted parasitics) ran past its 60-minute time-out. The configuration now gives the command three times its patience; a run of those four checks with it had not ended when this README was written. On the placement the three constraint checks passed (early_80d754f).
+* A whole sign-off run with `patience = 3`, which would give one verdict over all checks on this layout, has not been run; the four audit checks passed on their own (audit_fa03d91).
 * Placed instances: 130,940 after routing against about 85,000 (route_fa03d91). Two attempts so far (tracker depth at the bottom of its range, one area round). Repair adds about 12,000 buffers and inverters and hold repair about 7,100 buffers.
 * clk_tst insertion in shift: the tester clock enters on the east edge and reaches the clk_core mux 176 um away, 120 ps after the port, ahead of a functional tree that alone takes 347.6 ps at SS; its insertion in shift is 466.9 ps at SS against 380 ps (it meets the limit at TT and FF). Two attempts so far. The functional domains meet it at every corner.
 * Mutant survivors: `hfu_issue.sv:833` and `hfu_rf_128x64.sv:15` are equivalent mutants and `hfu_media.sv:245` needs a media that ignores its credits (reasons in `runs/coverage.rst`).
