@@ -319,6 +319,7 @@ module hfu
   logic [HEADS-1:0] fence;
   logic [HEADS-1:0] fence_release;
   logic [HEADS-1:0][READ_TAGS-1:0] fenced_reads;
+  logic [HEADS-1:0][READ_TAGS-1:0] reserved_reads;
 
   hfu_regs #(
     .TRACKER_DEPTH(TRACKER_DEPTH),
@@ -422,6 +423,12 @@ module hfu
   logic [DATA_BITS-1:0] drs_data;
   logic drs_poison;
   logic [HEADS-1:0] drs_space;
+  logic [HEADS-1:0] drs_stalled;
+  logic [HEADS-1:0] drs_claim;
+  logic [HEADS-1:0] drs_push_reserved;
+  logic [HEADS-1:0] drs_reserve_request;
+  logic [HEADS-1:0] drs_reserve_grant;
+  logic [HEADS-1:0] replay_valid;
 
   logic [HEADS-1:0] read_valid;
   logic [HEADS-1:0][READ_INDEX_BITS-1:0] read_index;
@@ -497,10 +504,15 @@ module hfu
       .cmp_tag      (cmp_tag[h]),
       .ndr_unreserve(ndr_unreserve[h]),
       .drs_push     (drs_push[h]),
+      .drs_push_reserved(drs_push_reserved[h]),
       .drs_push_tag (drs_tag[h]),
       .drs_push_data(drs_data),
       .drs_push_poison(drs_poison),
-      .drs_space    (drs_space[h])
+      .drs_claim    (drs_claim[h]),
+      .drs_space    (drs_space[h]),
+      .drs_stalled  (drs_stalled[h]),
+      .drs_reserve_request(drs_reserve_request[h]),
+      .drs_reserve_grant(drs_reserve_grant[h])
     );
 
     hfu_readtag u_readtag (
@@ -519,6 +531,10 @@ module hfu
       .lookup_valid(lookup_valid[h]),
       .lookup_index(lookup_index[h]),
       .lookup_tag  (lookup_tag[h]),
+      .replay_valid(replay_valid[h]),
+      .reserve_request(drs_reserve_request[h]),
+      .reserve_grant(drs_reserve_grant[h]),
+      .reserved    (reserved_reads[h]),
       .fenced      (fenced_reads[h])
     );
   end
@@ -697,6 +713,7 @@ module hfu
     .mem_reset    (mem_reset),
     .fence        (fence),
     .fenced_reads (fenced_reads),
+    .reserved_reads(reserved_reads),
     .rsp_valid    (rsp_valid),
     .rsp_tag      (rsp_tag),
     .rsp_data     (rsp_data),
@@ -705,8 +722,12 @@ module hfu
     .lookup_valid (lookup_valid),
     .lookup_index (lookup_index),
     .lookup_tag   (lookup_tag),
+    .replay_valid (replay_valid),
     .drs_space    (drs_space),
+    .drs_stalled  (drs_stalled),
+    .drs_claim    (drs_claim),
     .drs_push     (drs_push),
+    .drs_push_reserved(drs_push_reserved),
     .drs_tag      (drs_tag),
     .drs_data     (drs_data),
     .drs_poison   (drs_poison),

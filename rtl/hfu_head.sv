@@ -76,15 +76,21 @@ module hfu_head
   input  logic                  ndr_unreserve,
 
   input  logic                  drs_push,
+  input  logic                  drs_push_reserved,
   input  logic [15:0]           drs_push_tag,
   input  logic [511:0]          drs_push_data,
   input  logic                  drs_push_poison,
-  output logic                  drs_space
+  input  logic                  drs_claim,
+  output logic                  drs_space,
+  output logic                  drs_stalled,
+  input  logic                  drs_reserve_request,
+  output logic                  drs_reserve_grant
 );
 
   localparam int SKID_DEPTH = 3;
   localparam int RWD_ROWS = 4;
   localparam int DRS_DEPTH = 2;
+  localparam int DRS_STALL_LIMIT = 4;
   localparam int POOL_SIZE = TRACKER_DEPTH / 4;
 
   typedef struct packed {
@@ -677,8 +683,17 @@ module hfu_head
   logic       drs_valid_q;
   line_t      drs_head;
 
+  // A line pushed into its reservation leaves the occupancy unchanged.
+  logic [1:0] drs_reserved_q;
+  logic       ordinary_accept;
+  logic       reserved_accept;
+  logic [2:0] drs_occupied;
+
   assign line_accept = drs_push & !fence_gate_q;
-  assign drs_room = 3'(drs_count) + 3'(line_accept) < 3'(DRS_DEPTH);
+  assign ordinary_accept = line_accept & !drs_push_reserved;
+  assign reserved_accept = line_accept & drs_push_reserved;
+  assign drs_occupied = 3'(drs_count) + 3'(drs_reserved_q) + 3'(ordinary_accept);
+  assign drs_room = drs_occupied < 3'(DRS_DEPTH);
 
   for (genvar row = 0; row < DRS_DEPTH; row++) begin : g_drs_row
     logic  row_clock;
@@ -737,6 +752,38 @@ module hfu_head
   // so that the reject is not starved.
   assign drs_space = fence_gate_q | (!reject_read & drs_room);
 
+  // Reserve a line for a replayed read
+  // A reservation takes the room that is left after the line claimed by the
+  // route in this cycle and a reject, so the claim never waits for it.
+  assign drs_reserve_grant = drs_reserve_request & !fence_gate_q
+                             & (drs_occupied + 3'(drs_claim) + 3'(reject_read_go) < 3'(DRS_DEPTH));
+
+  always_ff @(posedge clk_core) begin
+    if (reset || fence_gate_q) begin
+      drs_reserved_q <= 2'd0;
+    end else begin
+      drs_reserved_q <= drs_reserved_q + 2'(drs_reserve_grant) - 2'(reserved_accept);
+    end
+  end
+
+  // Count the cycles without room and without a beat sent
+  // The flag is taken from a register, because DRS ready arrives late from
+  // the pin and the route's pop decision must not wait for it.
+  logic [2:0] drs_stall_count_q;
+  logic       drs_blocked;
+
+  assign drs_blocked = !fence_gate_q & !drs_room & !drs_sent;
+
+  always_ff @(posedge clk_core) begin
+    if (reset || !drs_blocked) begin
+      drs_stall_count_q <= 3'd0;
+    end else if (drs_stall_count_q != 3'(DRS_STALL_LIMIT)) begin
+      drs_stall_count_q <= drs_stall_count_q + 3'd1;
+    end
+  end
+
+  assign drs_stalled = drs_stall_count_q == 3'(DRS_STALL_LIMIT);
+
   assign drs_valid = drs_valid_q;
   assign drs_tag = drs_head.tag;
   assign drs_data = (drs_beat_q ? drs_head.data[511:256] : drs_head.data[255:0]) & {256{!drs_head.reject}};
@@ -753,7 +800,8 @@ module hfu_head
       entry_outside_pool: assert (!admit_write || (int'(grant_entry) >= HEAD * POOL_SIZE && int'(grant_entry) < (HEAD + 1) * POOL_SIZE));
       reservation_underflow: assert (fence_gate_q || reserved_q + 6'(reserve) >= 6'(ndr_sent) + 6'(ndr_unreserve));
       ndr_overflow: assert (ndr_count + 6'(cmp_accept) + 6'(reject_write_go) <= 6'(NDR_DEPTH) + 6'(ndr_sent));
-      drs_overflow: assert (3'(drs_count) + 3'(line_accept) + 3'(reject_read_go) <= 3'(DRS_DEPTH) + 3'(drs_pop));
+      drs_overflow: assert (3'(drs_count) + 3'(drs_reserved_q) + 3'(ordinary_accept) + 3'(reject_read_go) + 3'(drs_reserve_grant) <= 3'(DRS_DEPTH) + 3'(drs_pop));
+      drs_push_unreserved: assert (!reserved_accept || drs_reserved_q != 2'd0);
     end
   end
 

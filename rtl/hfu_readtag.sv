@@ -25,6 +25,14 @@ module hfu_readtag
   input  logic [READ_INDEX_BITS-1:0] lookup_index,
   output logic [TAG_BITS-1:0] lookup_tag,
 
+  // Response dropped for a stalled head, whose read is replayed
+  input  logic replay_valid,
+
+  // DRS line reservations for replays
+  output logic reserve_request,
+  input  logic reserve_grant,
+  output logic [READ_TAGS-1:0] reserved,
+
   // Reads outstanding at a fence, whose responses are discarded
   output logic [READ_TAGS-1:0] fenced
 );
@@ -33,6 +41,10 @@ module hfu_readtag
 
   logic [READ_TAGS-1:0] valid_q;
   logic [READ_TAGS-1:0] need_q;
+  logic [READ_TAGS-1:0] replay_q;
+  logic [READ_TAGS-1:0] reserved_q;
+  logic [READ_TAGS-1:0] sent_q;
+  logic [READ_TAGS-1:0] release_replay;
   logic [READ_TAGS-1:0] need_waiting;
   logic [READ_TAGS-1:0] free;
   logic [READ_INDEX_BITS-1:0] free_index;
@@ -64,12 +76,23 @@ module hfu_readtag
     return {any[0], index[0]};
   endfunction
 
+  // Hold back replays without a reserved line
+  // A replay is fetched only with a reservation token in hand, and not in
+  // the cycle after a fetch, whose token is still being taken. A fenced
+  // head fetches no replay, because its unsent replays are being freed.
+  logic [1:0] token_q;
+  logic token_ready;
+  logic [READ_TAGS-1:0] replay_held;
+
+  assign token_ready = (token_q != 2'd0) & !fetch_q & !fence;
+  assign replay_held = replay_q & ~(reserved_q & {READ_TAGS{!fence}}) & ~{READ_TAGS{token_ready}};
+
   // Find the lowest free and the lowest waiting index
   logic free_any;
 
   assign free = ~valid_q;
   assign {free_any, free_index} = lowest_set(free);
-  assign need_waiting = need_q & ~(fetch_q ? (READ_TAGS'(1) << fetch_index_q) : '0);
+  assign need_waiting = need_q & ~(fetch_q ? (READ_TAGS'(1) << fetch_index_q) : '0) & ~replay_held;
   assign {need_any, need_index} = lowest_set(need_waiting);
 
   // Report room for the next admission
@@ -102,12 +125,22 @@ module hfu_readtag
   logic request_read_q;
   logic [1:0][READ_INDEX_BITS-1:0] request_index_q;
   logic [1:0][LINE_BITS-1:0] request_line_q;
+  logic [1:0] request_replay_q;
+  logic [1:0] request_live_q;
   logic request_push;
   logic request_pop;
+  logic request_dead;
+  logic fetch_replay;
+  logic fetch_reserves;
 
   assign fetch = need_any & !lookup_valid & ((3'(request_count_q) + 3'(fetch_q)) < 3'd2) & !mem_reset;
+  assign fetch_replay = replay_q[fetch_index_q];
+  assign fetch_reserves = fetch_q & fetch_replay & !reserved_q[fetch_index_q] & !mem_reset;
   assign request_push = fetch_q;
-  assign request_pop = read_take;
+
+  // Drop a fenced replay at the queue head without sending it
+  assign request_dead = (request_count_q != '0) & !(request_live_q[request_read_q] & !(fence & request_replay_q[request_read_q]));
+  assign request_pop = read_take | request_dead;
 
   always_ff @(posedge clk) begin
     if (reset || mem_reset) begin
@@ -127,10 +160,22 @@ module hfu_readtag
     if (request_push) begin
       request_index_q[request_write_q] <= fetch_index_q;
       request_line_q[request_write_q] <= row_read[TAG_BITS +: LINE_BITS];
+      request_replay_q[request_write_q] <= fetch_replay;
     end
   end
 
-  assign read_valid = request_count_q != '0;
+  // Mark each queued replay dead once the head is fenced
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (request_push && request_write_q == 1'(slot)) begin
+        request_live_q[slot] <= !(fence & fetch_replay);
+      end else if (fence && request_replay_q[slot]) begin
+        request_live_q[slot] <= 1'b0;
+      end
+    end
+  end
+
+  assign read_valid = (request_count_q != '0) & !request_dead;
   assign read_index = request_index_q[request_read_q];
   assign read_line = request_line_q[request_read_q];
 
@@ -152,29 +197,92 @@ module hfu_readtag
     end
   end
 
-  // Allocate, issue and free indices
+  // Register each replay mark, like the lookup
+  logic mark_q;
+  logic [READ_INDEX_BITS-1:0] mark_index_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mark_q <= 1'b0;
+    end else begin
+      mark_q <= replay_valid;
+    end
+    if (replay_valid) begin
+      mark_index_q <= lookup_index;
+    end
+  end
+
+  // Free every unsent replay of a fenced head
+  // Nothing can answer such a read, so its index is freed at once. A replay
+  // taken by the media keeps its index until its response is discarded.
+  assign release_replay = replay_q & ~sent_q & {READ_TAGS{fence}};
+
+  // Allocate, issue, replay and free indices
   // A memory reset loses every read that was not answered, so all
-  // outstanding indices are issued again after it.
+  // outstanding indices are issued again after it, pending replays included.
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_q <= '0;
       need_q <= '0;
+      replay_q <= '0;
+      reserved_q <= '0;
     end else begin
       for (int i = 0; i < READ_TAGS; i++) begin
-        if (free_q && free_index_q == READ_INDEX_BITS'(i)) begin
+        if ((free_q && free_index_q == READ_INDEX_BITS'(i)) || release_replay[i]) begin
           valid_q[i] <= 1'b0;
           need_q[i] <= 1'b0;
+          replay_q[i] <= 1'b0;
+          reserved_q[i] <= 1'b0;
         end else if (rd_admit && free_index == READ_INDEX_BITS'(i)) begin
           valid_q[i] <= 1'b1;
           need_q[i] <= 1'b1;
+        end else if (mark_q && mark_index_q == READ_INDEX_BITS'(i)) begin
+          need_q[i] <= 1'b1;
+          replay_q[i] <= 1'b1;
         end else if (mem_reset) begin
           need_q[i] <= valid_q[i];
         end else if (fetch_q && fetch_index_q == READ_INDEX_BITS'(i)) begin
           need_q[i] <= 1'b0;
+          reserved_q[i] <= reserved_q[i] | replay_q[i];
         end
       end
     end
   end
+
+  // Record which replays the media has taken
+  // The media forgets its reads at a memory reset, so a replay issued again
+  // after it counts as unsent until it is taken again.
+  always_ff @(posedge clk) begin
+    if (reset || mem_reset) begin
+      sent_q <= '0;
+    end else begin
+      for (int i = 0; i < READ_TAGS; i++) begin
+        if ((free_q && free_index_q == READ_INDEX_BITS'(i)) || release_replay[i]) begin
+          sent_q[i] <= 1'b0;
+        end else if (read_take && request_replay_q[request_read_q] && read_index == READ_INDEX_BITS'(i)) begin
+          sent_q[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Ask for a reservation while a replay waits without one
+  // One token is asked for at a time, and the head grants it only from room
+  // that no other line needs.
+  logic replay_waiting;
+
+  assign replay_waiting = |(replay_q & ~reserved_q);
+  assign reserve_request = replay_waiting & (token_q == 2'd0) & !fence;
+
+  always_ff @(posedge clk) begin
+    if (reset || fence) begin
+      token_q <= 2'd0;
+    end else begin
+      token_q <= token_q + 2'(reserve_grant) - 2'(fetch_reserves);
+    end
+  end
+
+  assign reserved = reserved_q;
 
   // Mark the reads outstanding while the head is fenced
   // The fence can be released before the media answers a read taken before
@@ -186,7 +294,7 @@ module hfu_readtag
       fenced_q <= '0;
     end else begin
       for (int i = 0; i < READ_TAGS; i++) begin
-        if (free_q && free_index_q == READ_INDEX_BITS'(i)) begin
+        if ((free_q && free_index_q == READ_INDEX_BITS'(i)) || release_replay[i]) begin
           fenced_q[i] <= 1'b0;
         end else if (fence && valid_q[i]) begin
           fenced_q[i] <= 1'b1;
@@ -218,6 +326,10 @@ module hfu_readtag
     if (!reset) begin
       admit_without_space: assert (!rd_admit || free != '0);
       lookup_of_free_index: assert (!lookup_valid || (valid_q[lookup_index] && !(free_q && free_index_q == lookup_index)));
+      replay_of_free_index: assert (!replay_valid || (valid_q[lookup_index] && !replay_q[lookup_index]));
+      replay_without_token: assert (!fetch_reserves || token_q != 2'd0);
+      replay_sent_twice: assert (!(read_take && request_replay_q[request_read_q]) || !sent_q[read_index]);
+      fenced_replay_sent: assert (!(read_take && fence && request_replay_q[request_read_q]));
     end
   end
 

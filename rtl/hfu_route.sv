@@ -12,6 +12,7 @@ module hfu_route
   input  logic mem_reset,
   input  logic [HEADS-1:0] fence,
   input  logic [HEADS-1:0][READ_TAGS-1:0] fenced_reads,
+  input  logic [HEADS-1:0][READ_TAGS-1:0] reserved_reads,
 
   // Response head of the media queue
   input  logic rsp_valid,
@@ -25,9 +26,15 @@ module hfu_route
   output logic [HEADS-1:0][READ_INDEX_BITS-1:0] lookup_index,
   input  logic [HEADS-1:0][TAG_BITS-1:0] lookup_tag,
 
+  // Reads discarded for a stalled head, to be replayed
+  output logic [HEADS-1:0] replay_valid,
+
   // DRS queues of the heads
   input  logic [HEADS-1:0] drs_space,
+  input  logic [HEADS-1:0] drs_stalled,
+  output logic [HEADS-1:0] drs_claim,
   output logic [HEADS-1:0] drs_push,
+  output logic [HEADS-1:0] drs_push_reserved,
   output logic [HEADS-1:0][TAG_BITS-1:0] drs_tag,
   output logic [DATA_BITS-1:0] drs_data,
   output logic drs_poison,
@@ -44,9 +51,14 @@ module hfu_route
   logic [1:0] head;
   logic [READ_INDEX_BITS-1:0] index;
   logic discard;
+  logic reserved;
+  logic room;
+  logic deliver;
+  logic stall_drop;
   logic stage_valid_q;
   logic stage_pre_q;
   logic stage_discard_q;
+  logic stage_reserved_q;
   logic [1:0] stage_head_q;
   logic [ENTRY_BITS-1:0] stage_entry_q;
   logic [TRACKER_DEPTH-1:0] stage_select_q;
@@ -60,20 +72,29 @@ module hfu_route
   assign head = rsp_tag[READ_INDEX_BITS +: 2];
   assign index = rsp_tag[READ_INDEX_BITS-1:0];
   assign discard = !is_pre & (fence[head] | fenced_reads[head][index]);
+  assign reserved = !is_pre & reserved_reads[head][index];
 
   // Pop a response when its destination can take it
-  // A read response waits for room in its head's DRS queue, counting the
-  // line still in the stage, which the queue has not yet counted. Pre-images
-  // and a fenced head's responses never wait.
+  // A read response waits for room in its head's DRS queue while that queue
+  // keeps sending. Once the head has been stalled for four cycles the
+  // response is dropped and its read is replayed into a reserved line, so
+  // one host cannot hold the shared path. A replayed read's response goes
+  // straight to its reserved line. Pre-images and a fenced head's responses
+  // never wait.
   for (genvar h = 0; h < HEADS; h++) begin : g_busy
     assign head_busy[h] = stage_valid_q & !stage_pre_q & !stage_discard_q & (stage_head_q == 2'(h));
   end
 
-  assign rsp_pop = rsp_valid & !mem_reset & (is_pre | discard | (drs_space[head] & !head_busy[head]));
+  assign room = drs_space[head] & !head_busy[head];
+  assign deliver = !is_pre & !discard & (reserved | room);
+  assign stall_drop = !is_pre & !discard & !reserved & !room & drs_stalled[head];
+  assign rsp_pop = rsp_valid & !mem_reset & (is_pre | discard | deliver | stall_drop);
 
   for (genvar h = 0; h < HEADS; h++) begin : g_lookup
-    assign lookup_valid[h] = rsp_pop & !is_pre & (head == 2'(h));
+    assign lookup_valid[h] = rsp_pop & !is_pre & !stall_drop & (head == 2'(h));
     assign lookup_index[h] = index;
+    assign replay_valid[h] = rsp_pop & stall_drop & (head == 2'(h));
+    assign drs_claim[h] = rsp_pop & deliver & !reserved & (head == 2'(h));
   end
 
   // Hold the response for one cycle while its tag is looked up
@@ -85,7 +106,8 @@ module hfu_route
     end
     if (rsp_pop) begin
       stage_pre_q <= is_pre;
-      stage_discard_q <= discard;
+      stage_discard_q <= discard | stall_drop;
+      stage_reserved_q <= reserved;
       stage_head_q <= head;
       stage_entry_q <= rsp_tag[ENTRY_BITS-1:0];
       stage_poison_q <= rsp_poison;
@@ -116,6 +138,7 @@ module hfu_route
   // Deliver read data
   for (genvar h = 0; h < HEADS; h++) begin : g_drs
     assign drs_push[h] = head_busy[h];
+    assign drs_push_reserved[h] = head_busy[h] & stage_reserved_q;
     assign drs_tag[h] = lookup_tag[h];
   end
 
