@@ -393,8 +393,10 @@ fenced (see `Link down and failover`_) and during a core reset, the unit
 lowers NDR and DRS valid without a transfer.
 
 The ready outputs are driven from registers. You may hold NDR or DRS ready
-low for any length of time. The unit may hold Req or RwD ready low for any
-length of time while it waits for an admission resource.
+low for any length of time. Holding DRS ready low can make the unit read a
+line from the media a second time (see `DRS back-pressure`_). The unit may
+hold Req or RwD ready low for any length of time while it waits for an
+admission resource.
 
 Opcodes
 -------
@@ -493,6 +495,91 @@ NDR and DRS responses are not returned in request order, and each response
 is matched to its request by its tag. The unit does not check tags, so you
 can reuse a tag while a request with that tag is outstanding, but you then
 cannot tell the responses apart.
+
+DRS back-pressure
+-----------------
+
+Read responses of all four heads and pre-image responses reach the unit
+through one shared response path, in the order in which the media returns
+them. Each head has a DRS queue of two lines. So that one host holding DRS
+ready low does not stop the other heads, a read response that cannot enter
+its head's queue is dropped after a short wait, and the read is sent to the
+media again.
+
+A head is stalled in a core cycle when its DRS queue has no free line and
+transfers no beat in that cycle. A line that is reserved for a replay (see
+below) does not count as free. The rules below apply to a read response at
+the head of the shared path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Condition
+     - What the unit does
+   * - The head's DRS queue has a free line
+     - The response is passed to the queue.
+   * - No free line, and the head has been stalled for fewer than four
+       consecutive core cycles
+     - The response waits, and every response behind it waits too. While
+       you keep DRS ready high, a line leaves the queue every two core
+       cycles, so the wait ends without a drop.
+   * - No free line, and the head has been stalled for four consecutive
+       core cycles
+     - The response is dropped and its credit is returned
+       (``mem_rsp_credit``). Its read keeps its read tag and is marked for
+       replay.
+   * - The response answers a replay
+     - The response is passed to the line reserved for it without waiting.
+   * - The head is fenced
+     - The response is dropped without waiting (see
+       `Link down and failover`_).
+
+Pre-image responses never wait. A head that holds DRS ready low therefore
+delays the responses of other heads and pre-images by at most four core
+cycles for each response of its own that reaches the head of the path. A
+head that transfers beats with gaps of fewer than four cycles is never
+stalled long enough for a drop, and the responses behind its own wait until
+it has transferred a line.
+
+A read marked for replay is sent to the media again from its head's
+read-tag tracker, but only once one line of that head's DRS queue has been
+reserved for it. A line is reserved only when it is free and not claimed in
+the same cycle by a response or a rejected read. The replay's response
+always has room, so each read is replayed at most once. A head holds at
+most two reservations, one for each line of its queue, so at most two of its
+replays are outstanding at the media at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A head with no replay outstanding reads at its full rate and keeps
+       DRS ready high
+     - No response is dropped, and the head transfers one DRS beat in every
+       core cycle in which its queue holds a line.
+   * - Replays hold both lines of a head's DRS queue and no line waits to
+       be transferred
+     - The head counts as stalled whatever its DRS ready is, so its other
+       responses are dropped and replayed after four core cycles.
+   * - A replayed read and a write to its line
+     - The replay stays behind every write that was older than the read,
+       because such a write was taken by the media before the read was first
+       sent. It may return the data of a younger write that the media took in
+       between, which is allowed (see `Where requests meet`_).
+   * - Head fenced while a replay is marked or queued but not yet taken by
+       the media
+     - The read tag is freed at once, the replay is removed from the
+       tracker's request queue and never sent, and its reserved line is
+       released.
+   * - Head fenced after the media took the replay
+     - The read tag stays in use until the replay's response returns and is
+       dropped, as for any read outstanding at the fence.
+   * - Memory reset with replays marked, queued or taken
+     - Each of them is sent again with the other outstanding reads, and a
+       replay that held a reserved line keeps it.
 
 Media port protocol
 ===================
@@ -703,11 +790,10 @@ Where requests meet
        completed or rolled back, because the extent is handed over only
        after they have left the tracker.
    * - A head holding DRS ready low
-     - Its DRS queue fills and its next read response waits at the head of
-       the shared response path. Read responses of all heads behind it
-       wait too, and so do pre-image responses behind it. A pre-image
-       response at the head of the path does not wait for a DRS queue, and a
-       fenced head's responses are discarded without waiting.
+     - Its DRS queue fills, and its next read response waits at the head of
+       the shared response path for at most four core cycles. It is then
+       dropped and its read is replayed (see `DRS back-pressure`_). Other
+       heads and pre-images wait only for those cycles.
    * - A head holding NDR ready low
      - Its NDR queue fills with Cmp. Its writes stop being admitted once
        its 32 NDR slots are reserved. No Cmp is lost, and other heads are
@@ -742,10 +828,13 @@ of the following limits holds.
    * - Read tags
      - Each head has 128 read tags. A read is admitted only while its
        head has a free tag. A tag is freed when the read's response has
-       been passed to the DRS queue or discarded.
+       been passed to the DRS queue or discarded at a fence, or when the
+       head is fenced while the read's replay has not been sent. A read
+       whose response is dropped for back-pressure keeps its tag for the
+       replay.
    * - DRS room
-     - A rejected read waits while its head's DRS queue has no room for a
-       line.
+     - A rejected read waits while its head's DRS queue has no free line.
+       A line reserved for a replay is not free.
    * - Log staging
      - A head's next write is admitted only once its previous line has been
        written to the log. Each head therefore starts at most one write every
@@ -755,7 +844,8 @@ of the following limits holds.
 
 A write is in flight from the admission of its beat 0 until the media
 takes it. A read is outstanding from its admission until its second DRS
-beat is transferred or its response is discarded.
+beat is transferred or its response is discarded at a fence. A response
+dropped for back-pressure does not end it.
 
 Link down and failover
 ======================
@@ -807,7 +897,8 @@ lost. A DRS line may be cut after its beat 0, and you must discard it.
 Each read of head *N* that is outstanding at the fence gets no DRS. Its
 read tag stays in use until its media response has returned and been
 discarded, so a tag is not reused while a response with that tag can
-still arrive.
+still arrive. A read waiting for a replay that the media has not taken has
+no response to wait for, so its tag is freed at the fence.
 
 Write resolution
 ----------------
@@ -970,7 +1061,7 @@ response to a read taken before the reset arrives after it. The unit stops
 issuing while ``rst_mem_n`` is low. After the reset it sends again:
 
 * each write that the media had not taken, from the log,
-* each outstanding read, from the read-tag trackers,
+* each outstanding read, from the read-tag trackers, replays included,
 * the pre-image read of every partial write that still waits for one.
 
 A partial write whose pre-image arrives after the reset is merged with
