@@ -101,7 +101,9 @@ type
     data: line_data_t;
   end;
 
-  readtag_state_t: enum { RT_FREE, RT_OPEN, RT_DISCARD };
+  -- A replay waits for a reserved DRS line, is queued with it, and is then
+  -- taken by the media.
+  readtag_state_t: enum { RT_FREE, RT_OPEN, RT_DISCARD, RT_REPLAY_WAIT, RT_REPLAY_QUEUED, RT_REPLAY_SENT };
 
   drs_item_t: record
     tag: tag_t;
@@ -135,6 +137,7 @@ var
 
   tracker: array [entry_t] of entry_rec_t;
   readtag: array [head_t] of array [tag_t] of readtag_state_t;
+  replay_line: array [head_t] of array [tag_t] of line_t;
 
   wq: array [0..WQ_DEPTH-1] of wq_item_t;
   wq_count: wq_count_t;
@@ -144,6 +147,7 @@ var
   rsp_count: rsp_count_t;
 
   drs_full: array [head_t] of boolean;
+  drs_reserved: array [head_t] of boolean;
   drs: array [head_t] of drs_item_t;
   ndr: array [head_t] of ndr_item_t;
   ndr_full: array [head_t] of boolean;
@@ -243,6 +247,28 @@ begin
   end;
   rq_count := rq_count - 1;
   undefine rq[rq_count];
+end;
+
+-- Remove the queued replays of a fenced head, keeping the order of the rest
+procedure purge_replays(h: head_t);
+var kept: rq_count_t;
+begin
+  kept := 0;
+  for i := 0 to RQ_DEPTH-1 do
+    if i < rq_count then
+      if !rq[i].is_pre & rq[i].head = h & readtag[h][rq[i].tag] = RT_REPLAY_QUEUED then
+      else
+        rq[kept] := rq[i];
+        kept := kept + 1;
+      end;
+    end;
+  end;
+  for i := 0 to RQ_DEPTH-1 do
+    if i >= kept then
+      undefine rq[i];
+    end;
+  end;
+  rq_count := kept;
 end;
 
 procedure pop_rsp();
@@ -432,11 +458,17 @@ ruleset h: head_t do
       unreserve(h);
     end;
     drs_full[h] := false;
+    drs_reserved[h] := false;
     undefine drs[h];
+    purge_replays(h);
     for t: tag_t do
-      if readtag[h][t] = RT_OPEN then
+      switch readtag[h][t]
+      case RT_OPEN, RT_REPLAY_SENT:
         readtag[h][t] := RT_DISCARD;
+      case RT_REPLAY_WAIT, RT_REPLAY_QUEUED:
+        readtag[h][t] := RT_FREE;
       end;
+      undefine replay_line[h][t];
     end;
     if reject_open[h] then
       reject_open[h] := false;
@@ -460,7 +492,7 @@ ruleset h: head_t do
   rule "C1 takes a read"
     !fence[h] & req_pin[h].full & !open_valid[h] & !reject_open[h]
     & (owns(h, req_pin[h].line) -> !line_busy(req_pin[h].line))
-    & (!owns(h, req_pin[h].line) -> !drs_full[h])
+    & (!owns(h, req_pin[h].line) -> (!drs_full[h] & !drs_reserved[h]))
   ==>
   var l: line_t; t: tag_t;
   begin
@@ -605,6 +637,15 @@ begin
   if !item.is_pre & !(memory[item.line] = arch[item.line]) then
     error "read taken while the line differs from its architectural value";
   end;
+  if !item.is_pre then
+    switch readtag[item.head][item.tag]
+    case RT_REPLAY_QUEUED:
+      readtag[item.head][item.tag] := RT_REPLAY_SENT;
+    case RT_OPEN, RT_DISCARD:
+    else
+      error "media takes a read whose tag does not expect it";
+    end;
+  end;
 
   undefine rsp[rsp_count];
   rsp[rsp_count].is_pre := item.is_pre;
@@ -619,12 +660,15 @@ begin
   rsp_count := rsp_count + 1;
 end;
 
+-- An ordinary read response waits for an unreserved DRS line. The four
+-- stalled cycles after which it may be dropped instead are not modelled, so
+-- the drop rule below is enabled whenever the line is not free.
 rule "route takes a response"
   rsp_count > 0
   & (rsp[0].is_pre
      | readtag[rsp[0].head][rsp[0].tag] != RT_OPEN
      | fence[rsp[0].head]
-     | !drs_full[rsp[0].head])
+     | (!drs_full[rsp[0].head] & !drs_reserved[rsp[0].head]))
 ==>
 var item: rsp_item_t; e: entry_t; h: head_t;
 begin
@@ -656,9 +700,49 @@ begin
       drs[h].tag := item.tag;
       drs[h].is_error := false;
       drs[h].data := item.data;
+    case RT_REPLAY_SENT:
+      if fence[h] then
+        error "replay response of a fenced head still expected";
+      end;
+      if !drs_reserved[h] | drs_full[h] then
+        error "replay response without its reserved DRS line";
+      end;
+      readtag[h][item.tag] := RT_FREE;
+      drs_reserved[h] := false;
+      drs_full[h] := true;
+      drs[h].tag := item.tag;
+      drs[h].is_error := false;
+      drs[h].data := item.data;
     else
-      error "read response for a free read tag";
+      error "read response for a tag that does not expect it";
     end;
+  end;
+end;
+
+rule "route drops a stalled head's response"
+  rsp_count > 0
+  & !rsp[0].is_pre
+  & readtag[rsp[0].head][rsp[0].tag] = RT_OPEN
+  & !fence[rsp[0].head]
+  & (drs_full[rsp[0].head] | drs_reserved[rsp[0].head])
+==>
+var item: rsp_item_t;
+begin
+  item := rsp[0];
+  pop_rsp();
+  readtag[item.head][item.tag] := RT_REPLAY_WAIT;
+  replay_line[item.head][item.tag] := item.line;
+end;
+
+ruleset h: head_t; t: tag_t do
+  rule "read tags replay a read into a reserved line"
+    readtag[h][t] = RT_REPLAY_WAIT & !fence[h] & !drs_full[h] & !drs_reserved[h]
+  ==>
+  begin
+    drs_reserved[h] := true;
+    readtag[h][t] := RT_REPLAY_QUEUED;
+    push_rq(false, 0, h, t, replay_line[h][t]);
+    undefine replay_line[h][t];
   end;
 end;
 
@@ -709,9 +793,14 @@ ruleset h: head_t do
 end;
 
 -- Software moves one extent to another head, so that heads meet on a line
+-- Software must first drain the old owner's traffic to the extent. Without
+-- that, a replayed read of the old owner can be taken after the new owner's
+-- write and return data that is later rolled back.
 ruleset x: line_t; o: head_t do
   rule "software writes an owner"
     software_writes = 0 & owner[x].valid & owner[x].head != o
+    & !head_drains(owner[x].head, x)
+    & forall t: tag_t do readtag[owner[x].head][t] = RT_FREE end
   ==>
   begin
     software_writes := 1;
@@ -735,6 +824,7 @@ ruleset p0: head_t do
     undefine rsp;
     undefine drs;
     undefine ndr;
+    undefine replay_line;
     undefine seq_extent;
     for h: head_t do
       host[h].up := true;
@@ -753,6 +843,7 @@ ruleset p0: head_t do
       reject_open[h] := false;
       ndr_reserved[h] := 0;
       drs_full[h] := false;
+      drs_reserved[h] := false;
       ndr_full[h] := false;
       error_bit[h] := false;
       seq_state[h] := SEQ_IDLE;
@@ -800,10 +891,21 @@ invariant "memory holds the architectural value when idle"
   (wq_count = 0 & !(exists e: entry_t do tracker[e].valid end))
   -> forall l: line_t do memory[l] = arch[l] end;
 
+invariant "a reserved DRS line belongs to one replay"
+  forall h: head_t do
+    drs_reserved[h] ->
+      (exists t: tag_t do readtag[h][t] = RT_REPLAY_QUEUED | readtag[h][t] = RT_REPLAY_SENT end)
+  end;
+
+invariant "a fenced head holds no unsent replay"
+  forall h: head_t do forall t: tag_t do
+    fence[h] -> (readtag[h][t] != RT_REPLAY_WAIT & readtag[h][t] != RT_REPLAY_QUEUED)
+  end end;
+
 liveness "the unit drains"
   wq_count = 0 & rq_count = 0 & rsp_count = 0
   & !(exists e: entry_t do tracker[e].valid end)
   & forall h: head_t do
-      !drs_full[h] & !ndr_full[h] & !req_pin[h].full & !rwd_pin[h].full
+      !drs_full[h] & !drs_reserved[h] & !ndr_full[h] & !req_pin[h].full & !rwd_pin[h].full
       & seq_state[h] != SEQ_PENDING & seq_state[h] != SEQ_HANDOVER
     end;

@@ -28,7 +28,7 @@ $(addprefix model-,$(MODEL_NAMES)): model-%:
 	echo "model $*: PASS"
 
 # Planted faults: each copy is edited under build/model and must fail with its own message
-MODEL_FAULTS := case1 no_rollback case2 rollback fence_edge
+MODEL_FAULTS := case1 no_rollback case2 rollback fence_edge replay_purge replay_unreserved
 
 MODEL_FAULT_case1_MODEL := failover
 MODEL_FAULT_case1_EDIT := s/^          if !tracker\[e\]\.pre_pending then/          if true then/
@@ -50,6 +50,14 @@ MODEL_FAULT_fence_edge_MODEL := pipeline
 MODEL_FAULT_fence_edge_EDIT := s/^      if fence_new\[h\] then/      if pin_reg[h] \& !fence[h] then/
 MODEL_FAULT_fence_edge_MESSAGE := a fenced head admits nothing
 
+MODEL_FAULT_replay_purge_MODEL := failover
+MODEL_FAULT_replay_purge_EDIT := s/^    purge_replays(h);/    rq_count := rq_count;/
+MODEL_FAULT_replay_purge_MESSAGE := media takes a read whose tag does not expect it
+
+MODEL_FAULT_replay_unreserved_MODEL := failover
+MODEL_FAULT_replay_unreserved_EDIT := s/^    drs_reserved\[h\] := true;/    drs_reserved[h] := false;/
+MODEL_FAULT_replay_unreserved_MESSAGE := replay response without its reserved DRS line
+
 model-faults:
 	@mkdir -p $(MODEL_BUILD)
 	@set -e; for fault in $(MODEL_FAULTS); do \
@@ -59,6 +67,8 @@ model-faults:
 	    case2) model=$(MODEL_FAULT_case2_MODEL); edit='$(MODEL_FAULT_case2_EDIT)'; message='$(MODEL_FAULT_case2_MESSAGE)';; \
 	    rollback) model=$(MODEL_FAULT_rollback_MODEL); edit='$(MODEL_FAULT_rollback_EDIT)'; message='$(MODEL_FAULT_rollback_MESSAGE)';; \
 	    fence_edge) model=$(MODEL_FAULT_fence_edge_MODEL); edit='$(MODEL_FAULT_fence_edge_EDIT)'; message='$(MODEL_FAULT_fence_edge_MESSAGE)';; \
+	    replay_purge) model=$(MODEL_FAULT_replay_purge_MODEL); edit='$(MODEL_FAULT_replay_purge_EDIT)'; message='$(MODEL_FAULT_replay_purge_MESSAGE)';; \
+	    replay_unreserved) model=$(MODEL_FAULT_replay_unreserved_MODEL); edit='$(MODEL_FAULT_replay_unreserved_EDIT)'; message='$(MODEL_FAULT_replay_unreserved_MESSAGE)';; \
 	  esac; \
 	  copy=$(MODEL_BUILD)/fault_$$fault; \
 	  sed -e "$$edit" $(MODEL_SOURCE)/$$model.m > $$copy.m; \
