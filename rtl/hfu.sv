@@ -448,6 +448,7 @@ module hfu
     ) u_head (
       .clk_core     (core_clk),
       .reset        (core_reset),
+      .mem_reset    (mem_reset),
       .scan_en      (scan_en),
       .req_valid    (pin_req_valid[h]),
       .req_ready    (pin_req_ready[h]),

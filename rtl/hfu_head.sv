@@ -9,6 +9,7 @@ module hfu_head
 ) (
   input  logic                  clk_core,
   input  logic                  reset,
+  input  logic                  mem_reset,
   input  logic                  scan_en,
 
   input  logic                  req_valid,
@@ -758,8 +759,9 @@ module hfu_head
   assign drs_reserve_grant = drs_reserve_request & !fence_gate_q
                              & (drs_occupied + 3'(drs_claim) + 3'(reject_read_go) < 3'(DRS_DEPTH));
 
+  // A memory reset loses every replay, so their lines are released with it.
   always_ff @(posedge clk_core) begin
-    if (reset || fence_gate_q) begin
+    if (reset || fence_gate_q || mem_reset) begin
       drs_reserved_q <= 2'd0;
     end else begin
       drs_reserved_q <= drs_reserved_q + 2'(drs_reserve_grant) - 2'(reserved_accept);

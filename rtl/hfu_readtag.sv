@@ -42,8 +42,6 @@ module hfu_readtag
   logic [READ_TAGS-1:0] valid_q;
   logic [READ_TAGS-1:0] need_q;
   logic [READ_TAGS-1:0] replay_q;
-  logic [READ_TAGS-1:0] reserved_q;
-  logic [READ_TAGS-1:0] sent_q;
   logic [READ_TAGS-1:0] release_replay;
   logic [READ_TAGS-1:0] need_waiting;
   logic [READ_TAGS-1:0] free;
@@ -85,7 +83,7 @@ module hfu_readtag
   logic [READ_TAGS-1:0] replay_held;
 
   assign token_ready = (token_q != 2'd0) & !fetch_q & !fence;
-  assign replay_held = replay_q & ~(reserved_q & {READ_TAGS{!fence}}) & ~{READ_TAGS{token_ready}};
+  assign replay_held = replay_q & ~{READ_TAGS{token_ready}};
 
   // Find the lowest free and the lowest waiting index
   logic free_any;
@@ -135,7 +133,7 @@ module hfu_readtag
 
   assign fetch = need_any & !lookup_valid & ((3'(request_count_q) + 3'(fetch_q)) < 3'd2) & !mem_reset;
   assign fetch_replay = replay_q[fetch_index_q];
-  assign fetch_reserves = fetch_q & fetch_replay & !reserved_q[fetch_index_q] & !mem_reset;
+  assign fetch_reserves = fetch_q & fetch_replay & !mem_reset;
   assign request_push = fetch_q;
 
   // Drop a fenced replay at the queue head without sending it
@@ -214,25 +212,44 @@ module hfu_readtag
 
   // Free every unsent replay of a fenced head
   // Nothing can answer such a read, so its index is freed at once. A replay
-  // taken by the media keeps its index until its response is discarded.
-  assign release_replay = replay_q & ~sent_q & {READ_TAGS{fence}};
+  // is unsent while it waits, is being fetched or sits in the request queue.
+  // A replay taken by the media keeps its index until its response is
+  // discarded.
+  logic [READ_TAGS-1:0] unsent;
+  logic [1:0] slot_used;
+
+  assign slot_used[0] = (request_count_q == 2'd2) | ((request_count_q == 2'd1) & (request_read_q == 1'b0));
+  assign slot_used[1] = (request_count_q == 2'd2) | ((request_count_q == 2'd1) & (request_read_q == 1'b1));
+
+  always_comb begin
+    unsent = need_q;
+    if (fetch_q) begin
+      unsent[fetch_index_q] = 1'b1;
+    end
+    for (int slot = 0; slot < 2; slot++) begin
+      if (slot_used[slot]) begin
+        unsent[request_index_q[slot]] = 1'b1;
+      end
+    end
+  end
+
+  assign release_replay = replay_q & unsent & {READ_TAGS{fence}};
 
   // Allocate, issue, replay and free indices
   // A memory reset loses every read that was not answered, so all
-  // outstanding indices are issued again after it, pending replays included.
+  // outstanding indices are issued again after it. The head drops its
+  // reservations with it, so each replay asks for a line again.
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_q <= '0;
       need_q <= '0;
       replay_q <= '0;
-      reserved_q <= '0;
     end else begin
       for (int i = 0; i < READ_TAGS; i++) begin
         if ((free_q && free_index_q == READ_INDEX_BITS'(i)) || release_replay[i]) begin
           valid_q[i] <= 1'b0;
           need_q[i] <= 1'b0;
           replay_q[i] <= 1'b0;
-          reserved_q[i] <= 1'b0;
         end else if (rd_admit && free_index == READ_INDEX_BITS'(i)) begin
           valid_q[i] <= 1'b1;
           need_q[i] <= 1'b1;
@@ -243,24 +260,6 @@ module hfu_readtag
           need_q[i] <= valid_q[i];
         end else if (fetch_q && fetch_index_q == READ_INDEX_BITS'(i)) begin
           need_q[i] <= 1'b0;
-          reserved_q[i] <= reserved_q[i] | replay_q[i];
-        end
-      end
-    end
-  end
-
-  // Record which replays the media has taken
-  // The media forgets its reads at a memory reset, so a replay issued again
-  // after it counts as unsent until it is taken again.
-  always_ff @(posedge clk) begin
-    if (reset || mem_reset) begin
-      sent_q <= '0;
-    end else begin
-      for (int i = 0; i < READ_TAGS; i++) begin
-        if ((free_q && free_index_q == READ_INDEX_BITS'(i)) || release_replay[i]) begin
-          sent_q[i] <= 1'b0;
-        end else if (read_take && request_replay_q[request_read_q] && read_index == READ_INDEX_BITS'(i)) begin
-          sent_q[i] <= 1'b1;
         end
       end
     end
@@ -268,21 +267,23 @@ module hfu_readtag
 
   // Ask for a reservation while a replay waits without one
   // One token is asked for at a time, and the head grants it only from room
-  // that no other line needs.
+  // that no other line needs. Only a replay that holds a reserved line can
+  // have a response on its way, so the route takes replay_q as the mark of
+  // a reserved line.
   logic replay_waiting;
 
-  assign replay_waiting = |(replay_q & ~reserved_q);
-  assign reserve_request = replay_waiting & (token_q == 2'd0) & !fence;
+  assign replay_waiting = |(replay_q & need_q);
+  assign reserve_request = replay_waiting & (token_q == 2'd0) & !fence & !mem_reset;
 
   always_ff @(posedge clk) begin
-    if (reset || fence) begin
+    if (reset || fence || mem_reset) begin
       token_q <= 2'd0;
     end else begin
       token_q <= token_q + 2'(reserve_grant) - 2'(fetch_reserves);
     end
   end
 
-  assign reserved = reserved_q;
+  assign reserved = replay_q;
 
   // Mark the reads outstanding while the head is fenced
   // The fence can be released before the media answers a read taken before
@@ -328,7 +329,6 @@ module hfu_readtag
       lookup_of_free_index: assert (!lookup_valid || (valid_q[lookup_index] && !(free_q && free_index_q == lookup_index)));
       replay_of_free_index: assert (!replay_valid || (valid_q[lookup_index] && !replay_q[lookup_index]));
       replay_without_token: assert (!fetch_reserves || token_q != 2'd0);
-      replay_sent_twice: assert (!(read_take && request_replay_q[request_read_q]) || !sent_q[read_index]);
       fenced_replay_sent: assert (!(read_take && fence && request_replay_q[request_read_q]));
     end
   end
