@@ -578,8 +578,9 @@ replays are outstanding at the media at a time.
      - The read tag stays in use until the replay's response returns and is
        dropped, as for any read outstanding at the fence.
    * - Memory reset with replays marked, queued or taken
-     - Each of them is sent again with the other outstanding reads, and a
-       replay that held a reserved line keeps it.
+     - The reset releases every reserved line. Each replay is sent again
+       with the other outstanding reads, once a line has been reserved for
+       it again.
 
 Media port protocol
 ===================
