@@ -624,11 +624,14 @@ An extent has one owner at a time, so requests of two heads to one line
 are both admitted only around an ownership change (a handover, or an
 extent moved by register writes). The unit orders requests to one line
 regardless of ownership, by the time they enter its admission stage (C1),
-where each head has one request at a time. Requests of one head
-on one channel enter C1 in the order of their transfer. When requests of
-several heads enter C1 in the same cycle, the lower-numbered head counts as
-the older. The following rules then hold for two requests to the same
-line.
+where each head has one request at a time. Each head takes its requests
+into C1 in the order of their transfers at the pins, across Req and RwD. A
+write counts from the transfer of its beat 0. When a Req and the beat 0 of
+a write are transferred in the same cycle, the write enters C1 first.
+Across heads, order is set where requests enter C1, which is the unit's
+point of serialization. When requests of several heads enter C1 in the
+same cycle, the lower-numbered head counts as the older. The following
+rules then hold for two requests to the same line.
 
 * A request that enters C1 after a write to its line has been admitted
   waits until the media has taken that write. A read then returns the
@@ -647,9 +650,13 @@ write that enters C1 later cannot be admitted ahead of the waiting
 request, so a head is not starved on a shared line. How long each of these
 writes takes to reach the media depends on the media.
 
-Requests of one head on different channels (Req and RwD) are not ordered
-against each other while both are outstanding. If you need a read to see a
-write of the same head, send the read after the write's Cmp.
+A read that a head transfers after the beat 0 of its own write to the
+same line therefore returns the written data, without waiting for the
+write's Cmp. Because Req and RwD of a head share one intake, a request that
+waits in C1 (for a hazard, for read queue space or for an NDR slot) also
+holds back the younger requests of its head on the other channel. A host
+that holds NDR ready low thus stops the reads that it sends after its
+next write.
 
 Where requests meet
 -------------------
@@ -672,10 +679,11 @@ Where requests meet
    * - A read and a write to one line, both admitted in the same cycle
      - The order is free. The read returns the line as it was before or
        after the write, not a mix of the two.
-   * - Req and RwD of one head valid in the same cycle
-     - The head admits one request per cycle and alternates between Req and
-       RwD when both wait. A write counts as one turn for both beats. The
-       order between the two is free.
+   * - Req and RwD of one head transferred in the same cycle
+     - The write enters C1 first and the read after both of its beats. To
+       the same line, the read waits for the write's take and returns the
+       new data. A read transferred in an earlier cycle than beat 0 enters
+       C1 first.
    * - A head's next request to the line of the write it has just admitted
      - The request finds the new tracker entry at its first search and
        waits for the write's take. A read returns the new data.

@@ -59,9 +59,11 @@ Data flow
 
 A request is captured in its head's pin register (stage C0) at the north
 edge and moves to a skid buffer beside the hazard tracker. The skid buffer
-covers the cycles that the registered ready needs to fall. In C1 the head
-picks Req or RwD, reads its ownership bit and searches the tracker with
-the line address. The search compares the address with every valid entry
+covers the cycles that the registered ready needs to fall. The head takes
+its Req and RwD skid entries into C1 in the order of their handshakes at
+the pins, from a small order queue of one bit per waiting entry, and takes
+RwD first when both were transferred in one cycle. In C1 the head reads its
+ownership bit and searches the tracker with the line address. The search compares the address with every valid entry
 and with any same-line write that an older request of another head
 presents in C1 in the same cycle. A 4-by-4 age matrix, set as requests
 enter C1, gives that order. A hit holds the request in C1 and the search

@@ -28,7 +28,7 @@ $(addprefix model-,$(MODEL_NAMES)): model-%:
 	echo "model $*: PASS"
 
 # Planted faults: each copy is edited under build/model and must fail with its own message
-MODEL_FAULTS := case1 no_rollback case2 rollback fence_edge
+MODEL_FAULTS := case1 no_rollback case2 rollback fence_edge intake_order
 
 MODEL_FAULT_case1_MODEL := failover
 MODEL_FAULT_case1_EDIT := s/^          if !tracker\[e\]\.pre_pending then/          if true then/
@@ -50,6 +50,10 @@ MODEL_FAULT_fence_edge_MODEL := pipeline
 MODEL_FAULT_fence_edge_EDIT := s/^      if fence_new\[h\] then/      if pin_reg[h] \& !fence[h] then/
 MODEL_FAULT_fence_edge_MESSAGE := a fenced head admits nothing
 
+MODEL_FAULT_intake_order_MODEL := pipeline
+MODEL_FAULT_intake_order_EDIT := s/rwd_skid\[h\]\.valid \& (!req_skid\[h\]\.valid | read_younger\[h\]) then/rwd_skid[h].valid \& !req_skid[h].valid then/
+MODEL_FAULT_intake_order_MESSAGE := a read never enters C1 ahead of an older write of its head
+
 model-faults:
 	@mkdir -p $(MODEL_BUILD)
 	@set -e; for fault in $(MODEL_FAULTS); do \
@@ -59,6 +63,7 @@ model-faults:
 	    case2) model=$(MODEL_FAULT_case2_MODEL); edit='$(MODEL_FAULT_case2_EDIT)'; message='$(MODEL_FAULT_case2_MESSAGE)';; \
 	    rollback) model=$(MODEL_FAULT_rollback_MODEL); edit='$(MODEL_FAULT_rollback_EDIT)'; message='$(MODEL_FAULT_rollback_MESSAGE)';; \
 	    fence_edge) model=$(MODEL_FAULT_fence_edge_MODEL); edit='$(MODEL_FAULT_fence_edge_EDIT)'; message='$(MODEL_FAULT_fence_edge_MESSAGE)';; \
+	    intake_order) model=$(MODEL_FAULT_intake_order_MODEL); edit='$(MODEL_FAULT_intake_order_EDIT)'; message='$(MODEL_FAULT_intake_order_MESSAGE)';; \
 	  esac; \
 	  copy=$(MODEL_BUILD)/fault_$$fault; \
 	  sed -e "$$edit" $(MODEL_SOURCE)/$$model.m > $$copy.m; \

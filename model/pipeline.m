@@ -68,6 +68,7 @@ var
   host_write_open: array [head_t] of boolean;
   req_skid: array [head_t] of request_t;
   rwd_skid: array [head_t] of request_t;
+  read_younger: array [head_t] of boolean;
 
   -- Head and C1
   pin_reg: array [head_t] of boolean;
@@ -198,6 +199,7 @@ ruleset h: head_t; l: line_t do
     req_skid[h].line := l;
     req_skid[h].partial := false;
     req_skid[h].poison := false;
+    read_younger[h] := rwd_skid[h].valid & rwd_skid[h].kind = K_FIRST;
     issued[h] := issued[h] + 1;
   end;
 end;
@@ -527,7 +529,7 @@ ruleset take_write: boolean; return_pre: boolean do
             c1[h] := rwd_skid[h];
             clear_request(rwd_skid[h]);
           end;
-        elsif rwd_skid[h].valid then
+        elsif rwd_skid[h].valid & (!req_skid[h].valid | read_younger[h]) then
           c1[h] := rwd_skid[h];
           clear_request(rwd_skid[h]);
         elsif req_skid[h].valid then
@@ -543,6 +545,12 @@ ruleset take_write: boolean; return_pre: boolean do
           end;
         end;
       end;
+    end;
+
+    -- Keep the transfer order only while the younger read waits
+    for h: head_t do
+      read_younger[h] := read_younger[h] & rwd_skid[h].valid & rwd_skid[h].kind = K_FIRST
+                         & (req_skid[h].valid | (c1[h].valid & c1[h].kind = K_READ));
     end;
 
     -- Clear the age of empty C1 registers
@@ -590,6 +598,7 @@ ruleset phase: boolean; second_owner: head_t do
       host_write_open[h] := false;
       req_skid[h].valid := false;
       rwd_skid[h].valid := false;
+      read_younger[h] := false;
       pin_reg[h] := false;
       fence[h] := false;
       fence_new[h] := false;
@@ -627,6 +636,11 @@ invariant "no two tracker entries hold one line"
   forall e: entry_t do forall f: entry_t do
     (e != f & tracker[e].valid & tracker[f].valid) -> tracker[e].line != tracker[f].line
   end end;
+
+invariant "a read never enters C1 ahead of an older write of its head"
+  forall h: head_t do
+    !(c1[h].valid & c1[h].kind = K_READ & read_younger[h])
+  end;
 
 invariant "a fenced head admits nothing"
   forall h: head_t do

@@ -86,6 +86,7 @@ module hfu_head
   localparam int RWD_ROWS = 4;
   localparam int DRS_DEPTH = 2;
   localparam int POOL_SIZE = TRACKER_DEPTH / 4;
+  localparam int ORDER_DEPTH = SKID_DEPTH + RWD_ROWS;
 
   typedef struct packed {
     logic [3:0]  opcode;
@@ -205,13 +206,14 @@ module hfu_head
   logic    c1_load;
   logic    lock_q;
   logic    rwd_only;
-  logic    prefer_rwd_q;
+  logic    rwd_older;
   logic    pick_rwd;
   logic    next_valid;
   logic    take_req;
   logic    take_rwd;
 
   logic [1:0] req_count;
+  logic       req_skid_any;
   logic [1:0] req_read_ptr;
   logic [1:0] req_write_ptr;
   header_t    req_skid [SKID_DEPTH];
@@ -229,6 +231,10 @@ module hfu_head
   logic       rwd_head_valid;
   header_t    rwd_head;
   logic       rwd_head_last;
+  logic       rwd_skid_any;
+
+  logic [ORDER_DEPTH-1:0] order_q;
+  logic [2:0]             order_count;
 
   // Select the oldest request of each channel
   always_comb begin
@@ -250,7 +256,15 @@ module hfu_head
   // last, so a read can never sit between the two beats of an admitted write.
   // While fenced, Req is flushed and RwD drains through C1.
   assign rwd_only = fence_admit_q | ((c1_valid & c1_rwd) ? !c1_last : lock_q);
-  assign pick_rwd = rwd_only | (rwd_head_valid & (!req_head_valid | prefer_rwd_q));
+
+  // Pick the older of Req and RwD
+  // A request in a pin register is younger than every skid entry, and Req and
+  // RwD in the two pin registers were transferred in the same cycle, which
+  // RwD wins. Only when both heads wait in skid entries does the order queue
+  // decide, from its oldest bit.
+  assign rwd_skid_any = rwd_waiting != 3'd0;
+  assign rwd_older = !req_skid_any | (rwd_skid_any & order_q[0]);
+  assign pick_rwd = rwd_only | (rwd_head_valid & rwd_older);
   assign next_valid = pick_rwd ? rwd_head_valid : req_head_valid;
   assign c1_load = !c1_valid | c1_leave;
   assign take_rwd = c1_load & pick_rwd & rwd_head_valid;
@@ -264,20 +278,11 @@ module hfu_head
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (reset) begin
-      prefer_rwd_q <= 1'b0;
-    end else if (c1_load && req_head_valid && rwd_head_valid && !rwd_only) begin
-      prefer_rwd_q <= !pick_rwd;
-    end
-  end
-
   // Req skid buffer
   // The pin register is written into the free row every cycle, and the
   // pointer advances only when the request did not go straight to C1.
   // Counts and pointers are formed for both outcomes before the grant
   // arrives, which then only selects.
-  logic       req_skid_any;
   logic [1:0] req_write_next;
   logic [1:0] req_read_next;
   logic [1:0] req_count_kept;
@@ -396,6 +401,73 @@ module hfu_head
       rwd_waiting <= take_rwd ? rwd_waiting_kept - 3'd1 : rwd_waiting_kept;
       rwd_used <= rwd_row_free ? rwd_used_kept - 3'd1 : rwd_used_kept;
     end
+  end
+
+  // Order of the skid entries
+  // Each bit stands for one Req entry (0) or one first RwD beat (1) that has
+  // left its pin register without entering C1, oldest in bit 0. Second beats
+  // are not entered, because the lock takes them without a choice. Both
+  // outcomes of the C1 load are formed ahead, and c1_load only selects.
+  typedef struct packed {
+    logic [ORDER_DEPTH-1:0] bits;
+    logic [2:0]             count;
+  } order_t;
+
+  logic   rwd_first_q;
+  logic   rwd_pin_first;
+  logic   next_req;
+  logic   next_rwd_first;
+  order_t order_loaded;
+  order_t order_held;
+
+  always_ff @(posedge clk_core) begin
+    if (reset || fence_clear) begin
+      rwd_first_q <= 1'b1;
+    end else if (rwd_pin_valid) begin
+      rwd_first_q <= rwd_pin.last;
+    end
+  end
+
+  assign rwd_pin_first = rwd_pin_valid & rwd_first_q;
+  assign next_req = !pick_rwd & req_head_valid;
+  assign next_rwd_first = pick_rwd & rwd_head_valid & !rwd_only;
+
+  function automatic order_t order_step(order_t current, logic pop, logic push_rwd, logic push_req);
+    order_t     result;
+    logic [2:0] rwd_place;
+    logic [2:0] req_place;
+
+    result.bits = pop ? current.bits >> 1 : current.bits;
+    rwd_place = current.count - 3'(pop);
+    req_place = rwd_place + 3'(push_rwd);
+    for (int i = 0; i < ORDER_DEPTH; i++) begin
+      if (push_rwd && rwd_place == 3'(i)) begin
+        result.bits[i] = 1'b1;
+      end
+      if (push_req && req_place == 3'(i)) begin
+        result.bits[i] = 1'b0;
+      end
+    end
+    result.count = req_place + 3'(push_req);
+    return result;
+  endfunction
+
+  assign order_held = order_step('{bits: order_q, count: order_count}, 1'b0, rwd_pin_first, req_pin_valid);
+  assign order_loaded = order_step('{bits: order_q, count: order_count},
+                                   (next_req & req_skid_any) | (next_rwd_first & rwd_skid_any),
+                                   rwd_pin_first & !(next_rwd_first & !rwd_skid_any),
+                                   req_pin_valid & !(next_req & !req_skid_any));
+
+  always_ff @(posedge clk_core) begin
+    if (reset || fence_admit_q) begin
+      order_count <= 3'd0;
+    end else begin
+      order_count <= c1_load ? order_loaded.count : order_held.count;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    order_q <= c1_load ? order_loaded.bits : order_held.bits;
   end
 
   // Registered ready
@@ -746,6 +818,18 @@ module hfu_head
   // Idle check for fence release
   assign head_idle = !req_pin_valid & !rwd_pin_valid & (req_count == 2'd0) & (rwd_used == 3'd0) & !c1_valid;
 
+  // Count the Req entries in the order queue
+  int order_zeros;
+
+  always_comb begin
+    order_zeros = 0;
+    for (int i = 0; i < ORDER_DEPTH; i++) begin
+      if (3'(i) < order_count && !order_q[i]) begin
+        order_zeros++;
+      end
+    end
+  end
+
   // Check the tracker and queue handshakes
   always_ff @(posedge clk_core) begin
     if (!reset) begin
@@ -754,6 +838,10 @@ module hfu_head
       reservation_underflow: assert (fence_gate_q || reserved_q + 6'(reserve) >= 6'(ndr_sent) + 6'(ndr_unreserve));
       ndr_overflow: assert (ndr_count + 6'(cmp_accept) + 6'(reject_write_go) <= 6'(NDR_DEPTH) + 6'(ndr_sent));
       drs_overflow: assert (3'(drs_count) + 3'(line_accept) + 3'(reject_read_go) <= 3'(DRS_DEPTH) + 3'(drs_pop));
+      order_overflow: assert (fence_admit_q || int'(order_count) + int'(rwd_pin_first) + int'(req_pin_valid) <= ORDER_DEPTH);
+      order_req_taken: assert (fence_admit_q || !(take_req && req_skid_any) || order_q[0] == 1'b0);
+      order_rwd_taken: assert (fence_admit_q || !(take_rwd && !rwd_only && rwd_skid_any) || order_q[0] == 1'b1);
+      order_req_count: assert (fence_admit_q || order_zeros == int'(req_count));
     end
   end
 
