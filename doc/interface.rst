@@ -927,6 +927,17 @@ a two-stage synchronizer in its own domain. Hold each reset low for at
 least eight clk_cfg cycles with all functional clocks running. A port
 accepts no transfer while the logic behind it is in reset.
 
+A reset of clk_core or clk_mem flushes the three media FIFOs through a
+handshake between the two domains. The side in reset requests the flush,
+and keeps its pointers until the other side has cleared its own and
+acknowledged. Its side of the FIFO then stays flushed until the
+acknowledgement has fallen again, however short the reset was. A reset
+that begins while an earlier flush is still being acknowledged waits for
+that acknowledgement to fall and then flushes again. Neither side passes
+an entry or a take while its flush is in progress, so a one-sided reset
+never shows the other domain an entry that was already taken or a take
+that did not happen.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 43 43

@@ -256,7 +256,14 @@ reads (``read_hold``) until the count is zero. A memory reset stops
 ``hfu_issue``, which treats each entry not yet retired by the write or
 read FIFO as untaken and replays from the log and the read-tag trackers
 once the reset ends. Each FIFO is flushed as a whole while either of its
-domains is in reset.
+domains is in reset, by a four-phase handshake in ``hfu_async_fifo``. The
+reset side raises its request only after the acknowledgement of any
+earlier flush has fallen, clears its pointers only on the acknowledgement
+of its own request, and holds the request past the end of the reset until
+then. A side in reset acknowledges nothing. The testbench can compile
+``model/hfu_sync_random.sv`` in place of ``hfu_sync``, in which every bit
+takes two or three destination cycles at random, because fixed delays hide
+the orders in which a pointer and a flush request can arrive.
 
 Clock tree targets
 ------------------

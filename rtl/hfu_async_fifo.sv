@@ -31,6 +31,8 @@ module hfu_async_fifo #(
   logic [3:0] read_gray_at_push;
   logic [3:0] read_pointer_at_push;
   logic       push_request;
+  logic       push_pending;
+  logic       push_start;
   logic       push_ack;
   logic       pop_request_at_push;
   logic       pop_ack_at_push;
@@ -45,6 +47,8 @@ module hfu_async_fifo #(
   logic [3:0] available;
   logic [2:0] show_pointer;
   logic       pop_request;
+  logic       pop_pending;
+  logic       pop_start;
   logic       pop_ack;
   logic       push_request_at_pop;
   logic       push_ack_at_pop;
@@ -82,10 +86,21 @@ module hfu_async_fifo #(
   // acknowledged, because a pointer that jumps to zero is not a Gray step and
   // must not be sampled by a side that is still running. An acknowledge
   // stays up until the zeroed pointer has arrived through the synchronizer.
-  assign push_flush = push_reset | push_request | push_ack | pop_request_at_push | pop_ack_at_push;
-  assign pop_flush = pop_reset | pop_request | pop_ack | push_request_at_pop | push_ack_at_pop;
+  assign push_flush = push_reset | push_pending | push_request | push_ack | pop_request_at_push | pop_ack_at_push;
+  assign pop_flush = pop_reset | pop_pending | pop_request | pop_ack | push_request_at_pop | push_ack_at_pop;
   assign push_clear = pop_request_at_push | (push_request & pop_ack_at_push);
   assign pop_clear = push_request_at_pop | (pop_request & push_ack_at_pop);
+
+  // Raise a request only while the acknowledge is low
+  // The acknowledge of the previous flush stays up for a few cycles after
+  // its request has fallen. A reset in that time waits as pending, because
+  // a request raised into the old acknowledge would clear the pointers and
+  // fall again before the other side has seen it. A reset that comes while
+  // the request is still up joins that request. A side in reset sends no
+  // acknowledge, so the other side holds its request until the reset has
+  // ended, and at power-up both acknowledges start low.
+  assign push_start = (push_reset | push_pending) & ~pop_ack_at_push;
+  assign pop_start = (pop_reset | pop_pending) & ~push_ack_at_pop;
 
   // Push side
   assign full = write_gray == {~read_gray_at_push[3:2], read_gray_at_push[1:0]};
@@ -94,8 +109,9 @@ module hfu_async_fifo #(
   assign push_retired = ~push_flush & (retired_pointer != read_pointer_at_push);
 
   always_ff @(posedge push_clk) begin
-    push_request <= push_reset | (push_request & ~(pop_ack_at_push & (write_pointer == 4'd0)));
-    push_ack <= pop_request_at_push | (push_ack & (read_gray_at_push != 4'd0));
+    push_pending <= push_reset | (push_pending & ~push_start & ~push_request);
+    push_request <= push_start | (push_request & (push_reset | ~(pop_ack_at_push & (write_pointer == 4'd0))));
+    push_ack <= ~push_reset & (pop_request_at_push | (push_ack & (read_gray_at_push != 4'd0)));
 
     if (push_clear) begin
       write_pointer <= 4'd0;
@@ -147,8 +163,9 @@ module hfu_async_fifo #(
   assign pop_accept = pop & ~pop_flush & (available != 4'd0);
 
   always_ff @(posedge pop_clk) begin
-    pop_request <= pop_reset | (pop_request & ~(push_ack_at_pop & (read_pointer == 4'd0)));
-    pop_ack <= push_request_at_pop | (pop_ack & (write_gray_at_pop != 4'd0));
+    pop_pending <= pop_reset | (pop_pending & ~pop_start & ~pop_request);
+    pop_request <= pop_start | (pop_request & (pop_reset | ~(push_ack_at_pop & (read_pointer == 4'd0))));
+    pop_ack <= ~pop_reset & (push_request_at_pop | (pop_ack & (write_gray_at_pop != 4'd0)));
 
     if (pop_clear) begin
       read_pointer <= 4'd0;
