@@ -86,7 +86,7 @@ module hfu_head
   localparam int RWD_ROWS = 4;
   localparam int DRS_DEPTH = 2;
   localparam int POOL_SIZE = TRACKER_DEPTH / 4;
-  localparam int ORDER_DEPTH = SKID_DEPTH + RWD_ROWS;
+  localparam int ORDER_DEPTH = SKID_DEPTH + RWD_ROWS + 1;
 
   typedef struct packed {
     logic [3:0]  opcode;
@@ -234,7 +234,9 @@ module hfu_head
   logic       rwd_skid_any;
 
   logic [ORDER_DEPTH-1:0] order_q;
-  logic [2:0]             order_count;
+  logic [3:0]             order_count;
+  logic                   order_taken;
+  logic                   order_oldest;
 
   // Select the oldest request of each channel
   always_comb begin
@@ -260,10 +262,10 @@ module hfu_head
   // Pick the older of Req and RwD
   // A request in a pin register is younger than every skid entry, and Req and
   // RwD in the two pin registers were transferred in the same cycle, which
-  // RwD wins. Only when both heads wait in skid entries does the order queue
-  // decide, from its oldest bit.
+  // RwD wins. Only when both channels wait in skid entries does the order
+  // queue decide, from its oldest bit that is still waiting.
   assign rwd_skid_any = rwd_waiting != 3'd0;
-  assign rwd_older = !req_skid_any | (rwd_skid_any & order_q[0]);
+  assign rwd_older = !req_skid_any | (rwd_skid_any & order_oldest);
   assign pick_rwd = rwd_only | (rwd_head_valid & rwd_older);
   assign next_valid = pick_rwd ? rwd_head_valid : req_head_valid;
   assign c1_load = !c1_valid | c1_leave;
@@ -404,21 +406,14 @@ module hfu_head
   end
 
   // Order of the skid entries
-  // Each bit stands for one Req entry (0) or one first RwD beat (1) that has
-  // left its pin register without entering C1, oldest in bit 0. Second beats
-  // are not entered, because the lock takes them without a choice. Both
-  // outcomes of the C1 load are formed ahead, and c1_load only selects.
-  typedef struct packed {
-    logic [ORDER_DEPTH-1:0] bits;
-    logic [2:0]             count;
-  } order_t;
-
-  logic   rwd_first_q;
-  logic   rwd_pin_first;
-  logic   next_req;
-  logic   next_rwd_first;
-  order_t order_loaded;
-  order_t order_held;
+  // Each bit stands for one Req (0) or one first RwD beat (1) that has been in
+  // its pin register, oldest in bit 0. Second beats are not entered, because
+  // the lock takes them without a choice. The queue is updated from registers
+  // alone, one cycle behind C1: an entry taken into C1 leaves it at the next
+  // edge, and until then the bit behind it counts as the oldest. This keeps
+  // the queue out of the search loop.
+  logic rwd_first_q;
+  logic rwd_pin_first;
 
   always_ff @(posedge clk_core) begin
     if (reset || fence_clear) begin
@@ -429,45 +424,36 @@ module hfu_head
   end
 
   assign rwd_pin_first = rwd_pin_valid & rwd_first_q;
-  assign next_req = !pick_rwd & req_head_valid;
-  assign next_rwd_first = pick_rwd & rwd_head_valid & !rwd_only;
+  assign order_taken = c1_new & !c1_continue;
+  assign order_oldest = order_taken ? order_q[1] : order_q[0];
 
-  function automatic order_t order_step(order_t current, logic pop, logic push_rwd, logic push_req);
-    order_t     result;
-    logic [2:0] rwd_place;
-    logic [2:0] req_place;
+  // Remove the entry taken last cycle, then append RwD before Req
+  logic [ORDER_DEPTH-1:0] order_kept;
+  logic [3:0]             order_rwd_place;
+  logic [3:0]             order_req_place;
 
-    result.bits = pop ? current.bits >> 1 : current.bits;
-    rwd_place = current.count - 3'(pop);
-    req_place = rwd_place + 3'(push_rwd);
-    for (int i = 0; i < ORDER_DEPTH; i++) begin
-      if (push_rwd && rwd_place == 3'(i)) begin
-        result.bits[i] = 1'b1;
-      end
-      if (push_req && req_place == 3'(i)) begin
-        result.bits[i] = 1'b0;
-      end
-    end
-    result.count = req_place + 3'(push_req);
-    return result;
-  endfunction
-
-  assign order_held = order_step('{bits: order_q, count: order_count}, 1'b0, rwd_pin_first, req_pin_valid);
-  assign order_loaded = order_step('{bits: order_q, count: order_count},
-                                   (next_req & req_skid_any) | (next_rwd_first & rwd_skid_any),
-                                   rwd_pin_first & !(next_rwd_first & !rwd_skid_any),
-                                   req_pin_valid & !(next_req & !req_skid_any));
+  assign order_kept = order_taken ? order_q >> 1 : order_q;
+  assign order_rwd_place = order_count - 4'(order_taken);
+  assign order_req_place = order_rwd_place + 4'(rwd_pin_first);
 
   always_ff @(posedge clk_core) begin
-    if (reset || fence_admit_q) begin
-      order_count <= 3'd0;
-    end else begin
-      order_count <= c1_load ? order_loaded.count : order_held.count;
+    for (int i = 0; i < ORDER_DEPTH; i++) begin
+      if (rwd_pin_first && order_rwd_place == 4'(i)) begin
+        order_q[i] <= 1'b1;
+      end else if (req_pin_valid && order_req_place == 4'(i)) begin
+        order_q[i] <= 1'b0;
+      end else begin
+        order_q[i] <= order_kept[i];
+      end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    order_q <= c1_load ? order_loaded.bits : order_held.bits;
+    if (reset || fence_admit_q) begin
+      order_count <= 4'd0;
+    end else begin
+      order_count <= order_req_place + 4'(req_pin_valid);
+    end
   end
 
   // Registered ready
@@ -818,13 +804,13 @@ module hfu_head
   // Idle check for fence release
   assign head_idle = !req_pin_valid & !rwd_pin_valid & (req_count == 2'd0) & (rwd_used == 3'd0) & !c1_valid;
 
-  // Count the Req entries in the order queue
+  // Count the Req entries still waiting in the order queue
   int order_zeros;
 
   always_comb begin
     order_zeros = 0;
     for (int i = 0; i < ORDER_DEPTH; i++) begin
-      if (3'(i) < order_count && !order_q[i]) begin
+      if (i >= int'(order_taken) && 4'(i) < order_count && !order_q[i]) begin
         order_zeros++;
       end
     end
@@ -838,9 +824,10 @@ module hfu_head
       reservation_underflow: assert (fence_gate_q || reserved_q + 6'(reserve) >= 6'(ndr_sent) + 6'(ndr_unreserve));
       ndr_overflow: assert (ndr_count + 6'(cmp_accept) + 6'(reject_write_go) <= 6'(NDR_DEPTH) + 6'(ndr_sent));
       drs_overflow: assert (3'(drs_count) + 3'(line_accept) + 3'(reject_read_go) <= 3'(DRS_DEPTH) + 3'(drs_pop));
-      order_overflow: assert (fence_admit_q || int'(order_count) + int'(rwd_pin_first) + int'(req_pin_valid) <= ORDER_DEPTH);
-      order_req_taken: assert (fence_admit_q || !(take_req && req_skid_any) || order_q[0] == 1'b0);
-      order_rwd_taken: assert (fence_admit_q || !(take_rwd && !rwd_only && rwd_skid_any) || order_q[0] == 1'b1);
+      order_overflow: assert (fence_admit_q || int'(order_count) + int'(rwd_pin_first) + int'(req_pin_valid) <= ORDER_DEPTH + int'(order_taken));
+      order_underflow: assert (fence_admit_q || !order_taken || order_count != 4'd0);
+      order_req_taken: assert (fence_admit_q || !(take_req && req_skid_any) || order_oldest == 1'b0);
+      order_rwd_taken: assert (fence_admit_q || !(take_rwd && !rwd_only && rwd_skid_any) || order_oldest == 1'b1);
       order_req_count: assert (fence_admit_q || order_zeros == int'(req_count));
     end
   end
