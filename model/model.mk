@@ -28,7 +28,7 @@ $(addprefix model-,$(MODEL_NAMES)): model-%:
 	echo "model $*: PASS"
 
 # Planted faults: each copy is edited under build/model and must fail with its own message
-MODEL_FAULTS := case1 no_rollback case2 rollback fence_edge replay_purge replay_unreserved
+MODEL_FAULTS := case1 no_rollback case2 rollback fence_edge replay_purge replay_unreserved intake_order
 
 MODEL_FAULT_case1_MODEL := failover
 MODEL_FAULT_case1_EDIT := s/^          if !tracker\[e\]\.pre_pending then/          if true then/
@@ -57,6 +57,9 @@ MODEL_FAULT_replay_purge_MESSAGE := media takes a read whose tag does not expect
 MODEL_FAULT_replay_unreserved_MODEL := failover
 MODEL_FAULT_replay_unreserved_EDIT := s/^    drs_reserved\[h\] := true;/    drs_reserved[h] := false;/
 MODEL_FAULT_replay_unreserved_MESSAGE := replay response without its reserved DRS line
+MODEL_FAULT_intake_order_MODEL := pipeline
+MODEL_FAULT_intake_order_EDIT := s/rwd_skid\[h\]\.valid \& (!req_skid\[h\]\.valid | read_younger\[h\]) then/rwd_skid[h].valid \& !req_skid[h].valid then/
+MODEL_FAULT_intake_order_MESSAGE := a read never enters C1 ahead of an older write of its head
 
 model-faults:
 	@mkdir -p $(MODEL_BUILD)
@@ -69,6 +72,7 @@ model-faults:
 	    fence_edge) model=$(MODEL_FAULT_fence_edge_MODEL); edit='$(MODEL_FAULT_fence_edge_EDIT)'; message='$(MODEL_FAULT_fence_edge_MESSAGE)';; \
 	    replay_purge) model=$(MODEL_FAULT_replay_purge_MODEL); edit='$(MODEL_FAULT_replay_purge_EDIT)'; message='$(MODEL_FAULT_replay_purge_MESSAGE)';; \
 	    replay_unreserved) model=$(MODEL_FAULT_replay_unreserved_MODEL); edit='$(MODEL_FAULT_replay_unreserved_EDIT)'; message='$(MODEL_FAULT_replay_unreserved_MESSAGE)';; \
+	    intake_order) model=$(MODEL_FAULT_intake_order_MODEL); edit='$(MODEL_FAULT_intake_order_EDIT)'; message='$(MODEL_FAULT_intake_order_MESSAGE)';; \
 	  esac; \
 	  copy=$(MODEL_BUILD)/fault_$$fault; \
 	  sed -e "$$edit" $(MODEL_SOURCE)/$$model.m > $$copy.m; \

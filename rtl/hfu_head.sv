@@ -93,6 +93,7 @@ module hfu_head
   localparam int DRS_DEPTH = 2;
   localparam int DRS_STALL_LIMIT = 4;
   localparam int POOL_SIZE = TRACKER_DEPTH / 4;
+  localparam int ORDER_DEPTH = SKID_DEPTH + RWD_ROWS + 1;
 
   typedef struct packed {
     logic [3:0]  opcode;
@@ -212,13 +213,14 @@ module hfu_head
   logic    c1_load;
   logic    lock_q;
   logic    rwd_only;
-  logic    prefer_rwd_q;
+  logic    rwd_older;
   logic    pick_rwd;
   logic    next_valid;
   logic    take_req;
   logic    take_rwd;
 
   logic [1:0] req_count;
+  logic       req_skid_any;
   logic [1:0] req_read_ptr;
   logic [1:0] req_write_ptr;
   header_t    req_skid [SKID_DEPTH];
@@ -236,6 +238,12 @@ module hfu_head
   logic       rwd_head_valid;
   header_t    rwd_head;
   logic       rwd_head_last;
+  logic       rwd_skid_any;
+
+  logic [ORDER_DEPTH-1:0] order_q;
+  logic [3:0]             order_count;
+  logic                   order_taken;
+  logic                   order_oldest;
 
   // Select the oldest request of each channel
   always_comb begin
@@ -257,7 +265,15 @@ module hfu_head
   // last, so a read can never sit between the two beats of an admitted write.
   // While fenced, Req is flushed and RwD drains through C1.
   assign rwd_only = fence_admit_q | ((c1_valid & c1_rwd) ? !c1_last : lock_q);
-  assign pick_rwd = rwd_only | (rwd_head_valid & (!req_head_valid | prefer_rwd_q));
+
+  // Pick the older of Req and RwD
+  // A request in a pin register is younger than every skid entry, and Req and
+  // RwD in the two pin registers were transferred in the same cycle, which
+  // RwD wins. Only when both channels wait in skid entries does the order
+  // queue decide, from its oldest bit that is still waiting.
+  assign rwd_skid_any = rwd_waiting != 3'd0;
+  assign rwd_older = !req_skid_any | (rwd_skid_any & order_oldest);
+  assign pick_rwd = rwd_only | (rwd_head_valid & rwd_older);
   assign next_valid = pick_rwd ? rwd_head_valid : req_head_valid;
   assign c1_load = !c1_valid | c1_leave;
   assign take_rwd = c1_load & pick_rwd & rwd_head_valid;
@@ -271,20 +287,11 @@ module hfu_head
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (reset) begin
-      prefer_rwd_q <= 1'b0;
-    end else if (c1_load && req_head_valid && rwd_head_valid && !rwd_only) begin
-      prefer_rwd_q <= !pick_rwd;
-    end
-  end
-
   // Req skid buffer
   // The pin register is written into the free row every cycle, and the
   // pointer advances only when the request did not go straight to C1.
   // Counts and pointers are formed for both outcomes before the grant
   // arrives, which then only selects.
-  logic       req_skid_any;
   logic [1:0] req_write_next;
   logic [1:0] req_read_next;
   logic [1:0] req_count_kept;
@@ -402,6 +409,57 @@ module hfu_head
       rwd_free_ptr <= rwd_row_free ? rwd_free_ptr + 2'd1 : rwd_free_ptr;
       rwd_waiting <= take_rwd ? rwd_waiting_kept - 3'd1 : rwd_waiting_kept;
       rwd_used <= rwd_row_free ? rwd_used_kept - 3'd1 : rwd_used_kept;
+    end
+  end
+
+  // Order of the skid entries
+  // Each bit stands for one Req (0) or one first RwD beat (1) that has been in
+  // its pin register, oldest in bit 0. Second beats are not entered, because
+  // the lock takes them without a choice. The queue is updated from registers
+  // alone, one cycle behind C1: an entry taken into C1 leaves it at the next
+  // edge, and until then the bit behind it counts as the oldest. This keeps
+  // the queue out of the search loop.
+  logic rwd_first_q;
+  logic rwd_pin_first;
+
+  always_ff @(posedge clk_core) begin
+    if (reset || fence_clear) begin
+      rwd_first_q <= 1'b1;
+    end else if (rwd_pin_valid) begin
+      rwd_first_q <= rwd_pin.last;
+    end
+  end
+
+  assign rwd_pin_first = rwd_pin_valid & rwd_first_q;
+  assign order_taken = c1_new & !c1_continue;
+  assign order_oldest = order_taken ? order_q[1] : order_q[0];
+
+  // Remove the entry taken last cycle, then append RwD before Req
+  logic [ORDER_DEPTH-1:0] order_kept;
+  logic [3:0]             order_rwd_place;
+  logic [3:0]             order_req_place;
+
+  assign order_kept = order_taken ? order_q >> 1 : order_q;
+  assign order_rwd_place = order_count - 4'(order_taken);
+  assign order_req_place = order_rwd_place + 4'(rwd_pin_first);
+
+  always_ff @(posedge clk_core) begin
+    for (int i = 0; i < ORDER_DEPTH; i++) begin
+      if (rwd_pin_first && order_rwd_place == 4'(i)) begin
+        order_q[i] <= 1'b1;
+      end else if (req_pin_valid && order_req_place == 4'(i)) begin
+        order_q[i] <= 1'b0;
+      end else begin
+        order_q[i] <= order_kept[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset || fence_admit_q) begin
+      order_count <= 4'd0;
+    end else begin
+      order_count <= order_req_place + 4'(req_pin_valid);
     end
   end
 
@@ -795,6 +853,18 @@ module hfu_head
   // Idle check for fence release
   assign head_idle = !req_pin_valid & !rwd_pin_valid & (req_count == 2'd0) & (rwd_used == 3'd0) & !c1_valid;
 
+  // Count the Req entries still waiting in the order queue
+  int order_zeros;
+
+  always_comb begin
+    order_zeros = 0;
+    for (int i = 0; i < ORDER_DEPTH; i++) begin
+      if (i >= int'(order_taken) && 4'(i) < order_count && !order_q[i]) begin
+        order_zeros++;
+      end
+    end
+  end
+
   // Check the tracker and queue handshakes
   always_ff @(posedge clk_core) begin
     if (!reset) begin
@@ -804,6 +874,11 @@ module hfu_head
       ndr_overflow: assert (ndr_count + 6'(cmp_accept) + 6'(reject_write_go) <= 6'(NDR_DEPTH) + 6'(ndr_sent));
       drs_overflow: assert (3'(drs_count) + 3'(drs_reserved_q) + 3'(ordinary_accept) + 3'(reject_read_go) + 3'(drs_reserve_grant) <= 3'(DRS_DEPTH) + 3'(drs_pop));
       drs_push_unreserved: assert (!reserved_accept || drs_reserved_q != 2'd0);
+      order_overflow: assert (fence_admit_q || int'(order_count) + int'(rwd_pin_first) + int'(req_pin_valid) <= ORDER_DEPTH + int'(order_taken));
+      order_underflow: assert (fence_admit_q || !order_taken || order_count != 4'd0);
+      order_req_taken: assert (fence_admit_q || !(take_req && req_skid_any) || order_oldest == 1'b0);
+      order_rwd_taken: assert (fence_admit_q || !(take_rwd && !rwd_only && rwd_skid_any) || order_oldest == 1'b1);
+      order_req_count: assert (fence_admit_q || order_zeros == int'(req_count));
     end
   end
 
