@@ -86,6 +86,173 @@ proc clock_to_output {path} {
     return [list $cell $pins $arcs [expr {$arcs ? $sum / $arcs : 0.0}]]
 }
 
+# Keep only the top-layer shapes of the supply pins
+# The abstract otherwise lists every supply shape down to M1 as a pin, and the chip
+# connects only at the bumps on the M9 straps. The rest stays under the obstructions.
+proc trim_supply_pins {path layer} {
+    set source [open $path]
+    set lines [split [read $source] \n]
+    close $source
+    set kept {}
+    set pin ""
+    set block {}
+    set shapes {}
+    foreach line $lines {
+        if {$pin eq "" && [regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin]} {
+            set block [list $line]
+            continue
+        }
+        if {$pin eq ""} {
+            lappend kept $line
+            continue
+        }
+        lappend block $line
+        if {!([regexp {^\s*END\s+(\S+)\s*$} $line -> ended] && $ended eq $pin)} {
+            continue
+        }
+        if {![regexp {USE\s+(POWER|GROUND)\s*;} [join $block \n]]} {
+            lappend kept {*}$block
+            set pin ""
+            continue
+        }
+        set current ""
+        set count 0
+        foreach entry $block {
+            if {[regexp {^\s*LAYER\s+(\S+)\s*;} $entry -> current]} {
+                if {$current eq $layer} {
+                    lappend kept $entry
+                }
+                continue
+            }
+            if {[regexp {^\s*(RECT|POLYGON|VIA)\s} $entry -> kind]} {
+                if {$kind ne "VIA" && $current eq $layer} {
+                    lappend kept $entry
+                    incr count
+                }
+                continue
+            }
+            lappend kept $entry
+        }
+        if {$count == 0} {
+            error "views: supply pin $pin has no shape on $layer"
+        }
+        dict set shapes $pin $count
+        set pin ""
+    }
+    if {$pin ne ""} {
+        error "views: pin $pin of $path has no END line"
+    }
+    if {[dict size $shapes] == 0} {
+        error "views: $path has no supply pin"
+    }
+    set target [open $path w]
+    puts -nonewline $target [join $kept \n]
+    close $target
+    dict for {name count} $shapes {
+        puts "views: supply pin $name keeps $count shapes on $layer"
+    }
+}
+
+# Give each cut layer the kit's via resistance before extraction
+# The technology LEF has none, so without this every via of the SPEF is a short.
+# The kit's file is in kilohms and the database wants ohms.
+proc set_cut_resistance {rc_file} {
+    set tech [ord::get_db_tech]
+    set source [open $rc_file]
+    set count 0
+    foreach line [split [read $source] \n] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} {
+            set layer [$tech findLayer $cut]
+            if {$layer eq "NULL" || $layer eq ""} {
+                error "views: $rc_file names cut layer $cut, which the technology lacks"
+            }
+            $layer setResistance [expr {$kilohms * 1000.0}]
+            incr count
+        }
+    }
+    close $source
+    if {$count == 0} {
+        error "views: $rc_file gives no via resistance"
+    }
+    puts "views: via resistance set on $count cut layers"
+}
+
+# Write a mode's constraints with the clock arrivals as numbers
+# A budget that counts from a clock's mean arrival becomes a delay from the ideal edge: an
+# input's launch comes later by the arrival, and an output's capture too, which shortens its
+# external delay. The file then reads in any timer without the helper that measured it.
+proc write_numbered_sdc {sdc origin target mode corner layout} {
+    set source [open $sdc]
+    set lines [split [read $source] \n]
+    close $source
+    set edges {}
+    set arrivals {}
+    foreach line $lines {
+        if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} {
+            dict set edges $name $clock
+            dict set arrivals $clock [mean_clock_arrival $clock]
+        }
+    }
+    if {[dict size $edges] == 0} {
+        error "views: $sdc measures no clock arrival"
+    }
+    set body {}
+    set delays 0
+    foreach line $lines {
+        if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} {
+            continue
+        }
+        if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+\w+\]\s*$} $line]} {
+            continue
+        }
+        if {[regexp {^(\s*set_(?:input|output)_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(-?[0-9.]+)\s+(.*)$} $line -> command name bound budget rest]} {
+            if {![dict exists $edges $name]} {
+                error "views: $sdc uses \$$name, which is no clock arrival"
+            }
+            set clock [dict get $edges $name]
+            if {[string match *input* $command]} {
+                set delay [expr {$budget + [dict get $arrivals $clock]}]
+            } else {
+                set delay [expr {$budget - [dict get $arrivals $clock]}]
+            }
+            lappend body [format "%s -clock %s %s %.1f %s" $command $clock $bound $delay $rest]
+            incr delays
+            continue
+        }
+        if {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}\$} $line]} {
+            error "views: cannot write out this line of $sdc: $line"
+        }
+        lappend body $line
+        if {[regexp {^\s*create_clock\s} $line]} {
+            set last_clock [llength $body]
+        }
+    }
+    if {![info exists last_clock]} {
+        error "views: $sdc creates no clock"
+    }
+
+    # Propagate the clocks, since the arrivals are those of the built tree
+    set body [linsert $body $last_clock "set_propagated_clock \[all_clocks\]"]
+    set header [list \
+        "# Host failover unit, $mode mode at the [string toupper $corner] corner, for any timer" \
+        "# Written by make views from $origin without the neighbour's driving cells." \
+        "# Port delays count from the ideal clock edge: each input delay is the specification's" \
+        "# budget plus the mean clock arrival at the block's registers, and each output delay" \
+        "# the budget minus that arrival. The arrivals were measured on layout $layout" \
+        "# at [string toupper $corner] with its extracted parasitics:"]
+    dict for {clock arrival} $arrivals {
+        lappend header [format "#   %s %.1f ps" $clock $arrival]
+    }
+    set handle [open $target w]
+    puts $handle [join $header \n]
+    puts $handle [join $body \n]
+    close $handle
+    puts "views: $delays port delays written out in $target"
+    return $arrivals
+}
+
+source [file join [file dirname [file normalize [info script]]] views_ports.tcl]
+
 file mkdir $view_dir
 switch $step {
     block {
@@ -98,6 +265,7 @@ switch $step {
 
         # Write the abstract and the netlist without taps and fill
         write_abstract_lef -bloat_occupied_layers $view_dir/hfu.lef
+        trim_supply_pins $view_dir/hfu.lef M9
         set physical_masters {}
         foreach lib [[ord::get_db] getLibs] {
             foreach master [$lib getMasters] {
@@ -109,29 +277,31 @@ switch $step {
         write_verilog -remove_cells $physical_masters $view_dir/hfu.v
         puts "views: abstract and netlist of [llength [$block getInsts]] instances"
 
-        # Extract the routed wires, or estimate those of a placed design
+        # Estimate the wires of a placed design
+        # Routed wires are extracted in a step of their own.
         if {$unrouted} {
             source $platform_dir/setRC.tcl
             estimate_parasitics -placement -spef_file $view_dir/hfu.spef
-        } else {
-            extract_parasitics -ext_model_file $rc_rules
-            write_spef $view_dir/hfu.spef
+            puts "views: estimated parasitics in $view_dir/hfu.spef"
         }
-        puts "views: parasitics in $view_dir/hfu.spef"
     }
 
-    sdc {
-        set mode $::env(VIEWS_MODE)
-        set sdc $::env(VIEWS_SDC)
-        read_corner SS
-        read_db $layout_db
-        read_mode $sdc
-
-        # Keep the committed file and the constraints as the layout resolves them
-        file mkdir $view_dir/sdc
-        file copy -force $sdc $view_dir/sdc/hfu_$mode.sdc
-        write_sdc $view_dir/sdc/hfu_${mode}_layout.sdc
-        puts "views: $mode constraints in $view_dir/sdc"
+    parasitics {
+        # Extract the routed wires from the DEF with the kit's via resistance
+        # This session reads the DEF rather than the database, so that any OpenROAD can run it.
+        # ASAP7 has one set of extraction rules, so the one SPEF serves every corner.
+        read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+        foreach vt {L R SL} {
+            read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+        }
+        foreach macro $macro_masters {
+            read_lef $platform_dir/lef/$macro.lef
+        }
+        read_def $::env(VIEWS_DEF)
+        set_cut_resistance $platform_dir/setRC.tcl
+        extract_parasitics -ext_model_file $rc_rules
+        write_spef $view_dir/hfu.spef
+        puts "views: parasitics in $view_dir/hfu.spef"
     }
 
     model {
@@ -163,10 +333,11 @@ switch $step {
         puts $target [join $kept \n]
         close $target
         puts "views: $dropped driving cell lines left out of $model_sdc"
-        read_mode $model_sdc
 
         # Time the layout with the parasitics that the top receives
+        # They are read ahead of the constraints, whose clock arrivals depend on the tree's wires.
         read_spef $view_dir/hfu.spef
+        read_mode $model_sdc
 
         # Write the model and the clock insertion that it holds
         set name hfu_${mode}_${corner}
@@ -177,6 +348,26 @@ switch $step {
         report_worst_slack -max
         report_worst_slack -min
         puts "views: timing model $view_dir/$name.lib"
+
+        # Write the constraints with numbers, and the sample ports' slack as sign-off times them
+        set layout [expr {[info exists ::env(VIEWS_LAYOUT)] ? $::env(VIEWS_LAYOUT) : $layout_db}]
+        write_numbered_sdc $model_sdc $sdc $view_dir/sdc/$name.sdc $mode $corner $layout
+        report_port_slacks [dict get $sample_ports $mode] $view_dir/${name}_ports_signoff.rpt
+        puts "views: sample port slacks in $view_dir/${name}_ports_signoff.rpt"
+    }
+
+    ports {
+        # Time the sample ports on the layout with the written constraints
+        # The read-back times the model with the same file, so the two can be compared.
+        set mode $::env(VIEWS_MODE)
+        set corner $::env(VIEWS_CORNER)
+        set name hfu_${mode}_${corner}
+        read_corner [string toupper $corner]
+        read_db $layout_db
+        read_spef $view_dir/hfu.spef
+        read_sdc $view_dir/sdc/$name.sdc
+        report_port_slacks [dict get $sample_ports $mode] $view_dir/${name}_ports.rpt
+        puts "views: sample port slacks in $view_dir/${name}_ports.rpt"
     }
 
     check {
