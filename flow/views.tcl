@@ -366,6 +366,8 @@ switch $step {
         read_db $layout_db
         read_spef $view_dir/hfu.spef
         read_sdc $view_dir/sdc/$name.sdc
+        report_worst_slack -max
+        report_worst_slack -min
         report_port_slacks [dict get $sample_ports $mode] $view_dir/${name}_ports.rpt
         puts "views: sample port slacks in $view_dir/${name}_ports.rpt"
     }
