@@ -32,6 +32,7 @@ help:
 	@echo "make finish      fill, check the wiring and write the final database"
 	@echo "make gds         merge the layout with the cells' layouts"
 	@echo "make views       write the hand-off views"
+	@echo "make views-check read every view back and compare the models with the block"
 	@echo "make early       early sign-off of the constraints on the placed design"
 	@echo "make routed-checks  the sign-off checks that CI runs on the routed block"
 	@echo "make scan-shift  shift through every scan chain of the final netlist"
@@ -99,6 +100,6 @@ ci: function synth place check-floorplan check-floorplan-bad check-bumps early c
 .PHONY: signoff
 signoff:
 	rm -rf $(SYNTH_DIR) $(FLOW_BUILD_DIR)
-	$(MAKE) synth place cts route finish gds views
+	$(MAKE) synth place cts route finish gds views views-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
 	$(MAKE) scan-shift reset-xcheck clock-report targets
