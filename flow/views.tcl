@@ -178,9 +178,9 @@ proc set_cut_resistance {rc_file} {
 }
 
 # Write a mode's constraints with the clock arrivals as numbers
-# A budget that counts from a clock's mean arrival becomes a delay from the ideal edge: an
+# A budget that counts from a clock's mean arrival becomes a delay from the ideal edge. An
 # input's launch comes later by the arrival, and an output's capture too, which shortens its
-# external delay. The file then reads in any timer without the helper that measured it.
+# external delay. Any timer then reads the file without the sign-off command's procedures.
 proc write_numbered_sdc {sdc origin target mode corner layout} {
     set source [open $sdc]
     set lines [split [read $source] \n]
