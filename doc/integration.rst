@@ -6,279 +6,506 @@ The host failover unit (cell ``hfu``) is one flat hard block in ASAP7. You
 place one copy per DDR5 channel, four in all. Each copy contains its own
 14 SRAM macros, its clock trees and its scan chains, and is powered from
 bumps over its own M8 and M9 mesh. The die is 343.224 um by 173.880 um,
-with the four head ports on the north edge and the media port on the
-south edge. What the block does at its ports is specified in the *Host
+with the four head ports on the north edge, the media port on the south
+edge, the register port on the west edge and the resets and test ports on
+the east edge. What the block does at its ports is specified in the *Host
 failover unit interface*, and its structure and clocking in the *Host
 failover unit specification*.
+
+Every figure below comes from layout route_fa03d91, its views as written by
+run views_1f9dae2, and the sign-off run full_fa03d91 on that layout, unless
+another run is named. The block is not signed off yet (see `Open items`_).
 
 Views
 =====
 
-``make views`` writes every view of the routed block under
-``build/views/``, and ``make gds`` writes the GDS alone. Both read the
-final layout of the flow (``build/flow/final/hfu.def`` and ``.odb``). Set
-``VIEWS_DEF``, ``VIEWS_ODB`` and ``VIEWS_DIR`` to take the views of another
-layout.
+``make views`` writes every view of the routed block into ``build/views/``
+from the final layout of the flow (``build/flow/final/hfu.def`` and
+``.odb``). Each file can also be made alone with the command in the table.
+Set ``VIEWS_DEF``, ``VIEWS_ODB`` and ``VIEWS_DIR`` to take the views of
+another layout, and ``VIEWS_LAYOUT`` to name it in the written constraints.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 27 45 28
 
    * - File
      - Contents
+     - Command
    * - ``hfu.gds``
-     - The layout with the standard cells as instances of the kit's cell
-       layouts. Port shapes are on datatype 251 of their metal and their
-       labels on datatype 2. ``gds.rpt`` gives the shapes on each layer.
+     - The layout merged with the kit's cell layouts, with every row
+       filled by filler cells. No metal fill is inserted. Port shapes are
+       on datatype 251 of their metal and their labels on datatype 2.
+       ``gds.rpt`` gives the shapes of each layer.
+     - ``make gds``
    * - ``hfu.lef``
-     - Abstract (``CLASS BLOCK``) with every signal pin, the VDD and VSS
-       pins and obstructions on M1 to M9 over the whole die
-   * - ``hfu_func_ss.lib`` and the other five
-     - Timing models of each mode (``func``, ``shift``) at each corner
-       (``ss``, ``tt``, ``ff``). Each has one cell ``hfu`` and is in ps and
-       fF, like the kit.
+     - Abstract (``CLASS BLOCK``) with its size, every signal pin, the VDD
+       and VSS pins on their M9 straps, and obstructions over the whole die
+       on M1 to M9
+     - ``make build/views/hfu.lef``
+   * - ``hfu_MODE_CORNER.lib``
+     - Timing model of mode ``func`` or ``shift`` at corner ``ss``, ``tt``
+       or ``ff`` (six files), one cell ``hfu``, in ps and fF like the kit
+     - ``make build/views/hfu_func_ss.lib`` and so on
+   * - ``sdc/hfu_MODE_CORNER.sdc``
+     - The constraints of that mode with the clock arrivals of that corner
+       written out as numbers. Any timer reads them.
+     - ``make build/views/sdc/hfu_func_ss.sdc``, made with the model
    * - ``hfu_MODE_CORNER_latency.rpt``
      - Clock insertion inside the block for that mode and corner
+     - made with the model
    * - ``hfu.v``
      - Netlist of the final layout without taps and fill cells
+     - ``make build/views/hfu.v``
    * - ``hfu.spef``
-     - Parasitics extracted from the routed wires with the kit's rules
-   * - ``sdc/hfu_MODE.sdc``
-     - Constraints of each mode as committed, with the port budgets
-   * - ``sdc/hfu_MODE_layout.sdc``
-     - The same constraints as the routed layout resolves them
-   * - ``sdc/hfu_MODE_model.sdc``
-     - The constraints that the timing models were written from
-
-The kit has no layout of the SRAM macros (``fakeram7_64x256``,
-``fakeregfile_64x64`` and ``fakeregfile_128x64``). They are empty cells in
-the GDS, and the merge lists them in ``gds.rpt``. Treat them as black boxes
-at chip DRC and LVS, from their LEF. The macros also have only a typical
-timing view, so every figure that depends on an SRAM pin is an estimate.
+     - Parasitics of the routed wires, extracted with the kit's rules and
+       via resistances. ASAP7 has one set of extraction rules, so this one
+       file serves all three corners. It is the same extraction as the
+       sign-off command's for each corner.
+     - ``make build/views/hfu.spef``
 
 Each timing model is written in a session that loads its corner alone,
 because with several corners loaded the fast model carries the slow
-clock-to-output and hides hold misses at the top. ``make views`` checks
+clock-to-output and hides hold misses at your level. ``make views`` checks
 that each mode's clock-to-output falls from ``ss`` to ``tt`` to ``ff``.
-The models are written without the neighbour's driving cell on the
-inputs, so that the driver is not counted into every arc. Your top-level
-constraints supply the real drivers.
+The models and the numeric constraints are written without the
+neighbour's driving cell on any input, the clock pins included, so that no
+arc holds the driver's delay. Your own constraints supply the real drivers.
+The folder also holds ``sdc/hfu_MODE_model.sdc``, the constraints that the
+models were written from, which source the sign-off command's clock-arrival procedures.
 
 The models leave out exceptions given with ``-to`` or ``-through``, such
-as the bound on the scan outputs in ``func``. Give the scan ports their
-own constraints at the top (see `Test mode and scan`_).
+as the bound on the scan outputs in ``func``. Give the scan ports their own
+constraints at your level (see `Test mode and scan`_).
 
-Modes and constraints
-=====================
+Time the models with the block's derates (``set_timing_derate -early 0.95
+-late 1.05`` on cell delays). Their clock-to-output arcs are nominal and
+match the block only with that derate, while their setup and hold arcs
+were computed with it. Timed so, each model gave the slack of the block's own
+timing at the sample ports within 1.0 ps (see the record of the views in
+``runs/``).
 
-The block has two modes.
+``make views-check`` reads every view back: the abstract by the router
+into an empty top with one placed instance, the GDS by the layout viewer
+into an empty top, and each model by the timer in a top of its own, timed
+with its numeric constraints and compared with the block's own timing at
+sample ports. It fails on a missing, truncated or unreadable view, and on a
+model that differs from the block by more than 2 ps.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 26 60
-
-   * - Mode
-     - ``test_mode``, ``scan_en``
-     - Clocks
-   * - ``func``
-     - 0, 0
-     - ``clk_core``, ``clk_cfg`` and ``clk_mem`` run, ``clk_tst`` is held low
-   * - ``shift``
-     - 1, 1
-     - ``clk_tst`` clocks every register of the three domains
-
-Time the top in each mode with that mode's models. The committed files
-state the port budgets against the mean clock arrival at the block's
-registers, and they source a helper of the sign-off command that finds
-that arrival on the layout. The ``_layout.sdc`` copies have the helper's
-answer written out. Each port delay there names the register whose
-clock arrival is nearest the mean as its ``-reference_pin``, so you can
-read them in any timer without the helper.
-
-Port budgets
-============
-
-Each budget is the external delay at the block's pins, counted from the
-mean clock arrival at the block's registers. The neighbour's registers
-must see the same arrival, which your clock tree provides. The block
-meets these budgets with a ``BUFx4_ASAP7_75t_L`` driving each input and
-10 fF on each output. Your side of each interface must close in what is
-left of the period.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 10 10 14 19 19
-
-   * - Interface
-     - Edge
-     - Clock
-     - Pin layers
-     - Input max/min (ps)
-     - Output max/min (ps)
-   * - Head N Req, RwD, NDR and DRS (``hN_req_*``, ``hN_rwd_*``,
-       ``hN_ndr_*``, ``hN_drs_*``)
-     - north
-     - clk_core
-     - M5, M7
-     - 430 / 25
-     - 430 / -20
-   * - Link down (``hN_link_down``)
-     - north
-     - clk_core
-     - M5, M7
-     - 380 / 25
-     -
-   * - Media write, read and response queues (``mem_*``)
-     - south
-     - clk_mem
-     - M5, M7
-     - 810 / 30
-     - 810 / -40
-   * - Registers, AXI4-Lite (``cfg_*``)
-     - west
-     - clk_cfg
-     - M4, M6
-     - 950 / 50
-     - 950 / 50
-   * - Resets, test and scan
-     - east
-     -
-     - M4, M6
-     - see `Resets`_ and `Test mode and scan`_
-     -
-   * - Every port in ``shift``
-     -
-     - clk_tst
-     -
-     - 2000 / 0
-     - 2000 / 0
-
-The heads' pins lie west to east in head order, each head in its own
-quarter of the north edge. The media scheduler samples the queue heads and
-returns ``mem_wr_take`` and ``mem_rd_take`` in the same clk_mem cycle,
-which is why the media inputs have the widest budget of the block.
+The kit has no layout of the SRAM macros (``fakeram7_64x256``,
+``fakeregfile_64x64`` and ``fakeregfile_128x64``). They are empty cells in
+the GDS. Treat them as black boxes at chip DRC and LVS, from their LEF. The
+macros also have only a typical timing view, so every figure that depends
+on an SRAM pin is an estimate.
 
 Clocks
 ======
 
+The table gives the clock pins of layout route_fa03d91. The next layout
+moves them to the middle of the south edge, and the table will be updated
+from it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 30 14 28
+   :widths: 13 11 22 9 11 34
 
    * - Pin
      - Period
-     - Place
+     - Pin centre (um)
      - Layer
+     - Load (fF)
      - Domain
    * - ``clk_core``
      - 0.952 ns
-     - north edge, middle
+     - (171.612, 173.880), north
      - M5
+     - 6.23
      - heads, tracker, log, issue, read tags, sequencer, all SRAMs
    * - ``clk_cfg``
      - 1.904 ns
-     - west edge, 151.9 um from the south
+     - (0.000, 151.884), west
      - M4
+     - 2.50
      - AXI4-Lite, registers, ownership and policy
    * - ``clk_mem``
      - 1.25 ns
-     - south edge, middle
+     - (171.612, 0.000), south
      - M5
+     - 3.84
      - media port and the clk_mem side of the FIFOs
    * - ``clk_tst``
      - 10 ns
-     - east edge, 151.9 um from the south
+     - (343.224, 151.884), east
      - M4
+     - 9.54
      - every register in ``shift``
+
+The loads are the pin capacitances of the SS models. The block was closed
+with a ``BUFx4_ASAP7_75t_L`` driving every input, the clock pins included.
+Drive each clock pin from a buffer at least that strong, placed close to
+the pin. The models give the insertion as a table of the input
+transition (``min_clock_tree_path`` and ``max_clock_tree_path``), so read
+it there for the slew that your tree delivers.
 
 clk_cfg must be divided 2:1 from the same PLL as clk_core and reach the
 block's pins edge-aligned with it. The two clocks are synchronous, and
 paths between them are timed in both directions with no synchronizer.
 Inside the block, the clk_cfg tree is padded at its root so that its
-insertion lies within 40 ps of the clk_core tree's, which keeps the edges
-aligned at the registers. Any skew that your tree leaves between the two
-pins therefore falls on these crossings, which the block closed with the
-pins aligned. Treat the pair as one related group in your clock plan.
+insertion lies within 40 ps of the clk_core tree's. Any skew that your
+tree leaves between the two pins falls on these crossings, which the block
+closed with the pins aligned, so treat the pair as one related group and
+balance them to the same edge. clk_mem is asynchronous to the other
+clocks. Every path between clk_mem and the other clocks enters a
+two-stage synchronizer or leaves the storage of an asynchronous FIFO, so
+you need no timing relation between clk_mem and the other clocks.
 
-clk_mem is asynchronous to the other clocks. Every path between clk_mem
-and clk_core enters a two-stage synchronizer or leaves the storage of an
-asynchronous FIFO. You need no timing relation between clk_mem and the
-other clocks at the top.
+Insertion delay
+---------------
 
-The insertion inside the block is given for each clock pin in the timing
-models (``min_clock_tree_path`` and ``max_clock_tree_path``) and in the
-latency reports beside them. Your tree must reach each clock pin early
-by that insertion, so that the block's registers and their neighbours see
-the same arrival. The figures of the routed block are recorded with its
-run in ``runs/``.
+The port budgets count from the mean clock arrival at the block's
+registers, so your tree must reach each clock pin early by that mean to
+give the block's registers and their neighbours the same arrival. The
+table gives the mean (the figure to balance against) and the earliest and
+latest arrival at any sink of the tree, macros included, with the block's
+derates. The figures are those of the numeric constraints and latency
+reports of run views_1f9dae2, with an ideal edge at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Clock
+     - Mode
+     - SS mean, min to max (ps)
+     - TT mean, min to max (ps)
+     - FF mean, min to max (ps)
+   * - ``clk_core``
+     - func
+     - 306.4, 265.8 to 362.7
+     - 235.1, 204.7 to 282.8
+     - 197.4, 170.7 to 240.0
+   * - ``clk_cfg``
+     - func
+     - 313.2, 284.1 to 342.0
+     - 242.4, 219.8 to 264.9
+     - 204.2, 184.8 to 223.6
+   * - ``clk_mem``
+     - func
+     - 325.5, 284.1 to 372.9
+     - 253.3, 220.7 to 292.6
+     - 214.8, 187.2 to 249.9
+   * - ``clk_tst``
+     - shift
+     - 420.4, 366.2 to 486.7
+     - 323.7, 283.3 to 378.6
+     - 271.9, 239.1 to 320.5
+
+The means of clk_core and clk_cfg lie 6.8 ps apart at SS. The clk_tst
+insertion exceeds the specification's 380 ps at SS, which stays open.
+
+Port budgets
+============
+
+Each budget is the external delay at the block's pins, counted from the
+rising edge of its clock as it arrives, on average, at the block's
+registers. The neighbour's registers must see the same arrival, which your
+clock tree provides. An input's budget comes from the window in which the
+neighbour keeps the data stable at the pin, and an output's from the setup
+and hold that the neighbour needs at the pin, its own wire and logic
+included. Your side of each interface must close within that window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 13 12 43
+
+   * - Ports
+     - Mode
+     - Clock, edge
+     - Max / min at the pin (ps)
+     - Neighbour's window
+   * - Head inputs: ``hN_req_*`` and ``hN_rwd_*`` (valid and payload),
+       ``hN_ndr_ready``, ``hN_drs_ready``
+     - func
+     - clk_core, rising
+     - 430 / 25
+     - data stable from 430 ps after one edge until 25 ps after the next,
+       which leaves 522 ps of setup and 25 ps of hold at the pin
+   * - Head outputs: ``hN_req_ready``, ``hN_rwd_ready``, ``hN_ndr_*`` and
+       ``hN_drs_*`` (valid and payload)
+     - func
+     - clk_core, rising
+     - 430 / -20
+     - the neighbour needs 430 ps of setup and 20 ps of hold at the pin
+   * - ``hN_link_down``
+     - func
+     - clk_core, rising
+     - 380 / 25
+     - stable from 380 ps after the edge, 572 ps of setup and 25 ps of
+       hold at the pin
+   * - Media inputs: ``mem_wr_take``, ``mem_rd_take``, ``mem_rsp_*``
+     - func
+     - clk_mem, rising
+     - 810 / 30
+     - stable from 810 ps after the edge, 440 ps of setup and 30 ps of
+       hold at the pin
+   * - Media outputs: ``mem_wr_*`` and ``mem_rd_*`` (valid and payload),
+       ``mem_rsp_credit``
+     - func
+     - clk_mem, rising
+     - 810 / -40
+     - the scheduler needs 810 ps of setup and 40 ps of hold at the pin
+   * - Register inputs: AXI4-Lite ``cfg_*``
+     - func
+     - clk_cfg, rising
+     - 950 / 50
+     - stable from 950 ps after the edge, 954 ps of setup and 50 ps of
+       hold at the pin
+   * - Register outputs: AXI4-Lite ``cfg_*``
+     - func
+     - clk_cfg, rising
+     - 950 / 50
+     - the neighbour needs 950 ps of setup, and its path keeps at least
+       50 ps, so the data may change from 50 ps before the edge
+   * - Every input but the clocks
+     - shift
+     - clk_tst, rising
+     - 2000 / 0
+     - stable from 2000 ps after the edge until the next edge
+   * - Every output
+     - shift
+     - clk_tst, rising
+     - 2000 / 0
+     - the tester needs 2000 ps of setup and no hold
+
+In ``func`` the resets, ``scan_in`` and ``scan_out`` have no budget of this
+kind (see `Resets`_ and `Test mode and scan`_), and ``test_mode`` and
+``scan_en`` are constants. The committed constraints are
+``constraints/hfu_func.sdc`` and ``constraints/hfu_shift.sdc``.
+
+In ``sdc/hfu_MODE_CORNER.sdc`` each budget is written as a delay from the
+ideal clock edge. An input delay is the budget plus the mean arrival of
+its clock at that corner, and an output delay the budget minus it (at SS,
+the head inputs read ``-max 736.4`` and the head outputs ``-max 123.6``).
+Sign-off counts the budgets from the one register whose arrival is nearest
+the mean, with that register's own early and late arrival, so its slack at
+the ports differs from what the numeric files give. At SS the inputs read
+25 to 30 ps lower in sign-off's form, and the outputs between 7 ps lower
+and 16 ps higher. The record of the views lists each sample port.
+
+The heads' pins lie west to east in head order, each head in its own
+quarter of the north edge. Signal pins are on M5 and M7 on the north and
+south edges, and on M4 and M6 on the east and west edges.
 
 Resets
 ======
 
-The three resets (``rst_core_n``, ``rst_cfg_n``, ``rst_mem_n``) are active
-low and asynchronous at the pins, on the east edge. Each is released
-through a two-stage synchronizer in its own domain, so you can drive it
-from any clock or from a chip reset controller. Hold each reset low for
-at least eight clk_cfg cycles with the functional clocks running. You can
-assert each reset alone, and the *Host failover unit interface* (section
-Resets) gives what each does at the ports. The media scheduler must be
-reset with ``rst_mem_n``.
+The three resets are active low and asynchronous at the pins, on the east
+edge. Each is released through a two-stage synchronizer in its own domain,
+so you can drive it from any clock or from a chip reset controller. You
+can assert each reset alone, at any time.
 
-A reset pin reaches only its synchronizer's first stage, so the block
-bounds it to one clk_core period from the pin and checks no hold on it.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Pin
+     - Domain
+     - Rule
+   * - ``rst_core_n``
+     - clk_core
+     - Hold low for at least eight clk_cfg cycles (15.2 ns) with all
+       functional clocks running. The head ports show ready and valid low
+       until at most eight clk_core cycles after the release.
+   * - ``rst_cfg_n``
+     - clk_cfg
+     - Hold low for at least eight clk_cfg cycles (15.2 ns) with all
+       functional clocks running. Ownership is cleared, so software must
+       write it again before any head request is accepted.
+   * - ``rst_mem_n``
+     - clk_mem
+     - Hold low for at least eight clk_cfg cycles (15.2 ns) with all
+       functional clocks running, and reset the media scheduler with it.
+
+What each reset does at the ports is given in the *Host failover unit
+interface* (section Resets). A reset pin reaches only its synchronizer's
+first stage, so the block bounds it to one clk_core period from the pin
+and checks no hold on it. In ``shift`` the tester holds every reset high.
+
+Media scheduler
+===============
+
+The media scheduler of the channel must meet these rules, which the
+*Host failover unit interface* (section Media port protocol) states in
+full:
+
+* Take a queue head in the cycle that it is presented. The write and read
+  queue heads come straight from registers, and ``mem_wr_take`` or
+  ``mem_rd_take`` selects in the same clk_mem cycle whether the head
+  register loads its successor. Take only while the matching valid is
+  high. One write and one read may be taken in each cycle.
+* Keep requests to one line in the order in which you take them, across
+  both queues.
+* Answer each taken read once, with its media tag, in any order. Send a
+  response only against a credit. The scheduler holds eight credits after
+  its reset, spends one on each response, and gets one back for each
+  cycle in which ``mem_rsp_credit`` is high. The response port has no
+  ready.
+* Reset together with ``rst_mem_n``, so that no response to a read taken
+  before the reset arrives after it.
+
+The queue heads are valid at the pins 440 ps after the clk_mem edge
+(1250 ps less the 810 ps output budget), and a take must reach the pins by
+810 ps, which is why the media port has the widest budgets of the block.
+
+The rule for the read responses of a head that stalls its DRS port is
+being changed in the RTL: such a head's responses will be discarded after
+four cycles of DRS ready low, and each read replayed once. The port-level
+rules stand in the *Host failover unit interface* (sections Reads and
+Admission limits), so take them from the release that you integrate.
+
+Power
+=====
+
+The block has one supply pair, VDD (0.63 V at SS, 0.7 V at TT) and VSS.
+Cells are fed by M1 and M2 followpins, M5 and M6 straps every 10.8 um, M7
+risers every 20 um for each rail and a top mesh on M8 and M9. The macros
+have M5 and M6 straps of their own that cross their M4 supply pins. The
+mesh has a 2.0 um M9 strap of each rail every 40 um and M8 straps of each
+rail every 10 um, with VDD and VSS interleaved. In the abstract the VDD and
+VSS pins are these M9 straps (9 of VDD, 8 of VSS), and every other supply
+shape lies under the obstructions.
+
+Place the supply bumps on the M9 straps as below. The sites are listed in
+``signoff/hfu_bumps.toml``, which ``make bumps`` writes from the
+floorplan and which the sign-off IR analysis takes as its sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 12 18
+
+   * - Rail
+     - Bump columns, x (um)
+     - Bump rows, y (um)
+     - Bumps
+     - Pitch
+   * - VDD
+     - 12.16 to 332.16, 9 columns
+     - 12.16, 52.16, 92.16, 132.16
+     - 36
+     - 40 um both ways
+   * - VSS
+     - 32.16 to 312.16, 8 columns
+     - 32.16, 72.16, 112.16, 152.16
+     - 32
+     - 40 um both ways
+
+The static IR drop limit of 3% per rail is used up inside the block, from
+the M9 straps under the bumps to the cells and macro pins, so budget the
+drop in the package and bumps at the chip level on top of it. Run
+full_fa03d91 found 18.4 mV on VSS and 11.5 mV on VDD at the typical corner
+with 120.2 mW on the workload. 18.4 mV is 2.92% of the slow corner's
+0.63 V, against a limit of 18.9 mV.
+
+The specification plans the macros' power at 3 mW for each of the eight
+log data macros and 1 mW for each of the six register files, 30 mW in all.
+The sign-off power analysis takes the macros' Liberty power instead, which
+gave 89.4 mW of the 120.2 mW in full_fa03d91, so plan the chip's supply for
+the higher figure until the macros have real views.
 
 Test mode and scan
 ==================
 
 ``test_mode`` switches every domain to ``clk_tst`` through a clock mux
-beside each clock pin. ``scan_en`` shifts the chains and also enables
-every clock gate. Tie both low in functional operation. The block has 32
-chains (``scan_in[31:0]`` to ``scan_out[31:0]``), each inside one clock
-domain. The layout flow writes each chain's domain and length to
-``scan_chains.txt`` in the build folder of the stage that last ordered
-the chains.
+beside each functional clock pin. ``scan_en`` shifts the chains and also
+enables every clock gate. Tie both low in functional operation, and hold
+``scan_in`` low, since the functional constraints take it as a constant.
+The block has 32 chains (``scan_in[i]`` to ``scan_out[i]``), each inside one
+clock domain.
 
-In ``func`` the scan ports are only bounded to one clk_core period, from
-``scan_in`` into the chains and from the chains to ``scan_out``, and their
-hold is not checked, because no register uses scan data while
-``scan_en`` is low. In ``shift`` every port has 2000 ps of maximum and 0 ps
-of minimum delay against clk_tst.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
 
-Power
-=====
+   * - Chains
+     - Domain
+     - Flops each
+     - Note
+   * - 0 to 25
+     - clk_core
+     - 1,068 (25: 1,045)
+     - 25 inverts its data
+   * - 26
+     - clk_cfg
+     - 873
+     - inverts its data
+   * - 27 to 31
+     - clk_mem
+     - 1,078 (31: 1,077)
+     - 31 inverts its data
 
-The block has one supply pair, VDD and VSS. Cells are fed by
-M1 and M2 followpins, M5 and M6 straps every 10.8 um, M7 risers every
-20 um for each rail and a top mesh on M8 and M9. The macros have M5 and
-M6 straps of their own every 5.4 um (M5 every 2.7 um over the register
-files). The mesh has a 2.0 um M9 strap of each rail every 40 um and a
-2.0 um M8 strap of each rail every 10 um, with VDD and VSS interleaved.
-It is built in ``flow/grid.tcl``.
+A load therefore takes 1,078 clk_tst cycles, 10.78 us at 10 ns. The lengths
+are those of the chain file that the clock tree stage wrote for
+route_fa03d91. Each scan flop passes its data inverted (the kit's scan flop
+has only QN), so the chains of odd length invert. The scan shift simulation
+of the placed netlist (place_01d1d3a) found the same, and the routed
+netlist's chains were not simulated for these notes.
+In ``shift`` hold ``test_mode`` and ``scan_en`` high, keep ``clk_core``,
+``clk_cfg`` and ``clk_mem`` low and every reset high, and time every port
+at 2000 ps of maximum and 0 ps of minimum delay against clk_tst. In
+``func`` the scan outputs are bounded to one clk_core period and their hold
+is not checked, because no register uses scan data while ``scan_en`` is
+low.
 
-Place the supply bumps on the mesh at a pitch of 40 um per rail, VDD and
-VSS interleaved with VSS offset by 20 um in both directions. Each bump
-sits on an M9 strap of its rail.
-The sites are listed in ``signoff/hfu_bumps.toml``, which ``make bumps``
-writes from the floorplan. In the abstract, every supply shape of the
-block is part of the VDD or VSS pin, but you connect only at these M9
-sites.
-
-The static IR drop limit of 3% per rail (19 mV at the slow corner's
-0.63 V) is used up inside the
-block, from the M9 straps under the bumps to the cells and macro pins.
-Budget the drop in the package and bumps at the chip level. The macros
-draw 30 mW in all.
-
-Routing layers
+Physical rules
 ==============
 
-Signals and clocks inside the block route on M1 to M7. M8 and M9 carry
-only the supply mesh. The abstract obstructs M1 to M9 over the whole die,
-so you route no signal over the block, and you reach its pins at the die
-edge on the layers in the budget table.
+Signals and clocks inside the block route on M1 to M7. M8 and M9 carry only
+the supply mesh. The abstract obstructs M1 to M9 over the whole die, so you
+route no signal over the block and reach its pins at the die edge.
 
-What is not signed off yet
-==========================
+The layout breaks 14 rules of the kit's deck that a stock ASAP7 block
+breaks too. The sign-off command does not judge them, and your chip DRC
+will report them inside the block. The counts are those of run
+full_fa03d91 on 126 of the die's 630 windows. Run drc_seed1 drew 126 other
+windows and found no violation beyond such rules.
 
-The block is not signed off. The open items stand in
-``signoff/pending``, and the README gives the state of each target.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Rule
+     - Markers
+   * - V5.M6.AUX.2
+     - 44,948
+   * - V7.M8.AUX.2
+     - 21,770
+   * - M1.S.2
+     - 10,511
+   * - LIG.S.4-5
+     - 9,879
+   * - M4.S.5
+     - 9,531
+   * - V4.M5.AUX.2
+     - 7,976
+   * - V6.M7.AUX.2
+     - 4,027
+   * - M5.S.5
+     - 4,011
+   * - V2.M3.AUX.2
+     - 3,580
+   * - LIG.LISD.S.7
+     - 478
+   * - V0.S.1
+     - 250
+   * - M4.S.3
+     - 45
+   * - M4.S.4
+     - 43
+   * - GATE.S.1
+     - 11
+
+Open items
+==========
+
+The block is not signed off. The open items stand in ``signoff/pending``,
+and the README gives the state of each target.

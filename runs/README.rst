@@ -415,3 +415,14 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - 
      - 
      - route_eco.rst
+   * - views_1f9dae2
+     - ``1f9dae2`` (scripts), ``fa03d91`` (layout)
+     - hand-off views and their read-back
+     - +44.4 (views' numeric constraints, func, SS)
+     - 
+     - +12.6 (views' numeric constraints, shift, FF)
+     - 
+     - 
+     - 
+     - 
+     - views.rst

@@ -45,7 +45,7 @@ Closed:
 * Reference model and the self-checking testbench with its twelve runs, coverage in CI from RTL freeze on.
 * The whole RTL, frozen at `01d1d3a`.
 * Constraints for the `func` and `shift` modes. The early sign-off checks (exceptions, constrained, sdc) pass on them on the placement (run early_80d754f).
-* The flow through the GDS: scan swap and stitching, floorplan with the log banks' data columns facing the middle and the halves of each column 1.08 um apart, supply grid with M5 and M6 straps at 10.8 um, denser straps over the macros, M7 risers every 20 um and an M8 and M9 mesh under 40 um bumps, placement with port buffers and a partial blockage behind the middle of the head ports, clock trees with SLVT buffers, clk_cfg padded to clk_core, scan chains reordered by clock arrival, clk_tst repeaters to the clock muxes, repair in both modes, two rounds of repair at global route and a limits repair of the test nets, detailed routing, repair on extracted wires, the routing ECO (supply via stacks beside the last markers taken out of the grid, limits repaired on extracted wires), fill, the GDS merge (`make gds`) and the views (`make views`, run views_fa03d91).
+* The flow through the GDS: scan swap and stitching, floorplan with the log banks' data columns facing the middle and the halves of each column 1.08 um apart, supply grid with M5 and M6 straps at 10.8 um, denser straps over the macros, M7 risers every 20 um and an M8 and M9 mesh under 40 um bumps, placement with port buffers and a partial blockage behind the middle of the head ports, clock trees with SLVT buffers, clk_cfg padded to clk_core, scan chains reordered by clock arrival, clk_tst repeaters to the clock muxes, repair in both modes, two rounds of repair at global route and a limits repair of the test nets, detailed routing, repair on extracted wires, the routing ECO (supply via stacks beside the last markers taken out of the grid, limits repaired on extracted wires), fill, the GDS merge (`make gds`) and the hand-off views (`make views`, read back by `make views-check`, run views_1f9dae2; `doc/integration.rst` lists them).
 * In the whole sign-off run full_fa03d91: lock, size, placement, structure, design, grid, equiv, crossings, rtl, lvs, coverage, bench, power, electrical, parasitics, slack, corners, macros, ir, gatesim, routing, drc, mutants and goals passed.
 * Own scripts, each seen to fail on bad inputs: floorplan check, bump sites, clock report and target check, scan shift and reset simulations, GDS merge, and the finishing stage's counts of wiring faults, router markers and antenna violations.
 
@@ -76,7 +76,8 @@ The test command, which `.ci/run` calls, is:
 | `make route` | Global route, repair, detailed route and repair on extracted wires |
 | `make eco` | The routing ECO: supply via stacks beside the last router markers taken out, limits repaired on extracted wires, the changes routed |
 | `make finish` | Fill, wiring and rule checks, final database, DEF and netlist |
-| `make gds`, `make views` | The merged GDS and the hand-off views (LEF, Liberty by mode and corner, netlist, SPEF, SDC) |
+| `make gds`, `make views` | The merged GDS and the hand-off views (LEF, Liberty and SDC by mode and corner, netlist, SPEF) |
+| `make views-check`, `make views-check-bad` | Reads every view back by the router, the layout viewer and the timer, and shows the read-back failing on spoiled views |
 | `make routed-checks` | The sign-off checks that CI runs on the routed block |
 | `make equiv-final` | Proves the final netlist equal to the RTL |
 | `make scan-shift`, `make reset-xcheck` | Shift through every chain and reset from X on the final netlist |
@@ -101,8 +102,8 @@ The project needs the sign-off command `signoff` (version 1.6d), the ASAP7 platf
 | `constraints/` | The SDC of the functional and scan-shift modes |
 | `flow/` | The layout flow in Tcl, stage by stage |
 | `tools/` | Tool invocations, the synthesis script and tool versions |
-| `scripts/` | The floorplan check, bump sites, clock report, target check, scan chain trace and GDS merge |
+| `scripts/` | The floorplan check, bump sites, clock report, target check, scan chain trace, GDS merge and the GDS read-back |
 | `signoff/` | The sign-off configuration, the specification's locked limits and the pending list |
-| `doc/` | The specification (`plan.rst`), the port and register behaviour (`interface.rst`) and the review table |
+| `doc/` | The specification (`plan.rst`), the port and register behaviour (`interface.rst`), the integration notes and views (`integration.rst`) and the review table |
 | `runs/` | The run table and a record of each deciding run |
 | `tests/` | Own test inputs (`cases/`) and fixtures |
