@@ -109,8 +109,8 @@ views-check:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@echo "views-check: abstract by the router"
 	VIEWS_CHECK_STEP=abstract $(VIEWS_CHECK_ENV) $(VIEWS_CHECK_RUN) -log $(VIEWS_CHECK_DIR)/abstract.log flow/views_check.tcl
-	@echo "views-check: GDS by the layout viewer"
-	$(VIEWS_PYTHON) scripts/views_gds_check.py --gds $(VIEWS_GDS) --lef $(VIEWS_DIR)/hfu.lef \
+	@echo "views-check: abstract and GDS by the layout viewer"
+	$(VIEWS_PYTHON) scripts/views_gds_check.py --gds $(VIEWS_GDS) --lef $(VIEWS_DIR)/hfu.lef --tech-lef $(GDS_TECH_LEF) \
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --report $(VIEWS_CHECK_DIR)/gds.rpt
 	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 	    echo "views-check: $$mode model at $$corner by the timer"; \
