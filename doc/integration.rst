@@ -86,10 +86,10 @@ timing at the sample ports within 1.0 ps (see the record of the views in
 ``runs/``).
 
 ``make views-check`` reads every view back: the abstract by the router
-into an empty top with one placed instance, the GDS by the layout viewer
-into an empty top, and each model by the timer in a top of its own, timed
-with its numeric constraints and compared with the block's own timing at
-sample ports. It fails on a missing, truncated or unreadable view, and on a
+into an empty top with one placed instance, the abstract and the GDS by the
+layout viewer into empty tops, and each model by the timer in a top of its
+own, timed with its numeric constraints and compared with the block's own
+timing at sample ports. It fails on a missing, truncated or unreadable view, and on a
 model that differs from the block by more than 2 ps.
 
 The kit has no layout of the SRAM macros (``fakeram7_64x256``,

@@ -197,10 +197,16 @@ Read-back
   160 bump points of ``signoff/hfu_bumps.toml``, and obstructions cover the
   die on M1 to M9. One instance was then placed at (10, 10) um in an empty
   top, and the top was written as a DEF.
-* The layout viewer (the klayout module 0.30.12) read the GDS: one top cell
-  ``hfu`` of 343.224 by 173.880 um, only the three SRAM masters empty, and a
-  label for each of the 4,059 signal pins. One instance was placed in a new
-  top cell, which was then the only top.
+* The layout viewer (the klayout module 0.30.12) read the abstract with the
+  technology LEF: one cell ``hfu`` of 343.224 by 173.880 um with all 4,061
+  pins, VDD and VSS among them. It read the GDS: one top cell ``hfu`` of
+  343.224 by 173.880 um, only the three SRAM masters empty, and a label for
+  each of the 4,059 signal pins. In each layout one instance was placed in a
+  new top cell, which was then the only top. The viewer's read of the
+  abstract was added at ``3ba87d1``, and ``make views-check`` was run again
+  on the same views with it (45 s, the same verdicts). In a one-off run
+  outside the target, the viewer also refused the abstract cut to 300,000
+  bytes (``Expected token: h2_req_addr[29] (inside MACRO/PIN)``).
 * The timer (OpenROAD 26Q2) read each of the six models in a top with one
   instance of it, reported four arcs of each, and timed 24 slacks in
   ``func`` (12 sample ports) and 12 in ``shift`` (6 ports) with the model's
