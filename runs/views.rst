@@ -136,6 +136,12 @@ session and 53 s for the read-back. make kept the GDS that ``make gds`` had
 merged from the same DEF with the same script earlier in the same build
 folder (1 minute).
 
+The same command was run again at ``870afeb``, whose view scripts differ
+from ``1f9dae2`` only in a comment. It took 7 minutes 27 s on a loaded
+machine and passed the read-back. The abstract, the netlist, the six models,
+the six constraint files and every latency and sample-port report came out
+the same byte for byte, and the SPEF differed only in its date line.
+
 What changed from views_fa03d91
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
