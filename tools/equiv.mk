@@ -57,3 +57,45 @@ equiv: $(EQUIV_NETLIST)
 	echo "equiv: proving in $$work"; \
 	cd $$work && eqcheck --config job.yaml; \
 	echo "equiv: PASS"
+
+# Sequential equivalence of a mutant with eqcheck, at the top
+# The mutant is this checkout's RTL with MUTANT_PATCH applied in a copy under
+# MUTANT_DIR. A macro whose model is listed in MUTANT_MODELS is elaborated
+# from it instead of being compared at its pins, so that a change of its
+# enables is judged by what it reads. Registers that no reset sets power up
+# alike in both designs (unset_registers: coupled), as in one simulation.
+MUTANT_PATCH ?=
+MUTANT_DIR ?= build/mutants/$(basename $(notdir $(MUTANT_PATCH)))
+MUTANT_MODELS ?=
+MUTANT_THREADS ?= 2
+MUTANT_WALL_S ?= 3000
+MUTANT_EXPECT ?= 0
+MUTANT_MACRO_LIBS = $(filter-out $(foreach model,$(MUTANT_MODELS),%/$(basename $(notdir $(model))).lib),$(filter %fakeram7_64x256.lib %fakeregfile_64x64.lib %fakeregfile_128x64.lib,$(SYNTH_LIBS)))
+
+.PHONY: mutant-equiv mutant-equiv-survivors mutant-equiv-observable
+mutant-equiv:
+	@test -n "$(MUTANT_PATCH)" || { echo "mutant-equiv: no MUTANT_PATCH"; exit 1; }
+	@status=0; \
+	EQUIV_MUTANT_LIBS="$(firstword $(SYNTH_LIBS)) $(MUTANT_MACRO_LIBS)" \
+	EQUIV_MUTANT_RESET="rst_core_n: 0, rst_cfg_n: 0, rst_mem_n: 0" \
+	EQUIV_MUTANT_CLOCKS="$(EQUIV_CLOCKS)" \
+	EQUIV_MUTANT_CONSTANTS="scan_en: 0, test_mode: 0" \
+	EQUIV_MUTANT_CONTROL_RULE=off EQUIV_MUTANT_UNSET=coupled \
+	RESET_CYCLES=6 TRACKER_DEPTH=$(or $(TRACKER_DEPTH),32) \
+	tools/mutant_equiv.sh hfu $(MUTANT_PATCH) $(MUTANT_DIR) $(MUTANT_THREADS) $(MUTANT_WALL_S) \
+	    $(RTL_FILES) $(MUTANT_MODELS) || status=$$?; \
+	if [ $$status -eq $(MUTANT_EXPECT) ]; then \
+	    echo "mutant-equiv: $(notdir $(MUTANT_PATCH)) gave exit $$status as expected"; \
+	else \
+	    echo "mutant-equiv: $(notdir $(MUTANT_PATCH)) gave exit $$status, expected $(MUTANT_EXPECT)"; exit 1; \
+	fi
+
+# Survivors that are claimed equivalent must prove so
+mutant-equiv-survivors:
+	$(MAKE) mutant-equiv MUTANT_PATCH=tests/cases/mutant_issue_833.patch
+	$(MAKE) mutant-equiv MUTANT_PATCH=tests/cases/mutant_rf_128x64_15.patch MUTANT_MODELS=model/fakeregfile_128x64.sv
+
+# Observable mutants of the same logic must be found to differ
+mutant-equiv-observable:
+	$(MAKE) mutant-equiv MUTANT_PATCH=tests/cases/mutant_issue_pre_poison.patch MUTANT_EXPECT=1
+	$(MAKE) mutant-equiv MUTANT_PATCH=tests/cases/mutant_rf_128x64_fetch.patch MUTANT_MODELS=model/fakeregfile_128x64.sv MUTANT_EXPECT=1
