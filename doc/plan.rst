@@ -10,8 +10,8 @@ keeps requests to one line in order across the heads, logs each write
 until the media has taken it, and moves a failed head's extents to a
 survivor when its link drops.
 
-The unit is one flat block in ASAP7 with 14 SRAM macros and about 85,000
-placed instances at the planned tracker depth of 128. Its ports,
+The unit is one flat block in ASAP7 with 14 SRAM macros and a planned
+size of 131,000 placed instances at a tracker depth of 32. Its ports,
 registers and externally visible behaviour are specified in the *Host
 failover unit interface*. This document covers the structure, sizes,
 floorplan and clocking.
@@ -109,19 +109,32 @@ failover*.
 Size
 ====
 
-``TRACKER_DEPTH`` (*D*) sets the size. It is planned at 128 and accepted
-from 32 to 128 in steps of 8. The compare array grows with *D* (four
-30-bit compares on each entry) and is about 40% of the cells at 128. The
-log and read-tag macros do not change with depth. The cell count is taken
-from the first synthesis, and the depth is then set within its range to
-come nearest 85,000 placed instances.
+``TRACKER_DEPTH`` (*D*) sets the depth of the hazard tracker and of the
+state kept for each entry. The requirements accept 32 to 128 and estimate
+about 85,000 placed instances. The compare array grows with *D* (four
+30-bit compares on each entry), while the log and read-tag macros and most
+of the registers do not. The first synthesis gave 132,204 cells at *D* = 32
+and 178,636 at 128, so every depth lies above the estimate and the block is
+built at 32, the bottom of the range. Later rounds took the netlist at 32
+to 94,856 cells, which the table below counts. Full-line writes still run at the
+channel rate at this depth (see Throughput). A stream of partial writes is
+limited by the entries held through the pre-image round trip to about
+32/145, or 22% of the channel rate.
 
-The first synthesis gave 132,204 cells at *D* = 32 and 178,636 at 128, so
-every depth lies above the planned size and the block is built at 32, the
-bottom of the range. Full-line writes still run at the channel rate at this
-depth (see Throughput). A stream of partial writes is limited by the entries
-held through the pre-image round trip to about 32/145, or 22% of the
-channel rate.
+The planned size is 131,000 placed instances at *D* = 32, with fill and
+decap cells left out. It is a fixed figure, and the target check holds every
+routed layout within 10% of it (117,900 to 144,100), so a change that grows
+the block by more than that fails. The estimate of 85,000 cannot be reached
+at any legal depth without removing function, because most of the block is
+storage that the port widths and queue depths set: the pin registers, skid
+buffers and response queues of four heads with 256-bit beats, the three
+FIFOs of 512-bit lines, and the staging of log lines in the issue unit. The
+layout adds taps, clock trees, port buffers, repair and hold buffers on top
+of the synthesized cells. Nothing is padded or cut to meet the figure. The
+issue unit's copy of the line addresses and the first-beat holding registers
+are redundant copies that a later area round can remove.
+
+.. include:: size_table.inc
 
 Throughput
 ----------

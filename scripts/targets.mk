@@ -40,3 +40,12 @@ targets: clock-report $(TARGETS_DEF)
 targets-bad: clock-report $(TARGETS_DEF)
 	python3 tests/cases/targets_cases.py --clock-dir $(CLOCK_DIR) --def $(TARGETS_DEF) \
 		--pending $(TARGETS_PENDING) --work $(TARGETS_DIR)/cases
+
+# Size table of the plan, from the synthesized netlist and the routed layout
+SIZE_NETLIST ?= $(SYNTH_DIR)/hfu.v
+SIZE_RUN ?=
+
+.PHONY: size-table
+size-table: $(SIZE_NETLIST) $(TARGETS_DEF)
+	python3 scripts/size_table.py --netlist $(SIZE_NETLIST) --def $(TARGETS_DEF) --run "$(SIZE_RUN)" \
+		--out doc/size_table.inc
