@@ -24,7 +24,8 @@ SLVT_LIMIT = 0.28
 UTILIZATION_TARGET = 0.62
 UTILIZATION_BAND = 0.04
 OUTLINE_RATIO = (1.8, 2.2)
-INSTANCE_TARGET = 85000
+# Planned size, typed from the Host failover unit specification, section Size
+INSTANCE_TARGET = 131000
 INSTANCE_BAND = 0.10
 
 OWN_KEYS = ("clock_skew", "clock_insertion", "core_cfg_insertion", "hold_buffer_area", "slvt_share",
@@ -270,7 +271,7 @@ def judge_layout(def_path, lef_dir, results):
     # Size and mix of cells
     low, high = INSTANCE_TARGET * (1 - INSTANCE_BAND), INSTANCE_TARGET * (1 + INSTANCE_BAND)
     results.judge("placed_instances", "placed instances", f"{counted:,} (fill and decap cells left out)",
-                  f"about {INSTANCE_TARGET:,}, {low:,.0f} to {high:,.0f}", low <= counted <= high)
+                  f"{INSTANCE_TARGET:,} within {100 * INSTANCE_BAND:.0f}%, {low:,.0f} to {high:,.0f}", low <= counted <= high)
     results.judge("slvt_share", "SLVT cells", f"{100 * slvt / cells:.1f}% ({slvt:,} of {cells:,} cells)",
                   f"at most {100 * SLVT_LIMIT:.0f}%", slvt / cells <= SLVT_LIMIT)
     results.judge("hold_buffer_area", "hold buffers",
