@@ -109,13 +109,18 @@ at a port, so they stay as survivors within the command's bars.
        the run measured 1,996 takes (99.8%).
    * - ``hfu_issue.sv:833``
      - Allocation of entry 9 no longer clears ``pre_poison_q``
-     - Not observable. The bit is read only for a partial write's merge or
-       rollback, and both wait until the pre-image response has written it.
+     - Not observable by the argument that the bit is read only for a
+       partial write's merge or rollback, and both wait until the pre-image
+       response has written it. Not proved: the equivalence checker finds a
+       difference at ``hfu_issue``'s outputs and cannot decide at the top
+       (see below), so it stays a survivor.
    * - ``hfu_rf_128x64.sv:15``
      - Read enable of head 1's read-tag register file stuck at 1
-     - Not observable. The register file's read data is used only in the
-       cycle after an enabled read (the line of a fetch and the tag of a
-       lookup), and those reads are unchanged.
+     - Not observable by the argument that the register file's read data
+       is used only in the cycle after an enabled read (the line of a fetch
+       and the tag of a lookup), and those reads are unchanged. Not proved:
+       ``lookup_tag`` differs at ``hfu_readtag``'s outputs in every other
+       cycle (see below), so it stays a survivor.
    * - ``hfu_media.sv:245``
      - A response is no longer dropped when the response FIFO is not ready
      - Not reachable with a media that keeps to its credits. The FIFO
@@ -163,6 +168,86 @@ second AW while B is held, R falls while ``cfg_rready`` is low, the
 handover skips its second ownership check, or a stale result is kept and
 pushed (the last one stops the ``failover`` run at the tracker's
 ``release_of_free_entry`` assertion).
+
+Equivalence of the two survivors
+--------------------------------
+
+The survivors ``hfu_issue.sv:833`` and ``hfu_rf_128x64.sv:15`` were put to
+the equivalence checker as sequential changes. Each mutant is a patch in
+``tests/cases`` (``mutant_issue_833.patch``, ``mutant_rf_128x64_15.patch``)
+that ``make mutant-equiv`` applies to a copy of the checkout's RTL in the
+build folder. The original and the mutant then start from reset with free
+registers, so the checker must find how their registers correspond or
+prove the outputs equal through induction. The second patch sets the read
+enable of every read-tag register file, which covers head 1's. Its job
+elaborates the register file from its model instead of comparing the macro
+at its pins. Two observable mutants of the same logic show whether the
+target can fail. ``mutant_issue_pre_poison.patch`` makes entry 9 keep its
+old ``pre_poison_q`` when its pre-image returns, so a poisoned pre-image is
+merged as clean, and ``mutant_rf_128x64_fetch.patch`` takes the fetch out
+of the read enable, so a fetched read leaves with a stale line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 16 40
+
+   * - Mutant
+     - Proved at
+     - Verdict
+     - Reason
+   * - ``hfu_issue.sv:833``
+     - ``hfu_issue``, *D* = 32
+     - not equivalent
+     - ``wr_push_poison`` differs in frame 18. The output is driven from the
+       result register whether or not ``wr_push`` is high, and the module's
+       inputs are free, so the difference need not be a legal one. The
+       trace was not settled either way.
+   * - ``hfu_issue.sv:833``
+     - ``hfu``, from reset
+     - no answer
+     - Budget spent at 1,889 s (2 threads) and again at 1,051 s (1 thread)
+       with unreset registers powered up alike. No relation between the
+       registers was found.
+   * - ``mutant_issue_pre_poison`` (observable)
+     - ``hfu_issue``
+     - not equivalent
+     - ``wr_push_poison`` differs in frame 17.
+   * - ``mutant_issue_pre_poison`` (observable)
+     - ``hfu``, from reset
+     - no answer
+     - Budget spent at 1,046 s (1 thread), so the top-level target was not
+       seen to fail.
+   * - ``hfu_rf_128x64.sv:15``
+     - ``hfu_readtag`` with its register file
+     - not equivalent
+     - ``lookup_tag`` is the register file's read data. With the enable
+       stuck, it follows the row of the waiting read in cycles with no
+       lookup. ``hfu_route`` samples it only in the cycle after its own
+       lookup, so the difference stops at the top.
+   * - ``hfu_rf_128x64.sv:15``
+     - ``hfu``, from reset, register files from their model
+     - no answer
+     - Budget spent at 658 s (2 threads, 900 s wall). No relation between
+       the registers was found.
+
+A pass at ``hfu_issue`` or ``hfu_readtag`` cannot be had, because the
+difference reaches their outputs. Only the top hides it, and there the
+checker could not decide within its budget, so both survivors stay listed
+with the reasons in the table above. A proof at the top would need the
+checker to be given the invariant (entry 9's ``pre_poison_q`` may differ
+only while its ``pre_ok_q`` is clear, and the register file's read data
+only in a cycle after no enabled read) as a hint, which was not tried.
+The observable mutant at the top ran out of budget as well, so the target
+is not yet seen to fail at the top. It fails at ``hfu_issue``, where the
+survivor fails too, which shows nothing about its power to tell them apart.
+
+The top-level runs are ``make mutant-equiv MUTANT_PATCH=...`` with one or
+two threads (logs in ``build/mutants/``), except the first run of
+``hfu_issue.sv:833``, which called the same script with the same job but
+left unreset registers free. The ``hfu_issue`` and ``hfu_readtag`` runs
+called ``tools/mutant_equiv.sh`` directly with that module as the top and
+its synchronous ``reset``. The register file mutant ran at the top with a
+900 s wall. The observable fetch mutant was not run.
 
 Runs
 ----

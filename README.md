@@ -53,7 +53,7 @@ Open (each with its figure in `signoff/pending`):
 
 * A whole sign-off run with `patience = 3`, which would give one verdict over all checks on this layout, has not been run; the four audit checks passed on their own (audit_fa03d91).
 * clk_tst insertion in shift: the tester clock enters on the east edge and reaches the clk_core mux 176 um away, 120 ps after the port, ahead of a functional tree that alone takes 347.6 ps at SS; its insertion in shift is 466.9 ps at SS against 380 ps (it meets the limit at TT and FF). Two attempts so far. The functional domains meet it at every corner.
-* Mutant survivors: `hfu_issue.sv:833` and `hfu_rf_128x64.sv:15` are equivalent mutants and `hfu_media.sv:245` needs a media that ignores its credits (reasons in `runs/coverage.rst`).
+* Mutant survivors: `hfu_issue.sv:833` and `hfu_rf_128x64.sv:15` are argued unobservable but not proved. The equivalence checker finds each change at the outputs of its own module and gave no answer at the top within its budget (`make mutant-equiv`). `hfu_media.sv:245` needs a media that ignores its credits (reasons in `runs/coverage.rst`).
 * The routing ECO takes 56 of the grid's via stacks from M2 to M5 out, behind the middle of the head ports (`runs/route_eco.rst`); the IR check passed with them out, and the cure for the crowding there is still more room, not fewer stacks.
 * `make signoff` has not been run end to end.
 * The routing ECO's limits round does not repeat exactly: a rebuild from a clean clone changed 25 cells and routed 44 nets where route_fa03d91 changed 30 and routed 54, with the same 31 markers before it and none after, and the same finishing-stage slack to 0.1 ps. The extraction that it repairs on prices only a sample of the nets exactly, which is the likely cause; it was not traced.
