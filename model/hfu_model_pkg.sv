@@ -340,6 +340,7 @@ package hfu_model_pkg;
     int beats_sent;
     realtime first_beat_time;
     realtime last_beat_time;
+    realtime response_time;
     bit responded;
     bit taken;
     logic [2:0] response;
@@ -366,6 +367,7 @@ package hfu_model_pkg;
       beats_sent = 0;
       first_beat_time = 0;
       last_beat_time = 0;
+      response_time = 0;
       responded = 1'b0;
       taken = 1'b0;
       response = '0;
@@ -403,6 +405,7 @@ package hfu_model_pkg;
     bit allow_none;
     bit outcome_from_owner;
     bit media_forbidden;
+    bit replay_possible;
     int oldest_version;
     int exact_write;
     line_data_t returned_data;
@@ -421,6 +424,7 @@ package hfu_model_pkg;
       allow_none = 1'b0;
       outcome_from_owner = 1'b1;
       media_forbidden = 1'b0;
+      replay_possible = 1'b0;
       oldest_version = 0;
       exact_write = NO_WRITE;
       returned_data = '0;
@@ -542,6 +546,7 @@ package hfu_model_pkg;
       end
       item.responded = 1'b1;
       item.response = opcode;
+      item.response_time = $realtime;
       if (opcode == NDR_CMP) begin
         if (!item.allow_done) begin
           fail($sformatf("%s completed with Cmp, expected %s", item.describe(), expected_write(item)));
@@ -610,9 +615,13 @@ package hfu_model_pkg;
         fail($sformatf("%s returned data, expected %s", item.describe(), item.allow_reject ? "a reject" : "nothing"));
         return;
       end
+      // A replayed read is sent to the media again after its first response, so it may return a younger write's data
       if (item.exact_write != NO_WRITE) begin
         int expected;
         expected = item.exact_write == BACKGROUND ? 0 : entry.index_of(item.exact_write);
+        if (item.replay_possible && expected >= 0 && entry.find(data, 1'b0, expected) >= expected) begin
+          return;
+        end
         if (expected < 0 || !entry.version_matches(expected, data, 1'b0)) begin
           version = entry.find(data, 1'b0, 0);
           fail($sformatf("%s returned version %0d of the line, expected version %0d", item.describe(), version, expected));
@@ -721,6 +730,15 @@ package hfu_model_pkg;
       foreach (reads[head][tag]) begin
         if (!reads[head][tag].responded && reads[head][tag].allow_done) begin
           reads[head][tag].allow_reject = 1'b1;
+        end
+      end
+    endfunction
+
+    // Reads outstanding while their head's DRS ready has been low for four cycles may be replayed
+    function void mark_replay_possible(int head);
+      foreach (reads[head][tag]) begin
+        if (!reads[head][tag].responded) begin
+          reads[head][tag].replay_possible = 1'b1;
         end
       end
     endfunction
