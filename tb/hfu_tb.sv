@@ -279,6 +279,7 @@ module hfu_tb;
   logic [18:0] ndr_stalled_payload [HEADS];
   bit drs_stalled [HEADS];
   logic [273:0] drs_stalled_payload [HEADS];
+  int drs_low_run [HEADS];
   bit drs_half [HEADS];
   logic [15:0] drs_half_tag [HEADS];
   logic [255:0] drs_half_data [HEADS];
@@ -296,13 +297,17 @@ module hfu_tb;
 
   response_t pending [$];
   bit media_write_enable;
+  bit write_hold_enable;
+  line_addr_t write_hold_line;
   int media_round_trip;
   int preimage_entry_head [int];
   bit read_index_seen [HEADS][int];
   bit media_read_enable;
   int media_extra_delay;
   bit hold_line [line_addr_t];
+  bit media_ignore_credits;
   int credits;
+  int port_credits;
   int mem_cycle;
   int write_takes;
   int read_takes;
@@ -329,9 +334,10 @@ module hfu_tb;
   int core_reset_edges;
   int mem_reset_edges;
   int cfg_reset_edges;
+  int reset_edges;
   bit core_reset_recent;
 
-  assign mem_wr_take = mem_wr_valid && media_write_enable && rst_mem_n;
+  assign mem_wr_take = mem_wr_valid && media_write_enable && rst_mem_n && !(write_hold_enable && mem_wr_addr == write_hold_line);
   assign mem_rd_take = mem_rd_valid && media_read_enable && rst_mem_n;
 
   // Report and fail
@@ -439,6 +445,9 @@ module hfu_tb;
       if (req_valid[h] && req_ready[h] && req_current[h] != null) begin
         req_current[h].sent_time = $realtime;
         board.read_started(req_current[h], ownership_unsettled);
+        if (drs_low_run[h] >= 3) begin
+          req_current[h].replay_possible = 1'b1;
+        end
         if (fenced_host[h]) begin
           req_current[h].allow_none = 1'b1;
         end
@@ -562,6 +571,12 @@ module hfu_tb;
       end
       drs_stalled[h] = drs_valid[h] && !drs_ready[h];
       drs_stalled_payload[h] = {drs_tag[h], drs_data[h], drs_poison[h], drs_last[h]};
+
+      // Count stalled ready cycles, after which the unit may discard a response and replay its read
+      drs_low_run[h] = drs_ready[h] ? 0 : drs_low_run[h] + 1;
+      if (drs_low_run[h] == 3) begin
+        board.mark_replay_possible(h);
+      end
       drs_ready[h] <= $urandom_range(99) < drs_ready_pct[h];
     end
 
@@ -610,7 +625,7 @@ module hfu_tb;
   // Head ports quiet during a core reset
   always @(posedge core_clock) begin
     if (!rst_core_n) begin
-      if (checking && core_reset_edges >= 3) begin
+      if (checking && core_reset_edges >= reset_edges) begin
         for (int h = 0; h < HEADS; h++) begin
           if (req_ready[h] || rwd_ready[h] || ndr_valid[h] || drs_valid[h]) begin
             fail($sformatf("head %0d shows ready or valid during the core reset", h));
@@ -626,7 +641,7 @@ module hfu_tb;
   // AXI port quiet during a configuration reset
   always @(posedge cfg_clock) begin
     if (!rst_cfg_n) begin
-      if (checking && cfg_reset_edges >= 3) begin
+      if (checking && cfg_reset_edges >= reset_edges) begin
         if (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid) begin
           fail("AXI port shows ready or valid during the configuration reset");
         end
@@ -641,7 +656,7 @@ module hfu_tb;
   always @(posedge mem_clock) begin
     mem_cycle++;
     if (!rst_mem_n) begin
-      if (checking && mem_reset_edges >= 3 && (mem_wr_valid || mem_rd_valid || mem_rsp_credit)) begin
+      if (checking && mem_reset_edges >= reset_edges && (mem_wr_valid || mem_rd_valid || mem_rsp_credit)) begin
         fail("media port shows valid or credit during the memory reset");
       end
       mem_reset_edges++;
@@ -711,7 +726,7 @@ module hfu_tb;
       end
       sent = 1'b0;
       foreach (pending[i]) begin
-        if (!sent && credits > 0 && pending[i].due <= mem_cycle && !hold_line.exists(pending[i].line)) begin
+        if (!sent && (credits > 0 || media_ignore_credits) && pending[i].due <= mem_cycle && !hold_line.exists(pending[i].line)) begin
           mem_rsp_tag <= pending[i].tag;
           mem_rsp_data <= pending[i].data;
           mem_rsp_poison <= pending[i].poison;
@@ -724,6 +739,19 @@ module hfu_tb;
       if (window_open) begin
         window_cycles++;
       end
+    end
+  end
+
+  // Credit rule of the media port, kept apart from the media model's own count
+  // The media holds eight credits after its reset, spends one on each response and gets one back in each cycle with mem_rsp_credit high.
+  always @(posedge mem_clock) begin
+    if (!rst_mem_n) begin
+      port_credits = CREDITS;
+    end else begin
+      if (checking && mem_rsp_valid && port_credits <= 0) begin
+        fail($sformatf("media sent a response with tag %h while it held no credit", mem_rsp_tag));
+      end
+      port_credits = port_credits - int'(mem_rsp_valid) + int'(mem_rsp_credit);
     end
   end
 
@@ -1247,6 +1275,98 @@ module hfu_tb;
     end
   endtask
 
+  // C1: one head reads a stream alone with DRS ready high
+  // The media returns a line every clk_mem cycle and the port sends one every two clk_core cycles, so once the
+  // first line has arrived the port must carry a beat in every cycle, and no read may go to the media twice.
+  task automatic read_stream(int head, int count, int row);
+    read_item reads [$];
+    int start_beats;
+    int beats;
+    int cycles;
+    int gaps;
+    int repeated;
+    note($sformatf("C1: head %0d reads a stream of %0d lines alone with DRS ready high", head, count));
+    wait_quiet(2000, "C1: idle before the read stream");
+    start_beats = drs_transfers[head];
+    for (int i = 0; i < count; i++) begin
+      reads.push_back(send_read(head, line_of(4 * (i % 64) + head, row + i / 64)));
+    end
+    cycles = 0;
+    while (drs_transfers[head] == start_beats && cycles < 2000) begin
+      wait_core(1);
+      cycles++;
+    end
+    expect_true(drs_transfers[head] > start_beats, "C1: no DRS beat of the read stream arrived");
+
+    // Count the edges without a beat between the first and the last beat of the stream
+    gaps = 0;
+    beats = drs_transfers[head];
+    cycles = 0;
+    while (drs_transfers[head] - start_beats < 2 * count && cycles < 4 * count) begin
+      wait_core(1);
+      cycles++;
+      if (drs_transfers[head] == beats) begin
+        gaps++;
+      end
+      beats = drs_transfers[head];
+    end
+    expect_true(drs_transfers[head] - start_beats == 2 * count, $sformatf("C1: %0d DRS beats for %0d lines", drs_transfers[head] - start_beats, count));
+    expect_true(gaps == 0, $sformatf("C1: the DRS port of head %0d idled in %0d cycles of the stream with ready high", head, gaps));
+    wait_quiet(2000, "C1: read stream");
+    repeated = 0;
+    foreach (reads[i]) begin
+      if (!read_take_count.exists(reads[i].line) || read_take_count[reads[i].line] != 1) begin
+        repeated++;
+      end
+    end
+    expect_true(repeated == 0, $sformatf("C1: %0d lines of the stream were read from the media other than once", repeated));
+    note($sformatf("C1: %0d DRS beats in %0d cycles, %0d idle, %0d lines read twice", 2 * count, cycles + 1, gaps, repeated));
+  endtask
+
+  // Partial writes hold their entries for the pre-image round trip, which sets their rate at the media
+  // The share of clk_mem cycles with a write take is counted over a 2,000-cycle window that opens once
+  // every pool has turned over twice. Each entry is held for at least the 128-cycle round trip, so the
+  // rate cannot pass TRACKER_DEPTH / 128.
+  task automatic partial_write_rate(int row);
+    int start_takes;
+    int cycles;
+    real rate;
+    real ceiling;
+    note("partial-write rate: four heads stream partial writes at their peak rate");
+    start_takes = write_takes;
+    for (int i = 0; i < 140; i++) begin
+      for (int h = 0; h < HEADS; h++) begin
+        void'(send_write(h, line_of(4 * (i % 64) + h, row + i / 64), 1'b1));
+      end
+    end
+    cycles = 0;
+    while (write_takes < start_takes + 2 * TRACKER_DEPTH && cycles < 5000) begin
+      wait_mem(1);
+      cycles++;
+    end
+    window_cycles = 0;
+    window_takes = 0;
+    window_open = 1'b1;
+    while (window_cycles < 2000 && cycles < 20000) begin
+      wait_mem(1);
+      cycles++;
+    end
+    window_open = 1'b0;
+    expect_true(window_cycles >= 2000, "partial-write rate: the measuring window did not close");
+    expect_true(!host_idle(), "partial-write rate: the heads ran out of writes before the window closed");
+    rate = window_cycles > 0 ? 100.0 * window_takes / window_cycles : 0.0;
+    ceiling = 100.0 * TRACKER_DEPTH / MEDIA_ROUND_TRIP;
+    $display("FIGURE partial_write_rate_pct %0.1f", rate);
+    note($sformatf("%0d partial writes taken in %0d clk_mem cycles at tracker depth %0d, ceiling %0.1f%%", window_takes, window_cycles, TRACKER_DEPTH, ceiling));
+    expect_true(rate > 0.0 && rate <= ceiling, $sformatf("partial-write rate %0.1f%% outside (0, %0.1f%%]", rate, ceiling));
+
+    // Drop the writes not yet begun, since the window has closed
+    for (int h = 0; h < HEADS; h++) begin
+      rwd_queue[h].delete();
+    end
+    wait_quiet(8000, "partial-write stream drain");
+  endtask
+
   task automatic test_workload();
     real worst_cycles;
     int start_takes;
@@ -1295,6 +1415,99 @@ module hfu_tb;
     end
     wait_quiet(2000, "last write pair");
     note($sformatf("longest last beat to media take %0.2f clk_core periods", worst_cycles));
+
+    read_stream(1, 100, 120);
+    partial_write_rate(140);
+  endtask
+
+  // R5: head 0's write V waits in C1 behind an older write to its line, write W to line L hands over beat 0 on
+  // RwD, and a read of L hands over on Req some cycles later. The media holds W, so a read that entered C1
+  // ahead of W would reach the media first and return the old line.
+  // Each contest between a waiting read and a waiting write of one head may change which channel it prefers
+  // next, so the round runs after zero and after one contest.
+  task automatic intake_order_round(int delay, int contests);
+    write_item older;
+    write_item held;
+    write_item later;
+    read_item read;
+    int cycles;
+    note($sformatf("R5: a read of line L %0d cycles after beat 0 of head 0's write W to L, behind a write held in C1, after %0d contests",
+                   delay, contests));
+    wait_quiet(3000, "R5: idle");
+    for (int i = 0; i < contests; i++) begin
+      void'(send_read(0, line_of(4 * 9, 20 + i)));
+      void'(send_write(0, line_of(4 * 10, 20 + i), 1'b0));
+      wait_quiet(3000, "R5: contest");
+    end
+    media_write_enable = 1'b0;
+    older = send_write(0, line_of(4 * 6, 14 + delay + 16 * contests), 1'b0);
+    wait_sent(older, 2, 100);
+    wait_core(8);
+    held = send_write(0, older.line, 1'b0);
+    wait_sent(held, 1, 100);
+    wait_core(4);
+    later = send_write(0, line_of(4 * 7, 14 + delay + 16 * contests), 1'b0);
+    write_hold_line = later.line;
+    write_hold_enable = 1'b1;
+    wait_sent(later, 1, 100);
+    wait_core(delay);
+    read = send_read(0, later.line);
+    read.exact_write = later.id;
+    wait_read_sent(read, 100);
+    expect_true(read.sent_time > later.first_beat_time, "R5: the read handed over before beat 0 of W");
+    wait_core(20);
+    media_write_enable = 1'b1;
+    cycles = 0;
+    while (!(write_take_count.exists(older.line) && write_take_count[older.line] >= 2) && cycles < 400) begin
+      wait_core(1);
+      cycles++;
+    end
+    expect_true(cycles < 400, "R5: the write held in C1 never reached the media");
+    wait_core(400);
+    expect_true(!read_take_count.exists(later.line), "R5: the read of L reached the media while W, handed over before it, was held");
+    write_hold_enable = 1'b0;
+    wait_quiet(3000, "R5: read behind W");
+    expect_true(read.responded && read.returned_data === board.history(later.line).data[board.history(later.line).index_of(later.id)],
+                "R5: the read of L did not return the data of W, whose beat 0 handed over first");
+  endtask
+
+  // A write that is being rejected waits in C1 for an NDR slot of its head, while another head reads the same
+  // line. The rejected write does not count in the search, so the read must be answered. Head 1's own read
+  // behind the rejected write shows that the write still holds C1.
+  task automatic rejected_write_round();
+    write_item fillers [$];
+    write_item rejected;
+    read_item read;
+    read_item behind;
+    int cycles;
+    int start_takes;
+    note("rejected write: head 1's write to a line of head 0 waits in C1 for an NDR slot while head 0 reads that line");
+    wait_quiet(3000, "rejected write: idle");
+    ndr_ready_pct[1] = 0;
+    start_takes = write_takes;
+    for (int i = 0; i < NDR_DEPTH; i++) begin
+      fillers.push_back(send_write(1, line_of(4 * (i % 64) + 1, 16), 1'b0));
+    end
+    cycles = 0;
+    while (write_takes < start_takes + NDR_DEPTH && cycles < 2000) begin
+      wait_core(1);
+      cycles++;
+    end
+    expect_true(write_takes == start_takes + NDR_DEPTH, $sformatf("rejected write: %0d of head 1's %0d writes taken", write_takes - start_takes, NDR_DEPTH));
+    rejected = send_write(1, line_of(4 * 8, 16), 1'b0);
+    wait_sent(rejected, 2, 100);
+    wait_core(10);
+    read = send_read(0, rejected.line);
+    behind = send_read(1, line_of(4 * 8 + 1, 16));
+    wait_read_sent(read, 100);
+    wait_core(600);
+    note($sformatf("rejected write: after 600 cycles head 0's read is %s, head 1's own read behind the rejected write is %s",
+                   read.responded ? "answered" : "unanswered", behind.responded ? "answered" : "unanswered"));
+    expect_true(read.responded, "rejected write: head 0's read waited for head 1's rejected write to the same line");
+    expect_true(!behind.responded, "rejected write: head 1's read behind its rejected write was answered, so the write did not wait in C1");
+    ndr_ready_pct[1] = 100;
+    wait_quiet(3000, "rejected write: NDR ready released");
+    expect_true(rejected.response == NDR_ERROR, "rejected write: head 1's write to head 0's extent was not rejected");
   endtask
 
   task automatic test_hazard();
@@ -1443,6 +1656,148 @@ module hfu_tb;
       end
     end
     expect_true(rejected, "O2: no write of head 0 was rejected after the extent moved");
+
+    for (int contests = 0; contests < 2; contests++) begin
+      intake_order_round(2, contests);
+      intake_order_round(9, contests);
+    end
+    rejected_write_round();
+  endtask
+
+  // R4: heads 1 to 3 read and write partial lines while head 0 has reads outstanding, with head 0's DRS ready
+  // high or held low for 2,000 cycles. Returns the mean and worst read latency of heads 1 to 3 in core cycles
+  // and their partial writes per 100 core cycles.
+  task automatic isolation_round(bit stall, int row, output real read_mean, output real read_worst, output real write_rate);
+    localparam int STALL_CYCLES = 2000;
+    read_item stalled [$];
+    read_item others [$];
+    write_item writes [$];
+    write_item younger;
+    realtime first_beat;
+    realtime last_cmp;
+    real latency;
+    int start_cycle;
+    int cycles;
+    int waiting;
+    int twice;
+    note($sformatf("R4: head 0 holds 32 reads with DRS ready %s while heads 1 to 3 read and write partial lines",
+                   stall ? "low for 2000 cycles" : "high"));
+    wait_quiet(3000, "R4: idle before the round");
+    if (stall) begin
+      drs_ready_pct[0] = 0;
+    end
+    wait_core(8);
+    start_cycle = core_cycle;
+    for (int i = 0; i < 32; i++) begin
+      stalled.push_back(send_read(0, line_of(4 * i, row)));
+    end
+    for (int i = 0; i < 40; i++) begin
+      for (int h = 1; h < HEADS; h++) begin
+        others.push_back(send_read(h, line_of(4 * (i % 64) + h, row)));
+        if (i % 2 == 0) begin
+          writes.push_back(send_write(h, line_of(4 * (i % 64) + h, row + 1), 1'b1));
+        end
+      end
+    end
+
+    // Raise head 0's ready after the stall whatever the other heads do, so that a blocked path ends
+    if (stall) begin
+      fork
+        begin
+          int raise_at;
+          raise_at = start_cycle + STALL_CYCLES;
+          while (core_cycle < raise_at) begin
+            wait_core(1);
+          end
+          waiting = 0;
+          foreach (stalled[i]) begin
+            waiting += !stalled[i].responded;
+          end
+          note($sformatf("R4: head 0 raises DRS ready after %0d cycles with %0d of its reads outstanding", core_cycle - start_cycle, waiting));
+          expect_true(waiting > 0, "R4: head 0 had no read outstanding at the end of its stall");
+          drs_ready_pct[0] = 100;
+        end
+      join_none
+    end
+
+    // Head 0 writes a line that it reads, so a replay of that read may return the younger data
+    if (stall) begin
+      wait_core(400);
+      younger = send_write(0, stalled[0].line, 1'b0);
+    end
+
+    cycles = 0;
+    do begin
+      waiting = 0;
+      foreach (others[i]) begin
+        waiting += !others[i].responded;
+      end
+      foreach (writes[i]) begin
+        waiting += !writes[i].responded;
+      end
+      wait_core(1);
+      cycles++;
+    end while (waiting > 0 && cycles < 3 * STALL_CYCLES);
+    expect_true(waiting == 0, $sformatf("R4: %0d requests of heads 1 to 3 unanswered", waiting));
+
+    read_mean = 0.0;
+    read_worst = 0.0;
+    foreach (others[i]) begin
+      latency = (others[i].response_time - others[i].sent_time) / core_period;
+      read_mean += latency / others.size();
+      if (latency > read_worst) begin
+        read_worst = latency;
+      end
+    end
+    first_beat = writes[0].first_beat_time;
+    last_cmp = 0;
+    foreach (writes[i]) begin
+      if (writes[i].first_beat_time < first_beat) begin
+        first_beat = writes[i].first_beat_time;
+      end
+      if (writes[i].response_time > last_cmp) begin
+        last_cmp = writes[i].response_time;
+      end
+    end
+    write_rate = 100.0 * writes.size() * core_period / (last_cmp - first_beat);
+    note($sformatf("R4: heads 1 to 3 read latency mean %0.1f, worst %0.1f cycles, %0.2f partial writes per 100 cycles",
+                   read_mean, read_worst, write_rate));
+
+    // Head 0 gets every response once its ready is high, each read sent to the media at most twice
+    wait_quiet(4 * STALL_CYCLES, "R4: head 0's reads after its stall");
+    twice = 0;
+    foreach (stalled[i]) begin
+      expect_true(stalled[i].responded, $sformatf("R4: %s got no DRS after the stall", stalled[i].describe()));
+      expect_true(read_take_count.exists(stalled[i].line) && read_take_count[stalled[i].line] <= 2,
+                  $sformatf("R4: %s went to the media %0d times, more than one replay", stalled[i].describe(),
+                            read_take_count.exists(stalled[i].line) ? read_take_count[stalled[i].line] : 0));
+      if (read_take_count.exists(stalled[i].line) && read_take_count[stalled[i].line] == 2) begin
+        twice++;
+      end
+    end
+    note($sformatf("R4: %0d of head 0's 32 reads were replayed", twice));
+  endtask
+
+  // R4 bound: the run with the stall may be at most 10% and 8 cycles slower in mean read latency, 10% and 16
+  // cycles in worst read latency, and 10% lower in partial-write rate than the same sequence without it.
+  // A stalled head may hold the shared response path for at most four cycles before its response is
+  // discarded, and the two runs differ in clk_mem phase and in how the media interleaves head 0's reads.
+  // A path that waits for the stalled head instead costs the other heads about 2,000 cycles.
+  task automatic stalled_head_isolation();
+    real free_mean;
+    real free_worst;
+    real free_rate;
+    real stall_mean;
+    real stall_worst;
+    real stall_rate;
+    isolation_round(1'b0, 160, free_mean, free_worst, free_rate);
+    isolation_round(1'b1, 162, stall_mean, stall_worst, stall_rate);
+    expect_true(stall_mean <= 1.1 * free_mean + 8.0,
+                $sformatf("R4: heads 1 to 3 mean read latency %0.1f cycles with head 0 stalled, %0.1f without", stall_mean, free_mean));
+    expect_true(stall_worst <= 1.1 * free_worst + 16.0,
+                $sformatf("R4: heads 1 to 3 worst read latency %0.1f cycles with head 0 stalled, %0.1f without", stall_worst, free_worst));
+    expect_true(stall_rate >= 0.9 * free_rate,
+                $sformatf("R4: heads 1 to 3 partial-write rate %0.2f per 100 cycles with head 0 stalled, %0.2f without", stall_rate, free_rate));
   endtask
 
   task automatic test_backpressure();
@@ -1549,6 +1904,8 @@ module hfu_tb;
     expect_true(drs_transfers[2] == start_drs, "DRS back-pressure: head 2 transferred DRS with ready low");
     drs_ready_pct[2] = 100;
     wait_quiet(6000, "DRS back-pressure released");
+
+    stalled_head_isolation();
 
     note("random NDR and DRS ready on every head");
     for (int h = 0; h < HEADS; h++) begin
@@ -1958,6 +2315,103 @@ module hfu_tb;
     full_pool_failover(1, 3);
   endtask
 
+  // C2: head 0 fails during a DRS stall with every read tag in use, some replays sent to the media and the
+  // rest still queued. The media holds the responses of the sent replays across the handover.
+  task automatic replay_fence_round(int row);
+    read_item stalled [$];
+    read_item fresh [$];
+    read_item read;
+    int cycles;
+    int sent;
+    int admitted;
+    note("C2: head 0 fails with all 128 read tags waiting behind a DRS stall, replays queued and sent");
+    wait_quiet(3000, "C2: idle");
+    reg_write(ADDR_POLICY + 12'd0, 32'd1);
+    drs_ready_pct[0] = 0;
+    wait_core(8);
+    for (int i = 0; i < 128; i++) begin
+      stalled.push_back(send_read(0, line_of(4 * (i % 64), row + i / 64)));
+    end
+
+    // Wait until the media has answered every first read, so that each tag is either queued for DRS or waits for its replay
+    cycles = 0;
+    while (!(lines_read(stalled) == 128 && pending.size() == 0) && cycles < 3000) begin
+      wait_core(1);
+      cycles++;
+    end
+    expect_true(cycles < 3000, $sformatf("C2: the media took %0d of head 0's 128 reads and still holds %0d responses for want of credits",
+                                         lines_read(stalled), pending.size()));
+    foreach (stalled[i]) begin
+      hold_line[stalled[i].line] = 1'b1;
+    end
+
+    // Let two lines leave, which frees DRS room for replays, then stall again
+    drs_ready_pct[0] = 100;
+    wait_core(6);
+    drs_ready_pct[0] = 0;
+    cycles = 0;
+    sent = 0;
+    while (sent == 0 && cycles < 600) begin
+      wait_core(1);
+      cycles++;
+      sent = replays_taken(stalled);
+    end
+    expect_true(sent > 0, "C2: no replay of head 0 reached the media after its DRS queue drained");
+    wait_core(20);
+    sent = replays_taken(stalled);
+    note($sformatf("C2: %0d replays taken by the media and held, link down with the others queued", sent));
+    raise_link(0);
+    wait_core(8);
+    host_abandon[0] = 1'b1;
+    wait_status_clear(32'h10, 400, "C2: failover of head 0");
+    read_owner_table();
+    release_head(0);
+    own_by_head(1'b0);
+
+    // The fence frees every unsent replay, while each sent replay keeps its tag until its response is discarded
+    sent = replays_taken(stalled);
+    read_index_seen[0].delete();
+    for (int i = 0; i < 140; i++) begin
+      read = send_read(0, line_of(4 * (i % 64), row + 2 + i / 64));
+      hold_line[read.line] = 1'b1;
+      fresh.push_back(read);
+    end
+    wait_core(600);
+    admitted = read_index_seen[0].size();
+    note($sformatf("C2: head 0 has %0d reads at the media after the handover, %0d tags held by sent replays", admitted, sent));
+    expect_true(admitted == 128 - sent, $sformatf("C2: head 0 admitted %0d reads after the handover with %0d replays outstanding, not %0d",
+                                                  admitted, sent, 128 - sent));
+    foreach (stalled[i]) begin
+      hold_line.delete(stalled[i].line);
+    end
+    wait_core(400);
+    foreach (fresh[i]) begin
+      hold_line.delete(fresh[i].line);
+    end
+    wait_quiet(4000, "C2: reads after the handover");
+    expect_true(read_index_seen[0].size() == 128, $sformatf("C2: head 0 used %0d read-tag indices after the handover, not 128", read_index_seen[0].size()));
+    expect_true(replays_taken(stalled) == sent, $sformatf("C2: %0d replays reached the media after the fence", replays_taken(stalled) - sent));
+  endtask
+
+  // Lines of a list that the media has read, and those it has read twice
+  function automatic int lines_read(read_item reads [$]);
+    int count;
+    count = 0;
+    foreach (reads[i]) begin
+      count += read_take_count.exists(reads[i].line);
+    end
+    return count;
+  endfunction
+
+  function automatic int replays_taken(read_item reads [$]);
+    int count;
+    count = 0;
+    foreach (reads[i]) begin
+      count += read_take_count.exists(reads[i].line) && read_take_count[reads[i].line] >= 2;
+    end
+    return count;
+  endfunction
+
   task automatic test_fence();
     read_item stale [$];
     int answered;
@@ -2119,6 +2573,8 @@ module hfu_tb;
     void'(send_read(0, line_of(3, 53)));
     void'(send_read(3, line_of(4 * 4 + 3, 53)));
     wait_quiet(3000, "survivor of the pulse");
+
+    replay_fence_round(170);
   endtask
 
   task automatic test_reset_core();
@@ -2726,7 +3182,11 @@ module hfu_tb;
     cfg_cycle = 0;
     mem_cycle = 0;
     credits = CREDITS;
+    port_credits = CREDITS;
+    media_ignore_credits = $test$plusargs("media_ignore_credits");
     media_write_enable = 1'b1;
+    write_hold_enable = 1'b0;
+    write_hold_line = '0;
     media_read_enable = 1'b1;
     media_extra_delay = 0;
     media_round_trip = MEDIA_ROUND_TRIP;
@@ -2739,6 +3199,9 @@ module hfu_tb;
     core_reset_edges = 0;
     mem_reset_edges = 0;
     cfg_reset_edges = 0;
+
+    // A synchronizer model with random latency may take one more edge to pass a reset
+    reset_edges = $test$plusargs("sync_random") ? 4 : 3;
     core_reset_recent = 1'b0;
     axi_aw_count = 0;
     axi_w_count = 0;
@@ -2806,6 +3269,7 @@ module hfu_tb;
       drs_half_tag[h] = '0;
       drs_half_data[h] = '0;
       drs_half_poison[h] = 1'b0;
+      drs_low_run[h] = 0;
     end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2818,8 +3282,8 @@ module hfu_tb;
     // Watchdog
     fork
       begin
-        #25us;
-        fail("watchdog: the run did not finish in 25 us");
+        #40us;
+        fail("watchdog: the run did not finish in 40 us");
         finish_bench();
       end
     join_none
