@@ -89,3 +89,55 @@ reset-bad: $(SIM_CELL_DIR)/cells.f
 	python3 tests/cases/reset_cases.py --netlist $(RESET_NETLIST) \
 	    --models $$(cat $(SIM_CELL_DIR)/cells.f) $(MACRO_MODELS) --work $(SIM_DIR)/reset_cases \
 	    --check "$(SIM_MAKE) reset-xcheck RESET_NETLIST={netlist} RESET_DIR={work}"
+
+# One-sided resets of the asynchronous FIFOs, with synchronizers of random latency
+# The model replaces rtl/hfu_sync.sv in these runs only. The FIFO bench sweeps every pointer value,
+# empty and filled, and the top-level reset runs repeat on the same model.
+FIFO_RESET_DIR ?= build/fifo_reset
+FIFO_RESET_SEEDS ?= 1 2 3
+FIFO_RESET_TESTS ?= reset_core reset_mem
+FIFO_SOURCE ?= rtl/hfu_async_fifo.sv
+SYNC_RANDOM_MODEL ?= tb/hfu_sync_random.sv
+FIFO_RESET_FLAGS = -nospecify --timescale 1ns/1ps --threads 1
+FIFO_RESET_TIMEOUT_S ?= 600
+
+.PHONY: fifo-reset
+fifo-reset:
+	@$(MAKE) --no-print-directory $(KIT_CELL_MODELS)
+	@set -uo pipefail; \
+	mkdir -p $(FIFO_RESET_DIR); \
+	runs=0; failed=0; \
+	top_files="$$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(f for f in d['files'] + d['bench']['files'] if f != 'rtl/hfu_sync.sv'))")"; \
+	for seed in $(FIFO_RESET_SEEDS); do \
+	    log=$(FIFO_RESET_DIR)/fifo_seed$$seed.log; \
+	    echo "fifo-reset: FIFO sweep of $(FIFO_SOURCE), synchronizer seed $$seed"; \
+	    timeout $(FIFO_RESET_TIMEOUT_S) poppy sim $(KIT_CELL_MODELS) $(SYNC_RANDOM_MODEL) rtl/hfu_clock_gate.sv $(FIFO_SOURCE) \
+	        tb/hfu_fifo_reset_tb.sv --top hfu_fifo_reset_tb $(FIFO_RESET_FLAGS) +seed=$$seed +sync_seed=$$seed > $$log 2>&1; \
+	    status=$$?; \
+	    grep -E '^\[.*(pointer|side on|scenarios)|FIFO RESET FAIL at' $$log | head -80; \
+	    runs=$$((runs + 1)); \
+	    if [ $$status -ne 0 ] || ! grep -q '^FIFO RESET PASS' $$log; then \
+	        echo "fifo-reset: FIFO sweep seed $$seed FAIL (exit $$status), log $$log"; failed=$$((failed + 1)); \
+	    else \
+	        echo "fifo-reset: FIFO sweep seed $$seed $$(grep '^FIFO RESET PASS' $$log)"; \
+	    fi; \
+	    for test in $(FIFO_RESET_TESTS); do \
+	        log=$(FIFO_RESET_DIR)/$${test}_seed$$seed.log; \
+	        timeout $(FIFO_RESET_TIMEOUT_S) poppy sim $(KIT_CELL_MODELS) $(MACRO_MODELS) $$top_files $(SYNC_RANDOM_MODEL) --top hfu_tb \
+	            $(FIFO_RESET_FLAGS) +test=$$test +seed=$$seed +sync_seed=$$seed +sync_random > $$log 2>&1; \
+	        status=$$?; \
+	        runs=$$((runs + 1)); \
+	        if [ $$status -ne 0 ] || [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ]; then \
+	            grep -m 5 'BENCH FAIL' $$log; \
+	            echo "fifo-reset: $$test seed $$seed FAIL (exit $$status), log $$log"; failed=$$((failed + 1)); \
+	        else \
+	            echo "fifo-reset: $$test seed $$seed $$(grep 'checks,' $$log | tail -1 | sed 's/^.*: //')"; \
+	        fi; \
+	    done; \
+	done; \
+	if [ $$failed -eq 0 ]; then \
+	    echo "fifo-reset: PASS, $$runs runs"; \
+	else \
+	    echo "fifo-reset: FAIL, $$failed of $$runs runs failed"; \
+	    exit 1; \
+	fi
