@@ -36,6 +36,7 @@ help:
 	@echo "make routed-checks  the sign-off checks that CI runs on the routed block"
 	@echo "make scan-shift  shift through every scan chain of the final netlist"
 	@echo "make reset-xcheck  check the control outputs for unknowns after reset"
+	@echo "make fifo-reset  one-sided FIFO resets with synchronizers of random latency"
 	@echo "make clock-report  measure the clock trees at every corner"
 	@echo "make targets     judge the targets that the sign-off command does not measure"
 	@echo "make bumps       regenerate the power sources from the bump sites"
@@ -93,7 +94,7 @@ ROUTED_JOBS ?= 4
 routed-checks: finish gds
 	signoff run $(SIGNOFF_CONFIG) --only $(ROUTED_CHECKS) -j $(ROUTED_JOBS) --out build/signoff/routed
 
-ci: function synth place check-floorplan check-floorplan-bad check-bumps early cts route eco finish routed-checks equiv-final
+ci: function fifo-reset synth place check-floorplan check-floorplan-bad check-bumps early cts route eco finish routed-checks equiv-final
 
 # Rebuild from a clean checkout to GDS and run the whole sign-off and the own scripts
 .PHONY: signoff
