@@ -2642,6 +2642,39 @@ module hfu_tb;
     wait_quiet(6000, "reads after the core reset");
     wait_mem(200);
     expect_true(credits == CREDITS && pending.size() == 0, $sformatf("core reset: media holds %0d credits and %0d responses at the end", credits, pending.size()));
+
+    // Each round leaves the write FIFO's pointers at another value, and the untaken lines must be dropped
+    note("core resets with 0 to 7 untaken writes in the write queue");
+    for (int count = 0; count < 8; count++) begin
+      write_item held [$];
+      wait_quiet(3000, "core reset round");
+      media_write_enable = 1'b0;
+      for (int i = 0; i < count; i++) begin
+        held.push_back(send_write(i % HEADS, line_of(4 * (8 + i) + i % HEADS, 64 + count), 1'b0));
+      end
+      foreach (held[i]) begin
+        wait_sent(held[i], 2, 200);
+      end
+      wait_core(20);
+      #0.3;
+      rst_core_n = 1'b0;
+      core_reset_recent = 1'b1;
+      wait_core(3);
+      for (int h = 0; h < HEADS; h++) begin
+        board.expect_no_response(h);
+      end
+      wait_cfg(10);
+      #0.2;
+      rst_core_n = 1'b1;
+      media_write_enable = 1'b1;
+      wait_core(200);
+      core_reset_recent = 1'b0;
+      foreach (held[i]) begin
+        expect_true(!write_take_count.exists(held[i].line), $sformatf("core reset: %s, untaken at the reset, reached the media after it", held[i].describe()));
+      end
+    end
+    wait_mem(200);
+    expect_true(credits == CREDITS && pending.size() == 0, $sformatf("core reset rounds: media holds %0d credits and %0d responses at the end", credits, pending.size()));
   endtask
 
   task automatic test_reset_mem();
@@ -2784,6 +2817,44 @@ module hfu_tb;
     wait_quiet(3000, "after the failover across a memory reset");
     wait_mem(200);
     expect_true(credits == CREDITS && pending.size() == 0, $sformatf("memory reset in a failover: media holds %0d credits and %0d responses at the end", credits, pending.size()));
+
+    // Each round leaves the write FIFO's pointers at another value. A write with its Cmp sent must never
+    // reach the media again, and each held write must reach it once.
+    note("memory resets with 0 to 7 writes completed and the rest of 8 held in the write queue");
+    own_by_head(1'b0);
+    for (int count = 0; count < 8; count++) begin
+      write_item done [$];
+      write_item held [$];
+      wait_quiet(3000, "memory reset round");
+      for (int i = 0; i < count; i++) begin
+        done.push_back(send_write(i % HEADS, line_of(4 * (8 + i) + i % HEADS, 78 + 2 * count), 1'b0));
+      end
+      wait_quiet(3000, "writes completed before the memory reset");
+      media_write_enable = 1'b0;
+      for (int i = count; i < 8; i++) begin
+        held.push_back(send_write(i % HEADS, line_of(4 * (8 + i) + i % HEADS, 79 + 2 * count), 1'b0));
+      end
+      foreach (held[i]) begin
+        wait_sent(held[i], 2, 200);
+      end
+      wait_core(20);
+      #0.4;
+      rst_mem_n = 1'b0;
+      media_write_enable = 1'b1;
+      wait_cfg(10);
+      #0.1;
+      rst_mem_n = 1'b1;
+      wait_quiet(4000, "replay after a memory reset round");
+      foreach (done[i]) begin
+        expect_true(write_take_count[done[i].line] == 1, $sformatf("memory reset: %s, completed before the reset, reached the media %0d times",
+                                                                   done[i].describe(), write_take_count[done[i].line]));
+      end
+      foreach (held[i]) begin
+        expect_true(write_take_count.exists(held[i].line) && write_take_count[held[i].line] == 1,
+                    $sformatf("memory reset: %s, held at the reset, reached the media %0d times", held[i].describe(),
+                              write_take_count.exists(held[i].line) ? write_take_count[held[i].line] : 0));
+      end
+    end
   endtask
 
   task automatic test_reset_cfg();
