@@ -124,6 +124,10 @@ at a port, so they stay as survivors within the command's bars.
        anyway (the drop request reaches clk_mem through the same two
        synchronizer stages as the flush). After a memory reset, the first
        read reaches the media several clk_mem cycles after the flush ends.
+       The bench now checks the credit rule at the media port in every run,
+       from its own count of responses and ``mem_rsp_credit``, so a run in
+       which the media sends without a credit fails. The mutant therefore
+       changes nothing that a legal media can show at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +199,12 @@ as above, at 29 of 30 (96.7%) and 18 of 20 (90%) caught::
     PASS  bench        18 of 18 items passed, 715 s
     PASS  coverage     3 of 3 items passed, 720 s
     PASS  mutants      2 of 2 items passed, 1542 s
+
+The credit check was seen to fail on a media model that ignores its
+credits (``+test=workload +media_ignore_credits``, a plusarg that no run
+of ``design.json`` sets). The response stream of the workload's read case
+then runs the credits out, and the run fails from the first response sent
+without one::
+
+    BENCH FAIL at 4883.438 ns: workload: media sent a response with tag 08e while it held no credit
+    BENCH FAIL workload: 110 errors, first: workload: media sent a response with tag 08e while it held no credit
