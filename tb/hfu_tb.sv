@@ -1501,8 +1501,8 @@ module hfu_tb;
     behind = send_read(1, line_of(4 * 8 + 1, 16));
     wait_read_sent(read, 100);
     wait_core(600);
-    note($sformatf("rejected write: after 600 cycles head 0's read is %s, head 1's own read behind the rejected write is %s",
-                   read.responded ? "answered" : "unanswered", behind.responded ? "answered" : "unanswered"));
+    note({"rejected write: after 600 cycles head 0's read is ", read.responded ? string'("answered") : string'("unanswered"),
+          ", head 1's own read behind the rejected write is ", behind.responded ? string'("answered") : string'("unanswered")});
     expect_true(read.responded, "rejected write: head 0's read waited for head 1's rejected write to the same line");
     expect_true(!behind.responded, "rejected write: head 1's read behind its rejected write was answered, so the write did not wait in C1");
     ndr_ready_pct[1] = 100;
@@ -1680,8 +1680,9 @@ module hfu_tb;
     int cycles;
     int waiting;
     int twice;
-    note($sformatf("R4: head 0 holds 32 reads with DRS ready %s while heads 1 to 3 read and write partial lines",
-                   stall ? "low for 2000 cycles" : "high"));
+    string ready_text;
+    ready_text = stall ? string'("low for 2000 cycles") : string'("high");
+    note({"R4: head 0 holds 32 reads with DRS ready ", ready_text, " while heads 1 to 3 read and write partial lines"});
     wait_quiet(3000, "R4: idle before the round");
     if (stall) begin
       drs_ready_pct[0] = 0;
