@@ -141,3 +141,26 @@ fifo-reset:
 	    echo "fifo-reset: FAIL, $$failed of $$runs runs failed"; \
 	    exit 1; \
 	fi
+
+# One run of the top-level bench, compiled and started in one step, for development
+# The sign-off command builds the bench in Verilator, which takes minutes; this takes seconds.
+BENCH_ARGS ?= +test=workload
+BENCH_RUN_DIR ?= build/bench_run
+SYNC_MODEL ?= rtl/hfu_sync.sv
+
+.PHONY: bench-run
+bench-run:
+	@$(MAKE) --no-print-directory $(KIT_CELL_MODELS)
+	@set -uo pipefail; \
+	mkdir -p $(BENCH_RUN_DIR); \
+	top_files="$$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(f for f in d['files'] + d['bench']['files'] if f != 'rtl/hfu_sync.sv'))")"; \
+	log=$(BENCH_RUN_DIR)/$$(echo '$(BENCH_ARGS)' | tr -c 'A-Za-z0-9=_\n' '_').log; \
+	timeout $(FIFO_RESET_TIMEOUT_S) poppy sim $(KIT_CELL_MODELS) $(MACRO_MODELS) $$top_files $(SYNC_MODEL) --top hfu_tb \
+	    $(FIFO_RESET_FLAGS) $(BENCH_ARGS) 2>&1 | grep -v 'warning' | tee $$log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "bench-run: PASS ($(BENCH_ARGS)), log $$log"; \
+	else \
+	    echo "bench-run: FAIL ($(BENCH_ARGS), exit $$status), log $$log"; \
+	    exit 1; \
+	fi
