@@ -59,9 +59,11 @@ Data flow
 
 A request is captured in its head's pin register (stage C0) at the north
 edge and moves to a skid buffer beside the hazard tracker. The skid buffer
-covers the cycles that the registered ready needs to fall. In C1 the head
-picks Req or RwD, reads its ownership bit and searches the tracker with
-the line address. The search compares the address with every valid entry
+covers the cycles that the registered ready needs to fall. The head takes
+its Req and RwD skid entries into C1 in the order of their handshakes at
+the pins, from a small order queue of one bit per waiting entry, and takes
+RwD first when both were transferred in one cycle. In C1 the head reads its
+ownership bit and searches the tracker with the line address. The search compares the address with every valid entry
 and with any same-line write that an older request of another head
 presents in C1 in the same cycle. A 4-by-4 age matrix, set as requests
 enter C1, gives that order. A hit holds the request in C1 and the search
@@ -254,7 +256,14 @@ reads (``read_hold``) until the count is zero. A memory reset stops
 ``hfu_issue``, which treats each entry not yet retired by the write or
 read FIFO as untaken and replays from the log and the read-tag trackers
 once the reset ends. Each FIFO is flushed as a whole while either of its
-domains is in reset.
+domains is in reset, by a four-phase handshake in ``hfu_async_fifo``. The
+reset side raises its request only after the acknowledgement of any
+earlier flush has fallen, clears its pointers only on the acknowledgement
+of its own request, and holds the request past the end of the reset until
+then. A side in reset acknowledges nothing. The testbench can compile
+``model/hfu_sync_random.sv`` in place of ``hfu_sync``, in which every bit
+takes two or three destination cycles at random, because fixed delays hide
+the orders in which a pointer and a flush request can arrive.
 
 Clock tree targets
 ------------------
