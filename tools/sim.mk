@@ -97,7 +97,8 @@ FIFO_RESET_DIR ?= build/fifo_reset
 FIFO_RESET_SEEDS ?= 1 2 3
 FIFO_RESET_TESTS ?= reset_core reset_mem
 FIFO_SOURCE ?= rtl/hfu_async_fifo.sv
-SYNC_RANDOM_MODEL ?= tb/hfu_sync_random.sv
+SYNC_RANDOM_MODEL ?= model/hfu_sync_random.sv
+SYNC_SKEW_PS ?= 900
 FIFO_RESET_FLAGS = -nospecify --timescale 1ns/1ps --threads 1
 FIFO_RESET_TIMEOUT_S ?= 600
 
@@ -112,7 +113,7 @@ fifo-reset:
 	    log=$(FIFO_RESET_DIR)/fifo_seed$$seed.log; \
 	    echo "fifo-reset: FIFO sweep of $(FIFO_SOURCE), synchronizer seed $$seed"; \
 	    timeout $(FIFO_RESET_TIMEOUT_S) poppy sim $(KIT_CELL_MODELS) $(SYNC_RANDOM_MODEL) rtl/hfu_clock_gate.sv $(FIFO_SOURCE) \
-	        tb/hfu_fifo_reset_tb.sv --top hfu_fifo_reset_tb $(FIFO_RESET_FLAGS) +seed=$$seed +sync_seed=$$seed > $$log 2>&1; \
+	        tb/hfu_fifo_reset_tb.sv --top hfu_fifo_reset_tb $(FIFO_RESET_FLAGS) +seed=$$seed +sync_seed=$$seed +sync_skew_ps=$(SYNC_SKEW_PS) > $$log 2>&1; \
 	    status=$$?; \
 	    grep -E '^\[.*(pointer|side on|scenarios)|FIFO RESET FAIL at' $$log | head -80; \
 	    runs=$$((runs + 1)); \
@@ -124,7 +125,7 @@ fifo-reset:
 	    for test in $(FIFO_RESET_TESTS); do \
 	        log=$(FIFO_RESET_DIR)/$${test}_seed$$seed.log; \
 	        timeout $(FIFO_RESET_TIMEOUT_S) poppy sim $(KIT_CELL_MODELS) $(MACRO_MODELS) $$top_files $(SYNC_RANDOM_MODEL) --top hfu_tb \
-	            $(FIFO_RESET_FLAGS) +test=$$test +seed=$$seed +sync_seed=$$seed +sync_random > $$log 2>&1; \
+	            $(FIFO_RESET_FLAGS) +test=$$test +seed=$$seed +sync_seed=$$seed +sync_skew_ps=$(SYNC_SKEW_PS) +sync_random > $$log 2>&1; \
 	        status=$$?; \
 	        runs=$$((runs + 1)); \
 	        if [ $$status -ne 0 ] || [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" != "BENCH PASS" ]; then \
