@@ -191,7 +191,7 @@ module hfu_fifo_reset_tb;
   endtask
 
   // Wait until neither side shows a flush for ten cycles of the slower clock
-  task automatic wait_settled(string what);
+  task automatic wait_settled();
     int quiet;
     int cycles;
     quiet = 0;
@@ -202,11 +202,11 @@ module hfu_fifo_reset_tb;
       quiet = (push_flush || pop_flush) ? 0 : quiet + 1;
       cycles++;
     end
-    expect_true(quiet >= 10, $sformatf("%s: a side still shows its flush after %0d cycles", what, cycles));
+    expect_true(quiet >= 10, $sformatf("a side still shows its flush after %0d cycles", cycles));
   endtask
 
   // Push a burst with the pop side running, and expect every entry taken and retired
-  task automatic burst(string what);
+  task automatic burst();
     int unsigned first;
     int cycles;
     first = next_token;
@@ -226,18 +226,34 @@ module hfu_fifo_reset_tb;
       wait_push(1);
       cycles++;
     end
-    expect_true(last_taken == next_token - 1, $sformatf("%s: entry %0d was the last taken of a burst up to entry %0d", what, last_taken, next_token - 1));
+    expect_true(last_taken == next_token - 1, $sformatf("entry %0d was the last taken of a burst up to entry %0d", last_taken, next_token - 1));
     for (int unsigned token = first; token < next_token; token++) begin
-      expect_true(taken.exists(token), $sformatf("%s: entry %0d of the burst was never taken", what, token));
+      expect_true(taken.exists(token), $sformatf("entry %0d of the burst was never taken", token));
     end
-    expect_true(pushed.size() == 0, $sformatf("%s: %0d entries of the burst were never retired", what, pushed.size()));
+    expect_true(pushed.size() == 0, $sformatf("%0d entries of the burst were never retired", pushed.size()));
+  endtask
+
+  task automatic reset_side(bit reset_push, int length);
+    if (reset_push) begin
+      push_reset = 1'b1;
+      wait_push(length);
+      push_reset = 1'b0;
+    end else begin
+      pop_reset = 1'b1;
+      wait_pop(length);
+      pop_reset = 1'b0;
+    end
   endtask
 
   // Bring both pointers to the given value, leave the given number of entries, then reset one side alone
-  task automatic scenario(int pointer, int fill, bit reset_push, int length, int lead);
+  // A second reset of either side may follow within a few cycles, while the first flush is still ending.
+  task automatic scenario(int pointer, int fill, bit reset_push, int length, int lead, int again);
     string what;
     int cycles;
-    what = $sformatf("pointer %0d, %0d entries, %s reset for %0d cycles%s", pointer, fill, reset_push ? "push" : "pop", length,
+    bit second_push;
+    second_push = $urandom_range(1);
+    what = $sformatf("pointer %0d, %0d entries, %s reset for %0d cycles%s%s", pointer, fill, reset_push ? "push" : "pop", length,
+                     again >= 0 ? $sformatf(", %s reset %0d cycles later", second_push ? "push" : "pop", again) : "",
                      head_mode ? ", queue head register" : "");
     current = what;
 
@@ -263,7 +279,7 @@ module hfu_fifo_reset_tb;
       wait_push(1);
       cycles++;
     end
-    expect_true(cycles < 400, $sformatf("%s: the FIFO did not drain while its pointers advanced", what));
+    expect_true(cycles < 400, "the FIFO did not drain while its pointers advanced");
 
     // Fill with the pop side held
     pop_enable = 1'b0;
@@ -290,20 +306,19 @@ module hfu_fifo_reset_tb;
     pop_enable = 1'b1;
     if (reset_push) begin
       wait_push(lead);
-      push_reset = 1'b1;
-      wait_push(length);
-      push_reset = 1'b0;
     end else begin
       wait_pop(lead);
-      pop_reset = 1'b1;
-      wait_pop(length);
-      pop_reset = 1'b0;
+    end
+    reset_side(reset_push, length);
+    if (again >= 0) begin
+      wait_pop(again);
+      reset_side(second_push, $urandom_range(1, 6));
     end
     wait_pop(20);
     push_enable = 1'b0;
     pop_enable = 1'b1;
-    wait_settled(what);
-    burst(what);
+    wait_settled();
+    burst();
     scenarios++;
   endtask
 
@@ -315,11 +330,13 @@ module hfu_fifo_reset_tb;
         int fill;
         fill = fill_index == 0 ? 0 : (fill_index == 1 ? 1 : (fill_index == 2 ? DEPTH / 2 : DEPTH));
         for (int side = 0; side < 2; side++) begin
-          head_mode = $urandom_range(1);
-          scenario(pointer, fill, side == 0, $urandom_range(1, 12), $urandom_range(0, 5));
+          for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+            head_mode = $urandom_range(1);
+            scenario(pointer, fill, side == 0, $urandom_range(1, 12), $urandom_range(0, 5), repeat_index == 0 ? -1 : $urandom_range(0, 12));
+          end
         end
       end
-      $display("[%t] %s: pointer %0d, 8 resets of each side, %0d errors", $realtime, clocks, pointer, errors - errors_before);
+      $display("[%t] %s: pointer %0d, 8 resets of each side and 8 pairs, %0d errors", $realtime, clocks, pointer, errors - errors_before);
     end
   endtask
 
@@ -366,11 +383,12 @@ module hfu_fifo_reset_tb;
     wait_pop(12);
     push_reset = 1'b0;
     pop_reset = 1'b0;
-    wait_settled("first reset");
+    wait_settled();
 
     $display("[%t] push side on 0.952 ns, pop side on 1.25 ns", $realtime);
     sweep("faster push");
-    wait_settled("clock change");
+    current = "clock change";
+    wait_settled();
     push_period = 1.25;
     pop_period = 0.952;
     wait_push(4);
