@@ -415,3 +415,25 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - 
      - 
      - route_eco.rst
+   * - cases_59c51e4
+     - ``59c51e4``
+     - RTL bench (before the review fixes)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - review_cases.rst
+   * - cases_c14c192
+     - ``c14c192``
+     - RTL bench (after the review fixes)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - review_cases.rst
