@@ -57,6 +57,7 @@ MODEL_FAULT_replay_purge_MESSAGE := media takes a read whose tag does not expect
 MODEL_FAULT_replay_unreserved_MODEL := failover
 MODEL_FAULT_replay_unreserved_EDIT := s/^    drs_reserved\[h\] := true;/    drs_reserved[h] := false;/
 MODEL_FAULT_replay_unreserved_MESSAGE := replay response without its reserved DRS line
+
 MODEL_FAULT_intake_order_MODEL := pipeline
 MODEL_FAULT_intake_order_EDIT := s/rwd_skid\[h\]\.valid \& (!req_skid\[h\]\.valid | read_younger\[h\]) then/rwd_skid[h].valid \& !req_skid[h].valid then/
 MODEL_FAULT_intake_order_MESSAGE := a read never enters C1 ahead of an older write of its head
