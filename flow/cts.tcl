@@ -17,29 +17,8 @@ file mkdir $build_dir/cts
 # The platform's estimate is about 51 ohm/um, nearly three times M5's.
 set_wire_rc -clock -layer M5
 
-# Find each domain's clock mux, the cell that takes both its clock port and test_mode
-proc clock_mux {port} {
-    set block [ord::get_db_block]
-    set test_net [[$block findBTerm test_mode] getNet]
-    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-        set inst [$iterm getInst]
-        foreach other [$inst getITerms] {
-            if {[$other getNet] eq $test_net} {
-                return $inst
-            }
-        }
-    }
-    error "cts: no clock mux found behind $port"
-}
-
-proc clock_mux_output {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    error "cts: clock mux [$inst getName] has no output"
-}
+# Find each domain's clock mux
+source $flow_dir/clock_mux.tcl
 set domain_mux [dict create]
 foreach domain {clk_core clk_cfg clk_mem} {
     dict set domain_mux $domain [clock_mux $domain]

@@ -35,11 +35,16 @@ set_io_pin_constraint -pin_names [port_names cfg_*] -region left:$side_bottom-$s
 set test_ports [port_names {scan_* test_mode rst_*}]
 set_io_pin_constraint -pin_names $test_ports -region right:$side_bottom-$side_top
 
-# Clocks at the middle of their domains
-set side_middle [expr {($side_bottom + $side_top) / 2}]
-place_pin -pin_name clk_core -layer M5 -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
-place_pin -pin_name clk_mem -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
-place_pin -pin_name clk_cfg -layer M4 -location [list 0 $side_middle] -force_to_die_boundary
-place_pin -pin_name clk_tst -layer M4 -location [list $die_width $side_middle] -force_to_die_boundary
+# Clocks together at the middle of the south edge
+# Each clock mux is placed beside its own pin and clk_tst stands among them, so the tester
+# clock reaches every mux within a few microns and adds little more than the mux to each
+# functional tree in shift.
+set clock_pin_order {clk_cfg clk_core clk_tst clk_mem}
+set clock_pin_pitch 2.0
+set clock_pin_x [expr {$die_width / 2 - ([llength $clock_pin_order] - 1) * $clock_pin_pitch / 2}]
+foreach clock $clock_pin_order {
+    place_pin -pin_name $clock -layer M5 -location [list $clock_pin_x 0] -force_to_die_boundary
+    set clock_pin_x [expr {$clock_pin_x + $clock_pin_pitch}]
+}
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.0

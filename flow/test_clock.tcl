@@ -1,7 +1,7 @@
 # Tester clock distribution
 
-# clk_tst enters on the east edge and reaches each domain's clock mux, whose tree the
-# functional clock already built. Each mux gets its own chain of repeaters, and the
+# clk_tst enters among the functional clock pins and reaches each domain's clock mux, whose
+# tree the functional clock already built. Each mux gets its own chain of repeaters, and the
 # chains of the early domains are padded so that every register sees clk_tst at about
 # the same time in shift. Paths between domains are then timed in shift with the same
 # small skew as paths within one.
