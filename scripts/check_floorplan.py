@@ -449,8 +449,9 @@ def check_pins(design, report, clusters):
             sides[name] = "east"
         else:
             problems.append(f"{name} is not on an edge")
-    rules = [(re.compile(r"^(h[0-3]_|clk_core$)"), "north"), (re.compile(r"^(mem_|clk_mem$)"), "south"),
-             (re.compile(r"^(cfg_|clk_cfg$)"), "west"), (re.compile(r"^(scan_|test_mode$|rst_|clk_tst$)"), "east")]
+    rules = [(re.compile(r"^clk_(core|cfg|mem|tst)$"), "south"), (re.compile(r"^h[0-3]_"), "north"),
+             (re.compile(r"^mem_"), "south"), (re.compile(r"^cfg_"), "west"),
+             (re.compile(r"^(scan_|test_mode$|rst_)"), "east")]
     for name, side in sides.items():
         wanted = [edge for pattern, edge in rules if pattern.match(name)]
         if not wanted:
@@ -475,11 +476,22 @@ def check_pins(design, report, clusters):
                 problems.append(f"{name} is not above bank 0")
             if re.match(r"^(scan_|test_mode$|rst_)", name) and y < clusters[1]["top"]:
                 problems.append(f"{name} is not above bank 1")
-    for clock in ("clk_core", "clk_mem"):
-        if clock in design.pins and abs(design.pins[clock]["location"][0] - width / 2) > 0.05 * width:
+    # Clock pins together at the middle of the south edge, clk_tst among the functional ones
+    clocks = {}
+    for clock in ("clk_core", "clk_cfg", "clk_mem", "clk_tst"):
+        if clock not in design.pins or design.pins[clock]["location"] is None:
+            problems.append(f"{clock} is missing")
+            continue
+        clocks[clock] = design.pins[clock]["location"][0]
+        if abs(clocks[clock] - width / 2) > 0.05 * width:
             problems.append(f"{clock} is not at the middle of its edge")
+    if len(clocks) == 4:
+        functional = [clocks[name] for name in ("clk_core", "clk_cfg", "clk_mem")]
+        if not min(functional) <= clocks["clk_tst"] <= max(functional):
+            problems.append("clk_tst does not stand among the functional clock pins")
     report.item("pin sides", not problems, "; ".join(problems[:10]) or
-                f"{len(sides)} pins: heads north in head order, media south between the banks, configuration west, test east")
+                f"{len(sides)} pins: heads north in head order, media south between the banks with the four clocks "
+                f"at its middle, configuration west, test east")
 
 
 def check_layers(design, settings, report):
