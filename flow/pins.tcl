@@ -35,15 +35,18 @@ set_io_pin_constraint -pin_names [port_names cfg_*] -region left:$side_bottom-$s
 set test_ports [port_names {scan_* test_mode rst_*}]
 set_io_pin_constraint -pin_names $test_ports -region right:$side_bottom-$side_top
 
-# Clocks together at the middle of the south edge
+# Clocks together at the middle of the north edge
 # Each clock mux is placed beside its own pin and clk_tst stands among them, so the tester
 # clock reaches every mux within a few microns and adds little more than the mux to each
-# functional tree in shift.
+# functional tree in shift. The pins stand on the north edge because most clk_core registers
+# lie in the north half behind the head ports. From the middle of the south edge the clk_core
+# tree ran about 100 um of trunk before its first branch and took 373 ps at SS (run
+# clock_pins_south), while the smaller clk_mem tree has room for that trunk.
 set clock_pin_order {clk_cfg clk_core clk_tst clk_mem}
 set clock_pin_pitch 2.0
 set clock_pin_x [expr {$die_width / 2 - ([llength $clock_pin_order] - 1) * $clock_pin_pitch / 2}]
 foreach clock $clock_pin_order {
-    place_pin -pin_name $clock -layer M5 -location [list $clock_pin_x 0] -force_to_die_boundary
+    place_pin -pin_name $clock -layer M5 -location [list $clock_pin_x $die_height] -force_to_die_boundary
     set clock_pin_x [expr {$clock_pin_x + $clock_pin_pitch}]
 }
 

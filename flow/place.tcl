@@ -34,7 +34,7 @@ source $flow_dir/scan_stitch.tcl
 # Every head's C1 stage reads the ownership table, and C1 sits beside the tracker, so the
 # clk_cfg registers are held during placement to a box at the mean place of the C1 registers
 # from the first placement. Their tree then stays short from the clock pins at the middle of
-# the south edge. The AXI pins stay on the west edge, where the 950 ps port budgets leave
+# the north edge. The AXI pins stay on the west edge, where the 950 ps port budgets leave
 # room for the wire. The box holds the registers at under a third of its area, so the logic
 # around them still fits in it.
 set cfg_region_fill 0.3
@@ -82,7 +82,9 @@ foreach port {clk_core clk_cfg clk_mem} {
     set mux [clock_mux $port]
     set pin_box [[$block findBTerm $port] getBBox]
     set mux_width [[$mux getMaster] getWidth]
-    $mux setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $mux_width / 2}] [$core yMin]
+    set mux_height [[$mux getMaster] getHeight]
+    set mux_y [expr {max([$core yMin], min([$core yMax] - $mux_height, ([$pin_box yMin] + [$pin_box yMax] - $mux_height) / 2))}]
+    $mux setLocation [expr {([$pin_box xMin] + [$pin_box xMax] - $mux_width) / 2}] $mux_y
     $mux setPlacementStatus PLACED
 }
 
