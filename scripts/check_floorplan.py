@@ -449,7 +449,7 @@ def check_pins(design, report, clusters):
             sides[name] = "east"
         else:
             problems.append(f"{name} is not on an edge")
-    rules = [(re.compile(r"^clk_(core|cfg|mem|tst)$"), "south"), (re.compile(r"^h[0-3]_"), "north"),
+    rules = [(re.compile(r"^clk_(core|cfg|mem|tst)$"), "north"), (re.compile(r"^h[0-3]_"), "north"),
              (re.compile(r"^mem_"), "south"), (re.compile(r"^cfg_"), "west"),
              (re.compile(r"^(scan_|test_mode$|rst_)"), "east")]
     for name, side in sides.items():
@@ -476,7 +476,7 @@ def check_pins(design, report, clusters):
                 problems.append(f"{name} is not above bank 0")
             if re.match(r"^(scan_|test_mode$|rst_)", name) and y < clusters[1]["top"]:
                 problems.append(f"{name} is not above bank 1")
-    # Clock pins together at the middle of the south edge, clk_tst among the functional ones
+    # Clock pins together at the middle of the north edge, clk_tst among the functional ones
     clocks = {}
     for clock in ("clk_core", "clk_cfg", "clk_mem", "clk_tst"):
         if clock not in design.pins or design.pins[clock]["location"] is None:
@@ -490,8 +490,8 @@ def check_pins(design, report, clusters):
         if not min(functional) <= clocks["clk_tst"] <= max(functional):
             problems.append("clk_tst does not stand among the functional clock pins")
     report.item("pin sides", not problems, "; ".join(problems[:10]) or
-                f"{len(sides)} pins: heads north in head order, media south between the banks with the four clocks "
-                f"at its middle, configuration west, test east")
+                f"{len(sides)} pins: heads north in head order with the four clocks at the middle, media south "
+                f"between the banks, configuration west, test east")
 
 
 def check_layers(design, settings, report):

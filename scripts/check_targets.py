@@ -300,7 +300,7 @@ class PinReport:
         self.results = results
 
     def item(self, name, passed, detail):
-        self.results.judge("pin_sides", name, detail[:300], "heads and link-down north, media and clocks south, cfg_ west",
+        self.results.judge("pin_sides", name, detail[:300], "heads, link-down and clocks north, media south, cfg_ west",
                            passed)
 
 
