@@ -435,22 +435,21 @@ Pins
      - Pins
      - Placement
    * - North
-     - heads, link down, ``clk_core``
-     - 2,769
-     - 692 a head, heads 0 to 3 from west to east, ``clk_core`` at the
-       middle
+     - heads, link down, the four clocks
+     - 2,772
+     - 692 a head, heads 0 to 3 from west to east, the clocks together at
+       the middle
    * - South
-     - media, ``clk_mem``
-     - 1,113
-     - middle of the edge between the log clusters, ``clk_mem`` at the
-       middle
+     - media
+     - 1,112
+     - middle of the edge between the log clusters
    * - West
-     - AXI4-Lite, ``clk_cfg``
-     - 107
+     - AXI4-Lite
+     - 106
      - north part of the edge, above log bank 0
    * - East
-     - ``clk_tst``, resets, test
-     - 70
+     - resets, test
+     - 69
      - above log bank 1
 
 Pins on the north and south edges use M5 and M7. At one pin on every
@@ -458,6 +457,17 @@ second track (96 nm on M5, 128 nm on M7) the 306 um north edge offers
 about 5,500 places, so the head pins take about half of them. The media
 pins fit between the clusters, where the 141 um of edge offers about 2,500
 places. The east and west edges use M4 and M6.
+
+The clock pins stand 2 um apart at the middle of the north edge, in the
+order clk_cfg, clk_core, clk_tst and clk_mem, and each clock mux is placed
+beside its own pin. The tester clock then reaches every mux within a few
+microns, so its insertion in shift is that of the functional trees. The
+middle of the north edge suits clk_core, whose registers lie mostly in the
+north half behind the head ports, and the smaller clk_mem tree takes the
+trunk to the media logic. The clk_cfg registers (the ownership table and
+``hfu_regs``) are placed beside the heads' C1 stage, which reads them,
+while the AXI pins stay on the west edge, whose 950 ps budgets leave room
+for the wire.
 
 Macros
 ------
