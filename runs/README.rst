@@ -415,3 +415,25 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - 
      - 
      - route_eco.rst
+   * - clock_pins_south
+     - ``8b75902``
+     - clock tree
+     - +0.8 (estimated wires)
+     - 0.0
+     - +5.8
+     - 
+     - 
+     - 21,252 (movable cells)
+     - 130,121
+     - clock_pins.rst
+   * - clock_pins_north
+     - ``a667a9c``
+     - clock tree
+     - +17.2 (estimated wires)
+     - 0.0
+     - +5.3
+     - 
+     - 
+     - 21,271 (movable cells)
+     - 128,379
+     - clock_pins.rst

@@ -53,7 +53,7 @@ Open (each with its figure in `signoff/pending`):
 
 * A whole sign-off run with `patience = 3`, which would give one verdict over all checks on this layout, has not been run; the four audit checks passed on their own (audit_fa03d91).
 * Placed instances: 130,940 after routing against about 85,000 (route_fa03d91). Two attempts so far (tracker depth at the bottom of its range, one area round). Repair adds about 12,000 buffers and inverters and hold repair about 7,100 buffers.
-* clk_tst insertion in shift: the tester clock enters on the east edge and reaches the clk_core mux 176 um away, 120 ps after the port, ahead of a functional tree that alone takes 347.6 ps at SS; its insertion in shift is 466.9 ps at SS against 380 ps (it meets the limit at TT and FF). Two attempts so far. The functional domains meet it at every corner.
+* clk_tst insertion in shift: 466.9 ps at SS on route_fa03d91, where the tester clock entered on the east edge and reached the clk_core mux 176 um away. The four clock pins now stand together at the middle of the north edge with each clock mux beside its pin, and at the clock tree stage (run clock_pins_north) clk_tst reaches 323.9 ps at SS and every clock meets its skew and insertion limits at every corner (`runs/clock_pins.rst`). The block has not been routed with them, so the routed figure stands. Three attempts so far.
 * Mutant survivors: `hfu_issue.sv:833` and `hfu_rf_128x64.sv:15` are equivalent mutants and `hfu_media.sv:245` needs a media that ignores its credits (reasons in `runs/coverage.rst`).
 * The routing ECO takes 56 of the grid's via stacks from M2 to M5 out, behind the middle of the head ports (`runs/route_eco.rst`); the IR check passed with them out, and the cure for the crowding there is still more room, not fewer stacks.
 * `make signoff` has not been run end to end.
