@@ -63,11 +63,12 @@ source $platform_dir/openRoad/make_tracks.tcl
 source $flow_dir/scan_swap.tcl
 read_sdc $sdc_file
 
-# Macros, taps, supply grid and pins
+# Macros, taps, pins and supply grid
+# The grid follows the pins because it finds the band behind the head ports from them.
 source $flow_dir/macros.tcl
 source $flow_dir/taps.tcl
-source $flow_dir/grid.tcl
 source $flow_dir/pins.tcl
+source $flow_dir/grid.tcl
 
 # Save the floorplan
 file mkdir $build_dir/floorplan

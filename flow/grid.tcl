@@ -14,8 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+set strap_pitch 10.8
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 
 # Mesh under the bumps
 # Bumps stand 40 um apart for each rail with VDD and VSS interleaved, and each rail has an M9
@@ -77,3 +78,82 @@ add_pdn_connect -grid register_file_grid -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid register_file_grid -layers {M7 M8}
 
 pdngen
+
+# Thin the rail stacks behind the head ports
+# The heads' pin registers and output queues fill the rows behind the north edge with the
+# densest pin access of the block. There the M2 to M5 stack at every rail crossing of a strap
+# (one each 0.27 um along a strap pair) took the M3 and M4 tracks round it, and detailed routing
+# left its markers beside them. In that band only every second strap pair, counted from the
+# core's west edge, keeps its stacks, so each rail there meets a stack every 21.6 um. The band
+# lies north of the last VDD bump row, so its VDD rails are fed from the south through the M5
+# and M6 straps, which all stay.
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+
+# Span the band over the head pins
+set head_edges {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^h[0-3]_} [$bterm getName]]} {
+        set box [$bterm getBBox]
+        lappend head_edges [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]
+    }
+}
+if {[llength $head_edges] == 0} {
+    error "grid: no head pins placed, so the band behind them cannot be found"
+}
+set band_lx [tcl::mathfunc::min {*}$head_edges]
+set band_ux [tcl::mathfunc::max {*}$head_edges]
+
+# Size the band by the pin registers and output queues
+# They share their rows about equally with their muxes and port buffers (40 to 48% of the cell
+# area of those rows in the flow's placement before the band), so the band is as deep as the
+# registers alone would fill at half the target utilization.
+set pin_register_pattern {^g_head\\?\[[0-3]\\?\]\.u_head\.(req_pin|rwd_pin|link_down_q|g_ndr_row|g_drs_row)}
+set pin_register_area 0.0
+set pin_registers 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && [regexp $pin_register_pattern [$inst getName]]} {
+        set pin_register_area [expr {$pin_register_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        incr pin_registers
+    }
+}
+if {$pin_registers == 0} {
+    error "grid: no pin registers or output queue rows found in the heads"
+}
+set band_depth [expr {$pin_register_area / ($band_ux - $band_lx) / ($target_utilization / 2)}]
+set band_ly [expr {$core_uy - $band_depth}]
+puts [format "grid: band behind the head ports x %.2f to %.2f, y %.2f to %.2f (%d registers, %.0f um2)" \
+    $band_lx $band_ux $band_ly $core_uy $pin_registers $pin_register_area]
+
+# Take the stacks of every second strap pair out of the band
+# A stack is the V2, V3 and V4 vias and the M3 pad at one crossing of a strap and a rail.
+set stack_shapes 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL" || ![regexp {^VIA(23|34|45)_} [$via getName]]} {
+                    continue
+                }
+            } elseif {[[$box getTechLayer] getName] ne "M3"} {
+                continue
+            }
+            set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+            set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+            if {$x < $band_lx || $x > $band_ux || $y < $band_ly} {
+                continue
+            }
+            if {int(floor(($x - $core_lx) / $strap_pitch)) % 2 == 1} {
+                odb::dbSBox_destroy $box
+                incr stack_shapes
+            }
+        }
+    }
+}
+if {$stack_shapes == 0} {
+    error "grid: no rail stack found in the band behind the head ports"
+}
+puts "grid: $stack_shapes stack shapes taken out of the band"
