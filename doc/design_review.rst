@@ -6,10 +6,14 @@ The plan of the host failover unit was reviewed against the requirements
 before design work began. Each finding was shown with a concrete case
 worked through the plan, and the plan was fixed for each one. Findings O1
 to O4 concern ordinary operation, L1 to L5 limits, errors and mode
-changes, and B1 to B3 the budgets. R1 to R3 came from a second review of
-the fixed plan. B4 was shown by the first global route at full size, not
-by a review, and its fix to the floorplan has not been reviewed again. No
-fix eases a requirement.
+changes, and B1 to B3 the budgets. R1 to R6 came from a second review of
+the fixed plan, and R4 to R6 were answered after RTL freeze. C1 to C5 came
+from a review of the changes that followed the first full pass. B4 was
+shown by the first global route at full size, not by a review, and its fix
+to the floorplan has not been reviewed again. The reviewed fix of C3 put
+the clock pins at the middle of the south edge. The clock tree runs showed
+that the north edge serves better, and that change has not been reviewed
+again either. No fix eases a requirement.
 
 Severity is high when the case loses or corrupts data or deadlocks the
 unit, and medium when it breaks a bound or a target or stalls traffic for
@@ -176,10 +180,88 @@ passes is recorded with the runs, not here.
      - Each failed head's writes are classified in the cycle its fence is
        set, for all failed heads at once.
      - ``+test=failover_double``
+   * - R4
+     - Head 0 holds DRS ready low with reads outstanding. Its two-line DRS
+       queue fills, its next response waits at the head of the shared
+       response path, and heads 1 to 3 get no read data and no pre-images
+       until head 0 recovers. In the bench the other heads' mean read
+       latency rose from 231.4 to 725.1 cycles.
+     - high
+     - A response waits for its head's DRS queue only while that queue
+       keeps sending. After four core cycles with no free line and no beat
+       sent, it is discarded, its credit returned and its read tag marked.
+       The read is sent again from the read-tag tracker once a DRS line
+       has been reserved for it, so it is replayed at most once.
+     - ``+test=backpressure``, failover model
+   * - R5
+     - Head 0's write V is held in C1 by a hazard. Beat 0 of write W to
+       line L waits in the RwD skid buffer, and a later read of L is
+       accepted on Req. C1 alternated between Req and RwD, so the read
+       entered first, missed, and returned the old line.
+     - high
+     - Each head takes its skid entries into C1 in the order of their
+       handshakes, from an order queue updated from registers, RwD first
+       when both handshake in one cycle.
+     - ``+test=hazard``, pipeline model
+   * - R6
+     - A one-sided reset that starts while the acknowledge of the previous
+       flush is still up made the reset side clear its pointers on that
+       stale acknowledge. The far side then cleared under new entries, so
+       a taken entry was delivered again and takes were counted that never
+       happened.
+     - medium
+     - The reset side raises its flush request only while the acknowledge
+       is low, clears its pointers on the acknowledge of its own request,
+       and stays flushed until that acknowledge falls. A side in reset sends
+       no acknowledge.
+     - ``make fifo-reset``, ``+test=reset_core``, ``+test=reset_mem``
+   * - C1
+     - The media returns 0.76 line per core cycle and a DRS port sends 0.5,
+       so a head that reads alone fills its queue with ready high. A
+       discard on a full queue would replay about every third response.
+     - high
+     - A cycle counts as stalled only when no beat leaves, so a head with
+       ready high is never discarded.
+     - ``+test=workload``
+   * - C2
+     - A head with all 128 read tags waiting for replay fails. If the fence
+       keeps the tags, no read is admitted after the handover. If it frees
+       them, a replay already sent returns on a reused tag.
+     - high
+     - Each tag records whether its replay was sent. A fence frees the
+       unsent ones and removes them from the request queue. A sent replay
+       keeps its tag until its response is discarded.
+     - ``+test=fence``, failover model
+   * - C3
+     - No single clock point at the middle of the south edge keeps every
+       tree within 380 ps. clk_core's registers lie mostly in the north
+       half, so its tree runs about 100 um of trunk before it branches.
+     - high
+     - The four clock pins stand together at the middle of the north edge,
+       each clock mux beside its pin, and the clk_cfg registers are placed
+       beside the heads' C1 stage. Judged on the clock report at the clock
+       tree stage.
+     - ``cts``, ``make clock-report``
+   * - C4
+     - IR drop was judged at the typical corner against 0.7 V. The first
+       full pass's 18.4 mV is 2.92% of the 0.63 V at SS.
+     - high
+     - Power and IR are judged at SS. The grid band behind the head ports
+       is adopted only after an IR run at SS.
+     - sign-off ir check
+   * - C5
+     - A size check against a figure derived from the same netlist cannot
+       fail.
+     - medium
+     - The plan states its size as a fixed figure, and the target check
+       holds the placed count within 10% of it.
+     - ``make targets``
 
-The runs named ``place`` and ``floorplan check`` are stages of the layout
-flow. The failover model and the pipeline model are the two Murphi models
-that ``make model`` runs.
+The runs named ``place``, ``cts`` and ``floorplan check`` are stages of
+the layout flow. The failover model and the pipeline model are the two
+Murphi models that ``make model`` runs. ``make fifo-reset`` resets one side
+of an asynchronous FIFO at every pointer value on the random-latency
+synchronizer model.
 
 Case R1 has a twin on the read side. A fenced head's read whose response
 is still on its way must not give up its read tag, or a read admitted
