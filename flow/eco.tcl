@@ -41,6 +41,7 @@ file mkdir $eco_dir
 set stack_reach 0.4
 # Rounds stop when a round takes no stack out or does not lower the count
 set eco_rounds 3
+# Each route of the stage must end within this limit, or the stage stops
 set eco_route_limit 900
 
 # Markers of a router report: type, box in um and layer
@@ -141,7 +142,7 @@ proc via_rounds {count} {
             break
         }
         incr ::taken_total $taken
-        detailed_route -output_drc $eco_dir/route_$round.rpt -droute_time_limit $eco_route_limit -verbose 1
+        route_within_limit $eco_route_limit -output_drc $eco_dir/route_$round.rpt -verbose 1
         set previous $count
         set count [count_router_markers $eco_dir/markers_$round.rpt]
         puts "eco: round $round took $taken stacks out, markers $previous -> $count"
@@ -218,7 +219,7 @@ proc limits_round {count} {
     }
     global_route -end_incremental
     incr round
-    detailed_route -output_drc $eco_dir/route_$round.rpt -droute_time_limit $eco_route_limit -verbose 1
+    route_within_limit $eco_route_limit -output_drc $eco_dir/route_$round.rpt -verbose 1
     set count [count_router_markers $eco_dir/markers_$round.rpt]
     puts "eco: limits round changed [llength $changed] cells and routed [dict size $nets] nets, markers $count"
     puts $log "round $round limits cells [llength $changed] nets [dict size $nets] markers $count"

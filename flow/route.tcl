@@ -87,16 +87,21 @@ report_tns -max
 # The time limit ends a route that does not converge, with its violations left for the report.
 # At this size the markers fell to about 14,000 in the first 45 minutes and then stalled.
 set route_time_limit 2700
-detailed_route \
+route_within_limit $route_time_limit \
     -output_drc $build_dir/route/drc.rpt \
-    -droute_time_limit $route_time_limit \
     -verbose 1
 write_db $build_dir/route/detailed.odb
 
 # Repair timing and hold on extracted wires, and route the changes
+# The repair's routes first take the markers of the route above from about a thousand to a few
+# tens, which took 900 s at four threads and 758 s at eight (runs route_fa03d91 and
+# ci_c36347e). The limit of 900 s then left the repair rounds nothing at four threads and
+# 142 s at eight, so the routed database changed with the machine's speed. The limit now lies
+# far above that work, and the flow stops if it is ever reached.
 set routed_hold_margin 3
-set repair_route_limit 900
-repair_routed_wires $platform_dir/rcx_patterns.rules $routed_hold_margin $repair_route_limit
+set repair_route_limit 3600
+set repair_rounds 3
+repair_routed_wires $platform_dir/rcx_patterns.rules $routed_hold_margin $repair_route_limit $repair_rounds
 
 # Save the routed block
 write_db $build_dir/route/hfu.odb
