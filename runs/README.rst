@@ -415,3 +415,25 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - 
      - 
      - route_eco.rst
+   * - route_4a44db6_a
+     - ``4a44db6``
+     - routing ECO (route and ECO stages from the clock trees of route_fa03d91)
+     - +27.2 (repair on extracted wires)
+     - 0.0
+     - +12.8 (repair on extracted wires)
+     - none
+     - 31, then 0 after the routing ECO
+     - 
+     - 130,940 without fill
+     - eco_repeat.rst
+   * - route_4a44db6_b
+     - ``4a44db6``
+     - routing ECO (repeat of route_4a44db6_a, same checksums)
+     - +27.2 (repair on extracted wires)
+     - 0.0
+     - +12.8 (repair on extracted wires)
+     - none
+     - 31, then 0 after the routing ECO
+     - 
+     - 130,940 without fill
+     - eco_repeat.rst

@@ -66,10 +66,14 @@ exactly the macro-seam places, which no stack was near.
 Run route_fa03d91
 -----------------
 
-Run route_fa03d91 is the flow of commit ``fa03d91`` at eight threads,
-which ``make`` rebuilds (the route stage's database was built at
-``908a11d``; the commits between change only the ECO stage, and the hook
-file gained a procedure that the route stage does not call).
+Run route_fa03d91 is the flow of commit ``fa03d91`` at four threads, as
+the thread line of every stage log and every stage's input hashes record
+(the route stage's database was built at ``908a11d``; the commits between
+change only the ECO stage, and the hook file gained a procedure that the
+route stage does not call). A rebuild gives the same databases up to the
+detailed route, and then a different repair on extracted wires, whose
+time limit decided how many of its rounds were made (run record
+"Repeating the route and ECO stages").
 
 * Global route: no overflow. After the two repairs, setup at global route
   +17.59 ps and hold +14.91 ps. The test-net repair resized 2 cells whose
@@ -194,9 +198,11 @@ no marker, wiring fault or antenna violation, with setup +26.4, +162.4 and
 +209.4 ps and hold +16.9, +16.8 and +13.4 ps at SS, TT and FF. The routed
 sign-off checks of CI (structure, macros, grid, placement, routing 6 of 6,
 slack 36 of 36) passed and the final netlist was proved EQUIVALENT. The
-limits round therefore does not repeat exactly; the flow's extraction,
-which prices only a sample of the nets exactly, is the likely cause, and
-it was not traced.
+difference was traced to the route stage, not to the ECO or to the
+extraction's sample: the time limit of the repair on extracted wires left
+its rounds no time at four threads and 142 s at eight, so the rebuild
+handed the ECO 4 pins over a limit where route_fa03d91 handed it 7 (run
+record "Repeating the route and ECO stages").
 
 Run audit_fa03d91 (``--only sdc,constrained,exceptions,clocks -j 4``,
 ``patience = 3``) on the same layout passed all four in 11,414 s: sdc 23

@@ -10,7 +10,7 @@ RTL freeze: the RTL has been frozen since commit `01d1d3a`. One change after it 
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`, table in `runs/README.rst`). Run route_fa03d91 is the flow of commit `fa03d91` at eight threads, which `make` rebuilds from the committed files (the later commits change only the finishing stage's timing summary, which comes after the final database is written, and documents). full_fa03d91 is the whole sign-off run (`signoff run signoff/hfu.toml -j 5 --record`) on that layout in both modes at SS, TT and FF, and the command's record of it is `runs/signoff.csv`. drc_seed1 is the DRC check alone on another draw of windows (`--seed 1`).
+Figures come from the runs named in the last column (records in `runs/`, table in `runs/README.rst`). Run route_fa03d91 is the flow of commit `fa03d91` at four threads. The flow now routes and repairs without any time limit deciding the result, so `make` at eight threads rebuilds the same databases up to the detailed route and then a layout of its own (route_4a44db6_a, whose route and ECO stages repeat exactly, `runs/eco_repeat.rst`), on which the finishing stage and sign-off have not been run. full_fa03d91 is the whole sign-off run (`signoff run signoff/hfu.toml -j 5 --record`) on that layout in both modes at SS, TT and FF, and the command's record of it is `runs/signoff.csv`. drc_seed1 is the DRC check alone on another draw of windows (`--seed 1`).
 
 | Target (specification) | Result | Run |
 |---|---|---|
