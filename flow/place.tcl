@@ -30,51 +30,9 @@ global_placement -density $place_density
 # Stitch the chains and buffer scan_en
 source $flow_dir/scan_stitch.tcl
 
-# Hold the clk_cfg registers beside the heads' C1 stage
-# Every head's C1 stage reads the ownership table, and C1 sits beside the tracker, so the
-# clk_cfg registers are held during placement to a box at the mean place of the C1 registers
-# from the first placement. Their tree then stays short from the clock pins at the middle of
-# the north edge. The AXI pins stay on the west edge, where the 950 ps port budgets leave
-# room for the wire. The box holds the registers at under a third of its area, so the logic
-# around them still fits in it.
-set cfg_region_fill 0.3
-set cfg_registers [all_registers -clock [get_clocks clk_cfg] -cells]
-set c1_registers [get_cells -hierarchical "g_head*.u_head.c1_*"]
-if {[llength $cfg_registers] == 0 || [llength $c1_registers] == 0} {
-    error "place: found [llength $cfg_registers] clk_cfg registers and [llength $c1_registers] C1 registers"
-}
-set c1_x 0.0
-set c1_y 0.0
-foreach cell $c1_registers {
-    set box [[sta::sta_to_db_inst $cell] getBBox]
-    set c1_x [expr {$c1_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set c1_y [expr {$c1_y + ([$box yMin] + [$box yMax]) / 2.0}]
-}
-set c1_x [expr {$c1_x / [llength $c1_registers]}]
-set c1_y [expr {$c1_y / [llength $c1_registers]}]
-set cfg_region [odb::dbRegion_create $block cfg_registers]
-$cfg_region setRegionType INCLUSIVE
-set cfg_group [odb::dbGroup_create $cfg_region cfg_registers]
-set cfg_area 0.0
-foreach cell $cfg_registers {
-    set inst [sta::sta_to_db_inst $cell]
-    $cfg_group addInst $inst
-    set master [$inst getMaster]
-    set cfg_area [expr {$cfg_area + double([$master getWidth]) * [$master getHeight]}]
-}
-set cfg_half [expr {sqrt($cfg_area / $cfg_region_fill) / 2}]
-set cfg_box [list \
-    [expr {round(max([$core xMin], $c1_x - $cfg_half))}] [expr {round(max([$core yMin], $c1_y - $cfg_half))}] \
-    [expr {round(min([$core xMax], $c1_x + $cfg_half))}] [expr {round(min([$core yMax], $c1_y + $cfg_half))}]]
-odb::dbBox_create $cfg_region {*}$cfg_box
-puts [format "place: %d clk_cfg registers held to %.1f %.1f %.1f %.1f um, around the mean of %d C1 registers" \
-    [llength $cfg_registers] {*}[lmap value $cfg_box {expr {double($value) / $dbu}}] [llength $c1_registers]]
-
 # Place again for timing
 global_placement -timing_driven -routability_driven -density $place_density
 odb::dbBlockage_destroy $blockage
-odb::dbGroup_destroy $cfg_group
-odb::dbRegion_destroy $cfg_region
 
 # Put each clock mux beside its clock pin
 source $flow_dir/clock_mux.tcl
