@@ -251,7 +251,8 @@ The block has one supply pair, VDD and VSS. Cells are fed by
 M1 and M2 followpins, M5 and M6 straps every 10.8 um, M7 risers every
 20 um for each rail and a top mesh on M8 and M9. The macros have M5 and
 M6 straps of their own every 5.4 um (M5 every 2.7 um over the register
-files). The mesh has a 2.0 um M9 strap of each rail every 40 um and a
+files). Behind the head ports, in a band 28 um deep, only every second
+M5 strap pair joins the rails. The mesh has a 2.0 um M9 strap of each rail every 40 um and a
 2.0 um M8 strap of each rail every 10 um, with VDD and VSS interleaved.
 It is built in ``flow/grid.tcl``.
 

@@ -501,10 +501,15 @@ straps run under the bump columns. Signals route on M1 to M7 only, and
 M4 and M6 are their crowded horizontal layers, so the core straps stay at
 the kit's 10.8 um pitch, and the drop is kept down by the risers and the
 mesh above, which take few signal tracks. Each M5 strap meets every rail
-of its net with a via stack from M2 to M5. Where detailed routing leaves
-markers beside such stacks, the routing ECO takes them out of the grid
-(56 in run route_fa03d91, all behind the middle of the head ports); each
-rail there stays joined through the straps 10.8 um to either side.
+of its net with a via stack from M2 to M5, except in the band behind the
+head ports. The heads' pin registers and output queues give that band the
+densest pin access of the block. It spans the head pins and is as deep as
+those registers would fill at half the target utilization (28 um), and in
+it only every second strap pair keeps its stacks, so each rail meets a
+stack every 21.6 um. The band costs about 5 mV of drop at SS on its rails.
+Where detailed routing still leaves markers beside a stack, the routing
+ECO takes that stack out of the grid, and the rail stays joined through
+the straps to either side.
 
 The supply comes from a bump array with 40 um pitch per rail, VDD and VSS
 interleaved. Each rail gets 8 columns by 4 rows, and the VSS array is

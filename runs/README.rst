@@ -415,3 +415,14 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - 
      - 
      - route_eco.rst
+   * - grid_9215b56
+     - ``9215b56``
+     - finish; IR at SS on the first detailed route
+     - +17.3 (global route); +29.6 (finishing stage, SS, on extracted wires)
+     - 0.0
+     - +17.0 (finishing stage, FF)
+     - none
+     - 10, then 0 after the routing ECO (15 stacks)
+     - 
+     - 288,320 with fill
+     - grid_band.rst
