@@ -417,7 +417,7 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - route_eco.rst
    * - grid_9215b56
      - ``9215b56``
-     - finish; IR at SS on the first detailed route
+     - finish; IR at SS on the final DEF (14.1 mV VDD, 14.8 mV VSS)
      - +17.3 (global route); +29.6 (finishing stage, SS, on extracted wires)
      - 0.0
      - +17.0 (finishing stage, FF)

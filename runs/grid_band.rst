@@ -77,6 +77,18 @@ VSS   17.6 mV (2.80%), clock leaf       8.55 mV     17.1 mV (2.71%), clock buffe
       drop/VDD 2.2514 % (at most 3), 14.2 mV at input17941 (164.727, 171.45)
       drop/VSS 2.7149 % (at most 3), 17.1 mV at clkbuf_7_16__f__055390_ (239.193, 73.98)
 
+The sign-off configuration itself then ran the same checks on the final
+DEF of grid_9215b56, after the ECO and the finishing stage (run
+ir_final_9215b56, ``--only power,ir``, 115.98 mW)::
+
+    PASS  ir    2 of 2 items passed, 2492 s
+      drop/VDD 2.2405 % (at most 3), 14.1 mV at input18327 (185.571, 170.91)
+      drop/VSS 2.3508 % (at most 3), 14.8 mV at clkbuf_leaf_45__055390_ (228.474, 158.22)
+
+On the final layout both worst points lie in the band, the VSS one on the
+freed strap pair at x = 229.3 um. The VSS worst point outside the band
+(17.1 mV on the detailed route) no longer binds. That change was not traced.
+
 Both rails stay under 18.9 mV, so the band was adopted. It costs about
 5 mV in the band: the worst VDD point of the block moves from a mask
 register file into the top row of the band, 4.7 mV under the limit. Each
@@ -137,10 +149,9 @@ so it was dropped.
 What was not checked
 --------------------
 
-* IR at SS was judged on the first detailed route, before the route stage's
-  repair calls and before the ECO took 15 more stacks out at x = 218.5 um.
-  A run of the sign-off configuration itself on the final DEF was started
-  after the finishing stage and had not ended when this was written.
+* The placed DEF could not be judged for IR, since the power check needs
+  routed wires. Why the VSS drop outside the band fell from 17.1 mV on the
+  detailed route to under 14.8 mV on the final layout was not traced.
 * No whole sign-off run, and no sign-off slack, electrical, routing, LVS or
   DRC check, was run on grid_9215b56. The pin over the slew limit is a
   reading of the flow's extraction only.
