@@ -369,8 +369,9 @@ Power
 The block has one supply pair, VDD (0.63 V at SS, 0.7 V at TT) and VSS.
 Cells are fed by M1 and M2 followpins, M5 and M6 straps every 10.8 um, M7
 risers every 20 um for each rail and a top mesh on M8 and M9. The macros
-have M5 and M6 straps of their own that cross their M4 supply pins. The
-mesh has a 2.0 um M9 strap of each rail every 40 um and M8 straps of each
+have M5 and M6 straps of their own that cross their M4 supply pins. In a
+band 28 um deep behind the head ports, only every second M5 strap pair
+joins the rails. The mesh has a 2.0 um M9 strap of each rail every 40 um and M8 straps of each
 rail every 10 um, with VDD and VSS interleaved. In the abstract the VDD and
 VSS pins are these M9 straps (9 of VDD, 8 of VSS), and every other supply
 shape lies under the obstructions.
