@@ -487,9 +487,13 @@ microns, so its insertion in shift is that of the functional trees. The
 middle of the north edge suits clk_core, whose registers lie mostly in the
 north half behind the head ports, and the smaller clk_mem tree takes the
 trunk to the media logic. The clk_cfg registers (the ownership table and
-``hfu_regs``) are placed beside the heads' C1 stage, which reads them,
-while the AXI pins stay on the west edge, whose 950 ps budgets leave room
-for the wire.
+``hfu_regs``) are placed by their connections, between the heads' C1 stage
+that reads them and the AXI pins on the west edge, whose 950 ps budgets
+leave room for the wire. Their own tree is then shorter than clk_core's
+(221 ps against 323 ps at SS at the clock tree stage of the closure
+layout), and its root is padded to clk_core. A region that held them beside
+C1 lay in the band behind the head ports and left global routing 127 gcell
+edges short, so it is not used.
 
 Macros
 ------

@@ -149,3 +149,22 @@ slack was read only from the stage's summary. Equivalence, the scan shift
 simulation and the early sign-off were not run on these layouts. Before
 each mux the tree builder also put two buffers on the clock port's own
 net, about 40 ps, in every run here, which was not examined further.
+
+Routing the north arrangement
+-----------------------------
+
+Run route_clock_pins_north routed the north arrangement at four threads.
+Global routing ended with 127 gcell edges short of tracks (route_fa03d91:
+one), and detailed routing left 77,182 markers, 51,966 of them in x = 120
+to 200 um, y = 100 to 160 um. That area holds the box of the clk_cfg
+registers (157.8 to 190.4 by 129.0 to 161.5 um), which overlaps the band
+behind the head ports that placement already keeps at half density.
+
+The closure layout (run route_7a38128, flow of commit ``7a38128`` at eight
+threads on the RTL with the review fixes) keeps the pins and the clock
+muxes of the north arrangement and places the clk_cfg registers without a
+box. At its clock tree stage clk_cfg's own tree reached 221.4 ps at SS
+against clk_core's 322.6 ps and was padded to 320.3 ps, and in shift the
+mean insertions at SS were 306.7 ps (clk_core), 309.5 ps (clk_cfg) and
+301.7 ps (clk_mem). Global routing ended with one gcell edge short, as in
+route_fa03d91, and the route stage with no router marker.
