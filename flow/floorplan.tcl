@@ -34,7 +34,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core at the target utilization, twice as wide as high
+# Keep the core fixed at RTL freeze
+# The outline was fixed when the RTL froze, at the core that the target utilization gave
+# then: 628 rows of 6,276 sites. Later RTL changes fill it a little more instead of
+# growing the die.
 foreach lib [$db getLibs] {
     set site [$lib findSite $site_name]
     if {$site ne "NULL"} {
@@ -43,13 +46,12 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_target [expr {($cell_area * $placement_growth + $macro_area) / $target_utilization}]
-set core_rows [expr {int(ceil(sqrt($core_target / 2.0) / $row_height))}]
+set core_rows 628
+set core_sites 6276
 set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {int(ceil($core_target / $core_height / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, %.1f%% filled before growth" \
+    $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
