@@ -503,3 +503,36 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - 
      - 288,320 with fill
      - grid_band.rst
+   * - route_7a38128
+     - ``7a38128``
+     - finish, GDS, views
+     - +10.8 (global route); +11.2 (finishing stage, SS, on extracted wires)
+     - 0.0
+     - +10.2 (finishing stage, FF)
+     - none
+     - 0 at the end of the route stage; the routing ECO took nothing
+     - 22,418 (cells, routed)
+     - 137,191 without fill
+     - closure.rst
+   * - closure_7a38128
+     - ``7a38128`` (layout)
+     - sign-off without the constraint audit
+     - +28.0 (func, SS)
+     - 
+     - +5.7 (shift, FF)
+     - 
+     - no violation beyond the stock rules
+     - 
+     - 
+     - closure.rst
+   * - route_5862e6e
+     - ``5862e6e``
+     - finish, own targets
+     - +8.9 (global route); +14.5 (finishing stage, SS, on extracted wires)
+     - 0.0
+     - +17.3 (finishing stage, FF)
+     - none
+     - 0 at the end of the route stage; the routing ECO took nothing
+     - 22,498 (cells, routed)
+     - 137,817 without fill
+     - closure.rst
