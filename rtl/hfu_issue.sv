@@ -778,6 +778,8 @@ module hfu_issue
     logic discard;
     logic fenced;
     logic roll;
+    logic drop_now;
+    logic roll_back_now;
     logic retired;
     logic replay;
     logic free;
@@ -790,10 +792,18 @@ module hfu_issue
     assign result = result_entry == INDEX;
     assign sent = pre_push && pre_sel_entry_q == INDEX;
     assign response = pre_valid && !mem_reset && pre_select[e] && valid_q[e] && pre_wait_q[e];
-    assign pre_accept[e] = response && !drop_q[e];
-    assign discard = response && drop_q[e];
     assign fenced = classify[OWNER] && valid_q[e];
     assign roll = partial_q[e] && (!beats_q[e] || poison_q[e]);
+
+    // Classification in this cycle
+    // Events that meet the classification cycle are judged on the new
+    // classification, not on the state registered before it: a pre-image
+    // response is discarded, and a memory reset ends the wait of a write
+    // that is dropped now and keeps a write that is rolled back now pushed.
+    assign drop_now = fenced && ((roll && !pushed_q[e]) || (!partial_q[e] && !beats_q[e]));
+    assign roll_back_now = fenced && roll && pushed_q[e];
+    assign pre_accept[e] = response && !drop_q[e] && !drop_now;
+    assign discard = response && (drop_q[e] || drop_now);
     assign retired = retire_q && retire_entry == INDEX;
     assign replay = valid_q[e] && partial_q[e] && !drop_q[e] && !pre_ok_q[e];
 
@@ -806,7 +816,7 @@ module hfu_issue
                   || (retired && (retire_rollback || !(rollback_q[e] || (fenced && roll))))
                   || (fenced && roll && !pushed_q[e] && !(pre_wait_q[e] && !discard))
                   || (fenced && !partial_q[e] && !beats_q[e])
-                  || (mem_reset && valid_q[e] && drop_q[e]);
+                  || (mem_reset && valid_q[e] && (drop_q[e] || drop_now));
     assign release_now[e] = free;
 
     always_comb begin
@@ -911,7 +921,7 @@ module hfu_issue
       // pre-image still missing is read again, and a dropped write no longer
       // waits for a response that cannot come.
       if (mem_reset) begin
-        if (valid_q[e] && !rollback_q[e]) begin
+        if (valid_q[e] && !rollback_q[e] && !roll_back_now) begin
           pushed_d[e] = 1'b0;
         end
         rollback_pushed_d[e] = 1'b0;

@@ -167,8 +167,9 @@ module hfu_sequencer (
           end else if (launch) begin
             handover_strobe <= 1'b1;
             handover_extent <= extent;
+            // An extent that no head can take is written as unowned (zero).
             handover_valid <= ~survivor_invalid & ~survivor_fenced;
-            handover_owner <= survivor;
+            handover_owner <= (~survivor_invalid & ~survivor_fenced) ? survivor : 2'd0;
             if (!survivor_invalid && survivor_fenced) begin
               error_strobe <= 1'b1;
               error_head <= 4'b0001 << head;
