@@ -30,7 +30,7 @@ endef
 .PHONY: floorplan place cts route eco finish picture check-floorplan check-floorplan-bad FORCE
 FORCE:
 
-$(FLOW_BUILD_DIR)/floorplan/inputs.sha256: FORCE
+$(FLOW_BUILD_DIR)/floorplan/inputs.sha256: $(FLOW_NETLIST) FORCE
 	$(call stage_hash,$(FLOORPLAN_INPUTS))
 
 $(FLOW_BUILD_DIR)/place/inputs.sha256: $(FLOW_BUILD_DIR)/floorplan/hfu.odb FORCE
