@@ -569,14 +569,15 @@ replays are outstanding at the media at a time.
        because such a write was taken by the media before the read was first
        sent. It may return the data of a younger write that the media took in
        between, which is allowed (see `Where requests meet`_).
-   * - Head fenced while a replay is marked or queued but not yet taken by
-       the media
+   * - Head fenced while a replay is marked or waits in its read-tag
+       tracker, before it enters the media read queue
      - The read tag is freed at once, the replay is removed from the
        tracker's request queue and never sent, and its reserved line is
        released.
-   * - Head fenced after the media took the replay
-     - The read tag stays in use until the replay's response returns and is
-       dropped, as for any read outstanding at the fence.
+   * - Head fenced after the replay entered the media read queue
+     - The media may still take it, and the read tag stays in use until the
+       replay's response returns and is dropped, as for any read outstanding
+       at the fence.
    * - Memory reset with replays marked, queued or taken
      - The reset releases every reserved line. Each replay is sent again
        with the other outstanding reads, once a line has been reserved for
@@ -838,9 +839,9 @@ of the following limits holds.
      - Each head has 128 read tags. A read is admitted only while its
        head has a free tag. A tag is freed when the read's response has
        been passed to the DRS queue or discarded at a fence, or when the
-       head is fenced while the read's replay has not been sent. A read
-       whose response is dropped for back-pressure keeps its tag for the
-       replay.
+       head is fenced while the read's replay has not entered the media
+       read queue. A read whose response is dropped for back-pressure
+       keeps its tag for the replay.
    * - DRS room
      - A rejected read waits while its head's DRS queue has no free line.
        A line reserved for a replay is not free.
@@ -906,8 +907,8 @@ lost. A DRS line may be cut after its beat 0, and you must discard it.
 Each read of head *N* that is outstanding at the fence gets no DRS. Its
 read tag stays in use until its media response has returned and been
 discarded, so a tag is not reused while a response with that tag can
-still arrive. A read waiting for a replay that the media has not taken has
-no response to wait for, so its tag is freed at the fence.
+still arrive. A read waiting for a replay that has not entered the media
+read queue has no response to wait for, so its tag is freed at the fence.
 
 Write resolution
 ----------------
