@@ -36,7 +36,7 @@ Parameter
      - Default
      - Meaning
    * - ``TRACKER_DEPTH``
-     - 128
+     - 32
      - Number of hazard tracker entries (written as *D* below). Legal values
        are 32 to 128 in steps of 8. Each head may hold at most *D*/4 writes
        in flight. The value can be read back from the PARAM register.
@@ -826,8 +826,8 @@ of the following limits holds.
      - Rule
    * - Tracker entries
      - Head *h* allocates entries ``h*D/4`` to ``h*D/4 + D/4 - 1``, so each
-       head holds at most D/4 writes in flight (8 at the default depth of 32). An
-       entry is freed when the media takes the write, or later as
+       head holds at most D/4 writes in flight (8 at the default depth of
+       32). An entry is freed when the media takes the write, or later as
        described under failover.
    * - NDR slots
      - Each head has 32 NDR slots. A slot is reserved when a write is
