@@ -299,10 +299,10 @@ south edges, and on M4 and M6 on the east and west edges.
 Resets
 ======
 
-The three resets are active low and asynchronous at the pins, on the east
-edge. Each is released through a two-stage synchronizer in its own domain,
-so you can drive it from any clock or from a chip reset controller. You
-can assert each reset alone, at any time.
+The three resets are active low, on the east edge. Each is asserted and
+released through a two-stage synchronizer in its own domain, so you can
+drive it from any clock or from a chip reset controller. You can assert
+each reset alone, at any time.
 
 .. list-table::
    :header-rows: 1

@@ -323,7 +323,7 @@ Clocks, resets and test
      - in
      - 1
      - Active-low resets of the clk_core, clk_cfg and clk_mem domains,
-       asserted asynchronously and released through a synchronizer
+       asserted and released through a synchronizer
    * - ``test_mode``
      - in
      - 1
@@ -1015,9 +1015,12 @@ Resets
 ======
 
 Each domain has its own reset. You can assert each reset alone, at any
-time. A reset is asserted asynchronously at its pin and released through
-a two-stage synchronizer in its own domain. Hold each reset low for at
-least eight clk_cfg cycles with all functional clocks running. A port
+time. A reset is asserted and released through a two-stage synchronizer
+in its own domain. A port can still transfer at the first three rising
+edges of its clock after the pin falls, or at four when the
+synchronizer's first stage resolves late, and a request transferred at
+those edges counts as outstanding at the reset. Hold each reset low for
+at least eight clk_cfg cycles with all functional clocks running. A port
 accepts no transfer while the logic behind it is in reset.
 
 A reset of clk_core or clk_mem flushes the three media FIFOs through a

@@ -258,14 +258,14 @@ Chains are shared out in proportion to each domain's flops, with at least
 one per domain. Clock gates are ICG cells behind ``hfu_clock_gate`` with
 their test enable on ``scan_en``.
 
-Each domain has an active-low reset that is asserted asynchronously at its
-pin, synchronized by ``hfu_reset_sync`` and applied synchronously, because
-ASAP7 scan flops have no reset pin. The interface document specifies what
-a reset of each domain alone does at the ports. Inside the unit, a core
-reset leaves the clk_mem side running. It drops its untaken requests,
-counts the reads and pre-image reads that the media has taken and not
-answered, drops their responses with a credit each, and holds the core's
-reads (``read_hold``) until the count is zero. A memory reset stops
+Each domain has an active-low reset that is asserted and released through
+the two-stage synchronizer ``hfu_reset_sync`` and applied synchronously,
+because ASAP7 scan flops have no reset pin. The interface document
+specifies what a reset of each domain alone does at the ports. Inside the
+unit, a core reset leaves the clk_mem side running. It drops its untaken
+requests, counts the reads and pre-image reads that the media has taken
+and not answered, drops their responses with a credit each, and holds the
+core's reads (``read_hold``) until the count is zero. A memory reset stops
 ``hfu_issue``, which treats each entry not yet retired by the write or
 read FIFO as untaken and replays from the log and the read-tag trackers
 once the reset ends. Each FIFO is flushed as a whole while either of its
