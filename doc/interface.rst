@@ -485,8 +485,9 @@ makes no tracker entry and no media access.
   and poison set on both beats. It waits while its head's DRS queue has no
   room for a line.
 * A rejected write consumes both beats and returns one NDR with opcode
-  3'h7 and the write's tag. It reserves an NDR slot like any other write
-  (see `Admission limits`_).
+  3'h7 and the write's tag. Its NDR can come before its beat 1 is
+  transferred. It reserves an NDR slot like any other write (see
+  `Admission limits`_).
 
 Response order
 --------------
