@@ -390,7 +390,9 @@ ready handshake on clk_core. A transfer takes place at a rising edge of
 valid, it must keep valid and the payload stable until the transfer. The
 unit obeys this rule on NDR and DRS, with two exceptions. When the head is
 fenced (see `Link down and failover`_) and during a core reset, the unit
-lowers NDR and DRS valid without a transfer.
+lowers NDR and DRS valid without a transfer. A write whose beat 1 has not
+been transferred by edge 4 of its head's fence, or when a core reset
+acts, is abandoned, and you must not present its beat 1 afterwards.
 
 The ready outputs are driven from registers. You may hold NDR or DRS ready
 low for any length of time. Holding DRS ready low can make the unit read a
