@@ -918,8 +918,11 @@ Write resolution
 
 Each of head *N*'s writes admitted before the fence is classified in the
 cycle the fence is set, also when the sequencer is still busy with another
-head. A beat counts as arrived when it reached C1 by that cycle. No write
-of head *N* gets an NDR after the fence is set.
+head. A beat 1 transferred at edge -1 or earlier has arrived, unless its
+beat 0 was delayed in C1 or behind an earlier request of its head that
+waits there. One transferred at edge 2 or later has not, and one
+transferred at edge 0 or 1 may fall either way. No write of head *N* gets
+an NDR after the fence is set.
 
 .. list-table::
    :header-rows: 1
