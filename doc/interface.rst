@@ -1081,7 +1081,9 @@ no read to the media. New reads are admitted during that time and wait.
 A failover in progress at a core reset is abandoned. Extents not yet
 handed over stay with the failed head in the ownership table. If
 ``hN_link_down`` is high when the core reset ends, head *N* is fenced again
-and its failover starts from the beginning.
+and its failover starts from the beginning. The first edge after the reset
+counts as edge 1 of the fence table, so head *N* can show ready for up to
+two cycles, and requests transferred in them are dropped.
 
 Memory reset
 ------------
