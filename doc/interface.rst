@@ -598,7 +598,9 @@ the matching valid is high, and the next entry appears in the following
 cycle. The media may take one write and one read in each clk_mem cycle.
 A take while valid is low is a media protocol error. The media must keep
 requests to one line in the order in which it takes them, across the two
-queues.
+queues. A write and a read taken in the same cycle may be performed in
+either order, because the unit never presents a write and a read of one
+line whose order matters at the same time.
 
 The media tag of a read identifies the request inside the unit.
 
