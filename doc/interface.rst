@@ -1139,6 +1139,10 @@ still waits to enter the write FIFO.
    * - Edge at which the last beat of a MemWr is transferred
      - Edge at which its line is pushed into the media write FIFO
      - 5 clk_core edges later or fewer, whichever log bank the write uses
+   * - Edge at which a line is pushed into the empty media write FIFO
+     - Edge at which ``mem_wr_valid`` rises with that line
+     - 3 clk_mem edges later or fewer, or 4 when the synchronizer's first
+       stage resolves late
    * - Edge 1 of ``hN_link_down``
      - Ready and NDR/DRS valid of head *N* low
      - 4 clk_core edges (edge 4 above)
