@@ -956,10 +956,10 @@ an NDR after the fence is set.
      - Dropped. The line is not written.
 
 A rolled-back write that has not yet entered the write queue is dropped.
-If its pre-image read is still outstanding, the write keeps its tracker
-entry until the pre-image response has returned and been discarded, or
-until the read has been removed from the read queue before the media took
-it. A rolled-back write that has already entered the write queue is
+If its pre-image read has entered the media read queue, the write keeps
+its tracker entry until the pre-image response has returned and been
+discarded, or until a memory reset ends the wait. Otherwise the entry is
+freed at once. A rolled-back write that has already entered the write queue is
 followed by a rollback write of its logged pre-image, and it keeps its
 tracker entry and log row until the media takes the rollback write. In
 both cases the line ends with its pre-image. No tracker entry is reused
