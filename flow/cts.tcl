@@ -9,6 +9,7 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source $::env(FLOW_HOOKS)
 
 set block [ord::get_db_block]
 file mkdir $build_dir/cts
@@ -27,12 +28,13 @@ set cfg_mux [dict get $domain_mux clk_cfg]
 
 # Build the trees of clk_core, clk_cfg and clk_mem behind their clock muxes
 # The SRAM clock pins are sinks of the register tree, so a macro is clocked with its neighbours.
+# A clock gate is copied where its registers lie far apart, so that no gated subtree spans the die.
 # SLVT buffers keep insertion under the 380 ps limit at this size; LVT ones reached 396 ps at the SRAM clock pins.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 30
 set clock_max_slew 60
-clock_tree_synthesis \
+build_clock_trees \
     -buf_list $clock_buffers \
     -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew \
