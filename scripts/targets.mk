@@ -49,3 +49,34 @@ SIZE_RUN ?=
 size-table: $(SIZE_NETLIST) $(TARGETS_DEF)
 	python3 scripts/size_table.py --netlist $(SIZE_NETLIST) --def $(TARGETS_DEF) --run "$(SIZE_RUN)" \
 		--out doc/size_table.inc
+
+# Figures of the integration notes, from the views of one layout and its whole sign-off run
+# Name the runs on the command line, for example INTEGRATION_LAYOUT=route_e3e398a.
+INTEGRATION_VIEWS ?= $(VIEWS_DIR)
+INTEGRATION_CHAINS ?= $(FLOW_BUILD_DIR)/cts/scan_chains.txt
+INTEGRATION_BUMPS ?= $(BUMP_FILE)
+INTEGRATION_SIGNOFF ?= build/signoff/full
+INTEGRATION_LIMITS ?= signoff/hfu.limits.toml
+INTEGRATION_LAYOUT ?=
+INTEGRATION_VIEWS_RUN ?=
+INTEGRATION_SIGNOFF_RUN ?=
+INTEGRATION_DOC_DIR := doc/integration
+INTEGRATION_PARTS ?= layout signoff
+
+.PHONY: integration-figures integration-figures-layout integration-figures-signoff integration-figures-bad
+integration-figures: integration-figures-layout integration-figures-signoff
+
+integration-figures-layout:
+	python3 scripts/integration_figures.py layout --views $(INTEGRATION_VIEWS) --chains $(INTEGRATION_CHAINS) \
+		--bumps $(INTEGRATION_BUMPS) --layout "$(INTEGRATION_LAYOUT)" --views-run "$(INTEGRATION_VIEWS_RUN)" \
+		--out $(INTEGRATION_DOC_DIR)
+
+integration-figures-signoff:
+	python3 scripts/integration_figures.py signoff --report $(INTEGRATION_SIGNOFF) --limits $(INTEGRATION_LIMITS) \
+		--layout "$(INTEGRATION_LAYOUT)" --run "$(INTEGRATION_SIGNOFF_RUN)" --out $(INTEGRATION_DOC_DIR)
+
+# Show that the figures fail on each bad input
+integration-figures-bad:
+	python3 tests/cases/integration_cases.py --views $(INTEGRATION_VIEWS) --chains $(INTEGRATION_CHAINS) \
+		--bumps $(INTEGRATION_BUMPS) --report $(INTEGRATION_SIGNOFF) --limits $(INTEGRATION_LIMITS) \
+		--parts $(INTEGRATION_PARTS) --work build/integration_cases
