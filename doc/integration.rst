@@ -5,16 +5,17 @@ Host failover unit integration notes
 The host failover unit (cell ``hfu``) is one flat hard block in ASAP7. You
 place one copy per DDR5 channel, four in all. Each copy contains its own
 14 SRAM macros, its clock trees and its scan chains, and is powered from
-bumps over its own M8 and M9 mesh. The die is 343.224 um by 173.880 um,
-with the four head ports on the north edge, the media port on the south
-edge, the register port on the west edge and the resets and test ports on
-the east edge. What the block does at its ports is specified in the *Host
-failover unit interface*, and its structure and clocking in the *Host
-failover unit specification*.
+bumps over its own M8 and M9 mesh. The four head ports and the clock pins
+are on the north edge, the media port on the south edge, the register port
+on the west edge and the resets and test ports on the east edge. What the
+block does at its ports is specified in the *Host failover unit interface*,
+and its structure and clocking in the *Host failover unit specification*.
 
-Every figure below comes from layout route_fa03d91, its views as written by
-run views_1f9dae2, and the sign-off run full_fa03d91 on that layout, unless
-another run is named. The block is not signed off yet (see `Open items`_).
+.. include:: integration/source.inc
+
+The whole sign-off has not yet run on route_e3e398a, so the figures of the
+IR drop, power and DRC are those of run full_fa03d91 on the earlier layout
+route_fa03d91. The block is not signed off yet (see `Open items`_).
 
 Views
 =====
@@ -81,9 +82,9 @@ constraints at your level (see `Test mode and scan`_).
 Time the models with the block's derates (``set_timing_derate -early 0.95
 -late 1.05`` on cell delays). Their clock-to-output arcs are nominal and
 match the block only with that derate, while their setup and hold arcs
-were computed with it. Timed so, each model gave the slack of the block's own
-timing at the sample ports within 1.0 ps (see the record of the views in
-``runs/``).
+were computed with it.
+
+.. include:: integration/model_check.inc
 
 ``make views-check`` reads every view back: the abstract by the router
 into an empty top with one placed instance, the abstract and the GDS by the
@@ -101,44 +102,7 @@ on an SRAM pin is an estimate.
 Clocks
 ======
 
-The table gives the clock pins of layout route_fa03d91. The next layout
-moves them to the middle of the south edge, and the table will be updated
-from it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 13 11 22 9 11 34
-
-   * - Pin
-     - Period
-     - Pin centre (um)
-     - Layer
-     - Load (fF)
-     - Domain
-   * - ``clk_core``
-     - 0.952 ns
-     - (171.612, 173.880), north
-     - M5
-     - 6.23
-     - heads, tracker, log, issue, read tags, sequencer, all SRAMs
-   * - ``clk_cfg``
-     - 1.904 ns
-     - (0.000, 151.884), west
-     - M4
-     - 2.50
-     - AXI4-Lite, registers, ownership and policy
-   * - ``clk_mem``
-     - 1.25 ns
-     - (171.612, 0.000), south
-     - M5
-     - 3.84
-     - media port and the clk_mem side of the FIFOs
-   * - ``clk_tst``
-     - 10 ns
-     - (343.224, 151.884), east
-     - M4
-     - 9.54
-     - every register in ``shift``
+.. include:: integration/clock_pins.inc
 
 The loads are the pin capacitances of the SS models. The block was closed
 with a ``BUFx4_ASAP7_75t_L`` driving every input, the clock pins included.
@@ -167,41 +131,9 @@ registers, so your tree must reach each clock pin early by that mean to
 give the block's registers and their neighbours the same arrival. The
 table gives the mean (the figure to balance against) and the earliest and
 latest arrival at any sink of the tree, macros included, with the block's
-derates. The figures are those of the numeric constraints and latency
-reports of run views_1f9dae2, with an ideal edge at the pin.
+derates.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 12 24 24 24
-
-   * - Clock
-     - Mode
-     - SS mean, min to max (ps)
-     - TT mean, min to max (ps)
-     - FF mean, min to max (ps)
-   * - ``clk_core``
-     - func
-     - 306.4, 265.8 to 362.7
-     - 235.1, 204.7 to 282.8
-     - 197.4, 170.7 to 240.0
-   * - ``clk_cfg``
-     - func
-     - 313.2, 284.1 to 342.0
-     - 242.4, 219.8 to 264.9
-     - 204.2, 184.8 to 223.6
-   * - ``clk_mem``
-     - func
-     - 325.5, 284.1 to 372.9
-     - 253.3, 220.7 to 292.6
-     - 214.8, 187.2 to 249.9
-   * - ``clk_tst``
-     - shift
-     - 420.4, 366.2 to 486.7
-     - 323.7, 283.3 to 378.6
-     - 271.9, 239.1 to 320.5
-
-The means of clk_core and clk_cfg lie 6.8 ps apart at SS. The clk_tst
-insertion exceeds the specification's 380 ps at SS, which stays open.
+.. include:: integration/insertion.inc
 
 Port budgets
 ============
@@ -284,17 +216,14 @@ kind (see `Resets`_ and `Test mode and scan`_), and ``test_mode`` and
 
 In ``sdc/hfu_MODE_CORNER.sdc`` each budget is written as a delay from the
 ideal clock edge. An input delay is the budget plus the mean arrival of
-its clock at that corner, and an output delay the budget minus it (at SS,
-the head inputs read ``-max 736.4`` and the head outputs ``-max 123.6``).
+its clock at that corner, and an output delay the budget minus it.
 Sign-off counts the budgets from the one register whose arrival is nearest
 the mean, with that register's own early and late arrival, so its slack at
-the ports differs from what the numeric files give. At SS the inputs read
-25 to 30 ps lower in sign-off's form, and the outputs between 7 ps lower
-and 16 ps higher. The record of the views lists each sample port.
+the ports differs from what the numeric files give.
 
-The heads' pins lie west to east in head order, each head in its own
-quarter of the north edge. Signal pins are on M5 and M7 on the north and
-south edges, and on M4 and M6 on the east and west edges.
+.. include:: integration/port_delays.inc
+
+.. include:: integration/pins.inc
 
 Resets
 ======
@@ -373,32 +302,14 @@ have M5 and M6 straps of their own that cross their M4 supply pins. In a
 band 28 um deep behind the head ports, only every second M5 strap pair
 joins the rails. The mesh has a 2.0 um M9 strap of each rail every 40 um and M8 straps of each
 rail every 10 um, with VDD and VSS interleaved. In the abstract the VDD and
-VSS pins are these M9 straps (9 of VDD, 8 of VSS), and every other supply
+VSS pins are these M9 straps (|supply straps|), and every other supply
 shape lies under the obstructions.
 
 Place the supply bumps on the M9 straps as below. The sites are listed in
 ``signoff/hfu_bumps.toml``, which ``make bumps`` writes from the
 floorplan and which the sign-off IR analysis takes as its sources.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 30 30 12 18
-
-   * - Rail
-     - Bump columns, x (um)
-     - Bump rows, y (um)
-     - Bumps
-     - Pitch
-   * - VDD
-     - 12.16 to 332.16, 9 columns
-     - 12.16, 52.16, 92.16, 132.16
-     - 36
-     - 40 um both ways
-   * - VSS
-     - 32.16 to 312.16, 8 columns
-     - 32.16, 72.16, 112.16, 152.16
-     - 32
-     - 40 um both ways
+.. include:: integration/bumps.inc
 
 The static IR drop limit of 3% per rail is used up inside the block, from
 the M9 straps under the bumps to the cells and macro pins, so budget the
@@ -423,33 +334,11 @@ enables every clock gate. Tie both low in functional operation, and hold
 The block has 32 chains (``scan_in[i]`` to ``scan_out[i]``), each inside one
 clock domain.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 40
+.. include:: integration/scan.inc
 
-   * - Chains
-     - Domain
-     - Flops each
-     - Note
-   * - 0 to 25
-     - clk_core
-     - 1,068 (25: 1,045)
-     - 25 inverts its data
-   * - 26
-     - clk_cfg
-     - 873
-     - inverts its data
-   * - 27 to 31
-     - clk_mem
-     - 1,078 (31: 1,077)
-     - 31 inverts its data
+Each scan flop passes its data inverted (the kit's scan flop has only QN),
+so the chains of odd length invert.
 
-A load therefore takes 1,078 clk_tst cycles, 10.78 us at 10 ns. The lengths
-are those of the chain file that the clock tree stage wrote for
-route_fa03d91. Each scan flop passes its data inverted (the kit's scan flop
-has only QN), so the chains of odd length invert. The scan shift simulation
-of the placed netlist (place_01d1d3a) found the same, and the routed
-netlist's chains were not simulated for these notes.
 In ``shift`` hold ``test_mode`` and ``scan_en`` high, keep ``clk_core``,
 ``clk_cfg`` and ``clk_mem`` low and every reset high, and time every port
 at 2000 ps of maximum and 0 ps of minimum delay against clk_tst. In
