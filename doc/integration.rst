@@ -286,11 +286,11 @@ The queue heads are valid at the pins 440 ps after the clk_mem edge
 (1250 ps less the 810 ps output budget), and a take must reach the pins by
 810 ps, which is why the media port has the widest budgets of the block.
 
-The rule for the read responses of a head that stalls its DRS port is
-being changed in the RTL: such a head's responses will be discarded after
-four cycles of DRS ready low, and each read replayed once. The port-level
-rules stand in the *Host failover unit interface* (sections Reads and
-Admission limits), so take them from the release that you integrate.
+A read response that finds its head's DRS queue full after four
+consecutive stalled core cycles is dropped, its credit is returned, and
+the read is sent on the read queue again, once. The *Host failover unit
+interface* (sections DRS back-pressure and Admission limits) gives the
+rules.
 
 Power
 =====
