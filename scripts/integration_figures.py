@@ -883,15 +883,15 @@ def signoff_figures(args):
     source = header(*sources)
     source += wrap(f"The sign-off figures come from run {args.run}, the whole sign-off of {args.layout}, "
                    f"whose verdict was ``{verdict.strip()}``.")
-    power_text = header(*sources)
-    power_text += wrap(
+    ir_text = header(*sources)
+    ir_text += wrap(
         f"Run {args.run} found {drops['VDD'][0]:.1f} mV ({drops['VDD'][1]:.2f}%) on VDD and "
         f"{drops['VSS'][0]:.1f} mV ({drops['VSS'][1]:.2f}%) on VSS at {corner} with {power:.1f} mW on the "
         f"workload, against a limit of {limit_pct:g}% ({limit_mv:.1f} mV at {volts:.2f} V).")
-    power_text += wrap(
-        f"The sign-off power analysis takes the macros' Liberty power, which gave {macro_power:.1f} mW of the "
-        f"{power:.1f} mW in {args.run}, so plan the chip's supply for that figure until the macros have real "
-        "views.")
+    macro_text = header(*sources)
+    macro_text += wrap(
+        f"In run {args.run} the macros took {macro_power:.1f} mW of the {power:.1f} mW, so plan the chip's supply "
+        "for that figure until the macros have real views.")
     rows = [[rule, grouped(count)] for rule, (count, _) in sorted(stock.items(), key=lambda item: -item[1][0])]
     drc_text = header(*sources)
     drc_text += wrap(
@@ -901,7 +901,7 @@ def signoff_figures(args):
     drc_text += list_table((40, 20), ["Rule", "Markers"], rows)
     say(f"{verdict.strip()}, power {power:.1f} mW ({macro_power:.1f} mW macros), drop VDD {drops['VDD'][0]:.1f} mV "
         f"and VSS {drops['VSS'][0]:.1f} mV, {len(stock)} stock rules")
-    return {"signoff_source.inc": source, "power.inc": power_text, "drc.inc": drc_text}
+    return {"signoff_source.inc": source, "ir.inc": ir_text, "macro_power.inc": macro_text, "drc.inc": drc_text}
 
 
 def main():
