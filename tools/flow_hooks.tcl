@@ -1,12 +1,5 @@
 # Router steps of the layout flow
 
-# Build the clock trees, copying clock gates by the location of their registers
-# A gate whose registers spread over the die drives one long subtree, which routing makes
-# later still. Copies of the gate, each beside its own registers, keep that subtree short.
-proc build_clock_trees {args} {
-    clock_tree_synthesis {*}$args -clone_clock_gates
-}
-
 # Extract a routed layout, keeping nets that the router left open or shorted
 # The routing checks count those faults, so the timing reports still need their parasitics.
 proc extract_routed_wires {rules_file} {
