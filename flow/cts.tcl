@@ -9,7 +9,6 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-source $::env(FLOW_HOOKS)
 
 set block [ord::get_db_block]
 file mkdir $build_dir/cts
@@ -17,6 +16,15 @@ file mkdir $build_dir/cts
 # Estimate clock wires on M5, where the tree is routed
 # The platform's estimate is about 51 ohm/um, nearly three times M5's.
 set_wire_rc -clock -layer M5
+
+# Split clock gates whose registers lie far apart
+# A gate whose registers spread along the die drives a subtree as long, which routing makes
+# later still, so each 100 um of its registers' span along x gets a copy of the gate.
+source $flow_dir/clock_gates.tcl
+set clock_gate_span 100
+puts "cts: [split_clock_gates $block $clock_gate_span] clock gate copies"
+global_connect
+detailed_placement
 
 # Find each domain's clock mux
 source $flow_dir/clock_mux.tcl
@@ -28,13 +36,13 @@ set cfg_mux [dict get $domain_mux clk_cfg]
 
 # Build the trees of clk_core, clk_cfg and clk_mem behind their clock muxes
 # The SRAM clock pins are sinks of the register tree, so a macro is clocked with its neighbours.
-# A clock gate is copied where its registers lie far apart, so that no gated subtree spans the die.
 # SLVT buffers keep insertion under the 380 ps limit at this size; LVT ones reached 396 ps at the SRAM clock pins.
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# BUFx4 is left out, because three levels of it behind a clock gate took 40 ps each.
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 30
 set clock_max_slew 60
-build_clock_trees \
+clock_tree_synthesis \
     -buf_list $clock_buffers \
     -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew \

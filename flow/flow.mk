@@ -16,7 +16,7 @@ FLOW_ENV = FLOW_HOOKS=$(FLOW_HOOKS) FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) FLOW_NETLIS
 # so make sees a new date only for new content.
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,config.tcl floorplan.tcl macros.tcl taps.tcl grid.tcl pins.tcl scan_swap.tcl)
 PLACE_INPUTS = $(FLOW_BUILD_DIR)/floorplan/hfu.odb $(FLOW_SDC) $(addprefix $(FLOW_DIR)/,config.tcl place.tcl scan_stitch.tcl clock_mux.tcl)
-CTS_INPUTS = $(FLOW_BUILD_DIR)/place/hfu.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,config.tcl cts.tcl clock_mux.tcl scan_reorder.tcl modes.tcl test_clock.tcl)
+CTS_INPUTS = $(FLOW_BUILD_DIR)/place/hfu.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(addprefix $(FLOW_DIR)/,config.tcl cts.tcl clock_gates.tcl clock_mux.tcl scan_reorder.tcl modes.tcl test_clock.tcl)
 ROUTE_INPUTS = $(FLOW_BUILD_DIR)/cts/hfu.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,config.tcl route.tcl modes.tcl)
 ECO_INPUTS = $(FLOW_BUILD_DIR)/route/hfu.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,config.tcl eco.tcl modes.tcl)
 FINISH_INPUTS = $(FLOW_BUILD_DIR)/eco/hfu.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_HOOKS) $(addprefix $(FLOW_DIR)/,config.tcl finish.tcl modes.tcl)
