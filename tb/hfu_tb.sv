@@ -250,6 +250,7 @@ module hfu_tb;
   bit ownership_unsettled;
   bit image_unsettled;
   int core_cycle;
+  realtime core_edge_time;
   int cfg_cycle;
   logic [15:0] next_tag [HEADS];
 
@@ -301,6 +302,10 @@ module hfu_tb;
   line_addr_t write_hold_line;
   int media_round_trip;
   int preimage_entry_head [int];
+  // clk_core cycle counts at the media port's pre-image takes and response transfers, by line
+  int preimage_take_cycle [line_addr_t];
+  int preimage_response_cycle [line_addr_t];
+  line_addr_t response_line;
   bit read_index_seen [HEADS][int];
   bit media_read_enable;
   int media_extra_delay;
@@ -431,6 +436,7 @@ module hfu_tb;
 
   always @(posedge core_clock) begin
     core_cycle++;
+    core_edge_time = $realtime;
   end
 
   always @(posedge cfg_clock) begin
@@ -666,6 +672,9 @@ module hfu_tb;
     end else begin
       bit sent;
       mem_reset_edges = 0;
+      if (mem_rsp_valid && mem_rsp_tag[9]) begin
+        preimage_response_cycle[response_line] = core_cycle;
+      end
       if (mem_wr_take) begin
         image.write(mem_wr_addr, mem_wr_data, mem_wr_poison);
         if (checking) begin
@@ -685,6 +694,7 @@ module hfu_tb;
         response_t response;
         if (mem_rd_tag[9]) begin
           preimage_entry_head[int'(mem_rd_tag[6:0])] = int'(extent_of(mem_rd_addr)) % HEADS;
+          preimage_take_cycle[mem_rd_addr] = core_cycle;
         end else begin
           read_index_seen[mem_rd_tag[8:7]][int'(mem_rd_tag[6:0])] = 1'b1;
         end
@@ -730,6 +740,7 @@ module hfu_tb;
           mem_rsp_tag <= pending[i].tag;
           mem_rsp_data <= pending[i].data;
           mem_rsp_poison <= pending[i].poison;
+          response_line = pending[i].line;
           credits--;
           pending.delete(i);
           sent = 1'b1;
@@ -1173,6 +1184,117 @@ module hfu_tb;
       polls++;
     end
     expect_true((value & mask) == 0, $sformatf("%s: STATUS still %h after %0d polls", what, value, polls));
+  endtask
+
+  // Read the OWNER words in turn while a failover runs, until STATUS reads zero or the limit in clk_core cycles ends
+  // An extent of the failed head that one read shows handed over must not be followed by a read that shows a
+  // lower extent of that head still unmoved, because the handover goes in ascending order. After STATUS clears,
+  // one more pass checks that every extent of the head reads as the survivor's and the rest are unchanged.
+  task automatic watch_handover(int head, int survivor, int limit, string what, output bit finished, output int cycles);
+    int first_moved [EXTENTS];
+    int last_held [EXTENTS];
+    int reads;
+    int start;
+    int word;
+    int final_words;
+    int latest_held;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] status;
+    logic [3:0] moved_nibble;
+    logic [3:0] held_nibble;
+    moved_nibble = {2'b10, 2'(survivor)};
+    held_nibble = {2'b10, 2'(head)};
+    for (int extent = 0; extent < EXTENTS; extent++) begin
+      first_moved[extent] = -1;
+      last_held[extent] = -1;
+    end
+    start = core_cycle;
+    reads = 0;
+    word = 0;
+    finished = 1'b0;
+    final_words = 0;
+    cycles = 0;
+    while (final_words < 32) begin
+      reg_read(ADDR_OWNER + 12'(4 * word), value);
+      expected = board.ownership.owner_word(word);
+      reads++;
+      for (int i = 0; i < 8; i++) begin
+        int extent;
+        extent = 8 * word + i;
+        if (!board.ownership.owns(head, line_of(extent, 0))) begin
+          expect_true(value[4*i +: 4] == expected[4*i +: 4],
+                      $sformatf("%s: extent %0d reads %h during the handover of head %0d, expected %h", what, extent, value[4*i +: 4], head, expected[4*i +: 4]));
+          continue;
+        end
+        if (value[4*i +: 4] == moved_nibble) begin
+          if (first_moved[extent] < 0) begin
+            first_moved[extent] = reads;
+          end
+        end else if (value[4*i +: 4] == held_nibble) begin
+          last_held[extent] = reads;
+          expect_true(!finished, $sformatf("%s: extent %0d still reads %h after STATUS cleared", what, extent, value[4*i +: 4]));
+        end else begin
+          fail($sformatf("%s: extent %0d reads %h, neither head %0d's nor survivor %0d's", what, extent, value[4*i +: 4], head, survivor));
+        end
+      end
+      word = (word + 1) % 32;
+      if (finished) begin
+        final_words++;
+      end else if (word % 4 == 0) begin
+        reg_read(ADDR_STATUS, status);
+        if (status[8:0] == 9'h0) begin
+          finished = 1'b1;
+          cycles = core_cycle - start;
+        end else if (core_cycle - start > limit) begin
+          fail($sformatf("%s: STATUS still %h %0d cycles after the link-down", what, status, core_cycle - start));
+          return;
+        end
+      end
+    end
+
+    // Order of the handover
+    latest_held = -1;
+    for (int extent = 0; extent < EXTENTS; extent++) begin
+      if (!board.ownership.owns(head, line_of(extent, 0))) begin
+        continue;
+      end
+      expect_true(first_moved[extent] < 0 || first_moved[extent] > latest_held,
+                  $sformatf("%s: extent %0d read as handed over while a lower extent of head %0d was still unmoved", what, extent, head));
+      if (last_held[extent] > latest_held) begin
+        latest_held = last_held[extent];
+      end
+      expect_true(first_moved[extent] >= 0, $sformatf("%s: extent %0d never read as handed to head %0d", what, extent, survivor));
+    end
+    for (int extent = 0; extent < EXTENTS; extent++) begin
+      if (board.ownership.owns(head, line_of(extent, 0))) begin
+        board.ownership.hand_over(extent, survivor, 1'b1);
+      end
+    end
+  endtask
+
+  // End a failover that does not finish with a core reset, so that the run can go on
+  task automatic core_reset_recovery();
+    note("core reset to end the failover");
+    #0.3;
+    rst_core_n = 1'b0;
+    core_reset_recent = 1'b1;
+    for (int h = 0; h < HEADS; h++) begin
+      host_abandon[h] = 1'b1;
+    end
+    wait_core(3);
+    for (int h = 0; h < HEADS; h++) begin
+      board.expect_no_response(h);
+    end
+    wait_cfg(10);
+    for (int h = 0; h < HEADS; h++) begin
+      host_abandon[h] = 1'b0;
+    end
+    #0.2;
+    rst_core_n = 1'b1;
+    wait_core(16);
+    core_reset_recent = 1'b0;
+    read_owner_table();
   endtask
 
   function automatic line_addr_t line_of(int extent, int offset);
@@ -2111,6 +2233,135 @@ module hfu_tb;
     wait_quiet(3000, "lines of the queued merges");
   endtask
 
+  // Release a held response on a clk_mem edge whose transfer edge, two clk_mem edges later, has the next
+  // clk_core edge 0.30 to 0.60 ns after it, and give the clk_core cycle count at the transfer edge
+  // Every round of a sweep then meets the clocks in the same phase, so that its offsets step the link-down
+  // across the response one clk_core cycle at a time.
+  task automatic release_response(line_addr_t line, output int transfer_cycle);
+    realtime transfer;
+    real since;
+    real phase;
+    for (int edges = 0; edges < 16; edges++) begin
+      wait_mem(1);
+      transfer = $realtime - 0.01 + 2.0 * MEM_PERIOD;
+      since = transfer - core_edge_time;
+      phase = core_period - (since - core_period * $floor(since / core_period));
+      if (phase >= 0.30 && phase < 0.60) begin
+        break;
+      end
+    end
+    hold_line.delete(line);
+    transfer_cycle = core_cycle + int'($floor((transfer - core_edge_time) / core_period));
+  endtask
+
+  // Kinds of rolled-back partial write in the pre-image sweep
+  localparam int POISON_BEAT_0 = 0;
+  localparam int POISON_BEAT_1 = 1;
+  localparam int BEAT_0_ONLY = 2;
+
+  // The interface gives no time for a handover. The limit allows each of the 256 extents one read and one
+  // write of its ownership at the register port's bound of two clk_cfg cycles each.
+  localparam int HANDOVER_LIMIT = 8 * EXTENTS;
+
+  // Head 3's rolled-back partial write to extent 7 waits for its pre-image when head 3 fails
+  // The offset counts the clk_core edges from the clk_mem edge that transfers the response at the media port
+  // to the rise of the one-cycle h3_link_down pulse, and is negative when the link goes down first. The media
+  // holds writes until the fence is set, so that a line merged before it is rolled back from the write queue.
+  task automatic preimage_race_round(int kind, int offset, int row, inout string missed);
+    string kinds [3];
+    write_item write;
+    read_item read;
+    int cycles;
+    int transfer_cycle;
+    int raise_cycle;
+    int measured;
+    int finish_cycles;
+    bit finished;
+    string what;
+    kinds = '{"poison on beat 0", "poison on beat 1", "beat 0 only"};
+    write = make_write(3, line_of(7, row), 1'b1);
+    if (kind == BEAT_0_ONLY) begin
+      write.beats_to_send = 1;
+    end else begin
+      write.beat_poison[kind == POISON_BEAT_1] = 1'b1;
+    end
+    hold_line[write.line] = 1'b1;
+    media_write_enable = 1'b0;
+    rwd_queue[3].push_back(write);
+    wait_sent(write, write.beats_to_send, 100);
+    cycles = 0;
+    while (!preimage_take_cycle.exists(write.line) && cycles < 200) begin
+      wait_core(1);
+      cycles++;
+    end
+    expect_true(preimage_take_cycle.exists(write.line), $sformatf("pre-image race: the pre-image read of %s never reached the media", write.describe()));
+
+    // Hold the response for about 20 cycles after it falls due, then pulse the link at the offset
+    wait_core(24);
+    release_response(write.line, transfer_cycle);
+    while (core_cycle < transfer_cycle + offset) begin
+      wait_core(1);
+    end
+    raise_cycle = core_cycle;
+    raise_link(3);
+    wait_core(1);
+    lower_link(3);
+    cycles = 0;
+    while (!preimage_response_cycle.exists(write.line) && cycles < 40) begin
+      wait_mem(1);
+      cycles++;
+    end
+    expect_true(preimage_response_cycle.exists(write.line), $sformatf("pre-image race: the media never answered the pre-image read of %s", write.describe()));
+    measured = raise_cycle - preimage_response_cycle[write.line];
+    expect_true(measured == offset, $sformatf("pre-image race: bench pulsed the link at offset %0d, not %0d", measured, offset));
+    what = $sformatf("pre-image race, %s, offset %0d", kinds[kind], measured);
+
+    // Watch the handover with the media taking writes again
+    wait_core(8);
+    host_abandon[3] = 1'b1;
+    media_write_enable = 1'b1;
+    watch_handover(3, 0, HANDOVER_LIMIT, what, finished, finish_cycles);
+    if (finished) begin
+      note($sformatf("%s: STATUS clear %0d cycles after the link-down", what, finish_cycles));
+    end else begin
+      missed = {missed, $sformatf(" %s at offset %0d,", kinds[kind], measured)};
+      core_reset_recovery();
+    end
+    expect_true(image.read_data(write.line) === background(write.line) && !image.read_poison(write.line),
+                $sformatf("%s: line %h does not hold its pre-image", what, write.line));
+    release_head(3);
+    if (finished) begin
+      read = send_read(0, write.line);
+      read.exact_write = BACKGROUND;
+      wait_quiet(1000, what);
+    end
+    own_by_head(1'b0);
+  endtask
+
+  // Sweep the offset across the cycle in which the response meets the classification of the write
+  task automatic preimage_race_sweep();
+    string missed;
+    int row;
+    note("pre-image race: head 3 fails around the pre-image response of its rolled-back partial write");
+    own_by_head(1'b0);
+    reg_write(ADDR_POLICY + 12'd12, 32'd0);
+    media_round_trip = 16;
+    missed = "";
+    row = 300;
+    for (int kind = POISON_BEAT_0; kind <= BEAT_0_ONLY; kind++) begin
+      for (int offset = -2; offset <= 7; offset++) begin
+        preimage_race_round(kind, offset, row, missed);
+        row++;
+      end
+    end
+    media_round_trip = MEDIA_ROUND_TRIP;
+    if (missed == "") begin
+      note("pre-image race: every failover finished");
+    end else begin
+      note({"pre-image race: failovers that did not finish:", missed});
+    end
+  endtask
+
   task automatic test_failover();
     own_by_head(1'b0);
     reg_write(ADDR_POLICY + 12'd0, 32'd1);
@@ -2129,6 +2380,7 @@ module hfu_tb;
       fence_edge_round(delay % 2 == 0 ? 1 : 3, delay % 2 == 0 ? 3 : 1, delay, 1'b0);
     end
     fence_edge_round(1, 3, 0, 1'b1);
+    preimage_race_sweep();
   endtask
 
   // Two heads fail with every entry of their pools holding a clean partial write that waits for its pre-image
@@ -3251,6 +3503,7 @@ module hfu_tb;
     ownership_unsettled = 1'b0;
     image_unsettled = 1'b0;
     core_cycle = 0;
+    core_edge_time = 0;
     cfg_cycle = 0;
     mem_cycle = 0;
     credits = CREDITS;
@@ -3354,8 +3607,8 @@ module hfu_tb;
     // Watchdog
     fork
       begin
-        #40us;
-        fail("watchdog: the run did not finish in 40 us");
+        #80us;
+        fail("watchdog: the run did not finish in 80 us");
         finish_bench();
       end
     join_none
