@@ -2233,20 +2233,23 @@ module hfu_tb;
     wait_quiet(3000, "lines of the queued merges");
   endtask
 
+  // Time from t to the first clk_core edge after it, with clk_core running
+  function automatic real core_edge_gap(realtime t);
+    real since;
+    since = t - core_edge_time;
+    return core_period - (since - core_period * $floor(since / core_period));
+  endfunction
+
   // Release a held response on a clk_mem edge whose transfer edge, two clk_mem edges later, has the next
   // clk_core edge 0.30 to 0.60 ns after it, and give the clk_core cycle count at the transfer edge
   // Every round of a sweep then meets the clocks in the same phase, so that its offsets step the link-down
   // across the response one clk_core cycle at a time.
   task automatic release_response(line_addr_t line, output int transfer_cycle);
     realtime transfer;
-    real since;
-    real phase;
     for (int edges = 0; edges < 16; edges++) begin
       wait_mem(1);
       transfer = $realtime - 0.01 + 2.0 * MEM_PERIOD;
-      since = transfer - core_edge_time;
-      phase = core_period - (since - core_period * $floor(since / core_period));
-      if (phase >= 0.30 && phase < 0.60) begin
+      if (core_edge_gap(transfer) >= 0.30 && core_edge_gap(transfer) < 0.60) begin
         break;
       end
     end
@@ -2930,6 +2933,131 @@ module hfu_tb;
     expect_true(credits == CREDITS && pending.size() == 0, $sformatf("core reset rounds: media holds %0d credits and %0d responses at the end", credits, pending.size()));
   endtask
 
+  // Memory reset against the link-down pulse
+  // Head 3's poisoned partial write either waits for a pre-image that the reset loses, or has been merged and
+  // waits in the write queue, which the media holds. The offset counts the clk_core edges from the fall or
+  // the rise of rst_mem_n to the rise of the one-cycle h3_link_down pulse, so that the classification of the
+  // write meets the first and the last cycles of the flush that the reset starts on the core side.
+  task automatic reset_race_round(bit pushed, bit from_rise, int offset, int row, inout string missed);
+    write_item write;
+    read_item read;
+    realtime rise;
+    int fall_cycle;
+    int rise_cycle;
+    int actual_rise_cycle;
+    int raise_cycle;
+    int cycles;
+    int finish_cycles;
+    bit finished;
+    string what;
+    what = $sformatf("memory reset race, %s, offset %0d from the %s", pushed ? "merged line queued" : "pre-image outstanding",
+                     offset, from_rise ? "rise" : "fall");
+    write = make_write(3, line_of(7, row), 1'b1);
+    write.beat_poison[1] = 1'b1;
+    media_write_enable = 1'b0;
+    if (!pushed) begin
+      hold_line[write.line] = 1'b1;
+    end
+    rwd_queue[3].push_back(write);
+    wait_sent(write, 2, 100);
+    cycles = 0;
+    while (!preimage_take_cycle.exists(write.line) && cycles < 200) begin
+      wait_core(1);
+      cycles++;
+    end
+    expect_true(preimage_take_cycle.exists(write.line), $sformatf("%s: the pre-image read never reached the media", what));
+    if (pushed) begin
+      cycles = 0;
+      while (!(mem_wr_valid && mem_wr_addr == write.line) && cycles < 400) begin
+        wait_core(1);
+        cycles++;
+      end
+      expect_true(mem_wr_valid && mem_wr_addr == write.line, $sformatf("%s: the merged line never reached the write queue head", what));
+    end
+
+    // Hold the reset for 13 clk_mem cycles, just over eight clk_cfg cycles
+    // The pin changes half a cycle from the clk_mem edges, and the reset starts in the same phase of clk_core in
+    // every round, so that the offsets step the link-down across the flush one cycle at a time.
+    for (int edges = 0; edges < 32; edges++) begin
+      wait_mem(1);
+      if (core_edge_gap($realtime - 0.01 + MEM_PERIOD / 2.0) >= 0.40 && core_edge_gap($realtime - 0.01 + MEM_PERIOD / 2.0) < 0.50) begin
+        break;
+      end
+    end
+    #(MEM_PERIOD / 2.0 - 0.01);
+    rst_mem_n = 1'b0;
+    fall_cycle = core_cycle;
+    rise = $realtime + 13 * MEM_PERIOD;
+    rise_cycle = core_cycle + int'($floor((rise - core_edge_time) / core_period));
+    fork
+      begin
+        wait_mem(13);
+        #(MEM_PERIOD / 2.0 - 0.01);
+        rst_mem_n = 1'b1;
+        actual_rise_cycle = core_cycle;
+      end
+      begin
+        while (core_cycle < (from_rise ? rise_cycle : fall_cycle) + offset) begin
+          wait_core(1);
+        end
+        raise_cycle = core_cycle;
+        raise_link(3);
+        wait_core(1);
+        lower_link(3);
+      end
+    join
+    expect_true(raise_cycle - (from_rise ? actual_rise_cycle : fall_cycle) == offset,
+                $sformatf("%s: bench pulsed the link at offset %0d", what, raise_cycle - (from_rise ? actual_rise_cycle : fall_cycle)));
+
+    // Watch the handover with the media answering and taking writes again
+    wait_core(8);
+    host_abandon[3] = 1'b1;
+    media_write_enable = 1'b1;
+    hold_line.delete(write.line);
+    watch_handover(3, 0, HANDOVER_LIMIT, what, finished, finish_cycles);
+    if (finished) begin
+      note($sformatf("%s: STATUS clear %0d cycles after the link-down", what, finish_cycles));
+    end else begin
+      missed = {missed, " ", what, ","};
+      core_reset_recovery();
+    end
+    expect_true(image.read_data(write.line) === background(write.line) && !image.read_poison(write.line),
+                $sformatf("%s: line %h does not hold its pre-image", what, write.line));
+    release_head(3);
+    if (finished) begin
+      read = send_read(0, write.line);
+      read.exact_write = BACKGROUND;
+      wait_quiet(1000, what);
+    end
+    own_by_head(1'b0);
+  endtask
+
+  // Sweep the offset across the first and the last cycles of the core side's flush
+  task automatic reset_race_sweep();
+    string missed;
+    int row;
+    note("memory reset race: head 3 fails around the start and the end of a memory reset");
+    own_by_head(1'b0);
+    reg_write(ADDR_POLICY + 12'd12, 32'd0);
+    media_round_trip = 16;
+    missed = "";
+    row = 400;
+    for (int pushed = 0; pushed < 2; pushed++) begin
+      for (int from_rise = 0; from_rise < 2; from_rise++) begin
+        for (int offset = 0; offset <= 7; offset++) begin
+          reset_race_round(pushed[0], from_rise[0], offset, row, missed);
+          row++;
+        end
+      end
+    end
+    media_round_trip = MEDIA_ROUND_TRIP;
+    if (missed == "") begin
+      note("memory reset race: every failover finished");
+    end else begin
+      note({"memory reset race: failovers that did not finish:", missed});
+    end
+  endtask
+
   task automatic test_reset_mem();
     write_item cut;
     write_item last_write;
@@ -3108,6 +3236,7 @@ module hfu_tb;
                               write_take_count.exists(held[i].line) ? write_take_count[held[i].line] : 0));
       end
     end
+    reset_race_sweep();
   endtask
 
   task automatic test_reset_cfg();
