@@ -2386,6 +2386,32 @@ module hfu_tb;
     preimage_race_sweep();
   endtask
 
+  // After a handover to an invalid survivor, every extent that the failed head owned must read as unowned
+  // (zero), so that setting only its valid bit later gives it to no survivor. The other nibbles stay as they were.
+  task automatic check_left_unowned(int head, string what);
+    logic [31:0] value;
+    logic [31:0] expected;
+    int left;
+    left = 0;
+    for (int word = 0; word < 32; word++) begin
+      reg_read(ADDR_OWNER + 12'(4 * word), value);
+      expected = board.ownership.owner_word(word);
+      for (int i = 0; i < 8; i++) begin
+        int extent;
+        extent = 8 * word + i;
+        if (board.ownership.owns(head, line_of(extent, 0))) begin
+          expect_true(value[4*i +: 4] == 4'h0, $sformatf("%s: extent %0d of head %0d reads %h, not unowned (zero)", what, extent, head, value[4*i +: 4]));
+          board.ownership.hand_over(extent, 0, 1'b0);
+          left++;
+        end else begin
+          expect_true(value[4*i +: 4] == expected[4*i +: 4], $sformatf("%s: extent %0d reads %h, expected %h", what, extent, value[4*i +: 4], expected[4*i +: 4]));
+        end
+      end
+    end
+    note($sformatf("%s: %0d extents of head %0d read as unowned", what, left, head));
+    expect_true(left > 0, $sformatf("%s: head %0d owned no extent", what, head));
+  endtask
+
   // Two heads fail with every entry of their pools holding a clean partial write that waits for its pre-image
   task automatic full_pool_failover(int first, int second);
     write_item pool_writes [$];
@@ -2510,6 +2536,7 @@ module hfu_tb;
     wait_core(20);
     wait_status_clear(32'h1F0, 300, "failover of head 2");
     reg_expect(ADDR_ERROR, 32'h4, 32'hF, "head 2 named itself as survivor");
+    check_left_unowned(2, "head 2 named itself as survivor");
 
     note("survivor invalid: head 3 names head 2, whose fence is set");
     reg_write(ADDR_POLICY + 12'd12, 32'd2);
@@ -2517,6 +2544,7 @@ module hfu_tb;
     wait_core(20);
     wait_status_clear(32'h1F0, 300, "failover of head 3");
     reg_expect(ADDR_ERROR, 32'hC, 32'hF, "head 3 named a fenced survivor");
+    check_left_unowned(3, "head 3 named a fenced survivor");
     read_owner_table();
     for (int extent = 0; extent < EXTENTS; extent++) begin
       expect_true(!board.ownership.valid[extent], $sformatf("extent %0d still owned after failovers with no valid survivor", extent));
@@ -2554,6 +2582,8 @@ module hfu_tb;
                         $sformatf("extent %0d of head 0 reads owner %0d after unowned extents below it", extent, board.ownership.owner[extent]));
             moved++;
           end else begin
+            expect_true(board.ownership.owner[extent] == 2'd0,
+                        $sformatf("extent %0d of head 0, left unowned after its survivor failed, reads %h, not zero", extent, {2'b00, board.ownership.owner[extent]}));
             left++;
           end
         end else if (extent % 4 == 1) begin
