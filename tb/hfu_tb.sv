@@ -300,6 +300,10 @@ module hfu_tb;
   bit media_write_enable;
   bit write_hold_enable;
   line_addr_t write_hold_line;
+  bit write_take_open;
+  bit write_hold_open;
+  line_addr_t write_hold_address;
+  bit read_take_open;
   int media_round_trip;
   int preimage_entry_head [int];
   // clk_core cycle counts at the media port's pre-image takes and response transfers, by line
@@ -342,8 +346,12 @@ module hfu_tb;
   int reset_edges;
   bit core_reset_recent;
 
-  assign mem_wr_take = mem_wr_valid && media_write_enable && rst_mem_n && !(write_hold_enable && mem_wr_addr == write_hold_line);
-  assign mem_rd_take = mem_rd_valid && media_read_enable && rst_mem_n;
+  // Media takes from copies of the bench's controls that change only in the clk_mem process
+  // The tasks set media_write_enable, media_read_enable and the write hold at any time, which can be the
+  // instant of a clk_mem edge. The copies change with nonblocking assignments, so that every flop and clock
+  // gate of the unit sees a take change after the edge, as from the media scheduler's own flops.
+  assign mem_wr_take = mem_wr_valid && write_take_open && rst_mem_n && !(write_hold_open && mem_wr_addr == write_hold_address);
+  assign mem_rd_take = mem_rd_valid && read_take_open && rst_mem_n;
 
   // Report and fail
   function automatic void note(string message);
@@ -661,6 +669,10 @@ module hfu_tb;
   // Media scheduler with a fixed round trip
   always @(posedge mem_clock) begin
     mem_cycle++;
+    write_take_open <= media_write_enable;
+    write_hold_open <= write_hold_enable;
+    write_hold_address <= write_hold_line;
+    read_take_open <= media_read_enable;
     if (!rst_mem_n) begin
       if (checking && mem_reset_edges >= reset_edges && (mem_wr_valid || mem_rd_valid || mem_rsp_credit)) begin
         fail("media port shows valid or credit during the memory reset");
@@ -772,6 +784,12 @@ module hfu_tb;
       pending[i].stale = 1'b1;
     end
   end
+
+  // Change rst_mem_n on a falling edge of clk_mem, half a cycle from the edges that sample it
+  task automatic drive_mem_reset(bit level);
+    @(negedge mem_clock);
+    rst_mem_n = level;
+  endtask
 
   // Waits end 10 ps after a rising edge, so that the tasks drive and read only between edges
   task automatic wait_core(int cycles);
@@ -1310,7 +1328,7 @@ module hfu_tb;
     #0.2;
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
-    rst_mem_n = 1'b1;
+    drive_mem_reset(1'b1);
 
     // Check from the release on, because no port may show a transfer that nobody requested
     checking = 1'b1;
@@ -3006,24 +3024,22 @@ module hfu_tb;
     end
 
     // Hold the reset for 13 clk_mem cycles, just over eight clk_cfg cycles
-    // The pin changes half a cycle from the clk_mem edges, and the reset starts in the same phase of clk_core in
-    // every round, so that the offsets step the link-down across the flush one cycle at a time.
+    // The reset starts in the same phase of clk_core in every round, so that the offsets step the link-down
+    // across the flush one cycle at a time.
     for (int edges = 0; edges < 32; edges++) begin
       wait_mem(1);
       if (core_edge_gap($realtime - 0.01 + MEM_PERIOD / 2.0) >= 0.40 && core_edge_gap($realtime - 0.01 + MEM_PERIOD / 2.0) < 0.50) begin
         break;
       end
     end
-    #(MEM_PERIOD / 2.0 - 0.01);
-    rst_mem_n = 1'b0;
+    drive_mem_reset(1'b0);
     fall_cycle = core_cycle;
     rise = $realtime + 13 * MEM_PERIOD;
     rise_cycle = core_cycle + int'($floor((rise - core_edge_time) / core_period));
     fork
       begin
-        wait_mem(13);
-        #(MEM_PERIOD / 2.0 - 0.01);
-        rst_mem_n = 1'b1;
+        repeat (12) @(negedge mem_clock);
+        drive_mem_reset(1'b1);
         actual_rise_cycle = core_cycle;
       end
       begin
@@ -3128,8 +3144,7 @@ module hfu_tb;
     wait_mem(10);
 
     note($sformatf("memory reset in mid-traffic, every head sends %0d writes and 16 reads during it", pool / 2));
-    #0.4;
-    rst_mem_n = 1'b0;
+    drive_mem_reset(1'b0);
     media_write_enable = 1'b1;
     wait_cfg(4);
     for (int h = 0; h < HEADS; h++) begin
@@ -3166,8 +3181,7 @@ module hfu_tb;
       end
       expect_true(reset_reads[i].sent_time != 0, $sformatf("memory reset: head %0d did not take %s during the reset", reset_reads[i].head, reset_reads[i].describe()));
     end
-    #0.1;
-    rst_mem_n = 1'b1;
+    drive_mem_reset(1'b1);
     wait_quiet(8000, "replay after the memory reset");
     wait_mem(200);
     expect_true(credits == CREDITS && pending.size() == 0, $sformatf("memory reset: media holds %0d credits and %0d responses at the end", credits, pending.size()));
@@ -3189,13 +3203,11 @@ module hfu_tb;
     end
     expect_true(preimage_entry_head.size() == TRACKER_DEPTH, $sformatf("memory reset: %0d pre-image reads taken before the reset, not %0d", preimage_entry_head.size(), TRACKER_DEPTH));
     wait_mem(4);
-    #0.4;
-    rst_mem_n = 1'b0;
+    drive_mem_reset(1'b0);
     media_write_enable = 1'b1;
     hold_line.delete();
     wait_cfg(10);
-    #0.1;
-    rst_mem_n = 1'b1;
+    drive_mem_reset(1'b1);
     wait_quiet(8000, "replay of the held pre-images");
 
     // The reset loses the held pre-image, so the dropped write must stop waiting for it
@@ -3212,11 +3224,9 @@ module hfu_tb;
     host_abandon[2] = 1'b1;
     wait_core(400);
     reg_expect(ADDR_STATUS, 32'h44, 32'h44, "failover of head 2 waits for the pre-image of its dropped write");
-    #0.4;
-    rst_mem_n = 1'b0;
+    drive_mem_reset(1'b0);
     wait_cfg(10);
-    #0.1;
-    rst_mem_n = 1'b1;
+    drive_mem_reset(1'b1);
     hold_line.delete(cut.line);
     wait_status_clear(32'h40, 300, "failover of head 2 after the memory reset");
     read_owner_table();
@@ -3249,12 +3259,10 @@ module hfu_tb;
         wait_sent(held[i], 2, 200);
       end
       wait_core(20);
-      #0.4;
-      rst_mem_n = 1'b0;
+      drive_mem_reset(1'b0);
       media_write_enable = 1'b1;
       wait_cfg(10);
-      #0.1;
-      rst_mem_n = 1'b1;
+      drive_mem_reset(1'b1);
       wait_quiet(4000, "replay after a memory reset round");
       foreach (done[i]) begin
         expect_true(write_take_count[done[i].line] == 1, $sformatf("memory reset: %s, completed before the reset, reached the media %0d times",
@@ -3672,6 +3680,10 @@ module hfu_tb;
     write_hold_enable = 1'b0;
     write_hold_line = '0;
     media_read_enable = 1'b1;
+    write_take_open = 1'b1;
+    write_hold_open = 1'b0;
+    write_hold_address = '0;
+    read_take_open = 1'b1;
     media_extra_delay = 0;
     media_round_trip = MEDIA_ROUND_TRIP;
     functional_stopped = 1'b0;
