@@ -250,6 +250,7 @@ module hfu_tb;
   bit ownership_unsettled;
   bit image_unsettled;
   int core_cycle;
+  realtime core_edge_time;
   int cfg_cycle;
   logic [15:0] next_tag [HEADS];
 
@@ -299,8 +300,16 @@ module hfu_tb;
   bit media_write_enable;
   bit write_hold_enable;
   line_addr_t write_hold_line;
+  bit write_take_open;
+  bit write_hold_open;
+  line_addr_t write_hold_address;
+  bit read_take_open;
   int media_round_trip;
   int preimage_entry_head [int];
+  // clk_core cycle counts at the media port's pre-image takes and response transfers, by line
+  int preimage_take_cycle [line_addr_t];
+  int preimage_response_cycle [line_addr_t];
+  line_addr_t response_line;
   bit read_index_seen [HEADS][int];
   bit media_read_enable;
   int media_extra_delay;
@@ -337,8 +346,12 @@ module hfu_tb;
   int reset_edges;
   bit core_reset_recent;
 
-  assign mem_wr_take = mem_wr_valid && media_write_enable && rst_mem_n && !(write_hold_enable && mem_wr_addr == write_hold_line);
-  assign mem_rd_take = mem_rd_valid && media_read_enable && rst_mem_n;
+  // Media takes from copies of the bench's controls that change only in the clk_mem process
+  // The tasks set media_write_enable, media_read_enable and the write hold at any time, which can be the
+  // instant of a clk_mem edge. The copies change with nonblocking assignments, so that every flop and clock
+  // gate of the unit sees a take change after the edge, as from the media scheduler's own flops.
+  assign mem_wr_take = mem_wr_valid && write_take_open && rst_mem_n && !(write_hold_open && mem_wr_addr == write_hold_address);
+  assign mem_rd_take = mem_rd_valid && read_take_open && rst_mem_n;
 
   // Report and fail
   function automatic void note(string message);
@@ -431,6 +444,7 @@ module hfu_tb;
 
   always @(posedge core_clock) begin
     core_cycle++;
+    core_edge_time = $realtime;
   end
 
   always @(posedge cfg_clock) begin
@@ -655,6 +669,10 @@ module hfu_tb;
   // Media scheduler with a fixed round trip
   always @(posedge mem_clock) begin
     mem_cycle++;
+    write_take_open <= media_write_enable;
+    write_hold_open <= write_hold_enable;
+    write_hold_address <= write_hold_line;
+    read_take_open <= media_read_enable;
     if (!rst_mem_n) begin
       if (checking && mem_reset_edges >= reset_edges && (mem_wr_valid || mem_rd_valid || mem_rsp_credit)) begin
         fail("media port shows valid or credit during the memory reset");
@@ -666,6 +684,9 @@ module hfu_tb;
     end else begin
       bit sent;
       mem_reset_edges = 0;
+      if (mem_rsp_valid && mem_rsp_tag[9]) begin
+        preimage_response_cycle[response_line] = core_cycle;
+      end
       if (mem_wr_take) begin
         image.write(mem_wr_addr, mem_wr_data, mem_wr_poison);
         if (checking) begin
@@ -685,6 +706,7 @@ module hfu_tb;
         response_t response;
         if (mem_rd_tag[9]) begin
           preimage_entry_head[int'(mem_rd_tag[6:0])] = int'(extent_of(mem_rd_addr)) % HEADS;
+          preimage_take_cycle[mem_rd_addr] = core_cycle;
         end else begin
           read_index_seen[mem_rd_tag[8:7]][int'(mem_rd_tag[6:0])] = 1'b1;
         end
@@ -730,6 +752,7 @@ module hfu_tb;
           mem_rsp_tag <= pending[i].tag;
           mem_rsp_data <= pending[i].data;
           mem_rsp_poison <= pending[i].poison;
+          response_line = pending[i].line;
           credits--;
           pending.delete(i);
           sent = 1'b1;
@@ -761,6 +784,12 @@ module hfu_tb;
       pending[i].stale = 1'b1;
     end
   end
+
+  // Change rst_mem_n on a falling edge of clk_mem, half a cycle from the edges that sample it
+  task automatic drive_mem_reset(bit level);
+    @(negedge mem_clock);
+    rst_mem_n = level;
+  endtask
 
   // Waits end 10 ps after a rising edge, so that the tasks drive and read only between edges
   task automatic wait_core(int cycles);
@@ -1175,6 +1204,117 @@ module hfu_tb;
     expect_true((value & mask) == 0, $sformatf("%s: STATUS still %h after %0d polls", what, value, polls));
   endtask
 
+  // Read the OWNER words in turn while a failover runs, until STATUS reads zero or the limit in clk_core cycles ends
+  // An extent of the failed head that one read shows handed over must not be followed by a read that shows a
+  // lower extent of that head still unmoved, because the handover goes in ascending order. After STATUS clears,
+  // one more pass checks that every extent of the head reads as the survivor's and the rest are unchanged.
+  task automatic watch_handover(int head, int survivor, int limit, string what, output bit finished, output int cycles);
+    int first_moved [EXTENTS];
+    int last_held [EXTENTS];
+    int reads;
+    int start;
+    int word;
+    int final_words;
+    int latest_held;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] status;
+    logic [3:0] moved_nibble;
+    logic [3:0] held_nibble;
+    moved_nibble = {2'b10, 2'(survivor)};
+    held_nibble = {2'b10, 2'(head)};
+    for (int extent = 0; extent < EXTENTS; extent++) begin
+      first_moved[extent] = -1;
+      last_held[extent] = -1;
+    end
+    start = core_cycle;
+    reads = 0;
+    word = 0;
+    finished = 1'b0;
+    final_words = 0;
+    cycles = 0;
+    while (final_words < 32) begin
+      reg_read(ADDR_OWNER + 12'(4 * word), value);
+      expected = board.ownership.owner_word(word);
+      reads++;
+      for (int i = 0; i < 8; i++) begin
+        int extent;
+        extent = 8 * word + i;
+        if (!board.ownership.owns(head, line_of(extent, 0))) begin
+          expect_true(value[4*i +: 4] == expected[4*i +: 4],
+                      $sformatf("%s: extent %0d reads %h during the handover of head %0d, expected %h", what, extent, value[4*i +: 4], head, expected[4*i +: 4]));
+          continue;
+        end
+        if (value[4*i +: 4] == moved_nibble) begin
+          if (first_moved[extent] < 0) begin
+            first_moved[extent] = reads;
+          end
+        end else if (value[4*i +: 4] == held_nibble) begin
+          last_held[extent] = reads;
+          expect_true(!finished, $sformatf("%s: extent %0d still reads %h after STATUS cleared", what, extent, value[4*i +: 4]));
+        end else begin
+          fail($sformatf("%s: extent %0d reads %h, neither head %0d's nor survivor %0d's", what, extent, value[4*i +: 4], head, survivor));
+        end
+      end
+      word = (word + 1) % 32;
+      if (finished) begin
+        final_words++;
+      end else if (word % 4 == 0) begin
+        reg_read(ADDR_STATUS, status);
+        if (status[8:0] == 9'h0) begin
+          finished = 1'b1;
+          cycles = core_cycle - start;
+        end else if (core_cycle - start > limit) begin
+          fail($sformatf("%s: STATUS still %h %0d cycles after the link-down", what, status, core_cycle - start));
+          return;
+        end
+      end
+    end
+
+    // Order of the handover
+    latest_held = -1;
+    for (int extent = 0; extent < EXTENTS; extent++) begin
+      if (!board.ownership.owns(head, line_of(extent, 0))) begin
+        continue;
+      end
+      expect_true(first_moved[extent] < 0 || first_moved[extent] > latest_held,
+                  $sformatf("%s: extent %0d read as handed over while a lower extent of head %0d was still unmoved", what, extent, head));
+      if (last_held[extent] > latest_held) begin
+        latest_held = last_held[extent];
+      end
+      expect_true(first_moved[extent] >= 0, $sformatf("%s: extent %0d never read as handed to head %0d", what, extent, survivor));
+    end
+    for (int extent = 0; extent < EXTENTS; extent++) begin
+      if (board.ownership.owns(head, line_of(extent, 0))) begin
+        board.ownership.hand_over(extent, survivor, 1'b1);
+      end
+    end
+  endtask
+
+  // End a failover that does not finish with a core reset, so that the run can go on
+  task automatic core_reset_recovery();
+    note("core reset to end the failover");
+    #0.3;
+    rst_core_n = 1'b0;
+    core_reset_recent = 1'b1;
+    for (int h = 0; h < HEADS; h++) begin
+      host_abandon[h] = 1'b1;
+    end
+    wait_core(3);
+    for (int h = 0; h < HEADS; h++) begin
+      board.expect_no_response(h);
+    end
+    wait_cfg(10);
+    for (int h = 0; h < HEADS; h++) begin
+      host_abandon[h] = 1'b0;
+    end
+    #0.2;
+    rst_core_n = 1'b1;
+    wait_core(16);
+    core_reset_recent = 1'b0;
+    read_owner_table();
+  endtask
+
   function automatic line_addr_t line_of(int extent, int offset);
     return line_in_extent(extent, offset);
   endfunction
@@ -1188,7 +1328,7 @@ module hfu_tb;
     #0.2;
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
-    rst_mem_n = 1'b1;
+    drive_mem_reset(1'b1);
 
     // Check from the release on, because no port may show a transfer that nobody requested
     checking = 1'b1;
@@ -2111,6 +2251,138 @@ module hfu_tb;
     wait_quiet(3000, "lines of the queued merges");
   endtask
 
+  // Time from t to the first clk_core edge after it, with clk_core running
+  function automatic real core_edge_gap(realtime t);
+    real since;
+    since = t - core_edge_time;
+    return core_period - (since - core_period * $floor(since / core_period));
+  endfunction
+
+  // Release a held response on a clk_mem edge whose transfer edge, two clk_mem edges later, has the next
+  // clk_core edge 0.30 to 0.60 ns after it, and give the clk_core cycle count at the transfer edge
+  // Every round of a sweep then meets the clocks in the same phase, so that its offsets step the link-down
+  // across the response one clk_core cycle at a time.
+  task automatic release_response(line_addr_t line, output int transfer_cycle);
+    realtime transfer;
+    for (int edges = 0; edges < 16; edges++) begin
+      wait_mem(1);
+      transfer = $realtime - 0.01 + 2.0 * MEM_PERIOD;
+      if (core_edge_gap(transfer) >= 0.30 && core_edge_gap(transfer) < 0.60) begin
+        break;
+      end
+    end
+    hold_line.delete(line);
+    transfer_cycle = core_cycle + int'($floor((transfer - core_edge_time) / core_period));
+  endtask
+
+  // Kinds of rolled-back partial write in the pre-image sweep
+  localparam int POISON_BEAT_0 = 0;
+  localparam int POISON_BEAT_1 = 1;
+  localparam int BEAT_0_ONLY = 2;
+
+  // The interface gives no time for a handover. The limit allows each of the 256 extents one read and one
+  // write of its ownership at the register port's bound of two clk_cfg cycles each.
+  localparam int HANDOVER_LIMIT = 8 * EXTENTS;
+
+  // Head 3's rolled-back partial write to extent 7 waits for its pre-image when head 3 fails
+  // The offset counts the clk_core edges from the clk_mem edge that transfers the response at the media port
+  // to the rise of the one-cycle h3_link_down pulse, and is negative when the link goes down first. The media
+  // holds writes until the fence is set, so that a line merged before it is rolled back from the write queue.
+  task automatic preimage_race_round(int kind, int offset, int row, inout string missed);
+    string kinds [3];
+    write_item write;
+    read_item read;
+    int cycles;
+    int transfer_cycle;
+    int raise_cycle;
+    int measured;
+    int finish_cycles;
+    bit finished;
+    string what;
+    kinds = '{"poison on beat 0", "poison on beat 1", "beat 0 only"};
+    write = make_write(3, line_of(7, row), 1'b1);
+    if (kind == BEAT_0_ONLY) begin
+      write.beats_to_send = 1;
+    end else begin
+      write.beat_poison[kind == POISON_BEAT_1] = 1'b1;
+    end
+    hold_line[write.line] = 1'b1;
+    media_write_enable = 1'b0;
+    rwd_queue[3].push_back(write);
+    wait_sent(write, write.beats_to_send, 100);
+    cycles = 0;
+    while (!preimage_take_cycle.exists(write.line) && cycles < 200) begin
+      wait_core(1);
+      cycles++;
+    end
+    expect_true(preimage_take_cycle.exists(write.line), $sformatf("pre-image race: the pre-image read of %s never reached the media", write.describe()));
+
+    // Hold the response for about 20 cycles after it falls due, then pulse the link at the offset
+    wait_core(24);
+    release_response(write.line, transfer_cycle);
+    while (core_cycle < transfer_cycle + offset) begin
+      wait_core(1);
+    end
+    raise_cycle = core_cycle;
+    raise_link(3);
+    wait_core(1);
+    lower_link(3);
+    cycles = 0;
+    while (!preimage_response_cycle.exists(write.line) && cycles < 40) begin
+      wait_mem(1);
+      cycles++;
+    end
+    expect_true(preimage_response_cycle.exists(write.line), $sformatf("pre-image race: the media never answered the pre-image read of %s", write.describe()));
+    measured = raise_cycle - preimage_response_cycle[write.line];
+    expect_true(measured == offset, $sformatf("pre-image race: bench pulsed the link at offset %0d, not %0d", measured, offset));
+    what = $sformatf("pre-image race, %s, offset %0d", kinds[kind], measured);
+
+    // Watch the handover with the media taking writes again
+    wait_core(8);
+    host_abandon[3] = 1'b1;
+    media_write_enable = 1'b1;
+    watch_handover(3, 0, HANDOVER_LIMIT, what, finished, finish_cycles);
+    if (finished) begin
+      note($sformatf("%s: STATUS clear %0d cycles after the link-down", what, finish_cycles));
+    end else begin
+      missed = {missed, $sformatf(" %s at offset %0d,", kinds[kind], measured)};
+      core_reset_recovery();
+    end
+    expect_true(image.read_data(write.line) === background(write.line) && !image.read_poison(write.line),
+                $sformatf("%s: line %h does not hold its pre-image", what, write.line));
+    release_head(3);
+    if (finished) begin
+      read = send_read(0, write.line);
+      read.exact_write = BACKGROUND;
+      wait_quiet(1000, what);
+    end
+    own_by_head(1'b0);
+  endtask
+
+  // Sweep the offset across the cycle in which the response meets the classification of the write
+  task automatic preimage_race_sweep();
+    string missed;
+    int row;
+    note("pre-image race: head 3 fails around the pre-image response of its rolled-back partial write");
+    own_by_head(1'b0);
+    reg_write(ADDR_POLICY + 12'd12, 32'd0);
+    media_round_trip = 16;
+    missed = "";
+    row = 300;
+    for (int kind = POISON_BEAT_0; kind <= BEAT_0_ONLY; kind++) begin
+      for (int offset = -2; offset <= 7; offset++) begin
+        preimage_race_round(kind, offset, row, missed);
+        row++;
+      end
+    end
+    media_round_trip = MEDIA_ROUND_TRIP;
+    if (missed == "") begin
+      note("pre-image race: every failover finished");
+    end else begin
+      note({"pre-image race: failovers that did not finish:", missed});
+    end
+  endtask
+
   task automatic test_failover();
     own_by_head(1'b0);
     reg_write(ADDR_POLICY + 12'd0, 32'd1);
@@ -2129,6 +2401,33 @@ module hfu_tb;
       fence_edge_round(delay % 2 == 0 ? 1 : 3, delay % 2 == 0 ? 3 : 1, delay, 1'b0);
     end
     fence_edge_round(1, 3, 0, 1'b1);
+    preimage_race_sweep();
+  endtask
+
+  // After a handover to an invalid survivor, every extent that the failed head owned must read as unowned
+  // (zero), so that setting only its valid bit later gives it to no survivor. The other nibbles stay as they were.
+  task automatic check_left_unowned(int head, string what);
+    logic [31:0] value;
+    logic [31:0] expected;
+    int left;
+    left = 0;
+    for (int word = 0; word < 32; word++) begin
+      reg_read(ADDR_OWNER + 12'(4 * word), value);
+      expected = board.ownership.owner_word(word);
+      for (int i = 0; i < 8; i++) begin
+        int extent;
+        extent = 8 * word + i;
+        if (board.ownership.owns(head, line_of(extent, 0))) begin
+          expect_true(value[4*i +: 4] == 4'h0, $sformatf("%s: extent %0d of head %0d reads %h, not unowned (zero)", what, extent, head, value[4*i +: 4]));
+          board.ownership.hand_over(extent, 0, 1'b0);
+          left++;
+        end else begin
+          expect_true(value[4*i +: 4] == expected[4*i +: 4], $sformatf("%s: extent %0d reads %h, expected %h", what, extent, value[4*i +: 4], expected[4*i +: 4]));
+        end
+      end
+    end
+    note($sformatf("%s: %0d extents of head %0d read as unowned", what, left, head));
+    expect_true(left > 0, $sformatf("%s: head %0d owned no extent", what, head));
   endtask
 
   // Two heads fail with every entry of their pools holding a clean partial write that waits for its pre-image
@@ -2255,6 +2554,7 @@ module hfu_tb;
     wait_core(20);
     wait_status_clear(32'h1F0, 300, "failover of head 2");
     reg_expect(ADDR_ERROR, 32'h4, 32'hF, "head 2 named itself as survivor");
+    check_left_unowned(2, "head 2 named itself as survivor");
 
     note("survivor invalid: head 3 names head 2, whose fence is set");
     reg_write(ADDR_POLICY + 12'd12, 32'd2);
@@ -2262,6 +2562,7 @@ module hfu_tb;
     wait_core(20);
     wait_status_clear(32'h1F0, 300, "failover of head 3");
     reg_expect(ADDR_ERROR, 32'hC, 32'hF, "head 3 named a fenced survivor");
+    check_left_unowned(3, "head 3 named a fenced survivor");
     read_owner_table();
     for (int extent = 0; extent < EXTENTS; extent++) begin
       expect_true(!board.ownership.valid[extent], $sformatf("extent %0d still owned after failovers with no valid survivor", extent));
@@ -2299,6 +2600,8 @@ module hfu_tb;
                         $sformatf("extent %0d of head 0 reads owner %0d after unowned extents below it", extent, board.ownership.owner[extent]));
             moved++;
           end else begin
+            expect_true(board.ownership.owner[extent] == 2'd0,
+                        $sformatf("extent %0d of head 0, left unowned after its survivor failed, reads %h, not zero", extent, {2'b00, board.ownership.owner[extent]}));
             left++;
           end
         end else if (extent % 4 == 1) begin
@@ -2678,6 +2981,129 @@ module hfu_tb;
     expect_true(credits == CREDITS && pending.size() == 0, $sformatf("core reset rounds: media holds %0d credits and %0d responses at the end", credits, pending.size()));
   endtask
 
+  // Memory reset against the link-down pulse
+  // Head 3's poisoned partial write either waits for a pre-image that the reset loses, or has been merged and
+  // waits in the write queue, which the media holds. The offset counts the clk_core edges from the fall or
+  // the rise of rst_mem_n to the rise of the one-cycle h3_link_down pulse, so that the classification of the
+  // write meets the first and the last cycles of the flush that the reset starts on the core side.
+  task automatic reset_race_round(bit pushed, bit from_rise, int offset, int row, inout string missed);
+    write_item write;
+    read_item read;
+    realtime rise;
+    int fall_cycle;
+    int rise_cycle;
+    int actual_rise_cycle;
+    int raise_cycle;
+    int cycles;
+    int finish_cycles;
+    bit finished;
+    string what;
+    what = $sformatf("memory reset race, %s, offset %0d from the %s", pushed ? "merged line queued" : "pre-image outstanding",
+                     offset, from_rise ? "rise" : "fall");
+    write = make_write(3, line_of(7, row), 1'b1);
+    write.beat_poison[1] = 1'b1;
+    media_write_enable = 1'b0;
+    if (!pushed) begin
+      hold_line[write.line] = 1'b1;
+    end
+    rwd_queue[3].push_back(write);
+    wait_sent(write, 2, 100);
+    cycles = 0;
+    while (!preimage_take_cycle.exists(write.line) && cycles < 200) begin
+      wait_core(1);
+      cycles++;
+    end
+    expect_true(preimage_take_cycle.exists(write.line), $sformatf("%s: the pre-image read never reached the media", what));
+    if (pushed) begin
+      cycles = 0;
+      while (!(mem_wr_valid && mem_wr_addr == write.line) && cycles < 400) begin
+        wait_core(1);
+        cycles++;
+      end
+      expect_true(mem_wr_valid && mem_wr_addr == write.line, $sformatf("%s: the merged line never reached the write queue head", what));
+    end
+
+    // Hold the reset for 13 clk_mem cycles, just over eight clk_cfg cycles
+    // The reset starts in the same phase of clk_core in every round, so that the offsets step the link-down
+    // across the flush one cycle at a time.
+    for (int edges = 0; edges < 32; edges++) begin
+      wait_mem(1);
+      if (core_edge_gap($realtime - 0.01 + MEM_PERIOD / 2.0) >= 0.40 && core_edge_gap($realtime - 0.01 + MEM_PERIOD / 2.0) < 0.50) begin
+        break;
+      end
+    end
+    drive_mem_reset(1'b0);
+    fall_cycle = core_cycle;
+    rise = $realtime + 13 * MEM_PERIOD;
+    rise_cycle = core_cycle + int'($floor((rise - core_edge_time) / core_period));
+    fork
+      begin
+        repeat (12) @(negedge mem_clock);
+        drive_mem_reset(1'b1);
+        actual_rise_cycle = core_cycle;
+      end
+      begin
+        while (core_cycle < (from_rise ? rise_cycle : fall_cycle) + offset) begin
+          wait_core(1);
+        end
+        raise_cycle = core_cycle;
+        raise_link(3);
+        wait_core(1);
+        lower_link(3);
+      end
+    join
+    expect_true(raise_cycle - (from_rise ? actual_rise_cycle : fall_cycle) == offset,
+                $sformatf("%s: bench pulsed the link at offset %0d", what, raise_cycle - (from_rise ? actual_rise_cycle : fall_cycle)));
+
+    // Watch the handover with the media answering and taking writes again
+    wait_core(8);
+    host_abandon[3] = 1'b1;
+    media_write_enable = 1'b1;
+    hold_line.delete(write.line);
+    watch_handover(3, 0, HANDOVER_LIMIT, what, finished, finish_cycles);
+    if (finished) begin
+      note($sformatf("%s: STATUS clear %0d cycles after the link-down", what, finish_cycles));
+    end else begin
+      missed = {missed, " ", what, ","};
+      core_reset_recovery();
+    end
+    expect_true(image.read_data(write.line) === background(write.line) && !image.read_poison(write.line),
+                $sformatf("%s: line %h does not hold its pre-image", what, write.line));
+    release_head(3);
+    if (finished) begin
+      read = send_read(0, write.line);
+      read.exact_write = BACKGROUND;
+      wait_quiet(1000, what);
+    end
+    own_by_head(1'b0);
+  endtask
+
+  // Sweep the offset across the first and the last cycles of the core side's flush
+  task automatic reset_race_sweep();
+    string missed;
+    int row;
+    note("memory reset race: head 3 fails around the start and the end of a memory reset");
+    own_by_head(1'b0);
+    reg_write(ADDR_POLICY + 12'd12, 32'd0);
+    media_round_trip = 16;
+    missed = "";
+    row = 400;
+    for (int pushed = 0; pushed < 2; pushed++) begin
+      for (int from_rise = 0; from_rise < 2; from_rise++) begin
+        for (int offset = 0; offset <= 7; offset++) begin
+          reset_race_round(pushed[0], from_rise[0], offset, row, missed);
+          row++;
+        end
+      end
+    end
+    media_round_trip = MEDIA_ROUND_TRIP;
+    if (missed == "") begin
+      note("memory reset race: every failover finished");
+    end else begin
+      note({"memory reset race: failovers that did not finish:", missed});
+    end
+  endtask
+
   task automatic test_reset_mem();
     write_item cut;
     write_item last_write;
@@ -2718,8 +3144,7 @@ module hfu_tb;
     wait_mem(10);
 
     note($sformatf("memory reset in mid-traffic, every head sends %0d writes and 16 reads during it", pool / 2));
-    #0.4;
-    rst_mem_n = 1'b0;
+    drive_mem_reset(1'b0);
     media_write_enable = 1'b1;
     wait_cfg(4);
     for (int h = 0; h < HEADS; h++) begin
@@ -2756,8 +3181,7 @@ module hfu_tb;
       end
       expect_true(reset_reads[i].sent_time != 0, $sformatf("memory reset: head %0d did not take %s during the reset", reset_reads[i].head, reset_reads[i].describe()));
     end
-    #0.1;
-    rst_mem_n = 1'b1;
+    drive_mem_reset(1'b1);
     wait_quiet(8000, "replay after the memory reset");
     wait_mem(200);
     expect_true(credits == CREDITS && pending.size() == 0, $sformatf("memory reset: media holds %0d credits and %0d responses at the end", credits, pending.size()));
@@ -2779,13 +3203,11 @@ module hfu_tb;
     end
     expect_true(preimage_entry_head.size() == TRACKER_DEPTH, $sformatf("memory reset: %0d pre-image reads taken before the reset, not %0d", preimage_entry_head.size(), TRACKER_DEPTH));
     wait_mem(4);
-    #0.4;
-    rst_mem_n = 1'b0;
+    drive_mem_reset(1'b0);
     media_write_enable = 1'b1;
     hold_line.delete();
     wait_cfg(10);
-    #0.1;
-    rst_mem_n = 1'b1;
+    drive_mem_reset(1'b1);
     wait_quiet(8000, "replay of the held pre-images");
 
     // The reset loses the held pre-image, so the dropped write must stop waiting for it
@@ -2802,11 +3224,9 @@ module hfu_tb;
     host_abandon[2] = 1'b1;
     wait_core(400);
     reg_expect(ADDR_STATUS, 32'h44, 32'h44, "failover of head 2 waits for the pre-image of its dropped write");
-    #0.4;
-    rst_mem_n = 1'b0;
+    drive_mem_reset(1'b0);
     wait_cfg(10);
-    #0.1;
-    rst_mem_n = 1'b1;
+    drive_mem_reset(1'b1);
     hold_line.delete(cut.line);
     wait_status_clear(32'h40, 300, "failover of head 2 after the memory reset");
     read_owner_table();
@@ -2839,12 +3259,10 @@ module hfu_tb;
         wait_sent(held[i], 2, 200);
       end
       wait_core(20);
-      #0.4;
-      rst_mem_n = 1'b0;
+      drive_mem_reset(1'b0);
       media_write_enable = 1'b1;
       wait_cfg(10);
-      #0.1;
-      rst_mem_n = 1'b1;
+      drive_mem_reset(1'b1);
       wait_quiet(4000, "replay after a memory reset round");
       foreach (done[i]) begin
         expect_true(write_take_count[done[i].line] == 1, $sformatf("memory reset: %s, completed before the reset, reached the media %0d times",
@@ -2856,6 +3274,7 @@ module hfu_tb;
                               write_take_count.exists(held[i].line) ? write_take_count[held[i].line] : 0));
       end
     end
+    reset_race_sweep();
   endtask
 
   task automatic test_reset_cfg();
@@ -3251,6 +3670,7 @@ module hfu_tb;
     ownership_unsettled = 1'b0;
     image_unsettled = 1'b0;
     core_cycle = 0;
+    core_edge_time = 0;
     cfg_cycle = 0;
     mem_cycle = 0;
     credits = CREDITS;
@@ -3260,6 +3680,10 @@ module hfu_tb;
     write_hold_enable = 1'b0;
     write_hold_line = '0;
     media_read_enable = 1'b1;
+    write_take_open = 1'b1;
+    write_hold_open = 1'b0;
+    write_hold_address = '0;
+    read_take_open = 1'b1;
     media_extra_delay = 0;
     media_round_trip = MEDIA_ROUND_TRIP;
     functional_stopped = 1'b0;
@@ -3354,8 +3778,8 @@ module hfu_tb;
     // Watchdog
     fork
       begin
-        #40us;
-        fail("watchdog: the run did not finish in 40 us");
+        #80us;
+        fail("watchdog: the run did not finish in 80 us");
         finish_bench();
       end
     join_none
