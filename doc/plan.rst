@@ -606,10 +606,13 @@ Verilator and all together in under 40 s. Sign-off adds
      - Partial and full writes in flight in each state, poison, completed
        or rolled back, extents moved in order to the survivor, rollback
        write holding its entry, dropped partial write with its pre-image
-       still on its way
+       still on its way, and the link-down swept from two cycles before to
+       seven after the pre-image response of a poisoned or half-sent
+       partial write
    * - ``+test=failover_double``
      - Two heads failing two cycles apart, classification of both heads'
-       writes, invalid survivor and its error bit
+       writes, invalid or fenced survivor with its error bit and every
+       extent of the failed head read back as unowned
    * - ``+test=fence``
      - Fence with a request held in C1, the four-cycle link-down bound,
        fence release
@@ -618,7 +621,9 @@ Verilator and all together in under 40 s. Sign-off adds
        the first cycle after
    * - ``+test=reset_mem``
      - Memory reset with partial writes waiting for pre-images, access in
-       the first cycle after
+       the first cycle after, and a link-down swept over the reset's start
+       and end with a partial write waiting for its pre-image or a merged
+       line waiting in the write queue
    * - ``+test=reset_cfg``
      - Configuration reset in mid-traffic, requests rejected until
        ownership is written again, access in the first cycle after
