@@ -13,7 +13,7 @@ and its structure and clocking in the *Host failover unit specification*.
 
 .. include:: integration/source.inc
 
-The whole sign-off has not yet run on route_e3e398a, so the figures of the
+The whole sign-off has not yet run on route_95a6302, so the figures of the
 IR drop, power and DRC are those of run full_fa03d91 on the earlier layout
 route_fa03d91. The block is not signed off yet (see `Open items`_).
 
