@@ -536,3 +536,47 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - 22,498 (cells, routed)
      - 137,817 without fill
      - closure.rst
+   * - cases_before, cases_after
+     - ``e3e398a^`` and ``e3e398a`` (RTL), ``4fe9f64`` (testbench)
+     - directed bench cases in the simulator
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - failover_drain.rst
+   * - route_e3e398a
+     - ``e3e398a``
+     - finish, views, own targets (30 of 33)
+     - +18.1 (global route); +38.0 (finishing stage, SS, on extracted wires)
+     - 0.0
+     - +11.9 (finishing stage, FF)
+     - none
+     - 0 at the end of the route stage; the routing ECO took nothing
+     - 22,795 (cells, routed)
+     - 141,850 without fill
+     - clock_gates.rst
+   * - route_gate_copies
+     - ``0da5028``
+     - detailed route, stopped
+     - -36.7 (global route)
+     - -0.2
+     - +5.5 (global route)
+     - 65,243 tracks over 115%
+     - 27,380 after five rounds
+     - 
+     - 
+     - clock_gates.rst
+   * - route_95a6302
+     - ``95a6302``
+     - finish, views, own targets (33 of 33)
+     - +17.7 (global route); +51.4 (finishing stage, SS, on extracted wires)
+     - 0.0
+     - +11.4 (finishing stage, FF)
+     - none
+     - 0 at the end of the route stage; the routing ECO took nothing
+     - 22,640 (cells, routed)
+     - 139,069 without fill
+     - clock_gates.rst
