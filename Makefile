@@ -42,6 +42,7 @@ help:
 	@echo "make targets     judge the targets that the sign-off command does not measure"
 	@echo "make bumps       regenerate the power sources from the bump sites"
 	@echo "make equiv       prove the last netlist equal to the RTL"
+	@echo "make equiv-final prove the final netlist equal to the RTL, clock gate copies merged"
 	@echo "make model       run the protocol models"
 	@echo "make ci          what CI runs"
 	@echo "make signoff     rebuild to GDS and run the whole sign-off"
@@ -70,8 +71,17 @@ equiv-place: place
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_BUILD_DIR)/place/hfu.v EQUIV_DIR=build/equiv_place
 
 # Prove the final netlist, the last netlist of the flow, equal to the RTL
+# The equivalence proof pairs no copy of a clock gate, so each copy is first checked to take
+# the same clock, enable and test enable as its original and merged back into it.
+.PHONY: equiv-final-bad
 equiv-final: finish
-	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_BUILD_DIR)/final/hfu.v EQUIV_DIR=build/equiv_final
+	@mkdir -p build/equiv_final_netlist
+	python3 scripts/merge_gate_copies.py --netlist $(FLOW_BUILD_DIR)/final/hfu.v --output build/equiv_final_netlist/hfu.v
+	$(MAKE) equiv EQUIV_NETLIST=build/equiv_final_netlist/hfu.v EQUIV_DIR=build/equiv_final
+
+# Show that the merge of the copies refuses a copy that differs from its original
+equiv-final-bad: finish
+	python3 tests/cases/gate_copies_cases.py --netlist $(FLOW_BUILD_DIR)/final/hfu.v --work build/gate_copies_cases
 
 # Power sources at the bump sites of the supply mesh
 BUMP_FILE := signoff/hfu_bumps.toml
@@ -95,7 +105,7 @@ ROUTED_JOBS ?= 4
 routed-checks: finish gds
 	signoff run $(SIGNOFF_CONFIG) --only $(ROUTED_CHECKS) -j $(ROUTED_JOBS) --out build/signoff/routed
 
-ci: function fifo-reset synth place check-floorplan check-floorplan-bad check-bumps early cts route eco finish routed-checks equiv-final
+ci: function fifo-reset synth place check-floorplan check-floorplan-bad check-bumps early cts route eco finish routed-checks equiv-final equiv-final-bad
 
 # Rebuild from a clean checkout to GDS and run the whole sign-off and the own scripts
 .PHONY: signoff
