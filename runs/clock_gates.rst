@@ -65,5 +65,15 @@ Hold buffers                          3.34%             2.57%
 Own targets met                       30 of 33          33 of 33
 ====================================  ================  ================
 
-The routing ECO took nothing out of either layout. The copies of the gates
-are proved with the rest of the final netlist by ``make equiv-final``.
+The routing ECO took nothing out of either layout.
+
+The equivalence proof of the final netlist pairs no copy of a clock gate.
+On route_95a6302 it ended with no answer after 900 s, naming the 50 copies
+as registers without a partner, and also with copies of gates allowed and
+with clock gates read as enables. ``make equiv-final`` now first checks that
+each copy's clock, enable and test enable are driven by the same logic as
+its original's, through buffers and inverter pairs, then puts each copy's
+loads on its original and proves that netlist equal to the RTL
+(EQUIVALENT, mode replace, with ``scan_en`` held at 0). The sign-off
+command's own equiv check passed on the final netlist with the copies in
+place (run full_95a6302).

@@ -41,13 +41,14 @@ Figures come from the runs named in the last column (records in `runs/`, table i
 | Slew, capacitance and fanout (sign-off command) | electrical 13 of 13 items | closure_7a38128 |
 | Constraints (sign-off command) | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 and clocks 16 of 16 with `patience = 3` | audit_fa03d91 |
 | Clock-domain crossings (sign-off command) | 9 of 9 items | closure_7a38128 |
-| 32 scan chains, each in one domain, shift through every chain | shift simulation through all 32 chains passed on the routed netlist | route_7a38128 (`make scan-shift`) |
-| Reset from X leaves no control output unknown | 28 control outputs known after reset on the routed netlist | route_7a38128 (`make reset-xcheck`) |
+| 32 scan chains, each in one domain, shift through every chain | shift simulation through all 32 chains passed on the routed netlist | route_95a6302 (`make scan-shift`) |
+| Reset from X leaves no control output unknown | 28 control outputs known after reset on the routed netlist | route_95a6302 (`make reset-xcheck`) |
+| Hand-off views read back | every view read back; the timing models within 0.9 ps of the block's own timing at the sample ports | route_95a6302 (`make views-check`) |
 | One-sided FIFO resets on a synchronizer with random latency | 512 resets a seed at every pointer value, three seeds, and the top-level reset runs: 9 runs passed | cases_after (`make fifo-reset`) |
 | Failover drain and unowned extents | link-down swept against the pre-image response and against a memory reset, and every unowned extent read back as zero: failed before the fix, passed after | cases_before, cases_after |
 | Coverage 90% of lines and branches | 99.8% of lines, 99.6% of branches | closure_7a38128 |
 | Bench and mutants (sign-off command) | bench 18 of 18 items; mutants 93.3% of 30 and 90% of 20 in control logic caught | closure_7a38128 |
-| Equivalence of the last netlist to the RTL | views read back within 0.9 ps of the block (`make views-check`) on route_95a6302; the final netlist of route_7a38128 was proved equivalent (`make equiv-final`) | route_95a6302, route_7a38128 |
+| Equivalence of the last netlist to the RTL | EQUIVALENT: the final netlist, with each of the 50 clock gate copies checked against its original and merged into it, because the proof pairs no copy (`make equiv-final`, `runs/clock_gates.rst`) | route_95a6302 |
 
 The block is flat, so there is no flat timing across a hierarchy to run.
 
@@ -95,7 +96,7 @@ The test command, which `.ci/run` calls, is:
 | `make gds`, `make views` | The merged GDS and the hand-off views (LEF, Liberty and SDC by mode and corner, netlist, SPEF) |
 | `make views-check`, `make views-check-bad` | Reads every view back by the router, the layout viewer and the timer, and shows the read-back failing on spoiled views |
 | `make routed-checks` | The sign-off checks that CI runs on the routed block |
-| `make equiv-final` | Proves the final netlist equal to the RTL |
+| `make equiv-final`, `make equiv-final-bad` | Proves the final netlist equal to the RTL after checking each clock gate copy against its original and merging it into it; shows that check refusing a bad copy |
 | `make scan-shift`, `make reset-xcheck` | Shift through every chain and reset from X on the final netlist |
 | `make clock-report`, `make targets` | Clock figures at every corner and the targets that the sign-off command does not measure |
 | `make signoff` | Rebuilds from a clean checkout to GDS and runs the whole sign-off and the own scripts (outside CI) |
