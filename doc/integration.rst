@@ -13,9 +13,9 @@ and its structure and clocking in the *Host failover unit specification*.
 
 .. include:: integration/source.inc
 
-The whole sign-off has not yet run on route_95a6302, so the figures of the
-IR drop, power and DRC are those of run full_fa03d91 on the earlier layout
-route_fa03d91. The block is not signed off yet (see `Open items`_).
+The figures of the IR drop, power and DRC come from the ir, power and drc
+checks of run full_95a6302, the whole sign-off of route_95a6302. The block
+is not signed off yet (see `Open items`_).
 
 Views
 =====
@@ -314,15 +314,15 @@ floorplan and which the sign-off IR analysis takes as its sources.
 The static IR drop limit of 3% per rail is used up inside the block, from
 the M9 straps under the bumps to the cells and macro pins, so budget the
 drop in the package and bumps at the chip level on top of it. Run
-full_fa03d91 found 18.4 mV on VSS and 11.5 mV on VDD at the typical corner
-with 120.2 mW on the workload. 18.4 mV is 2.92% of the slow corner's
-0.63 V, against a limit of 18.9 mV.
+full_95a6302 found 17.8 mV (2.82%) on VSS and 15.3 mV (2.42%) on VDD at the
+slow corner (0.63 V) on the workload, against a limit of 18.9 mV.
 
 The specification plans the macros' power at 3 mW for each of the eight
 log data macros and 1 mW for each of the six register files, 30 mW in all.
-The sign-off power analysis takes the macros' Liberty power instead, which
-gave 89.4 mW of the 120.2 mW in full_fa03d91, so plan the chip's supply for
-the higher figure until the macros have real views.
+The sign-off power analysis takes the macros' Liberty power instead. Its
+per-instance power in run full_95a6302 sums to 82.9 mW at the slow corner on
+the workload, of which 59.3 mW in the macros, so plan the chip's supply for
+the higher macro figure until the macros have real views.
 
 Test mode and scan
 ==================
@@ -356,8 +356,7 @@ route no signal over the block and reach its pins at the die edge.
 The layout breaks 14 rules of the kit's deck that a stock ASAP7 block
 breaks too. The sign-off command does not judge them, and your chip DRC
 will report them inside the block. The counts are those of run
-full_fa03d91 on 126 of the die's 630 windows. Run drc_seed1 drew 126 other
-windows and found no violation beyond such rules.
+full_95a6302 on the 126 windows that its DRC check drew.
 
 .. list-table::
    :header-rows: 1
@@ -366,36 +365,36 @@ windows and found no violation beyond such rules.
    * - Rule
      - Markers
    * - V5.M6.AUX.2
-     - 44,948
+     - 45,382
    * - V7.M8.AUX.2
-     - 21,770
+     - 21,129
    * - M1.S.2
-     - 10,511
-   * - LIG.S.4-5
-     - 9,879
+     - 10,890
    * - M4.S.5
-     - 9,531
+     - 10,405
+   * - LIG.S.4-5
+     - 10,073
    * - V4.M5.AUX.2
-     - 7,976
-   * - V6.M7.AUX.2
-     - 4,027
+     - 6,836
    * - M5.S.5
-     - 4,011
+     - 4,378
+   * - V6.M7.AUX.2
+     - 3,767
    * - V2.M3.AUX.2
-     - 3,580
+     - 3,091
    * - LIG.LISD.S.7
-     - 478
+     - 332
    * - V0.S.1
-     - 250
+     - 174
    * - M4.S.3
-     - 45
+     - 30
    * - M4.S.4
-     - 43
+     - 30
    * - GATE.S.1
-     - 11
+     - 22
 
 Open items
 ==========
 
-The block is not signed off. The open items stand in ``signoff/pending``,
-and the README gives the state of each target.
+The block is not signed off. The README gives the state of each target
+and the items that are still open.
