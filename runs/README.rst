@@ -580,3 +580,14 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - 22,640 (cells, routed)
      - 139,069 without fill
      - clock_gates.rst
+   * - full_95a6302
+     - ``95a6302`` (layout), ``7564491`` (checkout)
+     - whole sign-off (``--record``); every check but the constraint audit ended, the audit had not
+     - +47.5 (func, SS)
+     - 
+     - +5.4 (shift, FF)
+     - 
+     - no violation beyond the stock rules
+     - 
+     - 
+     - signoff_95a6302.rst
