@@ -4,7 +4,7 @@ The host failover unit (`hfu`) sits between the four CXL.mem head ports of a mem
 
 ![Routed block](runs/route_final.png)
 
-The block is taken through every stage of the flow at full size: synthesis, scan, floorplan, supply grid, placement, clock trees, repair in both modes, global and detailed routing, repair on extracted wires, a routing ECO, fill, the GDS merge and the hand-off views. It is not signed off yet. The current layout is route_95a6302, the flow of commit `95a6302` at eight threads, with the fixes of the failover drain and the unowned owner nibble (commit `e3e398a`, `runs/failover_drain.rst`) and with clock gates split by the location of their registers (`runs/clock_gates.rst`). `make` rebuilds it. Its die is 343.224 x 173.880 um (59,679.8 um2), its route stage ends with no router marker, the routing ECO takes nothing out, and every own target is met on it. The whole sign-off run full_95a6302 on this layout, with the constraint audit, had not ended when this was written, so the sign-off figures below are still those of route_7a38128 (run closure_7a38128, every check but the constraint audit) and route_fa03d91 (audit_fa03d91).
+The block is taken through every stage of the flow at full size: synthesis, scan, floorplan, supply grid, placement, clock trees, repair in both modes, global and detailed routing, repair on extracted wires, a routing ECO, fill, the GDS merge and the hand-off views. It is not signed off yet. The current layout is route_95a6302, the flow of commit `95a6302` at eight threads, with the fixes of the failover drain and the unowned owner nibble (commit `e3e398a`, `runs/failover_drain.rst`) and with clock gates split by the location of their registers (`runs/clock_gates.rst`). `make` rebuilds it. Its die is 343.224 x 173.880 um (59,679.8 um2), its route stage ends with no router marker, the routing ECO takes nothing out, and every own target is met on it. On it, the whole sign-off run full_95a6302 passed every check that ended, 23 of them, among them slack in both modes at every corner, LVS, DRC, routing, electrical, IR drop, power, equivalence, bench, coverage and mutants (`runs/signoff_95a6302.rst`). Its constraint audit (sdc, constrained, exceptions, clocks) had not ended when this was written, so the run has no verdict yet and the block is not signed off.
 
 RTL freeze: the RTL was frozen at commit `01d1d3a`. One change after it was made for a report and taken back (commit `5da3a6f`, reverted in `868d989`, `runs/route_crowding.rst`). Five changes followed review cases of the plan (`doc/design_review.rst`, `runs/review_cases.rst`), and one followed defects found at the ports (`runs/failover_drain.rst`), each with a directed test that failed before it:
 
@@ -21,34 +21,34 @@ After these, an RTL change still needs a reason from a report, a review or a fai
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`, table in `runs/README.rst`). route_95a6302 is the flow of commit `95a6302` at eight threads, measured by `make targets`, `make clock-report` and the finishing stage. The rows marked with closure_7a38128 or audit_fa03d91 are sign-off figures of earlier layouts, which the sign-off run on route_95a6302 replaces once it has ended. cases_after is the set of directed cases on the fixed RTL (`runs/failover_drain.rst`).
+Figures come from the runs named in the last column (records in `runs/`, table in `runs/README.rst`). route_95a6302 is the flow of commit `95a6302` at eight threads, measured by `make targets`, `make clock-report` and the finishing stage. full_95a6302 is the whole sign-off run on route_95a6302 (`signoff run signoff/hfu.toml --record -j 5` at commit `7564491`), whose figures are read from its reports, since its constraint audit had not ended and it wrote no summary yet. The constraint row is of an earlier layout. cases_after is the set of directed cases on the fixed RTL (`runs/failover_drain.rst`).
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Sustained write rate, one line per memory cycle (100%) | 100% (`FIGURE write_rate_pct`, workload run, depth 32) | closure_7a38128 |
+| Sustained write rate, one line per memory cycle (100%) | 100% (`FIGURE write_rate_pct`, workload run, depth 32); the bench check passed 18 of 18 items | full_95a6302 |
 | Partial writes at depth 32 (no target) | 20.8% of clk_mem cycles take a partial write in the workload's window (`FIGURE partial_write_rate_pct`) | closure_7a38128 |
 | Placed instances: the requirements' estimate about 85,000; the plan's figure 131,000, held within 10% | 139,069 after routing without fill (the plan's table by unit in `doc/plan.rst`, section Size, is of the first full pass: 130,940 from 94,856 synthesized cells) | route_95a6302 |
 | Die area at most 60,000 um2 (goal) | 59,679.8 um2 (343.224 x 173.880 um) | route_95a6302 |
 | Utilization 62%, outline about 2:1, head ports north | 63.8% after routing (cells, taps and macros over the core), core 338.9 x 169.6 um (2.00:1), every pin on its edge | route_95a6302 |
-| Setup at SS with 5% OCV | finishing stage on extracted wires, func: +51.4 ps at SS, +140.0 at TT, +187.5 at FF; shift: +7,375.6, +7,525.6, +7,590.9 ps | route_95a6302 |
-| Hold in both modes at SS, TT and FF | finishing stage, func: +17.8 ps at SS, +16.2 at TT, +11.4 at FF; shift: +18.9, +11.9, +5.4 ps | route_95a6302 |
+| Setup at SS with 5% OCV (sign-off command, extracted parasitics) | func: +47.5 ps at SS, +137.2 at TT, +184.4 at FF; shift: +7,327.5, +7,493.8, +7,602.3 ps; slack check 36 of 36 items | full_95a6302 |
+| Hold in both modes at SS, TT and FF (sign-off command) | func: +25.3 ps at SS, +20.1 at TT, +14.2 at FF; shift: +18.8, +11.9, +5.4 ps | full_95a6302 |
 | Hold buffers under 7% of standard-cell area | 2.57% (7,146 buffers, 582.0 of 22,640.4 um2) | route_95a6302 |
 | Skew 60 ps, insertion 380 ps, core to cfg insertion 40 ps, every clock in every mode at SS, TT and FF | at SS: clk_core 348.0 ps largest insertion and 45.0 ps skew, clk_cfg 317.6 / 6.0 ps, clk_mem 320.3 / 21.5 ps, clk_tst in shift 335.8 / 45.0 ps; clk_core less clk_cfg +10.8 ps (-0.3 at TT, -5.5 at FF); all met at every corner | route_95a6302 |
 | SLVT at most 28% of cells | 9.5% (13,204 of 139,055 cells) | route_95a6302 |
-| Routing on M1 to M7, no overflow, no rule markers | global route with no gcell edge short; no router marker at the end of the route stage, so the routing ECO took nothing out; no wiring fault, no antenna violation | route_95a6302 |
-| Static IR drop 3% per rail at SS | 2.70% worst (17.0 mV, on VDD), 2.21% on VSS (13.9 mV) | closure_7a38128 |
-| DRC and LVS (sign-off command) | LVS 7 of 7 items; DRC no violation beyond the rules that stock blocks break | closure_7a38128 |
-| Slew, capacitance and fanout (sign-off command) | electrical 13 of 13 items | closure_7a38128 |
-| Constraints (sign-off command) | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 and clocks 16 of 16 with `patience = 3` | audit_fa03d91 |
-| Clock-domain crossings (sign-off command) | 9 of 9 items | closure_7a38128 |
+| Routing on M1 to M7, no overflow, no rule markers | global route with no gcell edge short; no router marker at the end of the route stage, so the routing ECO took nothing out; no wiring fault, no antenna violation; the sign-off routing check passed 6 of 6 items | route_95a6302, full_95a6302 |
+| Static IR drop 3% per rail at SS | 2.82% worst (17.8 mV, on VSS), 2.42% on VDD (15.3 mV), bump sites as sources; power 82.9 mW at SS on the workload, of which 59.3 mW in the macros, both estimates, as the macros' power is Liberty's | full_95a6302 |
+| DRC and LVS (sign-off command) | LVS 7 of 7 items; DRC no violation beyond the 14 rules that stock blocks break, on 126 windows | full_95a6302 |
+| Slew, capacitance and fanout (sign-off command) | electrical 13 of 13 items | full_95a6302 |
+| Constraints (sign-off command) | not ended on route_95a6302 when this was written; on route_fa03d91 sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 and clocks 16 of 16 with `patience = 3` | full_95a6302, audit_fa03d91 |
+| Clock-domain crossings (sign-off command) | 9 of 9 items | full_95a6302 |
 | 32 scan chains, each in one domain, shift through every chain | shift simulation through all 32 chains passed on the routed netlist | route_95a6302 (`make scan-shift`) |
 | Reset from X leaves no control output unknown | 28 control outputs known after reset on the routed netlist | route_95a6302 (`make reset-xcheck`) |
 | Hand-off views read back | every view read back; the timing models within 0.9 ps of the block's own timing at the sample ports | route_95a6302 (`make views-check`) |
 | One-sided FIFO resets on a synchronizer with random latency | 512 resets a seed at every pointer value, three seeds, and the top-level reset runs: 9 runs passed | cases_after (`make fifo-reset`) |
 | Failover drain and unowned extents | link-down swept against the pre-image response and against a memory reset, and every unowned extent read back as zero: failed before the fix, passed after | cases_before, cases_after |
-| Coverage 90% of lines and branches | 99.8% of lines, 99.6% of branches | closure_7a38128 |
-| Bench and mutants (sign-off command) | bench 18 of 18 items; mutants 93.3% of 30 and 90% of 20 in control logic caught | closure_7a38128 |
-| Equivalence of the last netlist to the RTL | EQUIVALENT: the final netlist, with each of the 50 clock gate copies checked against its original and merged into it, because the proof pairs no copy (`make equiv-final`, `runs/clock_gates.rst`) | route_95a6302 |
+| Coverage 90% of lines and branches | coverage check 3 of 3 items; two points left uncovered (`hfu_issue.sv:645`, `hfu_sequencer.sv:191`); the percentages are in the summary that the run had not yet written, and were 99.8% and 99.6% on closure_7a38128 | full_95a6302 |
+| Bench and mutants (sign-off command) | bench 18 of 18 items, gatesim 24 of 24; mutants 28 of 30 and 18 of 20 in control logic caught | full_95a6302 |
+| Equivalence of the last netlist to the RTL | EQUIVALENT: the final netlist, with each of the 50 clock gate copies checked against its original and merged into it, because the proof pairs no copy (`make equiv-final`, `runs/clock_gates.rst`); the sign-off equiv and rtl checks passed 6 of 6 items each | route_95a6302, full_95a6302 |
 
 The block is flat, so there is no flat timing across a hierarchy to run.
 
@@ -66,9 +66,10 @@ Closed:
 
 Open:
 
-* The whole sign-off run on route_95a6302 (full_95a6302, every check with `patience = 3` and the constraint audit), for one verdict over all checks: it had not ended when this was written.
+* The constraint audit (sdc, constrained, exceptions, clocks) of run full_95a6302 had not ended when this was written, so that run has no verdict, `runs/signoff.csv` was not renewed, and the block is not signed off. Every other check of the run passed.
 * `make signoff` from a clean checkout and the release have not been run.
-* Mutant survivors `hfu_issue.sv:833` and `hfu_rf_128x64.sv:15` are argued unobservable but not proved: the equivalence checker finds each change at the outputs of its own module and gave no answer at the top within its budget (`make mutant-equiv`, `runs/coverage.rst`). `hfu_media.sv:245` is answered by the bench's credit monitor, which fired on a media model that ignores its credits.
+* Mutant survivors `hfu_issue.sv:843` (line 833 before commit `e3e398a`) and `hfu_rf_128x64.sv:15` are argued unobservable but not proved: the equivalence checker finds each change at the outputs of its own module and gave no answer at the top within its budget (`make mutant-equiv`, `runs/coverage.rst`). `hfu_media.sv:245` is answered by the bench's credit monitor, which fired on a media model that ignores its credits.
+* Two new mutant survivors of the draw of full_95a6302 have no better test yet: `hfu_head.sv:840` (the DRS stall count's limit stuck at 1) and `hfu_readtag.sv:253` (a replay's reserved-line condition inverted).
 * The plan's table by unit is of the first full pass; synthesis now gives 101,440 standard cells against 94,856 then, which the 10% band holds.
 * Weaknesses found and listed: after a stall, a head whose replays hold both DRS lines counts as stalled with ready high, so its next responses are also replayed, and only two replays a head are out at the media at a time (30 replays took 2,650 ns in the bench); random DRS ready gaps of four cycles or more now cost replays (the backpressure run's 40% ready phase took 2,172 ns against 850 ns); a host that holds NDR ready low also holds its own later reads; a reset is asserted through the synchronizer, so a head port can still transfer at the first three edges of its clock after the pin falls, or at four when the first stage resolves late.
 * Listed misses of the bench on the random-latency synchronizer model, outside CI and sign-off: the `fence` run fails with "C2: no replay of head 0 reached the media" at skew 500 ps with seeds 1 and 2 and at skew 900 ps with seed 1, before and after the bench's clk_mem fix, because the case assumes that no read response is still inside the unit when DRS ready rises (`runs/failover_drain.rst`). The `hazard` failure that this list held before was the bench's race on the media takes, and with the takes driven from the clk_mem process all 16 seeds pass at both skews.
