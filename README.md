@@ -26,7 +26,7 @@ Figures come from the runs named in the last column (records in `runs/`, table i
 | Target (specification) | Result | Run |
 |---|---|---|
 | Sustained write rate, one line per memory cycle (100%) | 100% (`FIGURE write_rate_pct`, workload run, depth 32); the bench check passed 18 of 18 items | full_95a6302 |
-| Partial writes at depth 32 (no target) | 20.8% of clk_mem cycles take a partial write in the workload's window (`FIGURE partial_write_rate_pct`) | closure_7a38128 |
+| Partial writes at depth 32 (no target) | 20.8% of clk_mem cycles take a partial write in the workload's window (`FIGURE partial_write_rate_pct`) | full_95a6302 |
 | Placed instances: the requirements' estimate about 85,000; the plan's figure 131,000, held within 10% | 139,069 after routing without fill (the plan's table by unit in `doc/plan.rst`, section Size, is of the first full pass: 130,940 from 94,856 synthesized cells) | route_95a6302 |
 | Die area at most 60,000 um2 (goal) | 59,679.8 um2 (343.224 x 173.880 um) | route_95a6302 |
 | Utilization 62%, outline about 2:1, head ports north | 63.8% after routing (cells, taps and macros over the core), core 338.9 x 169.6 um (2.00:1), every pin on its edge | route_95a6302 |
