@@ -1941,6 +1941,68 @@ module hfu_tb;
                 $sformatf("R4: heads 1 to 3 partial-write rate %0.2f per 100 cycles with head 0 stalled, %0.2f without", stall_rate, free_rate));
   endtask
 
+  function automatic int read_takes_of(line_addr_t line);
+    return read_take_count.exists(line) ? read_take_count[line] : 0;
+  endfunction
+
+  // Send reads one at a time, far enough apart that each response meets the head of the response path alone
+  task automatic spaced_reads(int head, int row, int count, output read_item reads [$]);
+    for (int i = 0; i < count; i++) begin
+      reads.push_back(send_read(head, line_of(4 * i + head, row)));
+      wait_core(17);
+    end
+  endtask
+
+  // DRS stall on one head. Each response that finds the queue full is dropped, and its read waits for a
+  // reserved line and goes to the media exactly once more after ready rises.
+  task automatic stall_drop_round(int head, int row);
+    localparam int READS = 12;
+    read_item filling [$];
+    read_item dropped [$];
+    int start_drs;
+    int twice;
+    string what;
+    what = $sformatf("DRS stall on head %0d", head);
+    note($sformatf("%s: two reads fill the queue and %0d more wait with ready low", what, READS));
+    wait_quiet(3000, {what, ": idle before the round"});
+
+    // Fill both lines of the queue and stall well past the limit
+    drs_ready_pct[head] = 0;
+    wait_core(8);
+    start_drs = drs_transfers[head];
+    filling.push_back(send_read(head, line_of(head, row + 1)));
+    filling.push_back(send_read(head, line_of(4 + head, row + 1)));
+    wait_core(400);
+
+    // Nothing leaves and nothing is sent twice while ready is low
+    spaced_reads(head, row + 2, READS, dropped);
+    wait_core(400);
+    expect_true(drs_transfers[head] == start_drs, $sformatf("%s: DRS transferred with ready low", what));
+    foreach (filling[i]) begin
+      expect_true(read_takes_of(filling[i].line) == 1, $sformatf("%s: %s went to the media %0d times with ready low", what, filling[i].describe(), read_takes_of(filling[i].line)));
+    end
+    foreach (dropped[i]) begin
+      expect_true(read_takes_of(dropped[i].line) == 1,
+                  $sformatf("%s: %s went to the media %0d times with ready low, while no line was free to reserve for its replay",
+                            what, dropped[i].describe(), read_takes_of(dropped[i].line)));
+    end
+
+    // Release ready and expect one replay of each dropped read
+    drs_ready_pct[head] = 100;
+    wait_quiet(3000, {what, ": ready raised"});
+    foreach (filling[i]) begin
+      expect_true(filling[i].responded && read_takes_of(filling[i].line) == 1,
+                  $sformatf("%s: queued %s answered %0b after %0d media reads, not once after one", what, filling[i].describe(), filling[i].responded, read_takes_of(filling[i].line)));
+    end
+    twice = 0;
+    foreach (dropped[i]) begin
+      expect_true(dropped[i].responded && read_takes_of(dropped[i].line) == 2,
+                  $sformatf("%s: dropped %s answered %0b after %0d media reads, not once after exactly one replay", what, dropped[i].describe(), dropped[i].responded, read_takes_of(dropped[i].line)));
+      twice += read_takes_of(dropped[i].line) == 2;
+    end
+    note($sformatf("%s: %0d of %0d dropped reads replayed once", what, twice, READS));
+  endtask
+
   task automatic test_backpressure();
     write_item write;
     int start_takes;
@@ -2047,6 +2109,10 @@ module hfu_tb;
     wait_quiet(6000, "DRS back-pressure released");
 
     stalled_head_isolation();
+
+    for (int h = 0; h < HEADS; h++) begin
+      stall_drop_round(h, 40 + 3 * h);
+    end
 
     note("random NDR and DRS ready on every head");
     for (int h = 0; h < HEADS; h++) begin
