@@ -324,6 +324,12 @@ module hfu_tb;
   int write_take_count [line_addr_t];
   // Takes of head reads per line
   int read_take_count [line_addr_t];
+  // Core cycles from each response sent by the media to its credit, with its line, while credit_watch is set
+  bit credit_watch;
+  realtime response_sent_time [$];
+  line_addr_t response_sent_line [$];
+  real credit_latency [$];
+  line_addr_t credit_line [$];
   bit window_open;
   int window_cycles;
   int window_takes;
@@ -679,6 +685,8 @@ module hfu_tb;
       end
       mem_reset_edges++;
       pending.delete();
+      response_sent_time.delete();
+      response_sent_line.delete();
       credits = CREDITS;
       mem_rsp_valid <= 1'b0;
     end else begin
@@ -742,6 +750,10 @@ module hfu_tb;
       end
       if (mem_rsp_credit) begin
         credits++;
+        if (credit_watch && response_sent_time.size() > 0) begin
+          credit_latency.push_back(($realtime - response_sent_time.pop_front()) / core_period);
+          credit_line.push_back(response_sent_line.pop_front());
+        end
         if (checking && credits > CREDITS) begin
           fail($sformatf("media holds %0d response credits, more than %0d", credits, CREDITS));
         end
@@ -759,6 +771,10 @@ module hfu_tb;
         end
       end
       mem_rsp_valid <= sent;
+      if (sent && credit_watch) begin
+        response_sent_time.push_back($realtime);
+        response_sent_line.push_back(response_line);
+      end
       if (window_open) begin
         window_cycles++;
       end
@@ -1953,18 +1969,55 @@ module hfu_tb;
     end
   endtask
 
-  // DRS stall on one head. Each response that finds the queue full is dropped, and its read waits for a
-  // reserved line and goes to the media exactly once more after ready rises.
+  // Start timing credits with no response outstanding
+  function automatic void watch_credits();
+    credit_latency.delete();
+    credit_line.delete();
+    response_sent_time.delete();
+    response_sent_line.delete();
+    credit_watch = 1'b1;
+  endfunction
+
+  // Wait for at least count credits and return the worst latency among them
+  task automatic wait_credits(int count, int limit, output real worst);
+    int cycles;
+    cycles = 0;
+    while (credit_latency.size() < count && cycles < limit) begin
+      wait_core(1);
+      cycles++;
+    end
+    worst = 0.0;
+    foreach (credit_latency[i]) begin
+      if (credit_latency[i] > worst) begin
+        worst = credit_latency[i];
+      end
+    end
+  endtask
+
+  // DRS stall on one head. A response that meets a head stalled for four cycles or more must be dropped at
+  // once, so its credit comes back as fast as that of a response that the queue takes. Each dropped read
+  // waits for a reserved line and goes to the media exactly once more after ready rises. The 17-cycle spacing
+  // of the reads moves each response against the stall count, so a count that leaves the limit shows.
   task automatic stall_drop_round(int head, int row);
     localparam int READS = 12;
+    read_item reference [$];
     read_item filling [$];
     read_item dropped [$];
+    real reference_worst;
+    real dropped_worst;
     int start_drs;
     int twice;
     string what;
     what = $sformatf("DRS stall on head %0d", head);
-    note($sformatf("%s: two reads fill the queue and %0d more wait with ready low", what, READS));
+    note($sformatf("%s: %0d spaced reads with ready high, then two to fill the queue and %0d with ready low", what, READS, READS));
     wait_quiet(3000, {what, ": idle before the round"});
+
+    // Time the credits of responses that the queue takes
+    watch_credits();
+    spaced_reads(head, row, READS, reference);
+    wait_quiet(3000, {what, ": reference reads"});
+    wait_credits(READS, 200, reference_worst);
+    expect_true(credit_latency.size() == READS, $sformatf("%s: %0d credits for %0d responses with ready high", what, credit_latency.size(), READS));
 
     // Fill both lines of the queue and stall well past the limit
     drs_ready_pct[head] = 0;
@@ -1973,6 +2026,7 @@ module hfu_tb;
     filling.push_back(send_read(head, line_of(head, row + 1)));
     filling.push_back(send_read(head, line_of(4 + head, row + 1)));
     wait_core(400);
+    watch_credits();
 
     // Nothing leaves and nothing is sent twice while ready is low
     spaced_reads(head, row + 2, READS, dropped);
@@ -1985,6 +2039,18 @@ module hfu_tb;
       expect_true(read_takes_of(dropped[i].line) == 1,
                   $sformatf("%s: %s went to the media %0d times with ready low, while no line was free to reserve for its replay",
                             what, dropped[i].describe(), read_takes_of(dropped[i].line)));
+    end
+
+    // Time the credits of responses that meet the stalled head
+    wait_credits(READS, 200, dropped_worst);
+    credit_watch = 1'b0;
+    expect_true(credit_latency.size() >= READS, $sformatf("%s: %0d credits for %0d responses with ready low", what, credit_latency.size(), READS));
+    note($sformatf("%s: worst credit return %0.1f cycles for a dropped response, %0.1f for a queued one", what, dropped_worst, reference_worst));
+    // Allow one clk_mem cycle for the synchronizers of the two crossings
+    foreach (credit_latency[i]) begin
+      expect_true(credit_latency[i] <= reference_worst + MEM_PERIOD / core_period + 0.2,
+                  $sformatf("%s: credit for line %h came %0.1f cycles after its response, against %0.1f when the queue takes it, so the response waited at a head stalled for more than four cycles",
+                            what, credit_line[i], credit_latency[i], reference_worst));
     end
 
     // Release ready and expect one replay of each dropped read
