@@ -86,7 +86,28 @@ Function
   allocation condition of entry 9's pre-image poison, the survivor listed
   before at line 833), and ``hfu_readtag.sv:253`` (a replay's reserved-line
   condition inverted). The first and the last are new survivors of this
-  draw, and have no better test yet.
+  draw.
+
+After the run, the ``backpressure`` run gained DRS stall rounds on every
+head (commits ``b37dd13`` and ``1e6ef47``). Each round counts the media reads
+of every dropped read (exactly one replay) and times each dropped
+response's credit against that of a queued one. Each new survivor was made
+by hand in a copy of the RTL, changing only the register that the mutant
+named, and run in the simulator with ``make bench-run``'s command line:
+
+=====================  ===================  =====================================================
+Mutant                 Bench before         Bench after
+=====================  ===================  =====================================================
+hfu_head.sv:840        passes (survives)    fails: "credit for line 01c00033 came 15.8 cycles
+                                            after its response, against 9.2 when the queue
+                                            takes it"
+hfu_readtag.sv:253     passes (survives)    fails: "head 1 read tag 1167 line 0040002d went to
+                                            the media 4 times with ready low"
+=====================  ===================  =====================================================
+
+The RTL as it is passes all twelve runs with the new bench in the
+simulator. The sign-off command's mutant check has not been run again on
+the new bench.
 
 What was not run
 ----------------

@@ -69,7 +69,7 @@ Open:
 * The constraint audit (sdc, constrained, exceptions, clocks) of run full_95a6302 had not ended when this was written, so that run has no verdict, `runs/signoff.csv` was not renewed, and the block is not signed off. Every other check of the run passed.
 * `make signoff` from a clean checkout and the release have not been run.
 * Mutant survivors `hfu_issue.sv:843` (line 833 before commit `e3e398a`) and `hfu_rf_128x64.sv:15` are argued unobservable but not proved: the equivalence checker finds each change at the outputs of its own module and gave no answer at the top within its budget (`make mutant-equiv`, `runs/coverage.rst`). `hfu_media.sv:245` is answered by the bench's credit monitor, which fired on a media model that ignores its credits.
-* Two new mutant survivors of the draw of full_95a6302 have no better test yet: `hfu_head.sv:840` (the DRS stall count's limit stuck at 1) and `hfu_readtag.sv:253` (a replay's reserved-line condition inverted).
+* Two new mutant survivors of the draw of full_95a6302, `hfu_head.sv:840` (the DRS stall count's limit stuck at 1) and `hfu_readtag.sv:253` (a replay's reserved-line condition inverted), got DRS stall rounds on every head in the `backpressure` run after that run. Each fails that run when made by hand in a copy of the RTL (`runs/signoff_95a6302.rst`), but the sign-off command's mutant check has not been run again on the new bench. The new rounds do not time the start of a stall, only responses that meet a head stalled long past the limit.
 * The plan's table by unit is of the first full pass; synthesis now gives 101,440 standard cells against 94,856 then, which the 10% band holds.
 * Weaknesses found and listed: after a stall, a head whose replays hold both DRS lines counts as stalled with ready high, so its next responses are also replayed, and only two replays a head are out at the media at a time (30 replays took 2,650 ns in the bench); random DRS ready gaps of four cycles or more now cost replays (the backpressure run's 40% ready phase took 2,172 ns against 850 ns); a host that holds NDR ready low also holds its own later reads; a reset is asserted through the synchronizer, so a head port can still transfer at the first three edges of its clock after the pin falls, or at four when the first stage resolves late.
 * Listed misses of the bench on the random-latency synchronizer model, outside CI and sign-off: the `fence` run fails with "C2: no replay of head 0 reached the media" at skew 500 ps with seeds 1 and 2 and at skew 900 ps with seed 1, before and after the bench's clk_mem fix, because the case assumes that no read response is still inside the unit when DRS ready rises (`runs/failover_drain.rst`). The `hazard` failure that this list held before was the bench's race on the media takes, and with the takes driven from the clk_mem process all 16 seeds pass at both skews.
