@@ -2,10 +2,11 @@ include = ["signoff/hfu.limits.toml", "signoff/hfu_bumps.toml"]
 design = "design.json"
 # clk_cfg is divided from the core PLL and edge-aligned with clk_core at the pins
 related_clocks = [["clk_core", "clk_cfg"]]
-# The constraint audit of the routed block (130,000 instances with extracted parasitics) did
-# not end within the default 60-minute time-out in run full_fa03d91; three times the patience
-# gives it three hours. No limit of any check changes with it.
-patience = 3
+# The constraint audit of the routed block (139,000 instances with extracted parasitics) traces
+# each of 4,059 ports twice, at about 35 ports a minute in run full_95a6302, so one mode takes
+# about four hours; five times the default 60-minute time-out gives it five. No limit of any
+# check changes with it.
+patience = 5
 
 [files]
 synth = "build/synth/hfu.v"
