@@ -591,3 +591,14 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - 
      - 
      - signoff_95a6302.rst
+   * - bench_1e6ef47
+     - ``1e6ef47`` (testbench)
+     - sign-off design and bench checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - signoff_95a6302.rst

@@ -106,8 +106,15 @@ hfu_readtag.sv:253     passes (survives)    fails: "head 1 read tag 1167 line 00
 =====================  ===================  =====================================================
 
 The RTL as it is passes all twelve runs with the new bench in the
-simulator. The sign-off command's mutant check has not been run again on
-the new bench.
+simulator, and the sign-off command's bench check passed 18 of 18 items
+with it (run bench_1e6ef47, ``--only design,bench``). The sign-off command's
+mutant check has not been run again on the new bench.
+
+The audit's own output (``timing/MODE/SS/audit.tsv``) shows it tracing the
+4,059 ports at about 35 a minute, once before and once after the
+exceptions, so that one mode takes about four hours, past the three that
+``patience = 3`` gives each tool. The configuration now sets
+``patience = 5``.
 
 What was not run
 ----------------

@@ -47,7 +47,7 @@ Figures come from the runs named in the last column (records in `runs/`, table i
 | One-sided FIFO resets on a synchronizer with random latency | 512 resets a seed at every pointer value, three seeds, and the top-level reset runs: 9 runs passed | cases_after (`make fifo-reset`) |
 | Failover drain and unowned extents | link-down swept against the pre-image response and against a memory reset, and every unowned extent read back as zero: failed before the fix, passed after | cases_before, cases_after |
 | Coverage 90% of lines and branches | coverage check 3 of 3 items; two points left uncovered (`hfu_issue.sv:645`, `hfu_sequencer.sv:191`); the percentages are in the summary that the run had not yet written, and were 99.8% and 99.6% on closure_7a38128 | full_95a6302 |
-| Bench and mutants (sign-off command) | bench 18 of 18 items, gatesim 24 of 24; mutants 28 of 30 and 18 of 20 in control logic caught | full_95a6302 |
+| Bench and mutants (sign-off command) | bench 18 of 18 items, gatesim 24 of 24; mutants 28 of 30 and 18 of 20 in control logic caught; with the bench of `1e6ef47`, bench 18 of 18 items again (`--only design,bench`, run bench_1e6ef47) | full_95a6302, bench_1e6ef47 |
 | Equivalence of the last netlist to the RTL | EQUIVALENT: the final netlist, with each of the 50 clock gate copies checked against its original and merged into it, because the proof pairs no copy (`make equiv-final`, `runs/clock_gates.rst`); the sign-off equiv and rtl checks passed 6 of 6 items each | route_95a6302, full_95a6302 |
 
 The block is flat, so there is no flat timing across a hierarchy to run.
@@ -66,7 +66,7 @@ Closed:
 
 Open:
 
-* The constraint audit (sdc, constrained, exceptions, clocks) of run full_95a6302 had not ended when this was written, so that run has no verdict, `runs/signoff.csv` was not renewed, and the block is not signed off. Every other check of the run passed.
+* The constraint audit (sdc, constrained, exceptions, clocks) of run full_95a6302 had not ended when this was written, so that run has no verdict, `runs/signoff.csv` was not renewed, and the block is not signed off. Every other check of the run passed. The audit traced about 35 ports a minute, twice for each mode, so it runs past the three hours that `patience = 3` gave it. The configuration now sets `patience = 5` (commit `a0eaca4`), and a whole run with it has not been made.
 * `make signoff` from a clean checkout and the release have not been run.
 * Mutant survivors `hfu_issue.sv:843` (line 833 before commit `e3e398a`) and `hfu_rf_128x64.sv:15` are argued unobservable but not proved: the equivalence checker finds each change at the outputs of its own module and gave no answer at the top within its budget (`make mutant-equiv`, `runs/coverage.rst`). `hfu_media.sv:245` is answered by the bench's credit monitor, which fired on a media model that ignores its credits.
 * Two new mutant survivors of the draw of full_95a6302, `hfu_head.sv:840` (the DRS stall count's limit stuck at 1) and `hfu_readtag.sv:253` (a replay's reserved-line condition inverted), got DRS stall rounds on every head in the `backpressure` run after that run. Each fails that run when made by hand in a copy of the RTL (`runs/signoff_95a6302.rst`), but the sign-off command's mutant check has not been run again on the new bench. The new rounds do not time the start of a stall, only responses that meet a head stalled long past the limit.
