@@ -58,7 +58,7 @@ Closed:
 
 * Specification (`doc/plan.rst`, `doc/interface.rst`), the review table with R4 to R6 and C1 to C5 (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
 * Murphi models of the failover messages and of the tracker pipeline, with the response replay and the intake order (`make model`, outside CI; both pass, and `make model-faults` catches all eight planted faults).
-* Reference model and the self-checking testbench with its twelve runs, with the directed cases of R4 to R6 and C1 and C2 (`runs/review_cases.rst`), the link-down sweeps against a pre-image response and a memory reset and the read-back of unowned extents (`runs/failover_drain.rst`), the media credit rule checked in every run, and the FIFO reset sweep (`make fifo-reset`).
+* Reference model and the self-checking testbench with its twelve runs, with the directed cases of R4 to R6 and C1 and C2 (`runs/review_cases.rst`), the link-down sweeps against a pre-image response and a memory reset and the read-back of unowned extents (`runs/failover_drain.rst`), DRS stall rounds on every head, the media credit rule checked in every run, and the FIFO reset sweep (`make fifo-reset`).
 * Constraints for the `func` and `shift` modes.
 * The flow through the GDS: scan swap and stitching, floorplan with the log banks' data columns facing the middle and the halves of each column 1.08 um apart, the four clock pins together at the middle of the north edge with each clock mux beside its pin, supply grid with M5 and M6 straps at 10.8 um and a band behind the head ports where every second strap pair joins the rails, denser straps over the macros, M7 risers every 20 um and an M8 and M9 mesh under 40 um bumps, placement with port buffers and a partial blockage behind the middle of the head ports, clock gates split by the location of their registers and clock trees of SLVT buffers, clk_cfg padded to clk_core, scan chains reordered by clock arrival, repair in both modes, detailed routing and repair on extracted wires that no time limit decides (`runs/eco_repeat.rst`), the routing ECO, fill, the GDS merge (`make gds`) and the hand-off views (`make views`, read back by `make views-check`; `doc/integration.rst` lists them).
 * The size as a fixed figure of the plan, held by the target check.
