@@ -68,6 +68,7 @@ Open:
 
 * The constraint audit (sdc, constrained, exceptions, clocks) of run full_95a6302 had not ended when this was written, so that run has no verdict, `runs/signoff.csv` was not renewed, and the block is not signed off. Every other check of the run passed. The audit traced about 35 ports a minute, twice for each mode, so it runs past the three hours that `patience = 3` gave it. The configuration now sets `patience = 5` (commit `a0eaca4`), and a whole run with it has not been made.
 * `make signoff` from a clean checkout and the release have not been run.
+* The integration notes' IR drop, power and DRC figures are copied by hand from the check folders of full_95a6302. The sign-off part of `make integration-figures` reads a run's `report.json`, which that run had not written, so it has only run on a stand-in report. The numeric SDC of the views names the final database's path rather than route_95a6302, because the views were written without `VIEWS_LAYOUT`.
 * Mutant survivors `hfu_issue.sv:843` (line 833 before commit `e3e398a`) and `hfu_rf_128x64.sv:15` are argued unobservable but not proved: the equivalence checker finds each change at the outputs of its own module and gave no answer at the top within its budget (`make mutant-equiv`, `runs/coverage.rst`). `hfu_media.sv:245` is answered by the bench's credit monitor, which fired on a media model that ignores its credits.
 * Two new mutant survivors of the draw of full_95a6302, `hfu_head.sv:840` (the DRS stall count's limit stuck at 1) and `hfu_readtag.sv:253` (a replay's reserved-line condition inverted), got DRS stall rounds on every head in the `backpressure` run after that run. Each fails that run when made by hand in a copy of the RTL (`runs/signoff_95a6302.rst`), but the sign-off command's mutant check has not been run again on the new bench. The new rounds do not time the start of a stall, only responses that meet a head stalled long past the limit.
 * The plan's table by unit is of the first full pass; synthesis now gives 101,440 standard cells against 94,856 then, which the 10% band holds.
