@@ -603,9 +603,10 @@ Verilator and all together in under 40 s. Sign-off adds
      - NDR ready low under a write stream, 20 partial writes with NDR ready
        low, DRS back-pressure, and a DRS stall on each head in turn in
        which a response that meets the stalled head returns its credit as
-       fast as one that the queue takes, no dropped read is sent again
-       while ready is low and each is sent exactly once more after ready
-       rises
+       fast as one that the queue takes, dropped reads come to hold all
+       128 read tags while two more reads wait for a tag, no dropped read
+       is sent again while ready is low and each is sent exactly once more
+       after ready rises
    * - ``+test=failover``
      - Partial and full writes in flight in each state, poison, completed
        or rolled back, extents moved in order to the survivor, rollback

@@ -1998,15 +1998,21 @@ module hfu_tb;
   // once, so its credit comes back as fast as that of a response that the queue takes. Each dropped read
   // waits for a reserved line and goes to the media exactly once more after ready rises. The 17-cycle spacing
   // of the reads moves each response against the stall count, so a count that leaves the limit shows.
+  // Further reads then hold every read tag with a dropped response, so that replays come from the whole tag
+  // range, and two reads beyond them must wait for a free tag.
   task automatic stall_drop_round(int head, int row);
     localparam int READS = 12;
+    localparam int TAGS = 128;
+    localparam int BEYOND = 2;
     read_item reference [$];
     read_item filling [$];
     read_item dropped [$];
+    read_item waiting [$];
     real reference_worst;
     real dropped_worst;
     int start_drs;
     int twice;
+    int cycles;
     string what;
     what = $sformatf("DRS stall on head %0d", head);
     note($sformatf("%s: %0d spaced reads with ready high, then two to fill the queue and %0d with ready low", what, READS, READS));
@@ -2023,6 +2029,7 @@ module hfu_tb;
     drs_ready_pct[head] = 0;
     wait_core(8);
     start_drs = drs_transfers[head];
+    read_index_seen[head].delete();
     filling.push_back(send_read(head, line_of(head, row + 1)));
     filling.push_back(send_read(head, line_of(4 + head, row + 1)));
     wait_core(400);
@@ -2053,9 +2060,41 @@ module hfu_tb;
                             what, credit_line[i], credit_latency[i], reference_worst));
     end
 
+    // Hold every read tag with a dropped read, then offer two more
+    note($sformatf("%s: %0d more reads with ready low to hold all %0d read tags, and %0d beyond them", what, TAGS - READS, TAGS, BEYOND));
+    for (int i = 0; i < TAGS - READS; i++) begin
+      dropped.push_back(send_read(head, line_of(4 * (i % 64) + head, row + 3 + i / 64)));
+    end
+    for (int i = 0; i < BEYOND; i++) begin
+      waiting.push_back(send_read(head, line_of(4 * i + head, row + 5)));
+    end
+
+    // Wait until the media has answered every first read, then leave time for a replay or a late admission
+    cycles = 0;
+    while (!(lines_read(dropped) == TAGS && pending.size() == 0) && cycles < 2000) begin
+      wait_core(1);
+      cycles++;
+    end
+    wait_core(200);
+    note($sformatf("%s: media read %0d of the %0d reads that hold tags, %0d read-tag indices seen", what, lines_read(dropped), TAGS, read_index_seen[head].size()));
+    expect_true(read_index_seen[head].size() == TAGS, $sformatf("%s: reads used %0d read-tag indices at the media with ready low, not %0d", what, read_index_seen[head].size(), TAGS));
+    expect_true(drs_transfers[head] == start_drs, $sformatf("%s: DRS transferred with ready low and every tag held", what));
+    foreach (dropped[i]) begin
+      expect_true(read_takes_of(dropped[i].line) == 1,
+                  $sformatf("%s: %s went to the media %0d times with ready low and every tag held, not once", what, dropped[i].describe(), read_takes_of(dropped[i].line)));
+    end
+    foreach (waiting[i]) begin
+      expect_true(read_takes_of(waiting[i].line) == 0,
+                  $sformatf("%s: %s reached the media while dropped reads held all %0d read tags", what, waiting[i].describe(), TAGS));
+    end
+
     // Release ready and expect one replay of each dropped read
+    // The media answers the replays after 16 cycles in place of 128, because a head has at most two replays
+    // outstanding and 128 of them would take about 11,000 core cycles at the full round trip.
+    media_round_trip = 16;
     drs_ready_pct[head] = 100;
-    wait_quiet(3000, {what, ": ready raised"});
+    wait_quiet(6000, {what, ": ready raised"});
+    media_round_trip = MEDIA_ROUND_TRIP;
     foreach (filling[i]) begin
       expect_true(filling[i].responded && read_takes_of(filling[i].line) == 1,
                   $sformatf("%s: queued %s answered %0b after %0d media reads, not once after one", what, filling[i].describe(), filling[i].responded, read_takes_of(filling[i].line)));
@@ -2066,7 +2105,13 @@ module hfu_tb;
                   $sformatf("%s: dropped %s answered %0b after %0d media reads, not once after exactly one replay", what, dropped[i].describe(), dropped[i].responded, read_takes_of(dropped[i].line)));
       twice += read_takes_of(dropped[i].line) == 2;
     end
-    note($sformatf("%s: %0d of %0d dropped reads replayed once", what, twice, READS));
+
+    // A read admitted after the stall may still meet replays holding both lines, so it can be replayed once
+    foreach (waiting[i]) begin
+      expect_true(waiting[i].responded && read_takes_of(waiting[i].line) inside {[1:2]},
+                  $sformatf("%s: %s held back for a tag answered %0b after %0d media reads", what, waiting[i].describe(), waiting[i].responded, read_takes_of(waiting[i].line)));
+    end
+    note($sformatf("%s: %0d of %0d dropped reads replayed once", what, twice, dropped.size()));
   endtask
 
   task automatic test_backpressure();
@@ -2177,7 +2222,7 @@ module hfu_tb;
     stalled_head_isolation();
 
     for (int h = 0; h < HEADS; h++) begin
-      stall_drop_round(h, 40 + 3 * h);
+      stall_drop_round(h, 40 + 6 * h);
     end
 
     note("random NDR and DRS ready on every head");
