@@ -849,37 +849,47 @@ def signoff_figures(args):
     if "drc" not in checks:
         raise InputError(f"{path}: no drc check")
     drc = checks["drc"]
+    status = str(drc.get("status", "")).lower()
+    if status != "pass":
+        raise InputError(f"{path}: the drc check did not pass ({status or 'no status'})")
+    judged = figure(figures, "drc_violations", path)
+    if judged != 0:
+        raise InputError(f"{path}: the drc check found {judged:g} violations, which the notes do not describe")
+    stock_markers = int(figure(figures, "drc_stock_markers", path))
     windows = None
-    for line in texts(drc):
+    rule_count = None
+    for line in texts(drc.get("notes", [])):
         found = re.search(r"(\d[\d,]*) of the die's (\d[\d,]*) windows", line)
         if found:
             windows = (int(found.group(1).replace(",", "")), int(found.group(2).replace(",", "")))
+        found = re.search(r"(\d[\d,]*) markers lie in (\d+) rules", line)
+        if found:
+            rule_count = int(found.group(2))
+            if int(found.group(1).replace(",", "")) != stock_markers:
+                raise InputError(f"{path}: the drc note counts {found.group(1)} stock markers against the figure "
+                                 f"{stock_markers}")
     if windows is None:
         raise InputError(f"{path}: the drc check names no count of windows")
+    if rule_count is None:
+        raise InputError(f"{path}: the drc check names no count of stock rules")
+
+    # Count the markers by rule in the run's own list
+    markers_path = os.path.join(args.report, "drc", "violations.txt")
+    say(f"reading {markers_path}")
     stock = {}
-    for name, item in named_entries(drc.get("items", []), path, "the items of the drc check").items():
-        rule = re.match(r"^rule/(\S+)$", name)
-        if not rule:
-            continue
-        status = str(item.get("status", item.get("result", ""))).upper()
-        if status.startswith("PASS"):
-            continue
-        count = item.get("count", item.get("markers"))
-        if not isinstance(count, int):
-            found = next((re.search(r"(\d[\d,]*) (?:of|markers)", line) for line in texts(item)
-                          if re.search(r"(\d[\d,]*) (?:of|markers)", line)), None)
-            if not found:
-                raise InputError(f"{path}: cannot read the marker count of drc item {name}")
-            count = int(found.group(1).replace(",", ""))
-        stock[rule.group(1)] = (count, status)
-    judged = [rule for rule, (_, status) in stock.items() if status.startswith("FAIL")]
-    if judged:
-        raise InputError(f"{path}: the drc check fails on {', '.join(judged)}, which the notes do not describe")
+    for number, line in enumerate(read_text(markers_path).splitlines(), 1):
+        found = re.match(r"^(\S+)(?:\s+-?\d+(?:\.\d+)?){4}\s*$", line)
+        if not found:
+            raise InputError(f"{markers_path}:{number}: line not understood: {line[:80]}")
+        stock[found.group(1)] = stock.get(found.group(1), 0) + 1
     if not stock:
-        raise InputError(f"{path}: the drc check lists no rule")
+        raise InputError(f"{markers_path}: no marker listed")
+    if sum(stock.values()) != stock_markers or len(stock) != rule_count:
+        raise InputError(f"{markers_path}: {sum(stock.values())} markers in {len(stock)} rules, against "
+                         f"{stock_markers} in {rule_count} in {path}")
 
     origin = f"layout {args.layout}, sign-off run {args.run}"
-    sources = (origin, f"{path}, with the limits of {args.limits}")
+    sources = (origin, f"{path} and {markers_path}, with the limits of {args.limits}")
     source = header(*sources)
     source += wrap(f"The sign-off figures come from run {args.run}, the whole sign-off of {args.layout}, "
                    f"whose verdict was ``{verdict.strip()}``.")
@@ -892,7 +902,7 @@ def signoff_figures(args):
     macro_text += wrap(
         f"In run {args.run} the macros took {macro_power:.1f} mW of the {power:.1f} mW, so plan the chip's supply "
         "for that figure until the macros have real views.")
-    rows = [[rule, grouped(count)] for rule, (count, _) in sorted(stock.items(), key=lambda item: -item[1][0])]
+    rows = [[rule, grouped(count)] for rule, count in sorted(stock.items(), key=lambda item: (-item[1], item[0]))]
     drc_text = header(*sources)
     drc_text += wrap(
         f"The layout breaks {len(stock)} rules of the kit's deck that a stock ASAP7 block breaks too. The sign-off "

@@ -79,4 +79,5 @@ integration-figures-signoff:
 integration-figures-bad:
 	python3 tests/cases/integration_cases.py --views $(INTEGRATION_VIEWS) --chains $(INTEGRATION_CHAINS) \
 		--bumps $(INTEGRATION_BUMPS) --report $(INTEGRATION_SIGNOFF) --limits $(INTEGRATION_LIMITS) \
-		--parts $(INTEGRATION_PARTS) --work build/integration_cases
+		--parts $(INTEGRATION_PARTS) $(if $(INTEGRATION_LAYOUT),--layout $(INTEGRATION_LAYOUT)) \
+		--work build/integration_cases

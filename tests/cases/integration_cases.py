@@ -86,13 +86,14 @@ def main():
     parser.add_argument("--bumps", required=True)
     parser.add_argument("--report", required=True, help="folder of a sign-off run's report.json")
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--layout", default="route_case", help="layout that the views' constraints name")
     parser.add_argument("--parts", nargs="+", default=["layout", "signoff"], choices=["layout", "signoff"])
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     shutil.rmtree(args.work, ignore_errors=True)
     os.makedirs(args.work)
     base = {"views": args.views, "chains": args.chains, "bumps": args.bumps, "report": args.report,
-            "limits": args.limits, "layout": "route_case", "views_run": "views_case", "run": "full_case"}
+            "limits": args.limits, "layout": args.layout, "views_run": "views_case", "run": "full_case"}
 
     # Require the unchanged inputs to pass, so that each failure below is the spoiled file's
     for part in args.parts:
