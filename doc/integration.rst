@@ -13,9 +13,7 @@ and its structure and clocking in the *Host failover unit specification*.
 
 .. include:: integration/source.inc
 
-The figures of the IR drop, power and DRC come from the ir, power and drc
-checks of run full_95a6302, the whole sign-off of route_95a6302. The block
-is not signed off yet (see `Open items`_).
+.. include:: integration/signoff_source.inc
 
 Views
 =====
@@ -313,16 +311,15 @@ floorplan and which the sign-off IR analysis takes as its sources.
 
 The static IR drop limit of 3% per rail is used up inside the block, from
 the M9 straps under the bumps to the cells and macro pins, so budget the
-drop in the package and bumps at the chip level on top of it. Run
-full_95a6302 found 17.8 mV (2.82%) on VSS and 15.3 mV (2.42%) on VDD at the
-slow corner (0.63 V) on the workload, against a limit of 18.9 mV.
+drop in the package and bumps at the chip level on top of it.
+
+.. include:: integration/ir.inc
 
 The specification plans the macros' power at 3 mW for each of the eight
 log data macros and 1 mW for each of the six register files, 30 mW in all.
-The sign-off power analysis takes the macros' Liberty power instead. Its
-per-instance power in run full_95a6302 sums to 82.9 mW at the slow corner on
-the workload, of which 59.3 mW in the macros, so plan the chip's supply for
-the higher macro figure until the macros have real views.
+The sign-off power analysis takes the macros' Liberty power instead.
+
+.. include:: integration/macro_power.inc
 
 Test mode and scan
 ==================
@@ -353,48 +350,10 @@ Signals and clocks inside the block route on M1 to M7. M8 and M9 carry only
 the supply mesh. The abstract obstructs M1 to M9 over the whole die, so you
 route no signal over the block and reach its pins at the die edge.
 
-The layout breaks 14 rules of the kit's deck that a stock ASAP7 block
-breaks too. The sign-off command does not judge them, and your chip DRC
-will report them inside the block. The counts are those of run
-full_95a6302 on the 126 windows that its DRC check drew.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20
-
-   * - Rule
-     - Markers
-   * - V5.M6.AUX.2
-     - 45,382
-   * - V7.M8.AUX.2
-     - 21,129
-   * - M1.S.2
-     - 10,890
-   * - M4.S.5
-     - 10,405
-   * - LIG.S.4-5
-     - 10,073
-   * - V4.M5.AUX.2
-     - 6,836
-   * - M5.S.5
-     - 4,378
-   * - V6.M7.AUX.2
-     - 3,767
-   * - V2.M3.AUX.2
-     - 3,091
-   * - LIG.LISD.S.7
-     - 332
-   * - V0.S.1
-     - 174
-   * - M4.S.3
-     - 30
-   * - M4.S.4
-     - 30
-   * - GATE.S.1
-     - 22
+.. include:: integration/drc.inc
 
 Open items
 ==========
 
-The block is not signed off. The README gives the state of each target
-and the items that are still open.
+The README gives the state of each target and the items that are still
+open.
