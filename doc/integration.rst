@@ -317,7 +317,8 @@ drop in the package and bumps at the chip level on top of it.
 
 The specification plans the macros' power at 3 mW for each of the eight
 log data macros and 1 mW for each of the six register files, 30 mW in all.
-The sign-off power analysis takes the macros' Liberty power instead.
+The sign-off power analysis adds these figures to each macro's own
+Liberty power, so its macro power holds both.
 
 .. include:: integration/macro_power.inc
 
