@@ -122,3 +122,6 @@ What was not run
 The constraint audit did not end before this record. The figures of the
 power and IR checks are read from their logs, since the run wrote no
 report yet.
+
+Run full_50135a2 (``signoff_50135a2.rst``) repeated the whole run on the
+same layout with ``patience = 5``, and its audit ended.
