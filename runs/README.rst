@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 5% OCV unless a column says otherwise.
 
-``signoff.csv`` is generated: the sign-off command writes it with ``--record`` (last from run full_50135a2), and its record check compares later whole runs with it.
+``signoff.csv`` is generated: the sign-off command writes it with ``--record`` (last from run full_04db0e6, the same as from full_50135a2), and its record check compares later whole runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -623,4 +623,15 @@ One row for each run that decided something. Figures at SS (0.63 V, 100 C) with 
      - 
      - 
      - 
+     - signoff_50135a2.rst
+   * - full_04db0e6
+     - ``95a6302`` (layout), ``04db0e6`` (checkout)
+     - whole sign-off (``--record``): SIGNOFF PASS, 28 checks passed
+     - +47.5 (func, SS)
+     - 
+     - +5.4 (shift, FF)
+     - 
+     - no violation beyond the stock rules
+     - 22,454 (sign-off command)
+     - 132,671 placed cells (sign-off command)
      - signoff_50135a2.rst

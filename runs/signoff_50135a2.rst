@@ -1,5 +1,5 @@
-Sign-off run full_50135a2
-=========================
+Sign-off runs full_50135a2 and full_04db0e6
+===========================================
 
 Run full_50135a2 is ``signoff run signoff/hfu.toml --record -j 12`` on
 layout route_95a6302, from a checkout at commit ``50135a2`` (the flow of
@@ -139,10 +139,21 @@ same layout::
 
 Mutants there: 29 of 30 and 19 of 20 caught, with the same coverage.
 
+Run full_04db0e6
+----------------
+
+Run full_04db0e6 is the same command at commit ``04db0e6``, whose
+testbench is that of ``379a477``, on the same layout. It started at 15:30
+and ended at 17:48 with ``SIGNOFF PASS hfu: 28 passed``, the audit's
+checks at 8,272 s. Every figure of its report equals that of run
+full_50135a2, and the ``runs/signoff.csv`` that it wrote is identical,
+except two: the mutant check caught 29 of 30 over all logic and 19 of 20
+in control logic, with ``hfu_rf_128x64.sv:15`` and ``hfu_issue.sv:843``
+the survivors, and the bench's simulation took 13.5 s against 12.4 s.
+
 What was not run
 ----------------
 
-The whole run used the testbench of ``50135a2``. The testbench of
-``379a477`` went through the five function checks of run bench_379a477
-only, which are all the checks that read the testbench. ``make signoff``
+Run full_50135a2 used the testbench of ``50135a2``; run full_04db0e6
+repeated the whole run with that of ``379a477``. ``make signoff``
 from a clean checkout and a run with ``--release`` were not made.

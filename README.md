@@ -4,7 +4,7 @@ The host failover unit (`hfu`) sits between the four CXL.mem head ports of a mem
 
 ![Routed block](runs/route_final.png)
 
-The block is taken through every stage of the flow at full size: synthesis, scan, floorplan, supply grid, placement, clock trees, repair in both modes, global and detailed routing, repair on extracted wires, a routing ECO, fill, the GDS merge and the hand-off views. It is signed off: the whole sign-off run full_50135a2 on layout route_95a6302 ended in SIGNOFF PASS, with 28 checks passed and six that had nothing to judge (`runs/signoff_50135a2.rst`). route_95a6302 is the flow of commit `95a6302` at eight threads, with the fixes of the failover drain and the unowned owner nibble (commit `e3e398a`, `runs/failover_drain.rst`) and with clock gates split by the location of their registers (`runs/clock_gates.rst`). `make` rebuilds it. Its die is 343.224 x 173.880 um (59,679.8 um2), its route stage ends with no router marker, the routing ECO takes nothing out, and every own target is met on it. The testbench gained DRS stall rounds over every read tag after that run (commit `379a477`), and the five sign-off checks that read the testbench passed on it (run bench_379a477).
+The block is taken through every stage of the flow at full size: synthesis, scan, floorplan, supply grid, placement, clock trees, repair in both modes, global and detailed routing, repair on extracted wires, a routing ECO, fill, the GDS merge and the hand-off views. It is signed off: the whole sign-off run full_50135a2 on layout route_95a6302 ended in SIGNOFF PASS, with 28 checks passed and six that had nothing to judge (`runs/signoff_50135a2.rst`). route_95a6302 is the flow of commit `95a6302` at eight threads, with the fixes of the failover drain and the unowned owner nibble (commit `e3e398a`, `runs/failover_drain.rst`) and with clock gates split by the location of their registers (`runs/clock_gates.rst`). `make` rebuilds it. Its die is 343.224 x 173.880 um (59,679.8 um2), its route stage ends with no router marker, the routing ECO takes nothing out, and every own target is met on it. The testbench then gained DRS stall rounds over every read tag (commit `379a477`), and the whole run full_04db0e6 at commit `04db0e6` with that testbench passed too, with the same figures and one more mutant caught.
 
 RTL freeze: the RTL was frozen at commit `01d1d3a`. One change after it was made for a report and taken back (commit `5da3a6f`, reverted in `868d989`, `runs/route_crowding.rst`). Five changes followed review cases of the plan (`doc/design_review.rst`, `runs/review_cases.rst`), and one followed defects found at the ports (`runs/failover_drain.rst`), each with a directed test that failed before it:
 
@@ -21,7 +21,7 @@ After these, an RTL change still needs a reason from a report, a review or a fai
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`, table in `runs/README.rst`). route_95a6302 is the flow of commit `95a6302` at eight threads, measured by `make targets`, `make clock-report` and the finishing stage. full_50135a2 is the whole sign-off run on route_95a6302 (`signoff run signoff/hfu.toml --record -j 12` at commit `50135a2`, SIGNOFF PASS), and bench_379a477 the sign-off command's design, bench, coverage, mutants and gatesim checks on the testbench of commit `379a477`. cases_after is the set of directed cases on the fixed RTL (`runs/failover_drain.rst`).
+Figures come from the runs named in the last column (records in `runs/`, table in `runs/README.rst`). route_95a6302 is the flow of commit `95a6302` at eight threads, measured by `make targets`, `make clock-report` and the finishing stage. full_50135a2 is the whole sign-off run on route_95a6302 (`signoff run signoff/hfu.toml --record -j 12` at commit `50135a2`, SIGNOFF PASS), and full_04db0e6 the same run at commit `04db0e6`, with the testbench of commit `379a477` (SIGNOFF PASS, every figure equal but the mutants). cases_after is the set of directed cases on the fixed RTL (`runs/failover_drain.rst`).
 
 | Target (specification) | Result | Run |
 |---|---|---|
@@ -46,8 +46,8 @@ Figures come from the runs named in the last column (records in `runs/`, table i
 | Hand-off views read back | every view read back; the timing models within 0.9 ps of the block's own timing at the sample ports; the numeric constraints name route_95a6302 | route_95a6302 (`make views VIEWS_LAYOUT=route_95a6302`, `make views-check`) |
 | One-sided FIFO resets on a synchronizer with random latency | 512 resets a seed at every pointer value, three seeds, and the top-level reset runs: 9 runs passed | cases_after (`make fifo-reset`) |
 | Failover drain and unowned extents | link-down swept against the pre-image response and against a memory reset, and every unowned extent read back as zero: failed before the fix, passed after | cases_before, cases_after |
-| Coverage 90% of lines and branches | 99.8% of lines and 99.6% of branches, coverage check 3 of 3 items; two points left uncovered (`hfu_issue.sv:645`, `hfu_sequencer.sv:191`) | full_50135a2, bench_379a477 |
-| Bench and mutants (sign-off command) | bench 18 of 18 items, gatesim 24 of 24; mutants 29 of 30 and 18 of 20 in control logic caught; with the testbench of `379a477`, bench 18 of 18, gatesim 24 of 24 and mutants 29 of 30 and 19 of 20 | full_50135a2, bench_379a477 |
+| Coverage 90% of lines and branches | 99.8% of lines and 99.6% of branches, coverage check 3 of 3 items; two points left uncovered (`hfu_issue.sv:645`, `hfu_sequencer.sv:191`) | full_50135a2, full_04db0e6 |
+| Bench and mutants (sign-off command) | bench 18 of 18 items, gatesim 24 of 24; mutants 29 of 30 and 18 of 20 in control logic caught; with the testbench of `379a477`, bench 18 of 18, gatesim 24 of 24 and mutants 29 of 30 and 19 of 20 | full_50135a2, full_04db0e6 |
 | Equivalence of the last netlist to the RTL | EQUIVALENT: the final netlist, with each of the 50 clock gate copies checked against its original and merged into it, because the proof pairs no copy (`make equiv-final`, `runs/clock_gates.rst`); the sign-off equiv and rtl checks passed 6 of 6 items each | route_95a6302, full_50135a2 |
 
 The block is flat, so there is no flat timing across a hierarchy to run.
@@ -56,7 +56,7 @@ The block is flat, so there is no flat timing across a hierarchy to run.
 
 Closed:
 
-* Sign-off: the whole run full_50135a2 on route_95a6302, SIGNOFF PASS (`runs/signoff_50135a2.rst`, `runs/signoff.csv`).
+* Sign-off: the whole runs full_50135a2 and full_04db0e6 on route_95a6302, both SIGNOFF PASS (`runs/signoff_50135a2.rst`, `runs/signoff.csv`).
 * Specification (`doc/plan.rst`, `doc/interface.rst`), the review table with R4 to R6 and C1 to C5 (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`), whose figures are generated from the views of route_95a6302 and from run full_50135a2.
 * Murphi models of the failover messages and of the tracker pipeline, with the response replay and the intake order (`make model`, outside CI; both pass, and `make model-faults` catches all eight planted faults).
 * Reference model and the self-checking testbench with its twelve runs, with the directed cases of R4 to R6 and C1 and C2 (`runs/review_cases.rst`), the link-down sweeps against a pre-image response and a memory reset and the read-back of unowned extents (`runs/failover_drain.rst`), DRS stall rounds on every head that hold all 128 read tags with dropped reads, the media credit rule checked in every run, and the FIFO reset sweep (`make fifo-reset`).
@@ -69,7 +69,7 @@ Open:
 
 * `make signoff` from a clean checkout and the release have not been run.
 * Mutant survivors `hfu_issue.sv:843` (line 833 before commit `e3e398a`) and `hfu_rf_128x64.sv:15` are argued unobservable but not proved: the equivalence checker finds each change at the outputs of its own module and gave no answer at the top within its budget (`make mutant-equiv`, `runs/coverage.rst`). `hfu_media.sv:245` is answered by the bench's credit monitor, which fired on a media model that ignores its credits.
-* The whole run full_50135a2 used the testbench of `50135a2`, on which `hfu_readtag.sv:253` survived: its mutant leaves read tag 35 of head 1 without its replay mark. The stall rounds of `379a477` fail on it, and the sign-off mutant check of run bench_379a477 catches it, but no whole run has been made on that testbench. The C2 round of `fence` also holds all 128 tags, but it counts only the replays sent in all, so it did not catch that mutant. In the stall rounds the 128 replays meet a 16-cycle media round trip only, the two reads that wait for a tag may take one or two media reads (so a needless replay of them is not caught), and the start of a stall is not timed, only responses that meet a head stalled long past the limit.
+* The mutant `hfu_readtag.sv:253`, which leaves read tag 35 of head 1 without its replay mark, survived the testbench of `50135a2` and is caught by the stall rounds of `379a477` (runs bench_379a477 and full_04db0e6). The C2 round of `fence` also holds all 128 tags, but it counts only the replays sent in all, so it did not catch that mutant. In the stall rounds the 128 replays meet a 16-cycle media round trip only, the two reads that wait for a tag may take one or two media reads (so a needless replay of them is not caught), and the start of a stall is not timed, only responses that meet a head stalled long past the limit.
 * The plan's table by unit is of the first full pass; synthesis now gives 101,440 standard cells against 94,856 then, which the 10% band holds.
 * Weaknesses found and listed: after a stall, a head whose replays hold both DRS lines counts as stalled with ready high, so its next responses are also replayed, and only two replays a head are out at the media at a time (30 replays took 2,650 ns in the bench); random DRS ready gaps of four cycles or more now cost replays (the backpressure run's 40% ready phase took 2,172 ns against 850 ns); a host that holds NDR ready low also holds its own later reads; a reset is asserted through the synchronizer, so a head port can still transfer at the first three edges of its clock after the pin falls, or at four when the first stage resolves late.
 * Listed misses of the bench on the random-latency synchronizer model, outside CI and sign-off: the `fence` run fails with "C2: no replay of head 0 reached the media" at skew 500 ps with seeds 1 and 2 and at skew 900 ps with seed 1, before and after the bench's clk_mem fix, because the case assumes that no read response is still inside the unit when DRS ready rises (`runs/failover_drain.rst`). The `hazard` failure that this list held before was the bench's race on the media takes, and with the takes driven from the clk_mem process all 16 seeds pass at both skews.
